@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had taken no part in it
+and who worked concrete cases through it. Each row gives a case that failed on
+the plan, how severe it was, what changed, and the bench run or layout run that
+covers it. Bench runs are named by their ``+test`` argument (see ``tb/README.rst``).
+Rows R12 and R13 came from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An IPv6 table holds 2001::/16, 2002::/16 and two /64 routes under
+       2001:db8::/32. The /64 routes need skipped bits under guards. A key
+       under 2001::/16 that differs in one guarded bit ended its walk with no
+       leaf and took the root fallback, which cannot hold the /16.
+     - high
+     - A guard mismatch records its position and the walk goes on to a leaf.
+       The common-prefix length is limited to that position, and backtracking
+       finds the covering prefix. The compiler proves that two backtrack steps
+       suffice, or rejects the table and names the leaf.
+     - ``guard`` run, model tests on the R1 table and on nesting to depth 5
+   * - R2
+     - Stream 3 reads level 2 in every cycle, so word A waits in u_trie3. The
+       next command's half-0 beat overwrote the staging register, and a mixed
+       word was written. The engine also read ``wr_pending`` before the beat
+       could have reached u_trie3.
+     - high
+     - The half-1 beat moves the word into a pending register of its own. The
+       engine keeps a pending bit per copy, clears it only after the chain's
+       round trip, and sends no beat of a new word until all bits are clear.
+     - ``same_copy`` run
+   * - R3
+     - Three streams idle. A beat for all copies left the top, the engine went
+       idle, and the gates of idle partitions closed before the beat reached
+       u_trie2. After a reset an idle partition stopped with its reset still
+       asserted in its pin register.
+     - high
+     - Each gate is held open while the engine is busy, while a beat is on the
+       chain ahead of its partition, and until four cycles after the
+       partition's reset is released.
+     - ``one_stream`` run
+   * - R4
+     - All four streams request in every cycle. A root write never finds a free
+       cycle and every later command ends with ERROR.
+     - high
+     - While a write waits, each stream leaves one idle cycle in every 128. The
+       engine raises a timeout status after 256 cycles and keeps waiting. The
+       throughput run carries no writes.
+     - ``updates`` run (longest wait), ``timeout`` run
+   * - R5
+     - A root entry changes from a pointer to a direct next hop while its
+       stream is busy. The waiting root write set no pending flag, so the next
+       write reused the withdrawn level-1 words, and lookups on the old entry
+       walked into the new records.
+     - medium
+     - A waiting root write counts as pending, and every later write waits for
+       it.
+     - ``withdraw`` run
+   * - R6
+     - Stream 2 idle with its gates closed. Its first request met a gated input
+       register and was lost, and the enable derived from it never rose.
+     - high
+     - The input registers and the in-flight tracking run on the free clock.
+       The enables are loaded from the request valid at the same edge, so the
+       root read is clocked.
+     - ``sparse`` run
+   * - R7
+     - ``hresetn`` fell as a command was issued. The payload was cleared while
+       the lookup side was about to capture it. A transfer in the first cycle
+       after release was dropped with OKAY by a slave still held by its own
+       synchronizer.
+     - high
+     - ``hresetn`` is synchronous and the slave takes it directly. The payload
+       registers have no reset and stay stable until the acknowledge is seen
+       low.
+     - ``ahb_reset`` run
+   * - R8
+     - ``rst_n`` fell and the AHB side learnt of it up to 4 ns later, so a
+       command in that window ended OKAY. A reset in mid-update left a word in
+       one copy only, with no record of it.
+     - high
+     - The command write waits until the engine captures the command and ends
+       with ERROR if the engine is busy or in reset. A sticky status bit records
+       every lookup-domain reset.
+     - ``lookup_reset`` run
+   * - R9
+     - The plan took SRAM hold as 13 ps. The Liberty gives 50 ps on every input
+       at every corner, so about 900 SRAM inputs per partition miss hold at the
+       fast corner by 7 to 32 ps.
+     - medium
+     - SRAM hold is 50 ps in the budgets. SRAM clocks are taken slightly early
+       from the register tree, and delay cells are allowed for hold repair.
+     - partition layout at the fast corner, hold-buffer share against 10%
+   * - R10
+     - Two stacked 84 um macros in a 173 um partition left about 175 east-west
+       tracks on M2 and M4 for about 234 nets.
+     - high
+     - A 15 um corridor between the two macro rows. Partitions of about
+       120 x 183 um, and a die of about 311 x 378 um.
+     - partition global route, congestion map and overflow in the run records
+   * - R11
+     - The macros alone draw 192 mW, about 1.6 W per mm2. The first split of
+       1.0% in the partition and 1.5% in the top left the top short.
+     - medium
+     - 0.5% in the partition and 2.0% in the top, each per rail, with bump
+       pitch and strap widths derived from the top's current.
+     - static IR drop at both levels, added per rail
+   * - R12
+     - Software moves a root entry to a new subtree and then reuses an old leaf
+       word. A lookup that read the old root entry one cycle before the root
+       write reads its leaf 16 cycles later. The leaf word was already rewritten
+       by then, so the lookup followed the wrong backtrack pointer and returned
+       a next hop that neither table holds.
+     - high
+     - After the last copy of a word is written, the engine stays busy for 27
+       more cycles before it sends or applies the next word. A lookup that read
+       the old contents has then finished every read.
+     - ``withdraw`` run
+   * - R13
+     - A command issued while a word waits for a stream that reads in every
+       cycle was both to end with ERROR and to be held until capture. Held, the
+       bus stalled with no end, and software could not read the timeout status.
+     - medium
+     - The engine captures only when idle. A command while the engine is busy or
+       in reset ends with ERROR at once and raises no request, so a command
+       write is held only for the capture itself.
+     - ``timeout`` run

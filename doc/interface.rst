@@ -1,0 +1,197 @@
+Witherite-LPM interface guide
+=============================
+
+This guide gives everything that you see at the ports and registers of
+``lpm_top`` and of its partition ``lpm_trie``, enough to verify the design from.
+Table formats and the pipeline are in the specification (``doc/specification.rst``).
+
+Top ports
+---------
+
+Requests, stream ``s`` from 0 to 3, on the north edge with stream 0 westmost:
+
+====================  =====  ====  ==================================================
+port                  dir    bits  meaning
+====================  =====  ====  ==================================================
+``req<s>_valid``      in     1     a request in this cycle
+``req<s>_key``        in     64    IPv6 /64, or IPv4 in bits 31:0
+``req<s>_family``     in     1     0 IPv4, 1 IPv6
+``req<s>_tag``        in     10    returned with the result
+====================  =====  ====  ==================================================
+
+Results, stream ``s``, on the south edge with stream 0 westmost:
+
+====================  =====  ====  ==================================================
+port                  dir    bits  meaning
+====================  =====  ====  ==================================================
+``res<s>_valid``      out    1     a result in this cycle
+``res<s>_hit``        out    1     a stored prefix matched
+``res<s>_next_hop``   out    14    its next hop, 0 on a miss
+``res<s>_tag``        out    10    the request's tag
+====================  =====  ====  ==================================================
+
+A request sampled at rising edge ``e`` of ``clk`` gives its result on the result
+ports from edge ``e + 27`` to edge ``e + 28``. Each stream takes a request in
+every cycle, and its results leave in request order. ``res<s>_valid`` is low in
+every other cycle. While ``res<s>_valid`` is low the other result ports hold no
+meaning.
+
+Clocks, resets and test, on the west edge:
+
+====================  =====  ====  ==================================================
+port                  dir    bits  meaning
+====================  =====  ====  ==================================================
+``clk``               in     1     lookup clock, 1.2 GHz, at mid height
+``rst_n``             in     1     lookup-domain reset, synchronous to ``clk``, low
+``hclk``              in     1     AHB clock, 500 MHz, asynchronous to ``clk``
+``hresetn``           in     1     AHB reset, synchronous to ``hclk``, low
+``scan_en``           in     1     shift enable, also the test enable of the gates
+``scan_in``           in     11    chain inputs
+``scan_out``          out    11    chain outputs
+====================  =====  ====  ==================================================
+
+AHB-Lite slave, on the west edge, clocked by ``hclk``:
+
+====================  =====  ====  ==================================================
+port                  dir    bits  meaning
+====================  =====  ====  ==================================================
+``ahb_hsel``          in     1     slave select
+``ahb_haddr``         in     12    byte address
+``ahb_htrans``        in     2     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``        in     1     write
+``ahb_hsize``         in     3     transfer size, only 2 (word) is accepted
+``ahb_hwdata``        in     32    write data
+``ahb_hready``        in     1     the previous transfer has ended
+``ahb_hreadyout``     out    1     this slave's ready
+``ahb_hrdata``        out    32    read data
+``ahb_hresp``         out    1     0 OKAY, 1 ERROR
+====================  =====  ====  ==================================================
+
+Burst and protection signals are left to the fabric, since nothing reads them.
+
+Register map
+------------
+
+Word accesses only. Any other size, and any address not listed, ends with an
+ERROR response (two cycles, the first with ``ahb_hreadyout`` low). IDLE and BUSY
+transfers end OKAY with no wait state.
+
+========  ===========  ======  =========================================================
+address   name         access  content
+========  ===========  ======  =========================================================
+0x000     DATA0        RW      word bits 31:0
+0x004     DATA1        RW      word bits 63:32
+0x008     DATA2        RW      word bits 95:64
+0x00C     DATA3        RW      word bits 127:96
+0x010     COMMAND      RW      writing issues the command. 2:0 target, 7:4 copy mask
+                               (bit ``s`` for stream ``s``), 18:8 address. Reads return
+                               the last value written.
+0x014     STATUS       RW      0 BUSY (read only), 1 RESET_SEEN (write 1 to clear),
+                               2 TIMEOUT (write 1 to clear), 3 IN_RESET (read only)
+========  ===========  ======  =========================================================
+
+DATA and COMMAND have no reset. STATUS resets to ``RESET_SEEN`` = 1 and the
+other bits as the engine shows them. BUSY and IN_RESET are the engine's busy
+flag and the lookup domain's reset flag, as seen through two-flop synchronizers.
+RESET_SEEN is set by ``hresetn`` and by every lookup-domain reset, and TIMEOUT by
+the engine's timeout. Writing 1 to either bit clears it unless its cause is
+still present. The targets and the data bits that each uses are in the
+specification's section on table updates. Address bits above those that a
+target uses are ignored.
+
+Write and read transfers are zero-wait except:
+
+* a write of COMMAND, which is held until the engine captures the command (about
+  6 ``hclk`` cycles) and then ends OKAY;
+* a write of COMMAND while BUSY or IN_RESET is set, which ends with ERROR at once
+  and issues nothing;
+* a write of COMMAND during which the lookup domain enters reset, which ends with
+  ERROR;
+* any write while the acknowledge of the previous command is still high, which is
+  held until it falls (a few cycles).
+
+Partition ports
+---------------
+
+Every partition input and output is registered at its pin. Edges are given in
+the partition's own (R0) view.
+
+=====================  =====  ====  ===========  ===============================================
+port                   dir    bits  edge         meaning
+=====================  =====  ====  ===========  ===============================================
+``clk``                in     1     east, mid    gated lookup clock from the tap
+``srst_n``             in     1     east         synchronous reset, registered in the top
+``lk_in_valid``        in     1     east, north  a lookup enters
+``lk_in_key``          in     64    east, north  aligned key
+``lk_in_tag``          in     10    east, north  tag
+``lk_in_state``        in     2     east, north  0 done, 1 walk, 2 leaf, 3 as done
+``lk_in_index``        in     10    east, north  walk: level-1 record. leaf: leaf index
+``lk_in_pos``          in     7     east, north  walk: key position of level 1
+``lk_in_next_hop``     in     14    east, north  done: result. Otherwise the root fallback
+``lk_in_hit``          in     1     east, north  done: result. Otherwise fallback valid
+``lk_out_valid``       out    1     east, south  result valid
+``lk_out_hit``         out    1     east, south  hit
+``lk_out_next_hop``    out    14    east, south  next hop
+``lk_out_tag``         out    10    east, south  tag
+``chain_in``           in     81    south        write chain beat from the previous hop
+``chain_out``          out    81    south        beat to the next hop, mask shifted right
+``wr_pending``         out    1     south        a word is waiting to be written
+``scan_en``            in     1     south        shift enable
+``scan_in``            in     2     south        chain inputs
+``scan_out``           out    2     south        chain outputs
+=====================  =====  ====  ===========  ===============================================
+
+A lookup on ``lk_in_*`` at partition edge ``f`` (cycle 3's register in the top)
+is registered at ``f + 1`` and leaves on ``lk_out_*`` after edge ``f + 22``.
+
+Where requests meet
+-------------------
+
+The table below gives the outcome wherever two requests can meet on one word,
+one memory or one register, and says where the order is free. A lookup is
+*before* a command if its request is sampled before the command's write of
+COMMAND starts, and *after* it if its request is sampled once ``STATUS.BUSY``
+has been seen low after the command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a lookup and a write of a word that it reads
+     - A lookup before the command reads the old word and a lookup after it the
+       new one. In between, each lookup sees the whole old or the whole new
+       word, and which one is free. The copies of different streams are written
+       in different cycles, so two streams can disagree until BUSY falls.
+   * - two commands in a row
+     - Applied in issue order. The second is accepted only once BUSY is low,
+       which is 27 cycles after the last copy of the first word was written. A
+       COMMAND write while BUSY is set ends with ERROR and changes nothing.
+   * - a root write, then reuse of the level-1 words that it unlinked
+     - Every lookup that read the old root entry has finished its last read
+       before the next command can write anything, so it sees the old subtree
+       whole. Software must write the root entry first and reuse the words after
+       it.
+   * - a write while a stream requests in every cycle
+     - Not allowed. While BUSY is set each stream must leave one idle cycle in
+       every 128. If a copy is still pending 256 cycles after the capture,
+       STATUS.TIMEOUT is set, and the write lands at the first free cycle.
+   * - ``rst_n`` alone
+     - Lookups in flight are dropped with no result. A request in the first
+       cycle after release is accepted and answered 27 cycles later. A word in
+       progress may have reached some copies only. RESET_SEEN is set, IN_RESET
+       is high while the reset lasts, and a COMMAND in that time ends with ERROR.
+       The AHB side goes on working.
+   * - ``hresetn`` alone
+     - Lookups and a word that the engine has captured go on. A COMMAND that was
+       waiting for capture may or may not be applied, and software must write it
+       again. The payload registers keep their values. A transfer in the first
+       cycle after release is served. RESET_SEEN is set.
+   * - both resets together
+     - As each alone. After both are released, the first COMMAND is accepted
+       once IN_RESET has been seen low (a few ``hclk`` cycles).
+   * - a lookup in the first cycle after ``rst_n`` is released
+     - Accepted and answered from the tables as they stand.
+   * - a write of DATA or COMMAND while the previous acknowledge is high
+     - Held with wait states until it falls, then served.
