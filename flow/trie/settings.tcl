@@ -1,0 +1,55 @@
+# Trie partition layout settings
+
+# Kit
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Outline
+set target_utilization 53.0
+set utilization_tolerance 1.0
+set layout_growth 0.15
+set core_margin 0.27
+set aspect_target 1.53
+
+# Macro rows, columns and keep-outs
+set row_corridor 15.0
+set macro_halo 1.08
+set logic_channel_min 16.0
+set leaf_unit_pattern leaf
+
+# Pins
+set pin_layer_east M4
+set pin_layer_south M5
+set pin_corner_keepout 3.0
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# Taps
+set tap_distance 25
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M2-M5
+set top_routing_layer M5
+
+# Placement
+set place_density 0.60
+set max_fanout 24
+
+# Scan
+set scan_chains 2
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_skip {*_sync.stage1*}
+set scan_band_height 10.8
+set scan_enable_leaf_fanout 16
+set scan_enable_branch_fanout 8
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_branch_buffer BUFx8_ASAP7_75t_R

@@ -1,0 +1,45 @@
+# Witherite-LPM trie partition, placed four times in the top
+include = "signoff/lpm_trie.limits.toml"
+design = "designs/lpm_trie.json"
+
+[files]
+synth = "build/lpm_trie/synth/lpm_trie.v"
+def = "build/lpm_trie/final/lpm_trie.def"
+gds = "build/lpm_trie/final/lpm_trie.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_trie_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_trie_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# port budgets, derived in the specification from the top's stations and channel wires
+[[timing.port]]
+name = ["lk_in_*", "srst_n", "chain_in*", "scan_en", "scan_in*"]
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = ["lk_out_*", "chain_out*", "wr_pending", "scan_out*"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
