@@ -101,8 +101,8 @@ target uses are ignored.
 
 Write and read transfers are zero-wait except:
 
-* a write of COMMAND, which is held until the engine captures the command (about
-  6 ``hclk`` cycles) and then ends OKAY;
+* a write of COMMAND, which is held until the engine captures the command (three
+  to six ``hclk`` cycles) and then ends OKAY;
 * a write of COMMAND while BUSY or IN_RESET is set, which ends with ERROR at once
   and issues nothing;
 * a write of COMMAND during which the lookup domain enters reset, which ends with
@@ -178,7 +178,8 @@ has been seen low after the command.
        every 128. If a copy is still pending 256 cycles after the capture,
        STATUS.TIMEOUT is set, and the write lands at the first free cycle.
    * - ``rst_n`` alone
-     - Lookups in flight are dropped with no result. A request in the first
+     - Lookups in flight are dropped with no result, except one already in the
+       output register when the reset is first sampled. A request in the first
        cycle after release is accepted and answered 27 cycles later. A word in
        progress may have reached some copies only. RESET_SEEN is set, IN_RESET
        is high while the reset lasts, and a COMMAND in that time ends with ERROR.

@@ -168,10 +168,11 @@ by falling length and checks, for every position at which a key can leave the
 path, that the answer is the first or second of them. A set for which two steps
 do not suffice is rejected with the leaf and the position that fail.
 
-Per stream and family the tables hold at most 1,024 records a level, 512 leaves
-and 256 backtrack entries, and the compiler rejects a set that needs more. Two
-prefixes that share the first ten positions share one root entry and its
-fallback.
+Per stream, with both families sharing them, the tables hold at most 1,024
+records a level, 512 leaves and 256 backtrack entries, and the compiler rejects a
+set that needs more. Prefixes of length 10 or less live only in root fallbacks,
+and never need a leaf. A stride of 0 or above 8, and a node skip above 12, are
+reserved and must not be written.
 
 Pipeline
 --------
@@ -349,8 +350,10 @@ in the first cycle after release is accepted. It is registered once at the west
 edge, and each later stage is reset by a registered copy delayed so that the
 stage leaves reset no later than the first accepted request reaches it. Each
 partition receives its own ``srst_n`` from a top register, and registers it once
-at its pin. Every lookup in flight is cleared within four cycles of assertion,
-and no result is given for it. The reset also clears the engine and its pending
+at its pin. Every lookup in flight is cleared within four cycles of assertion.
+A result that is already in the output register when ``rst_n`` is first sampled
+low is still presented in that cycle, and no later result is given for a
+lookup accepted before the reset. The reset also clears the engine and its pending
 bits, the chain, each partition's staging and pending registers, and the
 handshake's ``clk`` side. Table contents are kept. A word whose write was in
 progress may have reached some copies and not others, and ``STATUS.RESET_SEEN``
