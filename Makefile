@@ -187,4 +187,6 @@ ci-flow-trie:
 
 # Top level
 
+include flow/top/top.mk
+
 # Tests

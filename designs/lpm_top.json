@@ -1,0 +1,44 @@
+{
+  "top": "lpm_top",
+  "files": [
+    "rtl/lpm_sync.sv",
+    "rtl/lpm_clock_gate.sv",
+    "rtl/lpm_sram_2048x39.sv",
+    "rtl/lpm_sram_256x128.sv",
+    "rtl/lpm_sram_256x32.sv",
+    "rtl/lpm_trie_level.sv",
+    "rtl/lpm_trie_leaf.sv",
+    "rtl/lpm_trie_backtrack.sv",
+    "rtl/lpm_trie_write.sv",
+    "rtl/lpm_trie.sv",
+    "rtl/lpm_stream_enable.sv",
+    "rtl/lpm_root_stage.sv",
+    "rtl/lpm_return_stage.sv",
+    "rtl/lpm_update_engine.sv",
+    "rtl/lpm_ahb_slave.sv",
+    "rtl/lpm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "lpm_tb",
+    "files": ["tb/lpm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lpm_model.py",
+  "macros": ["fakeram7_2048x39", "lpm_trie", "fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/lpm_top_func.sdc"]},
+  "goal": {"figure": "bench_lookups_per_cycle", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,34 @@
+# Top level power grid
+
+# Join every supply pin to its net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps in the channels, under the M8 and M9 mesh
+# The M9 straps are the top's supply pins, where the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_spacing \
+  -pitch $mesh_m8_pitch -offset $mesh_m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing $mesh_spacing \
+  -pitch $mesh_m9_pitch -offset $mesh_m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The default via arrays between M5 and M8 and between M8 and M9 break the
+# deck's cut spacing, so their cuts are spread out.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Drop the M5 straps onto the M4 supply pins of the root arrays
+define_pdn_grid -name roots -macro -cells $root_master -voltage_domains CORE
+add_pdn_connect -grid roots -layers {M4 M5}
+
+# Join the partitions' M5 supply pins to the mesh
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078

@@ -1,0 +1,64 @@
+# Top level layout settings
+
+# Kit
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# Blocks, found by master and by the stream number in the instance name
+set partition_master lpm_trie
+set partition_stream {u_trie(\d)}
+set root_master fakeram7_2048x39
+set root_stream {u_root(\d)}
+set stream_quadrant {0 NW 1 SW 2 SE 3 NE}
+
+# Outline
+set west_strip 8.0
+set partition_channel 6.0
+set root_channel 10.0
+set middle_channel 12.0
+set centre_gap 12.0
+set spine_end_min 16.0
+set channel_max 12.0
+set aspect_max 1.3
+set macro_halo 0.54
+
+# Pins
+set pin_layer_north M5
+set pin_layer_south M5
+set pin_layer_west M4
+set pin_pitch_west 0.48
+set pin_strap_clearance 0.1
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set mesh_m8_width 1.6
+set mesh_m8_pitch 10.8
+set mesh_m9_width 1.6
+set mesh_m9_pitch 8.0
+set mesh_spacing 1.0
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Taps
+set tap_distance 25
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M2-M7
+set top_routing_layer M7
+
+# Scan
+set synchronizer_first {*_sync.stage1*}
+set lookup_chains {8 9}
+set bus_chain 10
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.60
+set max_fanout 24

@@ -1,0 +1,107 @@
+# Witherite-LPM top level, with the four partitions as hardened blocks
+include = "signoff/lpm_top.limits.toml"
+design = "designs/lpm_top.json"
+patience = 3
+
+[files]
+synth = "build/lpm_top/synth/lpm_top.v"
+def = "build/lpm_top/final/lpm_top.def"
+gds = "build/lpm_top/final/lpm_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "lpm_trie"
+lef = "build/lpm_trie/views/lpm_trie.lef"
+gds = "build/lpm_trie/final/lpm_trie.gds"
+lib = { slow = "build/lpm_trie/views/lpm_trie_slow.lib", typical = "build/lpm_trie/views/lpm_trie_typical.lib", fast = "build/lpm_trie/views/lpm_trie_fast.lib" }
+
+# lookup-domain reset, launched on a clk edge like a request
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.375]
+
+# scan ports in functional mode, taken by the chip's scan multiplexer at the edge
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+# scan ports in shift, 40% of the shift period outside
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# functional ports keep their functional budgets in shift
+[[timing.port]]
+name = ["req*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["res*"]
+modes = ["shift"]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+# clock-domain crossings of the update path
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request*"]
+reason = "command request of the four-phase handshake into the lookup domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine.acknowledge*", "u_engine.busy*", "u_engine.timeout*", "engine_reset_n*"]
+reason = "acknowledge, busy, timeout and the lookup domain's reset flag into the AHB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.data_word*", "u_ahb.command_word*"]
+reason = "command payload, held stable from the request until the acknowledge is seen low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a single-transfer slave tells only IDLE or BUSY from NONSEQ or SEQ, which bit 1 alone gives"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
