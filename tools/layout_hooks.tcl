@@ -11,3 +11,11 @@ proc build_clock_trees {nets buffers root_buffer max_skew} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Hold nets to a range of layers, and a group of them to one length, in
+# routing. The router keeps nets with a non-default rule off the clock layer
+# range of set_routing_layers, so the top's H-tree needs set_net_routing.
+proc hold_net_layers {layers nets match_nets match} {
+  set_net_routing -layers $layers $nets
+  set_net_routing -layers $layers -match_length $match $match_nets
+}
