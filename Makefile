@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD := build
 PYTHON := python3
@@ -21,6 +22,7 @@ OTHER_THREADS := 4
 .PHONY: help
 help:
 	@echo "make synth-trie | floorplan-trie | place-trie | check-floorplan-trie | early-trie | ci-flow-trie"
+	@echo "make cts-trie | route-trie | finish-trie | views-trie | signoff-trie-layout"
 
 # ASAP7 kit, read in place
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -37,6 +39,8 @@ corner_libs = $(foreach vt,LVT RVT SLVT,\
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 
 # Cells that no step may add. The kit bars its smallest cells to ease routing.
 # DFFHQx4 and the other flops here have no scan twin, and clock gates come only
@@ -77,12 +81,13 @@ TRIE_MACRO_LEFS := $(TRIE_MACROS:%=$(KIT_LEF)/%.lef)
 TRIE_MACRO_LIBS := $(TRIE_MACROS:%=$(KIT_LIB)/%.lib)
 TRIE_KIT := $(TECH_LEF) $(CELL_LEFS) $(TRIE_MACRO_LEFS) $(SLOW_LIBS) $(TRIE_MACRO_LIBS)
 TRIE_SETUP := flow/trie/settings.tcl flow/trie/libraries.tcl flow/trie/constraints.tcl \
-  flow/trie/open.tcl $(TRIE_FUNC_SDC) $(SDC_HELPER) tools/tools.mk $(TRIE_KIT) "dont_use=$(DONT_USE)"
+  flow/trie/open.tcl $(TRIE_FUNC_SDC) $(SDC_HELPER) tools/tools.mk $(PNR_HOOKS) $(TRIE_KIT) "dont_use=$(DONT_USE)"
 
 # Environment of every layout stage
 TRIE_ENV = PLATFORM_DIR=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-  MACRO_LEFS="$(TRIE_MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(TRIE_MACRO_LIBS)" \
-  SDC=$(TRIE_FUNC_SDC) DONT_USE="$(DONT_USE)"
+  MACRO_LEFS="$(TRIE_MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  TYPICAL_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(TRIE_MACRO_LIBS)" SDC=$(TRIE_FUNC_SDC) DONT_USE="$(DONT_USE)" \
+  LAYOUT_HOOKS=$(PNR_HOOKS)
 
 .PHONY: synth-trie floorplan-trie place-trie check-floorplan-trie early-trie ci-flow-trie
 synth-trie: $(TRIE)/synth/lpm_trie.v
@@ -121,13 +126,13 @@ $(TRIE)/floorplan/lpm_trie.odb: $(TRIE)/floorplan/inputs.sha256
 	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/floorplan/floorplan.log)
 
 # Later layout stages, each from the database of the one before:
-# trie_stage NAME, PREVIOUS, SCRIPT, THREADS, FURTHER INPUTS
+# trie_stage NAME, PREVIOUS, SCRIPT, THREADS, FURTHER INPUTS, FURTHER ENVIRONMENT
 define trie_stage
 $(TRIE)/$(1)/inputs.sha256: $(TRIE)/$(2)/lpm_trie.odb FORCE
 	@$$(STAMP) $$@ $$< $(3) $(5) $$(TRIE_SETUP)
 
 $(TRIE)/$(1)/lpm_trie.odb: $(TRIE)/$(1)/inputs.sha256
-	$$(call stage,trie $(1),$(TRIE)/$(1)/$(1).log,env $$(TRIE_ENV) STAGE_IN=$(TRIE)/$(2)/lpm_trie.odb \
+	$$(call stage,trie $(1),$(TRIE)/$(1)/$(1).log,env $$(TRIE_ENV) $(6) STAGE_IN=$(TRIE)/$(2)/lpm_trie.odb \
 	  STAGE_ODB=$$@ STAGE_DEF=$$(@:.odb=.def) REPORTS=$(TRIE)/$(1) $$(call PNR_RUN,$(4)) $(3))
 	$$(call no_match,$$(PNR_NO_MATCH),$(TRIE)/$(1)/$(1).log)
 
@@ -159,7 +164,94 @@ early-trie: $(TRIE)/dplace/lpm_trie.def
 	@test -f signoff/lpm_trie.toml || { echo "signoff/lpm_trie.toml is missing"; exit 1; }
 	$(SIGNOFF) run signoff/lpm_trie.toml --early $<
 
-# Clock tree, routing and finishing of the partition follow from dplace/lpm_trie.odb
+# From the clock tree on, every stage times and repairs the slow and the fast
+# corner together, and the port budgets follow the tree
+TRIE_CTS_ENV := CORNERS="slow fast"
+TRIE_LATE_ENV := $(TRIE_CTS_ENV) CLOCK_TREE_BUILT=1
+TRIE_LATE_INPUTS = flow/trie/report_timing.tcl $(FAST_LIBS) corners=slow+fast clock_tree_built=1
+
+.PHONY: cts-trie route-trie finish-trie views-trie signoff-trie-layout
+cts-trie: $(TRIE)/cts/lpm_trie.odb
+route-trie: $(TRIE)/final/lpm_trie.odb $(TRIE)/groute/congestion.png $(TRIE)/final/lpm_trie.png
+finish-trie: $(TRIE)/final/lpm_trie.gds
+
+$(eval $(call trie_stage,cts,dplace,flow/trie/clock_tree.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_CTS_ENV)))
+$(eval $(call trie_stage,groute,cts,flow/trie/global_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
+$(eval $(call trie_stage,droute,groute,flow/trie/detail_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
+$(eval $(call trie_stage,final,droute,flow/trie/finish.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
+
+$(TRIE)/final/lpm_trie.v: $(TRIE)/final/lpm_trie.odb ;
+
+# Congestion picture of global routing. The layout tool draws none, so the
+# picture tool routes the same placement again on the same layers.
+$(TRIE)/groute/congestion.sha256: $(TRIE)/groute/lpm_trie.def FORCE
+	@$(STAMP) $@ $< flow/trie/congestion.tcl flow/trie/settings.tcl
+
+$(TRIE)/groute/congestion.png: $(TRIE)/groute/congestion.sha256
+	$(call stage,trie congestion picture,$(TRIE)/groute/congestion.log,env QT_QPA_PLATFORM=offscreen \
+	  $(TRIE_ENV) PICTURE_DEF=$(TRIE)/groute/lpm_trie.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/trie/congestion.tcl)
+	@grep -E 'GRT-9011' $(TRIE)/groute/groute.log
+
+# Picture of the finished layout
+$(TRIE)/final/picture.sha256: $(TRIE)/final/lpm_trie.def FORCE
+	@$(STAMP) $@ $< flow/trie/picture.tcl
+
+$(TRIE)/final/lpm_trie.png: $(TRIE)/final/picture.sha256
+	$(call stage,trie final picture,$(TRIE)/final/picture.log,env QT_QPA_PLATFORM=offscreen \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TRIE_MACRO_LEFS)" \
+	  PICTURE_DEF=$(TRIE)/final/lpm_trie.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/trie/picture.tcl)
+
+# GDS: the kit's cell layouts merged with the routed DEF, by the platform's layer
+# map. The SRAM models have no layout and stay empty cells.
+KIT_LAYERS := $(KIT)/KLayout/asap7.lyt
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON := $(PYTHON_EXE)
+
+$(TRIE)/final/gds.sha256: $(TRIE)/final/lpm_trie.def FORCE
+	@$(STAMP) $@ $< flow/gds.py $(KIT_LAYERS) $(KIT_GDS) $(TECH_LEF) $(CELL_LEFS) $(TRIE_MACRO_LEFS)
+
+$(TRIE)/final/lpm_trie.gds: $(TRIE)/final/gds.sha256
+	$(call stage,trie GDS,$(TRIE)/final/gds.log,$(KLAYOUT_PYTHON) flow/gds.py --top lpm_trie \
+	  --def $(TRIE)/final/lpm_trie.def --layers $(KIT_LAYERS) --lef $(TECH_LEF) $(CELL_LEFS) $(TRIE_MACRO_LEFS) \
+	  --gds $(KIT_GDS) --empty $(TRIE_MACROS) --out $@)
+	@cat $(TRIE)/final/gds.log
+
+# Views for the top: an abstract, and a timing view for each corner, each in a
+# session with that corner alone. The views' constraints drop set_driving_cell,
+# which would count the clock port's driver into every arc, and the case analysis
+# on scan_en, so that the views keep the scan arcs that the shift mode times.
+TRIE_VIEWS := $(TRIE)/views/lpm_trie.lef $(foreach corner,slow typical fast,$(TRIE)/views/lpm_trie_$(corner).lib)
+TRIE_VIEW_SDC := $(TRIE)/views/lpm_trie_views.sdc
+
+views-trie: $(TRIE_VIEWS)
+
+$(TRIE_VIEW_SDC): $(TRIE_FUNC_SDC)
+	@mkdir -p $(dir $@)
+	grep -v -E '^[[:space:]]*set_(driving_cell|case_analysis)' $< > $@
+
+$(TRIE)/views/inputs.sha256: $(TRIE)/final/lpm_trie.odb $(TRIE_VIEW_SDC) FORCE
+	@$(STAMP) $@ $< $(TRIE_VIEW_SDC) flow/trie/abstract.tcl flow/trie/timing_view.tcl $(TRIE_SETUP) \
+	  $(FAST_LIBS) $(TYPICAL_LIBS)
+
+$(TRIE)/views/lpm_trie.lef: $(TRIE)/views/inputs.sha256
+	$(call stage,trie abstract,$(TRIE)/views/abstract.log,env $(TRIE_ENV) STAGE_IN=$(TRIE)/final/lpm_trie.odb \
+	  VIEW=$@ $(call PNR_RUN,$(OTHER_THREADS)) flow/trie/abstract.tcl)
+
+$(TRIE)/views/lpm_trie_%.lib: $(TRIE)/views/inputs.sha256
+	$(call stage,trie $* timing view,$(TRIE)/views/$*.log,env $(TRIE_ENV) CORNERS=$* CLOCK_TREE_BUILT=1 \
+	  SDC=$(TRIE_VIEW_SDC) STAGE_IN=$(TRIE)/final/lpm_trie.odb VIEW=$@ \
+	  $(call PNR_RUN,$(OTHER_THREADS)) flow/trie/timing_view.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/views/$*.log)
+
+# Sign-off's timing, layout and deck checks on the finished partition
+SIGNOFF_TRIE_LAYOUT := $(BUILD)/signoff/lpm_trie.back
+
+signoff-trie-layout: $(TRIE)/final/lpm_trie.def $(TRIE)/final/lpm_trie.gds
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/lpm_trie.toml --only timing,layout,decks -j 8 --out $(SIGNOFF_TRIE_LAYOUT) \
+	  2>&1 | tee $(BUILD)/signoff/lpm_trie.back.log
 
 
 # Continuous integration: the partition flow through placement, with its checks
@@ -190,3 +282,5 @@ ci-flow-trie:
 include flow/top/top.mk
 
 # Tests
+
+include tests/tests.mk

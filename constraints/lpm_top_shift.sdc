@@ -73,3 +73,10 @@ set_false_path -hold -from [get_clocks clk] -to $status_first
 set payload [get_cells {u_ahb.data_word* u_ahb.command_word*}]
 set_max_delay 833 -ignore_clock_latency -from $payload -to [get_clocks clk]
 set_false_path -hold -from $payload -to [get_clocks clk]
+
+# Write chain between the partitions
+# Each partition passes a beat on with its copy mask shifted right, so the
+# mask's top bit leaves it as a constant 0 (chain_out[79]) and its timing view
+# has no arc to that pin. The next partition's chain_in[79] is held at that
+# value, which leaves no endpoint untimed.
+set_case_analysis 0 [get_pins {u_trie1/chain_in[79] u_trie2/chain_in[79] u_trie3/chain_in[79]}]

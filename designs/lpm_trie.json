@@ -10,8 +10,18 @@
     "rtl/lpm_trie.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
-  "reset": {"port": "srst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "srst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lpm_tb",
     "files": [
@@ -28,16 +38,45 @@
     ],
     "inc": [],
     "instance": "dut.u_trie0",
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=updates",
+      "+test=guard",
+      "+test=same_copy",
+      "+test=one_stream",
+      "+test=timeout",
+      "+test=withdraw",
+      "+test=sparse",
+      "+test=lookup_reset",
+      "+test=ahb_reset",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lpm_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lpm_trie_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lpm_trie_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -134,10 +134,14 @@ def main():
     tap_w, tap_h = sizes[settings["tap_cell"]]
     halo = float(settings["macro_halo"])
 
+    # The middle and east columns stand back to back. Their M4 obstructions are wide metal, so
+    # the gap between them must be at least the wide-metal spacing, or the router flags it.
+    gap = float(settings["macro_spacing"])
+
     def columns(width):
-        channel = (width - 3 * node_w - bt_w) / 2
+        channel = (width - 3 * node_w - bt_w - gap) / 2
         middle = snap_up(node_w + channel, site_width)
-        return 0.0, middle, snap_up(middle + node_w, site_width), snap_down(width - bt_w, site_width)
+        return 0.0, middle, snap_up(middle + node_w + gap, site_width), snap_down(width - bt_w, site_width)
 
     core_w = (final_std + macro_area) / target / core_h
     for _ in range(5):

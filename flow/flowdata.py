@@ -42,7 +42,7 @@ def parse_lef_pins(path, macro):
         text = handle.read()
     body = re.search(rf"^MACRO\s+{re.escape(macro)}\b(.*?)^END\s+{re.escape(macro)}\b", text, re.S | re.M).group(1)
     pins = {}
-    for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+    for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         if re.search(r"USE\s+(POWER|GROUND)", match.group(2)):
             continue
         rect = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", match.group(2))

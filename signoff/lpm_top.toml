@@ -1,5 +1,5 @@
 # Witherite-LPM top level, with the four partitions as hardened blocks
-include = "signoff/lpm_top.limits.toml"
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top.power.toml"]
 design = "designs/lpm_top.json"
 patience = 3
 

@@ -73,6 +73,7 @@ def main():
                     sources[net].append((strap_x, y + offset))
 
     with open(args.out, "w") as handle:
+        handle.write("# Written by flow/top/bumps.py from the top's floorplan (make power-sources-top)\n")
         handle.write(f"# Bump feed points on the M9 straps, {pad:g} um pads, {pitch:g} um apart on each rail\n")
         handle.write("[power.sources]\n")
         for net, points in sources.items():

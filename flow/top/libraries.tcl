@@ -9,7 +9,18 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read the slow corner, macros and the partition's timing view last
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Read the slow corner alone up to placement, and both corners from the clock
+# tree on. The macros and the partition's timing views come last in each.
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }

@@ -45,12 +45,16 @@ set mesh_spacing 1.0
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# Taps
+# Taps and fill
 set tap_distance 25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 
-# Routing
+# Routing. Clock nets that reach no register or macro, the H-tree's among
+# them, keep to M6 and M7.
 set signal_layers M2-M7
-set clock_layers M2-M7
+set clock_layers M6-M7
 set top_routing_layer M7
 
 # Scan
@@ -58,7 +62,32 @@ set synchronizer_first {*_sync.stage1*}
 set lookup_chains {8 9}
 set bus_chain 10
 set scan_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
 set max_fanout 24
+
+# H-tree, found by the gates' wrapper names and the blocks' masters
+set tap_gate {u_trie_gate(\d)}
+set stream_gate {u_stream_gate(\d)}
+set htree_buffer BUFx16f_ASAP7_75t_L
+set htree_rule htree_wide
+set htree_width 0.16
+set htree_nets {clock_trunk clock_bar clock_west_spine clock_east_spine}
+set htree_spines {clock_west_spine clock_east_spine}
+set htree_layers M6-M7
+set htree_match 2
+set htree_wire_layer M6
+set tap_spread_max 25
+
+# Clock trees below the centre tap and from hclk
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+set tree_wire_layer M5
+set tree_max_skew 30
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 10
+set balance_stages_max 10
+set partition_latency_estimate 150
+set hold_margin 5

@@ -10,15 +10,15 @@ TOP_MACRO_LIBS_KIT := $(KIT_LIB)/fakeram7_2048x39.lib
 # The top's own RTL: the design's files less those of the partition
 TOP_RTL = $(filter-out $(TRIE_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 
-# Partition views. Until the partition has its own abstract and timing view, a
-# provisional abstract of the planned size stands in, and synthesis keeps the
-# partition as a black box with the RTL's ports.
+# Partition views, built by the partition's own flow: its abstract, its slow
+# and fast timing views and its GDS
 TRIE_VIEW_LEF ?= $(TRIE)/views/lpm_trie.lef
 TRIE_VIEW_LIB ?= $(TRIE)/views/lpm_trie_slow.lib
-TOP_PROVISIONAL_SIZE := 120 183
-TOP_TRIE_LEF = $(if $(wildcard $(TRIE_VIEW_LEF)),$(TRIE_VIEW_LEF),$(TOP)/abstract/lpm_trie.lef)
-TOP_TRIE_LIB = $(wildcard $(TRIE_VIEW_LIB))
-TOP_TRIE_BOX = $(if $(TOP_TRIE_LIB),,$(TOP)/abstract/lpm_trie_box.sv)
+TRIE_VIEW_FAST_LIB ?= $(TRIE)/views/lpm_trie_fast.lib
+TRIE_VIEW_GDS ?= $(TRIE)/final/lpm_trie.gds
+TOP_TRIE_LEF = $(TRIE_VIEW_LEF)
+TOP_TRIE_LIB = $(TRIE_VIEW_LIB)
+TOP_TRIE_FAST_LIB = $(TRIE_VIEW_FAST_LIB)
 
 TOP_MACRO_LEFS = $(TOP_MACRO_LEFS_KIT) $(TOP_TRIE_LEF)
 TOP_MACRO_LIBS = $(TOP_MACRO_LIBS_KIT) $(TOP_TRIE_LIB)
@@ -30,28 +30,23 @@ TOP_ENV = PLATFORM_DIR=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   FUNC_SDC=$(TOP_FUNC_SDC) DONT_USE="$(DONT_USE)"
 
+# From the clock tree on, the fast corner is loaded too. The root array has a
+# typical view only, which stands in both corners.
+FAST_LIBS := $(call corner_libs,FF)
+TOP_FAST_MACRO_LIBS = $(TOP_MACRO_LIBS_KIT) $(TOP_TRIE_FAST_LIB)
+TOP_LATE_ENV = $(TOP_ENV) FAST_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS="$(TOP_FAST_MACRO_LIBS)" \
+  LAYOUT_HOOKS=$(PNR_HOOKS) GUIDES=$(TOP)/groute/lpm_top.guide
+TOP_LATE_SETUP = $(TOP_SETUP) flow/top/clock_arrival.tcl flow/top/report_clocks.tcl $(FAST_LIBS) $(TOP_FAST_MACRO_LIBS) \
+  $(PNR_HOOKS)
+
 .PHONY: synth-top floorplan-top place-top check-floorplan-top
 synth-top: $(TOP)/synth/lpm_top.v
 floorplan-top: $(TOP)/floorplan/lpm_top.odb $(TOP)/floorplan/power_sources.toml
 place-top: $(TOP)/dplace/lpm_top.odb $(TOP)/dplace/lpm_top.png
 
-# Provisional partition abstract and black box
-$(TOP)/abstract/inputs.sha256: FORCE
-	@$(STAMP) $@ rtl/lpm_trie.sv flow/trie/settings.tcl flow/top/partition_abstract.py flow/flowdata.py \
-	  "size=$(TOP_PROVISIONAL_SIZE)"
-
-$(TOP)/abstract/lpm_trie.lef: $(TOP)/abstract/inputs.sha256
-	$(call stage,top provisional partition abstract,$(TOP)/abstract/abstract.log,$(PYTHON) \
-	  flow/top/partition_abstract.py --rtl rtl/lpm_trie.sv --settings flow/trie/settings.tcl \
-	  --width $(word 1,$(TOP_PROVISIONAL_SIZE)) --height $(word 2,$(TOP_PROVISIONAL_SIZE)) \
-	  --out $@ --box $(TOP)/abstract/lpm_trie_box.sv)
-	@cat $(TOP)/abstract/abstract.log
-
-$(TOP)/abstract/lpm_trie_box.sv: $(TOP)/abstract/lpm_trie.lef ;
-
 # Synthesis at the slow corner, the partition kept as a block
-$(TOP)/synth/inputs.sha256: $(TOP_TRIE_BOX) FORCE
-	@$(STAMP) $@ $(TOP_DESIGN) $(TOP_RTL) $(TOP_TRIE_BOX) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+$(TOP)/synth/inputs.sha256: $(TOP_TRIE_LIB) $(TOP_TRIE_FAST_LIB) $(TOP_TRIE_LEF) FORCE
+	@$(STAMP) $@ $(TOP_DESIGN) $(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
 	  $(SLOW_LIBS) $(TOP_MACRO_LIBS) "dont_use=$(SYNTH_DONT_USE)"
 
 $(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha256
@@ -59,7 +54,7 @@ $(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha256
 	$(call stage,top synthesis,$(TOP)/synth/synth.log,env SYNTH_TOP=lpm_top SYNTH_OUT=$@ \
 	  SYNTH_REPORTS=$(TOP)/synth SYNTH_STAGES=$(TOP)/synth/stages SYNTH_THREADS=$(OTHER_THREADS) \
 	  SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  SYNTH_RTL="$(TOP_RTL) $(TOP_TRIE_BOX)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff $(SYNTH_RUN))
+	  SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff $(SYNTH_RUN))
 	$(call no_match,$(SYNTH_NO_MATCH),$(TOP)/synth/synth.log)
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TOP)/synth/synth.log
 
@@ -91,6 +86,19 @@ $(TOP)/floorplan/power_sources.toml: $(TOP)/floorplan/bumps.sha256
 	  --settings flow/top/settings.tcl --def $(TOP)/floorplan/lpm_top.def --out $@)
 	@cat $(TOP)/floorplan/bumps.log
 
+# Sign-off's drop analysis reads the bump points from a committed copy, which
+# must match the floorplan's own
+TOP_POWER_SOURCES := signoff/lpm_top.power.toml
+
+.PHONY: power-sources-top check-power-sources-top
+power-sources-top: $(TOP)/floorplan/power_sources.toml
+	cp $< $(TOP_POWER_SOURCES)
+
+check-power-sources-top: $(TOP)/floorplan/power_sources.toml
+	@if ! cmp -s $< $(TOP_POWER_SOURCES); then \
+	  echo "-- $(TOP_POWER_SOURCES) differs from the floorplan's bump points: run make power-sources-top"; exit 1; fi
+	@echo "-- $(TOP_POWER_SOURCES) matches the floorplan's bump points"
+
 # Later layout stages, each from the database of the one before:
 # top_stage NAME, PREVIOUS, SCRIPT, THREADS, FURTHER INPUTS
 define top_stage
@@ -109,6 +117,67 @@ $(eval $(call top_stage,scan,floorplan,flow/top/scan_swap.tcl,$(OTHER_THREADS),)
 $(eval $(call top_stage,gplace,scan,flow/top/global_place.tcl,$(LAYOUT_THREADS),flow/top/scan_stitch.tcl))
 $(eval $(call top_stage,dplace,gplace,flow/top/detail_place.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
 
+# Clock and routing stages, with both corners loaded
+define top_late_stage
+$(TOP)/$(1)/inputs.sha256: $(TOP)/$(2)/lpm_top.odb FORCE
+	@$$(STAMP) $$@ $$< $(3) $(5) $$(TOP_LATE_SETUP)
+
+$(TOP)/$(1)/lpm_top.odb: $(TOP)/$(1)/inputs.sha256
+	$$(call stage,top $(1),$(TOP)/$(1)/$(1).log,env $$(TOP_LATE_ENV) STAGE_IN=$(TOP)/$(2)/lpm_top.odb \
+	  STAGE_ODB=$$@ STAGE_DEF=$$(@:.odb=.def) REPORTS=$(TOP)/$(1) $$(call PNR_RUN,$(4)) $(3))
+	$$(call no_match,$$(PNR_NO_MATCH),$(TOP)/$(1)/$(1).log)
+
+$(TOP)/$(1)/lpm_top.def: $(TOP)/$(1)/lpm_top.odb ;
+endef
+
+$(eval $(call top_late_stage,htree,dplace,flow/top/htree.tcl,$(OTHER_THREADS),))
+$(eval $(call top_late_stage,cts,htree,flow/top/clock_tree.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
+$(eval $(call top_late_stage,groute,cts,flow/top/global_route.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
+$(eval $(call top_late_stage,droute,groute,flow/top/detail_route.tcl,$(LAYOUT_THREADS),\
+  flow/top/report_timing.tcl $(TOP)/groute/lpm_top.guide))
+$(eval $(call top_late_stage,final,droute,flow/top/finish.tcl,$(OTHER_THREADS),flow/top/report_timing.tcl))
+
+$(TOP)/final/lpm_top.v: $(TOP)/final/lpm_top.odb ;
+$(TOP)/groute/lpm_top.guide: $(TOP)/groute/lpm_top.odb ;
+
+# Congestion picture from the global route's guides
+$(TOP)/groute/congestion.sha256: $(TOP)/groute/lpm_top.guide FORCE
+	@$(STAMP) $@ $< $(TOP)/groute/lpm_top.def flow/top/congestion.py
+
+$(TOP)/groute/congestion.png: $(TOP)/groute/congestion.sha256
+	$(call stage,top congestion picture,$(TOP)/groute/congestion.log,$(PYTHON) flow/top/congestion.py \
+	  --guides $(TOP)/groute/lpm_top.guide --def $(TOP)/groute/lpm_top.def --out $@)
+	@cat $(TOP)/groute/congestion.log
+	@grep -E 'GRT-9038|^Total ' $(TOP)/groute/groute.log | tail -3
+
+# GDS: the routed DEF with the kit's cells and the partition's own GDS. The
+# root arrays have no layout and stay empty cells.
+$(TOP)/final/gds.sha256: $(TOP)/final/lpm_top.def $(TRIE_VIEW_GDS) FORCE
+	@$(STAMP) $@ $< flow/top/merge_gds.py $(KIT_LAYERS) $(KIT_GDS) $(TRIE_VIEW_GDS) $(TECH_LEF) $(CELL_LEFS) \
+	  $(TOP_MACRO_LEFS)
+
+$(TOP)/final/lpm_top.gds: $(TOP)/final/gds.sha256
+	$(call stage,top GDS,$(TOP)/final/gds.log,$(KLAYOUT_PYTHON) flow/top/merge_gds.py --top lpm_top \
+	  --def $(TOP)/final/lpm_top.def --layers $(KIT_LAYERS) --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  --cells $(KIT_GDS) --blocks lpm_trie=$(TRIE_VIEW_GDS) --empty $(basename $(notdir $(TOP_MACRO_LEFS_KIT))) --out $@)
+	@cat $(TOP)/final/gds.log
+
+# Picture of the finished top
+$(TOP)/final/picture.sha256: $(TOP)/final/lpm_top.def FORCE
+	@$(STAMP) $@ $< flow/top/picture.tcl
+
+$(TOP)/final/lpm_top.png: $(TOP)/final/picture.sha256
+	$(call stage,top final picture,$(TOP)/final/picture.log,env QT_QPA_PLATFORM=offscreen \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	  PICTURE_DEF=$(TOP)/final/lpm_top.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 \
+	  $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/picture.tcl)
+
+.PHONY: htree-top cts-top route-top finish-top
+htree-top: $(TOP)/htree/lpm_top.odb
+cts-top: $(TOP)/cts/lpm_top.odb
+route-top: $(TOP)/droute/lpm_top.odb $(TOP)/groute/congestion.png
+finish-top: $(TOP)/final/lpm_top.odb $(TOP)/final/lpm_top.gds $(TOP)/final/lpm_top.png
+
 # Placement picture
 $(TOP)/dplace/picture.sha256: $(TOP)/dplace/lpm_top.def FORCE
 	@$(STAMP) $@ $< flow/top/picture.tcl
@@ -124,3 +193,14 @@ $(TOP)/dplace/lpm_top.png: $(TOP)/dplace/picture.sha256
 check-floorplan-top: $(TOP)/dplace/lpm_top.def
 	$(PYTHON) flow/top/check_floorplan.py --settings flow/top/settings.tcl --plan $(TOP)/floorplan/plan.json \
 	  --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
+
+# Sign-off's timing and layout checks on the finished top. The deck checks
+# take most of a run at the top and come later.
+SIGNOFF_TOP_LAYOUT := $(BUILD)/signoff/lpm_top.back
+TOP_SIGNOFF_CONFIG ?= signoff/lpm_top.toml
+
+.PHONY: signoff-top-layout
+signoff-top-layout: $(TOP)/final/lpm_top.def $(TOP)/final/lpm_top.gds check-power-sources-top
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only timing,layout -j $(LAYOUT_THREADS) --out $(SIGNOFF_TOP_LAYOUT) \
+	  2>&1 | tee $(BUILD)/signoff/lpm_top.back.log

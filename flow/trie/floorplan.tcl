@@ -34,9 +34,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Close the strips between the macros and the die edge to M1 to M4. The macros
 # block those layers, so east-west wires must take the corridor, and a strip a
-# row or two high under a macro column would draw them in and overflow.
+# row or two high under a macro column would draw them in and overflow. Each
+# strip stops short of its macro, because a macro's end pin lies 0.048 um from
+# its edge and a wire on it needs the wide-metal spacing (0.072 um) from the strip.
 set die [[ord::get_db_block] getDieArea]
 set strip [ord::microns_to_dbu $logic_channel_min]
+set clearance [ord::microns_to_dbu $strip_clearance]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -44,16 +47,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   set box [$inst getBBox]
   set sides {}
   if {[$box yMin] - [$die yMin] <= $strip} {
-    lappend sides [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    lappend sides [list [$box xMin] [$die yMin] [$box xMax] [expr {[$box yMin] - $clearance}]]
   }
   if {[$die yMax] - [$box yMax] <= $strip} {
-    lappend sides [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    lappend sides [list [$box xMin] [expr {[$box yMax] + $clearance}] [$box xMax] [$die yMax]]
   }
   if {[$box xMin] - [$die xMin] <= $strip} {
-    lappend sides [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+    lappend sides [list [$die xMin] [$box yMin] [expr {[$box xMin] - $clearance}] [$box yMax]]
   }
   if {[$die xMax] - [$box xMax] <= $strip} {
-    lappend sides [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+    lappend sides [list [expr {[$box xMax] + $clearance}] [$box yMin] [$die xMax] [$box yMax]]
   }
   foreach side $sides {
     foreach layer {M1 M2 M3 M4} {

@@ -9,7 +9,15 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read the slow corner, macros last
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Read the cells of each corner, macros last. Stages before the clock tree time
+# the slow corner alone. The SRAM models have one view, which serves every corner.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
 }

@@ -146,7 +146,7 @@ while {[llength $loads] > $scan_enable_branch_fanout || $level == 0} {
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / $count)}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count)}]
     set name "scan_enable_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $cell $name]
+    set buffer [odb::dbInst_create $block $cell ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]

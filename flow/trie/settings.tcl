@@ -16,6 +16,8 @@ set aspect_target 1.53
 # Macro rows, columns and keep-outs
 set row_corridor 15.0
 set macro_halo 1.08
+set macro_spacing 0.072
+set strip_clearance 0.024
 set logic_channel_min 16.0
 set leaf_unit_pattern leaf
 
@@ -35,9 +37,9 @@ set strap_offset 0.3
 # Taps
 set tap_distance 25
 
-# Routing
+# Routing. Clock wires keep to M4 and M5, whose resistance the tree is priced at.
 set signal_layers M2-M5
-set clock_layers M2-M5
+set clock_layers M4-M5
 set top_routing_layer M5
 
 # Placement
@@ -53,3 +55,27 @@ set scan_enable_leaf_fanout 16
 set scan_enable_branch_fanout 8
 set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_branch_buffer BUFx8_ASAP7_75t_R
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_tap_offset 2.0
+set node_macro fakeram_256x128
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_branch_lead 95
+set sram_branch_per_um 1.0
+set sram_buffer_offset 2.0
+
+# Timing repair
+set setup_margin 5
+set hold_margin 5
+
+# Global routing. No layer keeps capacity back. The congestion map is hot only
+# at the macro pin edges and the corridor mouths, which an adjustment cannot
+# widen, and the route ends with no overflow.
+set route_adjustments {}
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

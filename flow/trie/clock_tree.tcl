@@ -1,0 +1,219 @@
+# Trie partition clock tree
+
+source flow/trie/open.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Price clock wires as the M5 trunks they will be, not at the platform's
+# average, which is well over twice the resistance
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macros off the clock net until the register tree stands. The builder
+# would give them a tree of their own, clocked apart from the registers that
+# drive their inputs.
+set macros {}
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macros [$iterm getInst]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $macros] macro clock pins set aside"
+
+# Find the two logic channels. The middle and east macro columns stand back to
+# back and close M1 to M4, so a clock wire from one channel to the other must go
+# round through the corridor, which the tree builder does not foresee. Each
+# channel therefore gets a tree of its own, from a tap at its mouth on the corridor.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set columns {}
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $node_macro} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend columns [$box xMin] [$box xMax]
+  if {[$box yMax] < $core_middle} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set edges [lsort -integer [dict keys $columns]]
+if {[llength $edges] != 3} {
+  error "clock: expected three macro columns in two rows, found columns at $edges"
+}
+set split [lindex $edges 2]
+set block_west [lindex $edges 1]
+set block_east [tcl::mathfunc::max {*}[dict get $columns $split]]
+set corridor_y [expr {($south_top + $north_bottom) / 2}]
+puts [format "clock: channels meet the corridor at x %.2f and %.2f um, y %.2f um" \
+  [expr {double($block_west) / $dbu}] [expr {double($block_east) / $dbu}] [expr {double($corridor_y) / $dbu}]]
+
+# Drive both taps from a root buffer beside the clock pin
+set port_net [$block findNet clk]
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [expr {double([$core xMax]) / $dbu - $clock_tap_offset}]
+set root_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+insert_buffer -buffer_cell $clock_root_buffer -net clk -location [list $root_x $root_y] \
+  -buffer_name clock_root -net_name clock_trunk
+set root [[lindex [$port_net getITerms] 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+
+# Move each register to the tap of its channel
+set taps {}
+foreach side {west east} x [list [expr {double($block_west) / $dbu - $clock_tap_offset}] \
+    [expr {double($block_east) / $dbu + $clock_tap_offset}]] {
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clock_tap_$side]
+  $tap setLocation [expr {round($x * $dbu)}] $corridor_y
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_$side]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $root_net
+  [$tap findITerm Y] connect $net
+  dict set taps $side $net
+}
+set counts {west 0 east 0}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [string match clock_tap_* [[$iterm getInst] getName]]} {
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  set side [expr {([$box xMin] + [$box xMax]) / 2 < $split ? "west" : "east"}]
+  $iterm disconnect
+  $iterm connect [dict get $taps $side]
+  dict incr counts $side
+}
+puts "clock: [dict get $counts west] registers on the west tap, [dict get $counts east] on the east tap"
+detailed_placement
+
+# Build the two register trees
+estimate_parasitics -placement
+build_clock_trees [dict values $taps] $clock_buffers $clock_root_buffer $clock_max_skew
+
+# Time with the tree from here on, and place the port budgets on its mean arrival
+set ::clock_tree_built 1
+source flow/trie/constraints.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Middle of the early and late clock arrival at a pin, in ps
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "clock: no rising clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# List the branch nets of the tree, those that drive only tree buffers, with the
+# place and slow-corner arrival of their driver
+set branches {}
+foreach net [$block getNets] {
+  set driver ""
+  set loads 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    incr loads
+    if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+      incr buffers
+    }
+  }
+  if {$driver eq "" || $loads == 0 || $buffers != $loads} {
+    continue
+  }
+  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  if {![sta::is_clock [sta::find_pin $pin]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend branches [list $net $x $y [clock_arrival $pin slow]]
+}
+if {![llength $branches]} {
+  error "clock: the tree has no branch nets to take the macro clocks from"
+}
+
+# Hang each macro on its own buffer from a branch of its channel's tree, near it
+# and about sram_branch_lead before the registers' mean. The macros' 50 ps of
+# hold then falls mostly within the lead instead of needing hold buffers, and
+# their inputs, which have over 200 ps of setup slack, pay for it.
+set mean [mean_clock_arrival clk slow]
+set target [expr {$mean - $sram_branch_lead}]
+foreach inst $macros {
+  set iterm [$inst findITerm clk]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach branch $branches {
+    lassign $branch net x y arrival
+    if {($x < $split) != ($px < $split)} {
+      continue
+    }
+    set distance [expr {double(abs($x - $px) + abs($y - $py)) / $dbu}]
+    set score [expr {abs($arrival - $target) + $sram_branch_per_um * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $arrival $distance]
+    }
+  }
+  lassign $best score net arrival distance
+  $iterm connect $net
+
+  # Put the buffer in the channel just outside the pin edge
+  set side [expr {[$inst getOrient] in {R0 MX} ? -1 : 1}]
+  set location [list [expr {double($px) / $dbu + $side * $sram_buffer_offset}] [expr {double($py) / $dbu}]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$inst getName]/clk] -location $location \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+  puts [format "clock: %s from %s (arrives %.1f ps, %.1f um away)" [$inst getName] [$net getName] $arrival $distance]
+}
+estimate_parasitics -placement
+
+# Repair setup, then hold, with both corners loaded
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report the tree and the macro leads at both corners
+estimate_parasitics -placement
+set handle [open $reports/clock.rpt w]
+foreach corner {slow fast} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend latencies [clock_arrival [get_full_name $pin] $corner]
+    }
+  }
+  set latencies [lsort -real $latencies]
+  set line [format "clock: %s corner, %d registers, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+    $corner [llength $latencies] [lindex $latencies 0] [lindex $latencies end] [mean_clock_arrival clk $corner] \
+    [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+  puts $line
+  puts $handle $line
+  foreach inst $macros {
+    set line [format "clock: %s corner, %s clock leads the mean by %.1f ps" $corner [$inst getName] \
+      [expr {[mean_clock_arrival clk $corner] - [clock_arrival [$inst getName]/clk $corner]}]]
+    puts $line
+    puts $handle $line
+  }
+  with_output_to_variable text {report_clock_skew -corner $corner -digits 1}
+  puts $text
+  puts $handle $text
+}
+close $handle
+source flow/trie/report_timing.tcl
+
+# Save the stage
+report_design_area
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
