@@ -97,7 +97,7 @@ bits       field       meaning
 29:26      stride      internal: ``k``, 1 to 8
 25:22      skip        internal: ``s``, 0 to 12
 21:10      guard       internal: the ``s`` skipped bits, left-aligned
-9:0        child      internal: record index at the next level
+9:0        child       internal: record index at the next level
 8:0        leaf        leaf pointer: leaf index
 =========  ==========  ===========================================================
 
@@ -392,3 +392,385 @@ chain 10 holds the ``hclk`` flops. ASAP7's scan flop has only an inverted
 output, so a chain may invert. In ``shift`` mode ``scan_en`` is 1 and every
 clock gate is open. The RTL drives the scan outputs low until the chains are
 stitched.
+
+Size
+----
+
+The first synthesis of each level gave far fewer cells than the plan's
+estimate of 20,000 per partition and 12,000 in the top, because the pipeline
+carries only the fields that a later stage reads and every table is in a
+macro. The planned size is corrected here, and nothing is padded.
+
+=============  ==============  ============  ==========  ======================
+level          cells planned   synthesized   flops       standard-cell area
+=============  ==============  ============  ==========  ======================
+``lpm_trie``   20,000          6,673         2,499       1,058 um2
+``lpm_top``    12,000          6,016         2,163       789 um2
+=============  ==============  ============  ==========  ======================
+
+With four partitions the subsystem has about 32,700 cells after synthesis and
+about 39,000 placed, with taps and end caps on top, against the 92,000 first
+estimated. The figures are from the first synthesis at the slow corner and
+move with the RTL until it is frozen.
+
+Partition floorplan
+-------------------
+
+The partition is a stack of two macro rows with a corridor between them. The
+six ``fakeram_256x128`` macros stand in three columns, the four node levels and
+the two leaf banks, and the two ``fakeram7_256x32`` backtrack macros stand one
+above the other against the east edge, which faces the spine in the top.
+``flow/floorplan.py`` derives the outline from the synthesized netlist and
+places every macro and pin by query, and ``flow/check_floorplan.py`` holds the
+placed partition to the result.
+
+The height is fixed by the macros, two rows of 84 um and a corridor of at least
+15 um. The width follows from the utilization target of 53% on the routed
+partition, counted as standard cells, taps and macros over the core:
+
+==========================================================  ==============
+item                                                        area
+==========================================================  ==============
+standard cells as synthesized                               1,057.9 um2
+scan flops (``SDFHx1`` is 1.35 um wide, ``DFFHQNx1`` 1.08)  182.2 um2
+growth from the scan netlist to the routed partition, 15%   186.0 um2
+taps and end caps                                           91.2 um2
+macros, six of 1,404.5 um2 and two of 351.1 um2             9,129.1 um2
+total                                                       10,646.4 um2
+==========================================================  ==============
+
+The core is therefore about 20,090 um2, or 109.6 um wide. The macros take 45%
+of the core, so an error of half in the growth figure moves the routed
+utilization by less than one point.
+
+Every macro pin lies on one long edge, so each column turns its pins to a
+logic channel. Each macro is flipped so that its clock, address and enable
+pins face the corridor and its read data faces the die edge. With read data at
+the corridor instead, global routing overflowed by 1,017 tracks against 24.
+
+==========  ======================  ======================  ================
+column      north row               south row               pins face
+==========  ======================  ======================  ================
+west        level 3 (R180)          level 4 (MY)            west channel
+middle      level 2 (MX)            leaf bank 0 (R0)        west channel
+east        level 1 (R180)          leaf bank 1 (MY)        east channel
+inner edge                          backtrack 1 and 2 (R0)  east channel
+==========  ======================  ======================  ================
+
+The macros block M1 to M4 and M5 runs only north and south, so every east-west
+wire crosses the columns in the corridor on M2 and M4. The corridor is about
+15.1 um high, which gives about 390 M2 and 310 M4 tracks. The strips between the
+macro columns and the die edge are closed to M1 to M4, because the router
+otherwise takes them as a shortcut and overflows them. Each macro has a
+1.08 um keep-out.
+
+=====================================  ============  =======================
+interface                              edge          place
+=====================================  ============  =======================
+``lk_in_*``                            east, M4      north half
+``clk``                                east, M4      mid height
+``srst_n``                             east, M4      just below ``clk``
+``lk_out_*``                           east, M4      corridor, south half
+``chain_*``, ``wr_pending``            south, M5     west channel
+``scan_en``, ``scan_*[0]``             south, M5     west channel
+``scan_*[1]``                          south, M5     east channel
+=====================================  ============  =======================
+
+The grid has M1 and M2 rails and M5 straps of 0.12 um at a 5.4 um pitch. The
+straps cross the macros' M4 supply pins and are the partition's supply pins.
+Taps stand at most 25 um apart along the rows.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered at its pin. Its partner register stands in
+the top station beside the partition, or for the write chain in the next
+partition along the chain. The budgets split the 833 ps cycle between the two
+sides and count from the mean clock arrival at the partition's registers, so
+the partition's own insertion delay does not move them.
+
+==============================================================  ==========  =========
+ports                                                           max         min
+==============================================================  ==========  =========
+``lk_in_*``, ``srst_n``, ``chain_in``, ``scan_en``, ``scan_in``  450 ps in   30 ps in
+``lk_out_*``, ``chain_out``, ``wr_pending``, ``scan_out``        450 ps out  0 ps out
+==============================================================  ==========  =========
+
+Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, and
+every output drives 4 fF. On an input the top's share is the offset of the
+station clock from the partition's mean arrival (50 ps, the tap spread and the
+derate on unshared branches), the station flop's clock to output (97 ps) and a
+repeater with 100 um of M4 (80 ps), 227 ps in all. A maximum of 450 ps leaves
+the top 223 ps for longer wires and leaves the partition
+833 - 450 - 25 - 42 = 316 ps from the pin to its input flop. On an output the
+partition keeps 833 - 450 - 25 = 358 ps from its clock to the pin. The longest
+hop outside is the write chain from ``u_trie1`` to ``u_trie2`` across the
+spine, about 250 um with two repeaters (180 ps), within its 450 ps. The minimum
+of 30 ps is the station flop's clock to output at the fast corner with the
+early derate, so the station clock must not run earlier than the partition's
+mean arrival.
+
+In functional mode ``scan_en`` is held low by case analysis, and it is timed in
+the shift mode at the shift clock. Its tree reaches every flop and clock gate,
+which takes over 400 ps at the slow corner and could not meet the functional
+cycle. The tester therefore changes ``scan_en`` only with the clocks stopped or
+in shift.
+
+Top floorplan
+-------------
+
+The top is a rectangle that holds the four partitions in its corners and the
+four root arrays in a vertical spine between them. Every channel follows from
+the data flow. Requests enter the north end of the spine and results leave its
+south end, each partition's lookup pins face the spine, and its write chain and
+scan pins face the middle channel that runs between the north and south
+partitions. ``flow/top/floorplan.py`` derives every place below from the sizes
+in the partition's abstract and the root array's LEF, so a new abstract moves
+the whole plan. Coordinates are in um from the die's south-west corner.
+
+The figures below were derived for a partition of 120 x 183 um. With the
+routed partition of 110.16 x 183.87 um the same script gives a die of
+292.086 x 379.62 um, whose aspect of 1.300 is just within the limit. Power
+figures rest on the fakeram models and are estimates.
+
+Outline
+~~~~~~~
+
+The width is the west strip, two partitions, two spine channels and the spine,
+and the spine is two root arrays with the channel that their pins face. The
+height is two partitions and the middle channel.
+
+=====================  =============================================  =========
+item                   derivation                                     figure
+=====================  =============================================  =========
+spine                  2 x 20.33 (root array) + 10 (pin channel)      50.66
+width                  8 + 2 x 120 + 2 x 6 + 50.66, on the site grid  310.662
+height                 2 x 183 + 12, 1,400 rows of 0.27               378.0
+aspect                 378 / 310.662                                  1.217
+=====================  =============================================  =========
+
+Where the partitions come out taller than planned, the script widens the west
+strip until the aspect is 1.3, and stops if that would take the strip past the
+widest channel (12 um). The placed partition of 110.16 x 183.87 um gives a die
+of 292.086 x 379.62 um with a west strip of 9.07 um, at an aspect of 1.300.
+
+Blocks
+~~~~~~
+
+Each block is found by its master and by the stream number in its instance
+name (``u_trie<s>``, ``u_root<s>.u_array.u_macro``). Stream ``s`` keeps its
+partition and its root array in one quadrant, so the paths between them stay
+on one side of the spine and one side of the middle channel.
+
+=======  ========  ======================  =====  ==========================  =====
+stream   quadrant  partition at            turn   root array at               turn
+=======  ========  ======================  =====  ==========================  =====
+0        NW        (8.016, 194.976)        R0     (134.000, 194.960)          R180
+1        SW        (8.016, 0.000)          MX     (134.000, 16.416)           MY
+2        SE        (190.632, 0.000)        R180   (164.330, 16.416)           R0
+3        NE        (190.632, 194.976)      MY     (164.330, 194.960)          MX
+=======  ========  ======================  =====  ==========================  =====
+
+The turns follow from the pins. A partition has its lookup pins on the east
+edge and its chain and scan pins on the south edge in its own view, so an east
+partition is mirrored in y and a south partition in x. A root array has all its
+pins on the west edge with the clock and address at the top, so the west array
+of each pair is mirrored in y and the north pair in x. All four clock and
+address pin groups then sit beside the centre gap, level with the middle
+channel, and each array's read data leaves at the end nearest its partition.
+
+Each origin is moved by less than one track so that the block's M4 pins lie on
+the top's M4 tracks and its M5 pins on the M5 tracks. Flush blocks move inwards
+only, and the root arrays move towards the centre gap.
+
+Channels
+~~~~~~~~
+
+=====================  ======  ===================================================
+channel                width   holds
+=====================  ======  ===================================================
+west strip             8.016   AHB, clock, reset and test pins and their logic
+middle channel         11.976  clock trunk, write chain hops, update engine
+spine channels         5.984   stations beside the partitions (cycles 3 and 26)
+root pin channels      10.000  address, data and enable wiring of the root arrays
+centre gap             11.944  H-tree centre and the root cluster tap
+=====================  ======  ===================================================
+
+The spine ends keep 16.44 um free at the north end, for the input registers
+(304 scan flops, about 111 um2 against 830 um2 of rows), and 16.42 um at the
+south end for the output registers. Rows cover every channel, with a halo of
+0.54 um at each block. Every row piece begins and ends with a tap cell, and the
+long rows of the middle channel get more every 25 um, which meets the kit's tap
+distance in the narrow channels too.
+
+Pins
+~~~~
+
+=================  =======  ======  =================================================
+interface          edge     layer   place
+=================  =======  ======  =================================================
+requests           north    M5      128.60 to 190.04, stream 0 westmost, 76 pins each
+results            south    M5      128.80 to 189.85, stream 0 westmost, 26 pins each
+``clk``            west     M4      188.988, at mid height
+AHB-Lite, hclk,    west     M4      189.95 to 231.71, 0.48 apart
+hresetn
+rst_n, scan        west     M4      176.99 to 188.03, 0.48 apart
+=================  =======  ======  =================================================
+
+The request and result pins stand between the inner edges of the partitions,
+over the spine ends, so that the input and output registers sit right below
+them. Each stream has a quarter of that span (about 15 um). Pins take only M5
+tracks that are at least 0.1 um clear of the top's M5 straps, at about 0.19 um
+(four tracks) apart. No signal pin lies above M7.
+
+Power grid
+~~~~~~~~~~
+
+The top carries all the current of the subsystem from M9 down to the
+partitions' M5 straps, and it has a drop budget of 2.0% per rail. M8 and M9
+carry only power.
+
+=========  ======  ========  =========  =======  ===================================================
+layer      width   spacing   pitch      offset   use
+=========  ======  ========  =========  =======  ===================================================
+M1, M2     0.018   rails     0.54       rows     follow the rows in every channel
+M5         0.12    0.072     5.4        2.7      channels and over the root arrays, not over partitions
+M8         1.6     1.0       10.8       4.1      mesh, one pair centred on the middle channel
+M9         1.6     1.0       8.0        2.0      mesh and the top's supply pins, where the bumps land
+=========  ======  ========  =========  =======  ===================================================
+
+The vias are M1 to M2 and M2 to M5 in the rows, M4 to M5 onto the root arrays'
+supply pins, M5 to M8 wherever an M8 strap crosses an M5 strap (the top's own in
+the channels and over the root arrays, and the partitions' supply pins), and M8
+to M9. The M5 to M8 stacks use a cut pitch of 0.078 um and the M8 to M9 arrays
+0.114 um, because the default arrays break the cut spacing rules. The M8 and M9
+straps are 1 um apart, which the wide-metal rule asks for at 1.6 um over the
+full die. Offsets are measured from the die's corner to the centre line of each
+pair's first strap.
+
+The load is an estimate. The macros take 192 mW (6, 2 and 8 mW per 256x128,
+256x32 and 2048x39), and the standard cells are taken at the same again until
+the power run gives them, so about 0.4 W, or 0.57 A per rail at 0.7 V.
+
+The bumps stand in rows 50 um apart, and along each row the two rails alternate
+every 25 um, so each rail has a bump every 50 um in both directions. The die
+takes 12 x 8 bumps, 48 on each rail, so one bump carries about 12 mA. A bump is
+modelled as a 16 um pad, that is as three feed points along each M9 strap of its
+rail under the pad (two straps a pad at 8 um pitch).
+``signoff/lpm_top.power.toml``, written by ``flow/top/bumps.py``, holds the
+336 VDD and 288 VSS points for the drop analysis.
+
+With M8 and M9 at 0.4 ohm a square, each rail's M9 straps form a sheet of
+0.4 x 8 / 1.6 = 2.0 ohm a square along y, and its M8 straps one of
+0.4 x 10.8 / 1.6 = 2.7 ohm a square along x. Between bumps 50 um apart, fed over
+a 16 um pad, such a mesh drops about 5 to 8 mV, that is 0.7 to 1.1% of 0.7 V.
+An M5 strap over a root array carries about 3 mA and is fed every 10.8 um, so
+it adds well under 0.1 mV. The top therefore keeps about half of its 2.0%
+budget in hand, which you can spend on narrower M8 straps if the top's signal
+routing needs M6 and M7 tracks over the partitions. Over the partitions the via
+stacks between M5 and M8 close about 30% of the M6 tracks (those under the M8
+straps) and about 7% of the M7 tracks (those over the partitions' straps).
+
+Scan chains
+~~~~~~~~~~~
+
+Every top flop except the first stage of the five synchronizers is swapped
+for its scan twin after the floorplan. After global placement the clk flops
+are split at their middle height into chain 8 (north, 992 flops) and chain 9
+(south, 992 flops), and the hclk flops form chain 10 (174 flops). Each chain
+starts at its scan input pin and takes the nearest flop not yet taken at each
+step. The scan input gets a buffer beside its pin, and the last flop drives the
+buffer that held the scan output low, whose tie cell is removed. The chains
+invert at every flop, because the scan flop has only an inverted output.
+
+Top clock structure
+-------------------
+
+``flow/top/htree.tcl`` builds the top's clock from the floorplan alone. It
+finds the ``clk`` port, the four partition clock pins, the eight clock gates
+(``u_trie_gate<s>`` at the partition taps and ``u_stream_gate<s>`` for each
+stream's top logic) and the root arrays' clock pins by query. The clock enters
+at mid height on the west edge, and the trunk runs east along the middle
+channel on M6 to the centre gap of the spine. From the centre a bar on M6 and
+two spines on M7 run over the root arrays to the four taps, where each tap gate
+stands in the spine channel beside its partition's clock pin. A fifth tap at
+the centre feeds the stream gates beside the root arrays' clock pins and the
+top's own tree. Buffers stand only in the middle channel and the centre gap.
+The wires of the H have a 0.16 um width rule, and the two spines are matched
+to within 2 um, so the four taps arrive together. The script stops if the
+branches differ by more than 2 um or the taps by more than 25 ps, and it
+reports the arrival at every tap at both corners.
+
+Below the centre tap, the top's registers and the stream gates' branches get
+a tree of their own. The top registers that talk to a partition (the cycle-3
+and cycle-26 stations, the chain origin and the ``wr_pending`` registers) are
+balanced to the partition's internal latency, which the script reads from the
+partition's slow timing view. ``hclk`` has its own tree from its west-edge
+pin.
+
+=======================================  ===================  ==========
+figure, routed and extracted             measured             target
+=======================================  ===================  ==========
+partition tap spread                     1.7 ps (FF 0.9 ps)   25 ps
+partition tap arrival, slow corner       158.6 to 160.3 ps    --
+top register arrival, slow corner        332.9 to 361.8 ps    --
+partition register arrival, slow corner  about 356 ps         --
+=======================================  ===================  ==========
+
+Partition clock tree
+--------------------
+
+The clock enters the partition on the east edge at mid height, level with the
+corridor. A root buffer beside the pin drives two tap buffers, one at the
+mouth of each logic channel on the corridor, and each tap drives a tree of
+its own within its channel. The middle and east macro columns stand back to
+back and close M1 to M4 over 34 um, so a clock wire from one channel to the
+other would have to go round through the corridor. The registers are split
+at the east column's west edge, 544 to the west tap and 1,955 to the east
+one. Both trees are built of ``BUFx12``-class LVT buffers, priced at M5's
+resistance, with 30 ps as the bound on skew, and their wires run on M4 and M5.
+
+Each SRAM clock pin has its own ``BUFx12_ASAP7_75t_L`` just outside its pin
+edge, fed from a branch of its channel's tree about 95 ps before the
+registers' mean arrival. The SRAMs therefore clock ahead of the registers
+that drive their inputs, and their 50 ps of hold falls within that lead
+instead of needing hold buffers. Their inputs have over 200 ps of setup slack
+to pay for it.
+
+=============================  ===============  ===============
+after the clock tree            slow corner      fast corner
+=============================  ===============  ===============
+register insertion delay        185 to 203 ps    120 to 131 ps
+register spread                 18.1 ps          10.9 ps
+SRAM clock lead                 20 to 46 ps      13 to 30 ps
+=============================  ===============  ===============
+
+On the routed partition, sign-off reads a mean register arrival of 182 ps at
+the slow corner, 24 ps of skew and a clock slew of 29 ps at the typical
+corner. The timing views give the clock tree delay that the top balances its
+stations to, from the partition's clock pin to its registers:
+
+=============  ================  ================
+view           shortest          longest
+=============  ================  ================
+slow           131 to 177 ps     189 to 235 ps
+typical        100 to 133 ps     145 to 179 ps
+fast           83 to 107 ps      121 to 146 ps
+=============  ================  ================
+
+Each range runs with the slew at the clock pin, from 0 to 320 ps. The
+shortest paths end at the SRAM clock pins, which lead the registers, and the
+derates of the constraints are included.
+
+Partition routing
+-----------------
+
+Signals route on M2 to M5 and the clock on M4 and M5. M1 holds only the
+cells' pins and rails. Global routing keeps no capacity back on any layer,
+and ends with no overflow. Its tightest place, where the east channel meets
+the corridor, asks for 117% of what detailed routing fills with ease, and
+0.7% of the die is above 100%. Detailed routing closes with no marker.
+
+The rows are filled with decap cells, then plain fill cells, before detailed
+routing, because the decap cells carry M1 shapes that the router must keep
+clear of. ASAP7 has no antenna rules.
