@@ -187,7 +187,7 @@ cycle    place                            work
 0        top, north end of spine          input register, free clock
 1        root array                       align the key, read the root array
 2        top, at root array outputs       root entry register
-3        top station beside the partition root decode, first stride, level-1 index
+3        station beside the partition     root decode, first stride, level-1 index
 4        partition input flops            registered partition inputs
 5-7      partition, level 1               node read, node register, extract and add
 8-10     partition, level 2               as level 1
@@ -196,7 +196,7 @@ cycle    place                            work
 17-19    partition, leaf                  leaf read, leaf register, compare and length
 20-22    partition, backtrack 1           read, register, length compare
 23-25    partition, backtrack 2           read, register, compare into the output flops
-26       top station beside the partition return station
+26       station beside the partition     return station
 27       top, south end of spine          output register
 =======  ===============================  =====================================================
 
