@@ -489,12 +489,12 @@ partition along the chain. The budgets split the 833 ps cycle between the two
 sides and count from the mean clock arrival at the partition's registers, so
 the partition's own insertion delay does not move them.
 
-==============================================================  ==========  =========
-ports                                                           max         min
-==============================================================  ==========  =========
-``lk_in_*``, ``srst_n``, ``chain_in``, ``scan_en``, ``scan_in``  450 ps in   30 ps in
-``lk_out_*``, ``chain_out``, ``wr_pending``, ``scan_out``        450 ps out  0 ps out
-==============================================================  ==========  =========
+==================================================================  ==========  ========
+ports                                                               max         min
+==================================================================  ==========  ========
+``lk_in_*``, ``srst_n``, ``chain_in``, ``scan_en``, ``scan_in``     450 ps in   30 ps in
+``lk_out_*``, ``chain_out``, ``wr_pending``, ``scan_out``           450 ps out  0 ps out
+==================================================================  ==========  ========
 
 Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, and
 every output drives 4 fF. On an input the top's share is the offset of the
