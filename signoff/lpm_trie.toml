@@ -23,6 +23,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# the root arrays of the top, which the bench around the partition holds
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
 # port budgets, derived in the specification from the top's stations and channel wires
 [[timing.port]]
 name = ["lk_in_*", "srst_n", "chain_in*", "scan_en", "scan_in*"]
