@@ -20,4 +20,4 @@ SYNTH_NO_MATCH := \[(SDC-002|TCL-001)\]
 PNR_NO_MATCH := \[WARNING STA-03[0-9][0-9]\].* not found|\[WARNING STA-0471\]
 
 # Four-state simulation of the bench: top, seed, file list, then plusargs
-SIM_RUN = $(SIM) sim -f $(3) --top $(1) --seed $(2)
+SIM_RUN = $(SIM) sim --timescale 1ns/1ps -f $(3) --top $(1) --seed $(2)
