@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["chain_out[79]"]
+reason = "the top bit of the copy mask is 0 once the mask has been shifted right for the next partition"
