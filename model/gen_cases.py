@@ -5,7 +5,8 @@ import sys
 from pathlib import Path
 
 from model.lpm_compiler import command_word, compile_tables, parse_prefix
-from model.lpm_model import TableError, field, lookup, reference_lookup, reference_table, replay
+from model.lpm_model import (TableError, blank_tables, field, key_bits, lookup, reference_lookup, reference_table,
+                             replay)
 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 MAX_PREFIXES = 2048
@@ -320,12 +321,301 @@ def r5_case(rng):
     }
 
 
+# Hand-made tables for the walk rules. Each case has a root entry of its own.
+# Some tables are inconsistent on purpose: a guard disagrees with the leaf
+# below it, so that the guard mismatch position alone decides the answer.
+# The expected answers therefore come from the model's walk. The records
+# from 1000 up, and the first 16 of level 4, are kept for the wrap case.
+LEVEL_SLOTS = 1000
+
+
+def internal_record(stride, skip, guard, child):
+    return (1 << 30) | (stride << 26) | (skip << 22) | (guard << 10) | child
+
+
+# Take the guard from the key, flip the bits given, and invert every bit
+# beyond the skip, since those are never compared
+def guard_bits(aligned, position, skip, flips):
+    guard = 0
+    for offset in range(12):
+        bit = key_bits(aligned, position + offset, 1)
+        if offset >= skip or offset in flips:
+            bit ^= 1
+        guard = (guard << 1) | bit
+    return guard
+
+
+class HandTables:
+    def __init__(self, rng):
+        self.rng = rng
+        self.tables = blank_tables()
+        self.free = [0] * 4
+        self.leaf_count = 0
+        self.entry_count = 0
+        self.hops = set()
+        self.keys = []
+
+    def hop(self):
+        while True:
+            hop = self.rng.randrange(1, 1 << 14)
+            if hop not in self.hops:
+                self.hops.add(hop)
+                return hop
+
+    def root_free(self, family, aligned):
+        return self.tables['root'][(family << 10) | (aligned >> 54)] is None
+
+    def key(self, family):
+        while True:
+            aligned = self.rng.getrandbits(64)
+            if family == 0:
+                aligned &= 0xFFFFFFFF << 32
+            if self.root_free(family, aligned):
+                return aligned
+
+    def expect(self, family, aligned, answer):
+        self.keys.append((family, aligned, answer))
+
+    # Write a root entry with a fallback, or without one in a fifth of them
+    def root(self, family, aligned, entry):
+        if self.rng.random() < 0.2:
+            fallback = (0, 0)
+        else:
+            fallback = (1, self.hop())
+            entry |= (1 << 36) | (fallback[1] << 22)
+        self.tables['root'][(family << 10) | (aligned >> 54)] = entry
+        return fallback
+
+    def root_node(self, family, aligned, stride, skip, child):
+        noise = self.rng.getrandbits(4) << 10
+        return self.root(family, aligned, (2 << 37) | (stride << 18) | (skip << 14) | noise | child)
+
+    def root_leaf(self, family, aligned, leaf):
+        return self.root(family, aligned, (3 << 37) | (self.rng.getrandbits(13) << 9) | leaf)
+
+    def root_terminal(self, family, aligned):
+        return self.root(family, aligned, (self.rng.choice((0, 1)) << 37) | self.rng.getrandbits(22))
+
+    def record(self, level, index, value):
+        words = self.tables['nodes'][level]
+        shift = 32 * (index % 4)
+        words[index // 4] = ((words[index // 4] or 0) & ~(0xFFFFFFFF << shift)) | (value << shift)
+
+    # Fill a new block with empty records whose other bits are noise
+    def block(self, level, size):
+        start = self.free[level]
+        self.free[level] += size
+        if self.free[level] > LEVEL_SLOTS:
+            raise SystemExit(f'walk: level {level + 1} is full')
+        for index in range(start, start + size):
+            self.record(level, index, self.empty_record())
+        return start
+
+    def empty_record(self):
+        return (self.rng.choice((0, 3)) << 30) | self.rng.getrandbits(30)
+
+    def pointer(self, leaf, noise=None):
+        if noise is None:
+            noise = self.rng.getrandbits(21)
+        return (2 << 30) | (noise << 9) | leaf
+
+    # Place leaves in the two banks in turn
+    def leaf(self, prefix, length, hop, backtrack=None):
+        number = self.leaf_count
+        self.leaf_count += 1
+        index = (number % 2) * 256 + number // 2
+        word = prefix | (length << 64) | (hop << 71) | (self.rng.getrandbits(34) << 94)
+        if backtrack is None:
+            word |= self.rng.getrandbits(8) << 86
+        else:
+            word |= (1 << 85) | (backtrack << 86)
+        self.tables['leaves'][index >> 8][index & 0xFF] = word
+        return index
+
+    def entry(self, length, hop, following=None):
+        index = self.entry_count
+        self.entry_count += 1
+        word = length | (hop << 7) | (self.rng.getrandbits(2) << 30)
+        if following is None:
+            word |= self.rng.getrandbits(8) << 22
+        else:
+            word |= (1 << 21) | (following << 22)
+        self.tables['backtrack'][index] = word
+        return index
+
+    # Walk from a root node of stride 1 through one internal record per plan
+    # step (skip, stride, guard flips), and end in the given record
+    def walk(self, family, aligned, plan, last):
+        child = self.block(0, 2)
+        fallback = self.root_node(family, aligned, 1, 0, child)
+        index = child + key_bits(aligned, 10, 1)
+        position = 11
+        for level, (skip, stride, flips) in enumerate(plan):
+            child = self.block(level + 1, 1 << stride)
+            guard = guard_bits(aligned, position, skip, flips)
+            self.record(level, index, internal_record(stride, skip, guard, child))
+            index = child + key_bits(aligned, position + skip, stride)
+            position += skip + stride
+        self.record(len(plan), index, last)
+        return fallback
+
+    def commands(self):
+        commands = [(command_word(6, index), entry) for index, entry in enumerate(self.tables['backtrack'])
+                    if entry is not None]
+        for bank in (0, 1):
+            commands += [(command_word(4 + bank, address), word)
+                         for address, word in enumerate(self.tables['leaves'][bank]) if word is not None]
+        for level in (3, 2, 1, 0):
+            commands += [(command_word(level, address), word)
+                         for address, word in enumerate(self.tables['nodes'][level]) if word is not None]
+        commands += [(command_word(7, address), entry) for address, entry in enumerate(self.tables['root'])
+                     if entry is not None]
+        return commands
+
+
+def plan_positions(plan):
+    positions = [11]
+    for skip, stride, _ in plan:
+        positions.append(positions[-1] + skip + stride)
+    return positions
+
+
+def make_walk(rng):
+    hand = HandTables(rng)
+
+    # index wrap at level 4 and key positions past 63, which read as 0
+    wrap_key = 0x0000000000000003
+    hand.free[3] = 16
+    hand.root(1, wrap_key, (2 << 37) | (8 << 18) | (12 << 14) | 1023)
+    hand.record(0, 1023, internal_record(8, 12, 0, 1020))
+    hand.record(1, 1020, internal_record(8, 4, guard_bits(wrap_key, 50, 4, ()), 1010))
+    hand.record(2, 1010, internal_record(4, 0, guard_bits(wrap_key, 62, 0, ()), 1022))
+    wrap_hop = hand.hop()
+    hand.record(3, 10, hand.pointer(hand.leaf(wrap_key, 64, wrap_hop)))
+    hand.expect(1, wrap_key, (1, wrap_hop))
+
+    # one backtrack entry for every common-prefix length, each pointing to the next shorter
+    chain = []
+    chain_hops = []
+    for length in range(65):
+        chain_hops.append(hand.hop())
+        chain.append(hand.entry(length, chain_hops[-1], chain[-1] if chain else None))
+
+    # a guard mismatch limits the common prefix, at every level and guard offset
+    for level in range(3):
+        for offset in range(12):
+            aligned = hand.key(1)
+            plan = [(0, 1, ())] * level + [(12, 1, (offset,))]
+            mismatch = plan_positions(plan)[level] + offset
+            leaf = hand.leaf(aligned, 64, hand.hop(), chain[mismatch + 1])
+            hand.walk(1, aligned, plan, hand.pointer(leaf))
+            hand.expect(1, aligned, (1, chain_hops[mismatch]))
+            hand.expect(1, aligned ^ 1, (1, chain_hops[mismatch]))
+
+    # the first mismatch stands, and later ones change nothing
+    for plan in ([(6, 1, (4,)), (6, 1, (1,)), (6, 1, (0,))], [(6, 1, ()), (6, 1, (3,)), (6, 1, (0,))]):
+        aligned = hand.key(1)
+        positions = plan_positions(plan)
+        mismatch = min(positions[level] + min(flips) for level, (_, _, flips) in enumerate(plan) if flips)
+        leaf = hand.leaf(aligned, 64, hand.hop(), chain[mismatch + 1])
+        hand.walk(1, aligned, plan, hand.pointer(leaf))
+        hand.expect(1, aligned, (1, chain_hops[mismatch]))
+
+    # guard bits beyond the skip are not compared
+    for level in range(3):
+        for skip in (0, 3, 6, 9, 11):
+            aligned = hand.key(1)
+            hop = hand.hop()
+            leaf = hand.leaf(aligned, 64, hop)
+            hand.walk(1, aligned, [(0, 1, ())] * level + [(skip, 2, ())], hand.pointer(leaf))
+            hand.expect(1, aligned, (1, hop))
+
+    # reserved bits of a leaf pointer are ignored, here a skip of 12 over
+    # inverted key bits, and each way of ending a walk early at every level
+    for level in range(4):
+        plan = [(0, 1, ())] * level
+        position = plan_positions(plan)[level]
+        aligned = hand.key(1)
+        hop = hand.hop()
+        noise = (hand.rng.getrandbits(4) << 17) | (12 << 13) | (guard_bits(aligned, position, 0, ()) << 1)
+        hand.walk(1, aligned, plan, hand.pointer(hand.leaf(aligned, 64, hop), noise))
+        hand.expect(1, aligned, (1, hop))
+        for kind in (0, 3):
+            aligned = hand.key(1)
+            fallback = hand.walk(1, aligned, plan, (kind << 30) | hand.rng.getrandbits(30))
+            hand.expect(1, aligned, fallback)
+
+    # an internal record at level 4 counts as empty
+    aligned = hand.key(1)
+    fallback = hand.walk(1, aligned, [(0, 1, ())] * 3, internal_record(2, 3, 0xABC, 77))
+    hand.expect(1, aligned, fallback)
+
+    # reserved bits of terminal and leaf root entries are ignored
+    for family in (0, 1):
+        aligned = hand.key(family)
+        hand.expect(family, aligned, hand.root_terminal(family, aligned))
+        aligned = hand.key(family)
+        hop = hand.hop()
+        hand.root_leaf(family, aligned, hand.leaf(aligned, 64 if family else 32, hop))
+        hand.expect(family, aligned, (1, hop))
+
+    # the common-prefix length at every position where the key leaves the leaf
+    for family, width in ((1, 64), (0, 32)):
+        for position in range(width):
+            while True:
+                prefix = hand.key(family)
+                aligned = prefix ^ (1 << (63 - position))
+                if hand.root_free(family, aligned):
+                    break
+            hop = hand.hop()
+            hand.root_leaf(family, aligned, hand.leaf(prefix, width, hop, chain[position + 1]))
+            hand.expect(family, aligned, (1, chain_hops[position]))
+            if position >= 10:
+                hand.expect(family, prefix, (1, hop))
+    return hand
+
+
+def key_lines(keys):
+    if len(keys) > MAX_PREFIXES:
+        raise SystemExit(f'{len(keys)} keys, the file holds {MAX_PREFIXES}')
+    lines = [f'{(1 << 95) | (family << 94) | (hit << 93) | (hop << 73) | key:024x}' for family, key, (hit, hop) in keys]
+    return lines + ['0' * 24]
+
+
+# Check every key of the hand-made tables against the answer that its case intends
+def walk_case(rng):
+    hand = make_walk(rng)
+    commands = hand.commands()
+    tables = replay(commands)
+    if tables != hand.tables:
+        raise SystemExit('walk: replaying the commands does not give the tables')
+    keys = []
+    counts = {}
+    for family, aligned, answer in hand.keys:
+        key = port_key(rng, family, aligned)
+        trace = {}
+        try:
+            result = lookup(tables, family, key[1], trace)
+        except TableError as error:
+            raise SystemExit(f'walk: key {aligned:016x} reads an unwritten word ({error})')
+        if result != answer:
+            raise SystemExit(f'walk: key {aligned:016x} walks to {result}, its case intends {answer}')
+        keys.append((family, key[1], result))
+        for event in (trace['source'], 'guard mismatch' if trace['mismatch'] < 64 else None):
+            counts[event] = counts.get(event, 0) + 1
+    counts.pop(None, None)
+    summary = ', '.join(f'{event} {count}' for event, count in sorted(counts.items()))
+    print(f'walk: {len(commands)} commands, {len(keys)} keys give the intended answers ({summary})')
+    return {'walk.load.hex': load_lines(commands), 'walk.keys.hex': key_lines(keys)}
+
+
 def build_cases():
     files = {}
     files.update(plain_case('base', make_base(random.Random(1)), random.Random(101)))
     files.update(plain_case('r1', make_r1(random.Random(2)), random.Random(102)))
     files.update(plain_case('large', make_large(random.Random(3)), random.Random(103)))
     files.update(r5_case(random.Random(5)))
+    files.update(walk_case(random.Random(6)))
     return files
 
 

@@ -55,6 +55,9 @@ module lpm_tb;
     bit        family;
     bit [63:0] key;
     bit [15:0] probe;
+    bit        directed;
+    bit        hit;
+    bit [13:0] hop;
   } probe_t;
 
   typedef struct packed {
@@ -66,6 +69,9 @@ module lpm_tb;
     bit [31:0] request_cycle;
     bit [31:0] due_cycle;
     bit [15:0] probe;
+    bit        directed;
+    bit        hit;
+    bit [13:0] hop;
   } expect_t;
 
   function automatic bit [63:0] prefix_mask(int length);
@@ -602,6 +608,8 @@ module lpm_tb;
   int     sparse_min = 40;
   int     sparse_max = 400;
   probe_t probe_queue [STREAMS][$];
+  probe_t key_pool [STREAMS][$];
+  probe_t directed_keys [$];
 
   int focus [$];
   int focus_percent = 0;
@@ -626,7 +634,7 @@ module lpm_tb;
   end
 
   function automatic probe_t key_from_prefix(int set, int index, int variant);
-    probe_t    result;
+    probe_t    result = '0;
     int        length = pfx_length[set][index];
     bit [63:0] aligned = pfx_bits[set][index];
     bit [63:0] tail = traffic_word() & ~prefix_mask(length);
@@ -651,7 +659,7 @@ module lpm_tb;
   endfunction
 
   function automatic probe_t root_key(int root);
-    probe_t    result;
+    probe_t    result = '0;
     bit [63:0] aligned = {root[9:0], 54'(traffic_word())};
     bit [31:0] upper = 32'(traffic_word());
     result.family = root[10];
@@ -680,7 +688,7 @@ module lpm_tb;
   function automatic probe_t generate_key();
     int     choice = traffic_below(100);
     int     set = (key_sets == 3) ? traffic_below(2) : 0;
-    probe_t result;
+    probe_t result = '0;
 
     if (focus.size() > 0 && choice < focus_percent)
       return item_key(focus[traffic_below(focus.size())], 1'b0);
@@ -724,6 +732,17 @@ module lpm_tb;
 
   function automatic void check_result(int stream, expect_t entry);
     bit [1:0] matched = 2'd0;
+
+    // answers of hand-made tables come with the key
+    if (entry.directed) begin
+      if (res_tag[stream] !== entry.tag || res_hit[stream] !== entry.hit || res_next_hop[stream] !== entry.hop)
+        fail($sformatf("stream %0d tag 0x%03h family %0d key 0x%016h requested in cycle %0d: expected hit %0d hop 0x%04h tag 0x%03h from the walk, seen hit %b hop 0x%04h tag 0x%03h",
+                       stream, entry.tag, entry.family, entry.key, entry.request_cycle, entry.hit, entry.hop, entry.tag,
+                       res_hit[stream], res_next_hop[stream], res_tag[stream]));
+      else
+        results_checked++;
+      return;
+    end
 
     reference_candidates(stream, entry.family, entry.key, entry.request_cycle);
     for (int n = 0; n < cand_count; n++)
@@ -824,6 +843,8 @@ module lpm_tb;
       // build turns an if-else of two assignments into one conditional
       // expression, and a pop in it would run in every cycle.
       request = generate_key();
+      if (key_pool[s].size() > 0)
+        request = key_pool[s][traffic_below(key_pool[s].size())];
       if (valid && !reset_next && probe_queue[s].size() > 0) begin
         request = probe_queue[s][0];
         probe_queue[s].delete(0);
@@ -838,7 +859,8 @@ module lpm_tb;
         if (pending[s][slot].active)
           fail($sformatf("stream %0d: scoreboard slot %0d still busy", s, slot));
         pending[s][slot] = '{active: 1'b1, optional: 1'b0, family: request.family, key: request.key, tag: tag,
-                             request_cycle: next_edge, due_cycle: next_edge + LATENCY, probe: request.probe};
+                             request_cycle: next_edge, due_cycle: next_edge + LATENCY, probe: request.probe,
+                             directed: request.directed, hit: request.hit, hop: request.hop};
         outstanding++;
         requests_sent++;
       end
@@ -1312,6 +1334,38 @@ module lpm_tb;
                    name, pfx_count[0], leaf_candidates.size(), root_candidates.size()));
   endtask
 
+  // Load hand-made tables and the answers that the model's walk gives for them
+  task automatic serve_load_directed(input string name);
+    string     path = {"tests/cases/", name, ".keys.hex"};
+    bit [31:0] status;
+
+    read_load(name);
+    note($sformatf("load %s: %0d commands", name, load_count));
+    for (int n = 0; n < load_count; n++) begin
+      bit [191:0] line = load_lines[n];
+      write_word(line[130:128], line[146:136], line[135:132], line[127:0], 1'b0);
+    end
+    wait_idle(status);
+
+    // read the keys and their answers
+    for (int i = 0; i <= MAX_PREFIXES; i++)
+      prefix_lines[i] = '0;
+    $readmemh(path, prefix_lines);
+    directed_keys.delete();
+    for (int i = 0; i < MAX_PREFIXES && prefix_lines[i][95]; i++) begin
+      probe_t request = '0;
+      request.family = prefix_lines[i][94];
+      request.key = prefix_lines[i][63:0];
+      request.directed = 1'b1;
+      request.hit = prefix_lines[i][93];
+      request.hop = prefix_lines[i][86:73];
+      directed_keys.push_back(request);
+    end
+    if (directed_keys.size() == 0)
+      fail_stop($sformatf("%s holds no key", path));
+    note($sformatf("loaded %s: %0d keys with answers", name, directed_keys.size()));
+  endtask
+
   // edits with their expected answers
 
   function automatic bit [13:0] other_hop(bit [13:0] hop);
@@ -1638,6 +1692,7 @@ module lpm_tb;
   localparam int OP_DISTURBED_EDIT = 3;
   localparam int OP_CHECK_RESET_SEEN = 4;
   localparam int OP_LOAD_CASE = 5;
+  localparam int OP_LOAD_DIRECTED = 6;
 
   int    table_op = OP_EDIT_ITEM;
   int    table_requested = 0;
@@ -1664,6 +1719,7 @@ module lpm_tb;
         OP_DISTURBED_EDIT: serve_disturbed_edit(table_item, table_mask, table_rst_delay, table_rst_length,
                                                 table_hreset_delay, table_hreset_length, table_first_access);
         OP_LOAD_CASE: serve_load_case(table_where);
+        OP_LOAD_DIRECTED: serve_load_directed(table_where);
         default: serve_check_reset_seen(table_where);
       endcase
       table_served = table_requested;
@@ -1712,6 +1768,11 @@ module lpm_tb;
   task automatic load_case(input string name);
     table_where = name;
     table_call(OP_LOAD_CASE);
+  endtask
+
+  task automatic load_directed(input string name);
+    table_where = name;
+    table_call(OP_LOAD_DIRECTED);
   endtask
 
   task automatic check_reset_seen(input string where);
@@ -1798,6 +1859,15 @@ module lpm_tb;
     note("guard: random traffic on the r1 table");
     set_traffic(MODE_RULE);
     run_cycles(500);
+
+    // The walk tables replace root entries of r1, so its traffic ends first.
+    drain();
+    load_directed("walk");
+    note("guard: every key of the walk tables on every stream");
+    for (int s = 0; s < STREAMS; s++)
+      foreach (directed_keys[k])
+        probe_queue[s].push_back(directed_keys[(k + s * 37) % directed_keys.size()]);
+    drain_probes();
   endtask
 
   task automatic test_same_copy();
@@ -1928,8 +1998,6 @@ module lpm_tb;
       int         resp;
       int         waits;
       int         probe;
-      real        earliest;
-      real        latest;
       int         refused;
 
       note($sformatf("timeout: root write to copies %b under requests in every cycle", mask));
@@ -1951,19 +2019,7 @@ module lpm_tb;
       note_image(target, address, mask, data);
       commands_written++;
 
-      // timeout 256 cycles after the capture
-      earliest = command_accept_ns + 256.0 * period_ns;
-      latest = $realtime + 256.0 * period_ns + 24.0;
-      do begin
-        read_register(ADDR_STATUS, status);
-        if (!status[STATUS_BUSY])
-          fail("STATUS.BUSY fell although the root array is read in every cycle");
-        if ($realtime > latest)
-          fail_stop($sformatf("STATUS.TIMEOUT not set %0.1f ns after the command", $realtime - command_accept_ns));
-      end while (!status[STATUS_TIMEOUT]);
-      if ($realtime < earliest)
-        fail($sformatf("STATUS.TIMEOUT set %0.1f ns after the command, before 256 cycles", $realtime - command_accept_ns));
-      note($sformatf("timeout: STATUS.TIMEOUT seen %0.1f ns after the command", $realtime - command_accept_ns));
+      await_timeout("the root array");
 
       // a busy engine refuses the next command at once, and its word never lands
       refused = pick_root();
@@ -1995,7 +2051,148 @@ module lpm_tb;
       probe_item(refused, 4'hf, 3, probe);
     end
     focus.delete();
+
+    // a partition word waits while its stream walks level 1 in every cycle
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [3:0]   mask = 4'(1 << s);
+      bit [10:0]  address = 11'(random_below(256));
+      bit [127:0] data;
+      bit [31:0]  status;
+      bit [31:0]  unused;
+      bit         ok;
+      int         resp;
+      int         waits;
+
+      note($sformatf("timeout: level-1 word to copy %0d alone while its stream walks level 1 in every cycle", s));
+      while (!image_valid[image_index(s, 3'd0, address)])
+        address = 11'(random_below(256));
+      data = image[image_index(s, 3'd0, address)];
+      set_traffic(MODE_IDLE);
+      fill_walk_pool(s);
+      stream_mode[s] = MODE_FULL;
+      load_data(data, ok);
+      wait_idle(status);
+      run_cycles(20);
+      timeout_expected = 1'b1;
+      bus_access(1'b1, ADDR_COMMAND, command_word(3'd0, mask, address), unused, resp, waits);
+      expect_okay("COMMAND before the timeout", resp, waits, 24);
+      note_image(3'd0, address, mask, data);
+      commands_written++;
+      await_timeout("level 1");
+
+      // idle cycles let the word land
+      stream_mode[s] = MODE_RULE;
+      wait_idle(status);
+      if (!status[STATUS_TIMEOUT])
+        fail("STATUS.TIMEOUT did not stay set until cleared");
+      write_register(ADDR_STATUS, 32'h4);
+      timeout_expected = 1'b0;
+      set_traffic(MODE_IDLE);
+      key_pool[s].delete();
+      run_cycles(40);
+    end
+
+    // A leaf word lands at once while every lookup of its stream ends at the
+    // root. The keys are IPv4 twins of IPv6 leaves in bank 0, so that a leaf
+    // check wrongly made for them would find a prefix of the other family.
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [3:0] mask = 4'(1 << s);
+      int       leaves [$];
+
+      twin_leaves(s, leaves);
+      note($sformatf("timeout: %0d leaf words to copy %0d alone while its stream requests in every cycle, all ending at the root",
+                     leaves.size(), s));
+      if (leaves.size() < 2)
+        fail_stop($sformatf("fewer than two bank-0 leaves of copy %0d have an IPv4 twin under a terminal root entry", s));
+      foreach (leaves[k]) begin
+        bit [10:0]  address = {3'(random_below(8)), 8'(leaves[k])};
+        bit [127:0] data = image[image_index(s, 3'(TARGET_LEAF0), address)];
+        probe_t     twin = '0;
+        bit [31:0]  status;
+        bit [31:0]  unused;
+        bit         ok;
+        int         resp;
+        int         waits;
+        real        latest;
+
+        twin.key = {32'(random_word()), data[63:32]};
+        key_pool[s].delete();
+        key_pool[s].push_back(twin);
+        stream_mode[s] = MODE_FULL;
+        load_data(data, ok);
+        wait_idle(status);
+        run_cycles(LATENCY + 4);
+        bus_access(1'b1, ADDR_COMMAND, command_word(3'(TARGET_LEAF0), mask, address), unused, resp, waits);
+        expect_okay("COMMAND of a leaf word", resp, waits, 24);
+        note_image(3'(TARGET_LEAF0), address, mask, data);
+        commands_written++;
+
+        // no lookup reads the leaf bank, so the word never waits
+        latest = command_accept_ns + 256.0 * period_ns;
+        do
+          read_register(ADDR_STATUS, status);
+        while (status[STATUS_BUSY] && $realtime < latest);
+        if (status[STATUS_BUSY] || status[STATUS_TIMEOUT])
+          fail_stop($sformatf("leaf word %0d of copy %0d still pending %0.1f ns after the command, although no lookup reads a leaf",
+                              address[7:0], s, $realtime - command_accept_ns));
+      end
+      set_traffic(MODE_IDLE);
+      key_pool[s].delete();
+      run_cycles(40);
+    end
   endtask
+
+  // Poll STATUS until the timeout, with BUSY held since the memory is read in every cycle.
+  task automatic await_timeout(input string memory);
+    bit [31:0] status;
+    real       earliest = command_accept_ns + 256.0 * period_ns;
+    real       latest = $realtime + 256.0 * period_ns + 24.0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      if (!status[STATUS_BUSY])
+        fail($sformatf("STATUS.BUSY fell although %s is read in every cycle", memory));
+      if ($realtime > latest)
+        fail_stop($sformatf("STATUS.TIMEOUT not set %0.1f ns after the command", $realtime - command_accept_ns));
+    end while (!status[STATUS_TIMEOUT]);
+    if ($realtime < earliest)
+      fail($sformatf("STATUS.TIMEOUT set %0.1f ns after the command, before 256 cycles", $realtime - command_accept_ns));
+    note($sformatf("timeout: STATUS.TIMEOUT seen %0.1f ns after the command", $realtime - command_accept_ns));
+  endtask
+
+  // Take keys of prefixes under node root entries, so that every lookup reads level 1.
+  function automatic void fill_walk_pool(int stream);
+    key_pool[stream].delete();
+    for (int i = 0; i < pfx_count[0] && key_pool[stream].size() < 64; i++) begin
+      int index = image_index(stream, 3'(TARGET_ROOT), root_index(pfx_family[0][i], pfx_bits[0][i]));
+      if (pfx_length[0][i] > 10 && image_valid[index] && image[index][38:37] == 2'd2)
+        key_pool[stream].push_back(key_from_prefix(0, i, 0));
+    end
+  endfunction
+
+  // Find bank-0 leaves of IPv6 prefixes whose first 32 bits, read as an IPv4
+  // address, fall under a terminal root entry: some that such a key matches
+  // in full, and some that it leaves with a shorter prefix of 32 or fewer bits.
+  function automatic void twin_leaves(int stream, ref int leaves [$]);
+    int full = 0;
+    int partial = 0;
+    leaves.delete();
+    for (int address = 0; address < 256; address++) begin
+      int         index = image_index(stream, 3'(TARGET_LEAF0), address[10:0]);
+      bit [127:0] word = image[index];
+      int         root = image_index(stream, 3'(TARGET_ROOT), {1'b0, word[63:54]});
+      bit [127:0] entry = image[image_index(stream, 3'(TARGET_BACKTRACK), {3'd0, word[93:86]})];
+      if (!image_valid[index] || !image_valid[root] || image[root][38] ||
+          !pfx_map.exists({1'b0, 1'b1, word[70:64], word[63:0]}))
+        continue;
+      if (word[31:0] == 32'd0 && full < 3) begin
+        leaves.push_back(address);
+        full++;
+      end else if (word[31:0] != 32'd0 && word[85] && entry[6:0] <= 7'd32 && partial < 3) begin
+        leaves.push_back(address);
+        partial++;
+      end
+    end
+  endfunction
 
   task automatic test_withdraw();
     bit [191:0] move [$];

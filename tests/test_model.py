@@ -9,9 +9,9 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.gen_cases import CASES, build_cases, check_move, make_r5, mismatches, probe_keys
+from model.gen_cases import CASES, build_cases, check_move, make_r5, make_walk, mismatches, probe_keys
 from model.lpm_compiler import CompileError, compile_tables, parse_prefix
-from model.lpm_model import blank_tables, field, lookup, reference_table, reference_lookup, replay
+from model.lpm_model import blank_tables, field, leading_zeros, lookup, reference_table, reference_lookup, replay
 
 MASK64 = (1 << 64) - 1
 
@@ -341,6 +341,36 @@ def test_ipv4_ignores_upper_key_bits():
     assert lookup(tables, 0, 0xFFFFFFFF_C0A80105) == (1, 3)
     assert lookup(tables, 0, 0x12345678_C0A80205) == (1, 4)
     assert lookup(tables, 1, 0xC0A80105_00000000) == (0, 0)
+
+
+# Walk the hand-made tables and check that the rule each case stands for decides its answer
+def test_walk_case_rules():
+    hand = make_walk(random.Random(6))
+    tables = replay(hand.commands())
+    mismatches_seen = set()
+    common_seen = {0: set(), 1: set()}
+    sources = set()
+    for family, aligned, answer in hand.keys:
+        trace = {}
+        key = aligned if family else aligned >> 32
+        assert lookup(tables, family, key, trace) == answer, f'key {aligned:016x}'
+        sources.add(trace['source'])
+        if trace['mismatch'] < 64:
+            mismatches_seen.add((len(trace['records']) - 1, trace['mismatch']))
+
+            # the leaf matches the key past the mismatch, so the guard alone limits the match
+            leaf = tables['leaves'][trace['leaf'] >> 8][trace['leaf'] & 0xFF]
+            assert leading_zeros(field(leaf, 63, 0) ^ aligned) > trace['mismatch'] == trace['common']
+            assert trace['source'] == 'backtrack 2'
+        if trace.get('common', 64) < 64:
+            common_seen[family].add(trace['common'])
+
+    # every guard offset of a record at levels 1 to 3, whose positions start at 11, 12 and 13
+    for level in range(1, 4):
+        for offset in range(12):
+            assert (level, 10 + level + offset) in mismatches_seen
+    assert common_seen[1] == set(range(64)) and common_seen[0] == set(range(32))
+    assert {'empty record at level 1', 'empty record at level 4', 'root', 'leaf'} <= sources
 
 
 # Compare tests/cases with what the generator makes today
