@@ -1,0 +1,19 @@
+name,figure,value
+lpm_trie,bench_idle_end_ns,114043
+lpm_trie,bench_idle_start_ns,111544
+lpm_trie,bench_longest_write_wait_cycles,70
+lpm_trie,bench_lookups_per_cycle,4
+lpm_trie,bench_workload_end_ns,116153
+lpm_trie,bench_workload_start_ns,113677
+lpm_trie,cell_area_um2,1365.21
+lpm_trie,core_area_um2,20096.6
+lpm_trie,die_area_um2,20255.1
+lpm_trie,excepted_endpoints,0
+lpm_trie,exceptions,1
+lpm_trie,hold_slack_ns,0.009466
+lpm_trie,period_ns,0.833
+lpm_trie,power_mw,62.9563
+lpm_trie,setup_slack_ns,0.066074
+lpm_trie,synth_cells,6665
+lpm_trie,timed_endpoints,14537
+lpm_trie,wire_length_um,127863
