@@ -13,4 +13,4 @@ SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeo
 
 # Succeed when a status file shows a run stopped at a time, with no error:
 # status file, time in ticks
-SIM_STOPPED_AT = printf '%s\n' 'stopped 0' 'timeout $(2)' | cmp -s - $(1)
+SIM_STOPPED_AT = printf '%s\n' 'stopped 0' "timeout $(2)" | cmp -s - $(1)
