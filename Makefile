@@ -284,3 +284,31 @@ include flow/top/top.mk
 # Tests
 
 include tests/tests.mk
+
+# Own sign-off checks
+
+include checks/checks.mk
+
+# Early sign-off of both levels on their placed layouts
+
+.PHONY: early-top ci-early
+early-top: $(TOP)/dplace/lpm_top.def
+	$(SIGNOFF) run signoff/lpm_top.toml --early $< -j $(OTHER_THREADS)
+
+ci-early: early-trie early-top
+
+# Whole sign-off: both levels from the sources to GDS, the command on each
+# level in turn, then the project's own checks. Every step runs, and the target
+# fails at the end if any failed.
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory finish-trie views-trie || status=1; \
+	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) || status=1; \
+	$(MAKE) --no-print-directory finish-top || status=1; \
+	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
+	exit $$status

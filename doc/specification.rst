@@ -596,7 +596,13 @@ root pin channels      10.000  address, data and enable wiring of the root array
 centre gap             11.944  H-tree centre and the root cluster tap
 =====================  ======  ===================================================
 
-The spine ends keep 16.44 um free at the north end, for the input registers
+A channel is the space between two blocks, and every channel is at most
+12 um wide. The strips between a block and the die edge hold port logic and
+are sized for it: the west strip for the AHB, clock, reset and test logic, and
+the spine ends for the input and output registers. With the routed partition
+the spine ends are 17.2 um, against about 16 um planned, because the die is
+set by the partitions' height and the root arrays fill the spine less one
+centre gap. The spine ends keep 16.44 um free at the north end, for the input registers
 (304 scan flops, about 111 um2 against 830 um2 of rows), and 16.42 um at the
 south end for the output registers. Rows cover every channel, with a halo of
 0.54 um at each block. Every row piece begins and ends with a tap cell, and the

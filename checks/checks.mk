@@ -1,0 +1,297 @@
+# Project checks beside sign-off
+
+include tools/checks_tools.mk
+
+# Every check reads the routed databases as they stand and rebuilds none of
+# them, so no flow output is a prerequisite here. A missing input stops the
+# check through its stamp or its own test.
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+PARTITION_NAMES := u_trie0 u_trie1 u_trie2 u_trie3
+PARTITION_COPIES := $(words $(PARTITION_NAMES))
+
+TRIE_FINAL_DEF := $(TRIE)/final/lpm_trie.def
+TRIE_FINAL_NETLIST := $(TRIE)/final/lpm_trie.v
+TOP_FINAL_DEF := $(TOP)/final/lpm_top.def
+TOP_FINAL_NETLIST := $(TOP)/final/lpm_top.v
+TOP_FINAL_SPEF := $(TOP)/final/lpm_top.spef
+CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
+CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
+CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
+
+.PHONY: own-checks flat-timing clock-targets layout-targets scan-shift xprop power-ratio ir-sum
+
+# Run every check, and fail if any fails. Each runs in a make of its own
+# from the top-level makefile, so that one failure stops none of the others.
+OWN_CHECKS := flat-timing clock-targets layout-targets scan-shift xprop power-ratio ir-sum
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	  echo "-- $$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+
+# Partition parasitics
+
+# The partition's flow times its extraction without writing it, so it is
+# extracted again here from the routed DEF.
+TRIE_SPEF := $(CHECKS)/parasitics/lpm_trie.spef
+
+$(CHECKS)/parasitics/inputs.sha256: FORCE
+	@$(STAMP) $@ $(TRIE_FINAL_DEF) checks/extract.tcl $(KIT)/rcx_patterns.rules $(TECH_LEF) $(CELL_LEFS) $(TRIE_MACRO_LEFS)
+
+$(TRIE_SPEF): $(CHECKS)/parasitics/inputs.sha256
+	$(call stage,partition extraction,$(CHECKS)/parasitics/extract.log,env $(CHECK_LEF_ENV) \
+	  DEF=$(TRIE_FINAL_DEF) RC_RULES=$(KIT)/rcx_patterns.rules SPEF=$@ \
+	  $(call PNR_RUN,$(CHECK_THREADS)) checks/extract.tcl)
+
+
+# Flat timing
+
+# One session for each mode and corner: flat_session MODE, CORNER, CELL LIBRARIES
+define flat_session
+$(CHECKS)/flat/$(1)_$(2)/inputs.sha256: $(TRIE_SPEF) FORCE
+	@$$(STAMP) $$@ $(TRIE_SPEF) $$(TRIE_FINAL_NETLIST) $$(TOP_FINAL_NETLIST) $$(TOP_FINAL_SPEF) \
+	  $$(CHECK_TOP_SDC_$(1)) $$(CHECK_TRIE_SDC_$(1)) $$(SDC_HELPER) checks/flat_timing.tcl $(3) $$(CHECK_MACRO_LIBS)
+
+$(CHECKS)/flat/$(1)_$(2)/summary.txt: $(CHECKS)/flat/$(1)_$(2)/inputs.sha256
+	@rm -f $$@
+	$$(call stage,flat timing $(1) $(2),$(CHECKS)/flat/$(1)_$(2)/session.log,env $$(CHECK_LEF_ENV) \
+	  CELL_LIBS="$(3)" MACRO_LIBS="$$(CHECK_MACRO_LIBS)" TOP=lpm_top PARTITION=lpm_trie \
+	  PARTITION_COUNT=$$(PARTITION_COPIES) TRIE_NETLIST=$$(TRIE_FINAL_NETLIST) TOP_NETLIST=$$(TOP_FINAL_NETLIST) \
+	  TOP_SPEF=$$(TOP_FINAL_SPEF) TRIE_SPEF=$(TRIE_SPEF) SDC=$$(CHECK_TOP_SDC_$(1)) \
+	  PARTITION_SDC=$$(CHECK_TRIE_SDC_$(1)) MODE=$(1) CORNER=$(2) RESULTS=$(CHECKS)/flat/$(1)_$(2) \
+	  $$(call PNR_RUN,$$(CHECK_THREADS)) checks/flat_timing.tcl)
+	$$(call no_match,$$(PNR_NO_MATCH),$(CHECKS)/flat/$(1)_$(2)/session.log)
+	@test -s $$@ || { echo "-- flat timing $(1) $(2) wrote no summary"; exit 1; }
+endef
+
+CHECK_TOP_SDC_func = $(TOP_FUNC_SDC)
+CHECK_TOP_SDC_shift = $(TOP_SHIFT_SDC)
+CHECK_TRIE_SDC_func = $(TRIE_FUNC_SDC)
+CHECK_TRIE_SDC_shift = $(TRIE_SHIFT_SDC)
+FLAT_RESULTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner)))
+
+$(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(mode),slow,$(SLOW_LIBS))))
+$(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(mode),fast,$(FAST_LIBS))))
+
+flat-timing: $(FLAT_RESULTS:%=%/summary.txt)
+	$(PYTHON) checks/flat_timing.py --results $(FLAT_RESULTS) --min-slack-ps 0
+
+# Clock targets, from the same sessions
+CLOCK_MAX_INSERTION_PS := 595
+CLOCK_MAX_SKEW_PS := 100
+CLOCK_MAX_TAP_SPREAD_PS := 25
+
+clock-targets: $(FLAT_RESULTS:%=%/summary.txt)
+	$(PYTHON) checks/clock_targets.py --results $(FLAT_RESULTS) --partitions $(PARTITION_COPIES) \
+	  --max-insertion-ps $(CLOCK_MAX_INSERTION_PS) --max-skew-ps $(CLOCK_MAX_SKEW_PS) \
+	  --max-tap-spread-ps $(CLOCK_MAX_TAP_SPREAD_PS)
+
+
+# Layout targets
+PARTITION_UTILIZATION_PCT := 53
+PARTITION_UTILIZATION_TOLERANCE_PCT := 1
+MAX_CHANNEL_UM := 12
+MAX_SLVT_PCT := 32
+MAX_HOLD_AREA_PCT := 10
+MIN_GATED_FLOPS_PCT := 90
+TRIE_ABSTRACT := $(TRIE)/views/lpm_trie.lef
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT)
+
+# The timing repair names each hold buffer that it adds hold<N>
+HOLD_BUFFER_NAMES := hold[0-9]+
+
+# Stop when an input of a check is missing
+need = @for file in $(1); do test -s $$file || { echo "-- $$file is missing"; exit 1; }; done
+
+layout-targets:
+	$(call need,$(TRIE_FINAL_DEF) $(TOP_FINAL_DEF) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(TRIE_ABSTRACT))
+	@$(PYTHON) checks/layout_targets.py --trie-def $(TRIE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --trie-netlist $(TRIE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) --lef $(CHECK_LEFS) \
+	  --copies $(PARTITION_COPIES) --utilization $(PARTITION_UTILIZATION_PCT) \
+	  --utilization-tolerance $(PARTITION_UTILIZATION_TOLERANCE_PCT) --max-channel-um $(MAX_CHANNEL_UM) \
+	  --max-slvt-pct $(MAX_SLVT_PCT) --max-hold-area-pct $(MAX_HOLD_AREA_PCT) \
+	  --hold-buffer-names '$(HOLD_BUFFER_NAMES)' --min-gated-pct $(MIN_GATED_FLOPS_PCT)
+
+
+# Netlist simulation models
+
+# Combinational cells come from the kit's Verilog, flops from their Liberty
+# functions and clock gates from checks/cell_models.py. The power runs take
+# every cell from its Liberty function, because the simulator records no
+# activity inside a model built of gate primitives alone.
+KIT_CELL_MODELS := $(foreach group,AO OA INVBUF SIMPLE,$(KIT)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+SRAM_MODELS := tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
+SRAM_NAMES := $(basename $(notdir $(SRAM_MODELS)))
+SIM_CHECK_THREADS := 4
+
+# cell_models FOLDER, FURTHER OPTIONS
+define cell_models
+$(CHECKS)/$(1)/cells.sha256: FORCE
+	@$$(STAMP) $$@ $$(TRIE_FINAL_NETLIST) $$(TOP_FINAL_NETLIST) checks/cell_models.py $$(TYPICAL_LIBS) $$(CELL_LEFS) $(2)
+
+$(CHECKS)/$(1)/cells.v: $(CHECKS)/$(1)/cells.sha256
+	@$$(PYTHON) checks/cell_models.py --netlist $$(TOP_FINAL_NETLIST) $$(TRIE_FINAL_NETLIST) $(if $(2),--kit-verilog $(2)) \
+	  --liberty $$(TYPICAL_LIBS) --lef $$(CELL_LEFS) --modelled $$(SRAM_NAMES) --out $$@
+endef
+
+$(eval $(call cell_models,scan,$(KIT_CELL_MODELS)))
+$(eval $(call cell_models,power,))
+
+
+# Scan shift through every chain of the routed netlists. SCAN_ARGS passes
+# plusargs to the testbench (+early_enable_drop breaks the scan_en rule).
+SCAN_CHAINS := 11
+SCAN_ARGS ?=
+
+$(CHECKS)/scan/chains.sha256: FORCE
+	@$(STAMP) $@ $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(TRIE_ABSTRACT) checks/scan_chains.py checks/netlists.py
+
+$(CHECKS)/scan/chains.svh: $(CHECKS)/scan/chains.sha256
+	@$(PYTHON) checks/scan_chains.py --top-netlist $(TOP_FINAL_NETLIST) --trie-netlist $(TRIE_FINAL_NETLIST) \
+	  --lef $(CELL_LEFS) $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT) --chains $(SCAN_CHAINS) --include $@
+
+scan-shift: $(CHECKS)/scan/chains.svh $(CHECKS)/scan/cells.v
+	@printf '%s\n' +incdir+$(CHECKS)/scan $(CHECKS)/scan/cells.v $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) \
+	  $(TOP_FINAL_NETLIST) checks/scan_tb.sv > $(CHECKS)/scan/files.f
+	$(call stage,scan shift,$(CHECKS)/scan/shift.log,timeout 1800 $(call SIM_RUN,scan_tb,1,$(CHECKS)/scan/files.f) \
+	  $(SIM_NETLIST) $(call SIM_THREADS,$(SIM_CHECK_THREADS)) $(SCAN_ARGS))
+	@grep -E '^scan-shift: ' $(CHECKS)/scan/shift.log
+	@grep -q '^scan-shift: differing bits 0 of [1-9][0-9]*, limit 0: PASS' $(CHECKS)/scan/shift.log
+	@grep -q '^scan-shift: scan_en changed 0 times with a clock running, limit 0: PASS' $(CHECKS)/scan/shift.log
+	@echo "scan-shift: PASS"
+
+
+# Unknown control outputs of the RTL after reset, from an all-X start
+XPROP_ARGS ?=
+
+xprop:
+	@mkdir -p $(CHECKS)/xprop
+	@(grep -v -x 'tb/lpm_tb.sv' $(BENCH_LIST); echo checks/xprop_tb.sv) > $(CHECKS)/xprop/files.f
+	$(call stage,xprop,$(CHECKS)/xprop/xprop.log,timeout 600 $(call SIM_RUN,xprop_tb,1,$(CHECKS)/xprop/files.f) \
+	  $(call SIM_THREADS,$(SIM_CHECK_THREADS)) $(XPROP_ARGS))
+	@grep -E '^ *[0-9.]+ ns  xprop|^xprop: ' $(CHECKS)/xprop/xprop.log
+	@grep -q '^xprop: unknown control outputs 0 in [1-9][0-9]* samples, limit 0: PASS' $(CHECKS)/xprop/xprop.log
+	@echo "xprop: PASS"
+
+
+# Idle and full-load standard-cell power from the bench's runs on the routed
+# netlists, at the typical corner
+POWER_WINDOWS := workload idle
+MAX_IDLE_POWER_PCT := 15
+LEAST_ANNOTATED_PCT := 95
+POWER_LIBS := $(TYPICAL_LIBS)
+POWER_SCOPE := lpm_tb/dut
+
+$(CHECKS)/power/bench.sha256: $(CHECKS)/power/cells.v FORCE
+	@$(STAMP) $@ $< $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BENCH_LIST) $(BENCH_FILES)
+
+$(CHECKS)/power/files.f: $(CHECKS)/power/bench.sha256
+	@printf '%s\n' $(CHECKS)/power/cells.v $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+	  $(filter tb/%.sv,$(filter-out $(SRAM_MODELS) tb/models/%,$(BENCH_FILES))) > $@
+
+# Run the whole test for its verdict and its window, then again to the end of
+# the window with the activity written from its start
+$(CHECKS)/power/%.log: $(CHECKS)/power/files.f
+	$(call stage,netlist run $*,$@.run,timeout 1800 $(call SIM_RUN,lpm_tb,1,$<) $(SIM_NETLIST) \
+	  $(call SIM_THREADS,$(SIM_CHECK_THREADS)) +test=$* +period_ns=$(CLOCK_PERIOD_NS))
+	@$(PYTHON) checks/bench_window.py $@.run $* > /dev/null
+	@grep -E '^FIGURE $*_|^BENCH' $@.run
+	@mv $@.run $@
+
+$(CHECKS)/power/%.saif: $(CHECKS)/power/%.log
+	@rm -f $@ $@.run $(CHECKS)/power/$*.status
+	@window=$$($(PYTHON) checks/bench_window.py $< $*) || exit 1; set -- $$window; \
+	echo "-- activity of $* from $$1 to $$2 ps"; \
+	start=$$(date +%s); \
+	timeout 3600 $(call SIM_RUN,lpm_tb,1,$(CHECKS)/power/files.f) $(SIM_NETLIST) \
+	  $(call SIM_THREADS,$(SIM_CHECK_THREADS)) +test=$* +period_ns=$(CLOCK_PERIOD_NS) \
+	  $(call SIM_ACTIVITY,$@.run,lpm_tb.dut,$$1,$$2,$(CHECKS)/power/$*.status) > $(CHECKS)/power/$*_activity.log 2>&1 || :; \
+	if ! $(call SIM_STOPPED_AT,$(CHECKS)/power/$*.status,$$2) || grep -q 'BENCH FAIL' $(CHECKS)/power/$*_activity.log; then \
+	  tail -n 20 $(CHECKS)/power/$*_activity.log; echo "-- activity run of $* did not reach $$2 ps cleanly"; exit 1; fi; \
+	echo "-- activity of $* done in $$(( $$(date +%s) - start )) s, log $(CHECKS)/power/$*_activity.log"
+	@test -s $@.run || { echo "-- the activity run of $* wrote no activity"; exit 1; }
+	@mv $@.run $@
+
+$(CHECKS)/power/session.sha256: FORCE
+	@$(STAMP) $@ $(TOP_FINAL_SPEF) $(TOP_FUNC_SDC) $(SDC_HELPER) checks/power.tcl checks/flat_design.tcl $(POWER_LIBS) \
+	  $(CHECK_MACRO_LIBS) scope=$(POWER_SCOPE)
+
+$(CHECKS)/power/%/power.json: $(CHECKS)/power/%.saif $(TRIE_SPEF) $(CHECKS)/power/session.sha256
+	@rm -f $@
+	$(call stage,power of $*,$(CHECKS)/power/$*/power.log,env $(CHECK_LEF_ENV) CELL_LIBS="$(POWER_LIBS)" \
+	  MACRO_LIBS="$(CHECK_MACRO_LIBS)" TOP=lpm_top PARTITION=lpm_trie PARTITION_COUNT=$(PARTITION_COPIES) \
+	  TRIE_NETLIST=$(TRIE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
+	  TRIE_SPEF=$(TRIE_SPEF) SDC=$(TOP_FUNC_SDC) SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) RESULTS=$(CHECKS)/power/$* \
+	  $(call PNR_RUN,$(CHECK_THREADS)) checks/power.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(CHECKS)/power/$*/power.log)
+	@test -s $@ || { echo "-- the power session of $* wrote no report"; exit 1; }
+
+.PRECIOUS: $(CHECKS)/power/%.log $(CHECKS)/power/%.saif $(CHECKS)/power/%/power.json
+
+power-ratio: $(POWER_WINDOWS:%=$(CHECKS)/power/%/power.json)
+	$(PYTHON) checks/power_ratio.py --workload $(CHECKS)/power/workload --idle $(CHECKS)/power/idle \
+	  --max-ratio-pct $(MAX_IDLE_POWER_PCT) --least-annotated-pct $(LEAST_ANNOTATED_PCT)
+
+
+# Static IR drop of both levels at the workload's power
+MAX_IR_DROP_PCT := 2.5
+IR_LIBS := $(TYPICAL_LIBS)
+IR_LIBERTY := $(firstword $(TYPICAL_LIBS))
+TRIE_TYPICAL_VIEW := $(TRIE)/views/lpm_trie_typical.lib
+TRIE_LIMITS := signoff/lpm_trie.limits.toml
+TOP_LIMITS := signoff/lpm_top.limits.toml
+
+# Each bump feed point covers the width of the M9 strap that it sits on
+FEED_POINT_UM := 1.6
+
+$(CHECKS)/ir/inputs.sha256: FORCE
+	@$(STAMP) $@ $(TRIE)/final/lpm_trie.odb $(TOP)/final/lpm_top.odb $(TRIE_TYPICAL_VIEW) $(TOP_FINAL_SPEF) \
+	  $(TRIE_FUNC_SDC) $(TOP_FUNC_SDC) $(SDC_HELPER) $(TRIE_LIMITS) $(TOP_LIMITS) \
+	  $(TOP_POWER_SOURCES) checks/ir_drop.tcl checks/ir_sum.py $(IR_LIBS) $(CHECK_MACRO_LIBS) feed=$(FEED_POINT_UM)
+
+# Give the macros the powers of each level's limits
+$(CHECKS)/ir/lpm_trie_macros.txt: $(TRIE_LIMITS) $(CHECKS)/ir/inputs.sha256
+	@$(PYTHON) checks/ir_sum.py macro-powers $< > $@
+
+$(CHECKS)/ir/lpm_top_macros.txt: $(TOP_LIMITS) $(CHECKS)/ir/inputs.sha256
+	@$(PYTHON) checks/ir_sum.py macro-powers $< > $@
+
+$(CHECKS)/ir/%/summary.txt: $(CHECKS)/power/workload.saif $(TRIE_SPEF) $(CHECKS)/ir/lpm_trie_macros.txt
+	@rm -f $@
+	$(call stage,partition IR drop of $*,$(CHECKS)/ir/$*/ir.log,env CELL_LIBS="$(IR_LIBS)" \
+	  MACRO_LIBS="$(TRIE_MACRO_LIBS)" DATABASE=$(TRIE)/final/lpm_trie.odb SDC=$(TRIE_FUNC_SDC) SPEF=$(TRIE_SPEF) \
+	  SAIF=$< SAIF_SCOPE=lpm_tb/dut/$* SOURCES= RESULTS=$(CHECKS)/ir/$* \
+	  MACRO_POWERS=$(CHECKS)/ir/lpm_trie_macros.txt INSTANCE_POWERS= \
+	  $(call PNR_RUN,$(CHECK_THREADS)) checks/ir_drop.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(CHECKS)/ir/$*/ir.log)
+	@test -s $@ || { echo "-- the IR analysis of $* ended early"; exit 1; }
+
+$(CHECKS)/ir/sources/VDD.vsrc: $(TOP_POWER_SOURCES) $(CHECKS)/ir/inputs.sha256
+	@$(PYTHON) checks/ir_sum.py sources --toml $< --liberty $(IR_LIBERTY) --size $(FEED_POINT_UM) --out $(dir $@)
+
+# Give each partition copy the power of its own analysis
+$(CHECKS)/ir/blocks.txt: $(PARTITION_NAMES:%=$(CHECKS)/ir/%/summary.txt)
+	@$(PYTHON) checks/ir_sum.py block-powers --copy $(foreach copy,$(PARTITION_NAMES),$(copy)=$(CHECKS)/ir/$(copy)) > $@
+
+$(CHECKS)/ir/top/summary.txt: $(CHECKS)/ir/blocks.txt $(CHECKS)/ir/lpm_top_macros.txt $(CHECKS)/ir/sources/VDD.vsrc
+	@rm -f $@
+	$(call stage,top IR drop,$(CHECKS)/ir/top/ir.log,env CELL_LIBS="$(IR_LIBS)" \
+	  MACRO_LIBS="$(TOP_MACRO_LIBS_KIT) $(TRIE_TYPICAL_VIEW)" DATABASE=$(TOP)/final/lpm_top.odb SDC=$(TOP_FUNC_SDC) \
+	  SPEF=$(TOP_FINAL_SPEF) SAIF=$(CHECKS)/power/workload.saif SAIF_SCOPE=lpm_tb/dut SOURCES=$(CHECKS)/ir/sources \
+	  RESULTS=$(CHECKS)/ir/top MACRO_POWERS=$(CHECKS)/ir/lpm_top_macros.txt INSTANCE_POWERS=$(CHECKS)/ir/blocks.txt \
+	  $(call PNR_RUN,$(CHECK_THREADS)) checks/ir_drop.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(CHECKS)/ir/top/ir.log)
+	@test -s $@ || { echo "-- the top's IR analysis ended early"; exit 1; }
+
+ir-sum: $(CHECKS)/ir/top/summary.txt
+	$(PYTHON) checks/ir_sum.py judge --top $(CHECKS)/ir/top --liberty $(IR_LIBERTY) --limit-pct $(MAX_IR_DROP_PCT) \
+	  --copy $(foreach copy,$(PARTITION_NAMES),$(copy)=$(CHECKS)/ir/$(copy))

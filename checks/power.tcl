@@ -1,0 +1,18 @@
+# Standard-cell power of one bench window
+
+set results $::env(RESULTS)
+file mkdir $results
+puts "power: $::env(SAIF)"
+
+source checks/flat_design.tcl
+
+# Read the functional constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Take the activity of the window and report the power by group
+read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
+report_activity_annotation > $results/activity.txt
+report_power -digits 6 -format json > $results/power.json
+report_power -digits 4
