@@ -292,8 +292,8 @@ include checks/checks.mk
 # Early sign-off of both levels on their placed layouts
 
 .PHONY: early-top ci-early
-early-top: $(TOP)/dplace/lpm_top.def
-	$(SIGNOFF) run signoff/lpm_top.toml --early $< -j $(OTHER_THREADS)
+early-top: $(TOP)/dplace/lpm_top.def $(TRIE_VIEWS)
+	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP)/dplace/lpm_top.def -j $(OTHER_THREADS)
 
 ci-early: early-trie early-top
 

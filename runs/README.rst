@@ -1,0 +1,107 @@
+Runs
+====
+
+Each row is one run that decided something. Setup (WNS, TNS) is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 25 ps of setup
+uncertainty, and hold at the fast corner (FF) with 8 ps, unless the row says
+otherwise. Times are in ps and areas in um2. Every figure on a path into or out
+of an SRAM rests on the fakeram models, which have a typical view only, and is
+an estimate. The records below the table give the report lines, the diagnosis
+and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 8 8 12 8 8 14
+
+   * - level
+     - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (cells)
+   * - lpm_trie
+     - first placement at 833 ps
+     - detailed place
+     - +71.4
+     - 0
+     - +27.6 (SS, ideal clock)
+     - --
+     - --
+     - 1,058 synthesized
+   * - lpm_trie
+     - one clock tree for both channels
+     - global route
+     - -273.7
+     - -1,078
+     - -82.3
+     - 0
+     - --
+     - --
+   * - lpm_trie
+     - a tree per channel, SRAM clocks led
+     - routed
+     - +62.0
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - --
+   * - lpm_trie
+     - sign-off 4, final
+     - GDS, SIGNOFF PASS
+     - +66.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,365.2
+   * - lpm_top
+     - first placement, provisional partition view
+     - detailed place
+     - +73.2
+     - 0
+     - +20.2 (SS, ideal clock)
+     - --
+     - --
+     - 789 synthesized
+   * - lpm_top
+     - H-tree, trees, routing
+     - routed
+     - +30.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 1,470.1
+   * - lpm_top
+     - sign-off timing and layout
+     - GDS
+     - +14.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 1,470.1
+   * - both
+     - flat timing, extracted, own check
+     - --
+     - +17.1
+     - 0
+     - +6.5 (shift FF)
+     - --
+     - --
+     - --
+
+Records
+-------
+
+* ``lpm_trie_backend.rst``: the partition from placement to its sign-off, with
+  the clock-tree split, the SRAM clock lead and the macro-end spacing.
+* ``lpm_top_backend.rst``: the top from placement through the H-tree, the
+  trees and routing to its first sign-off runs.
+* ``lpm_top_ir.rst``: the top's static IR drop.
+* ``signoff/``: the verdict lines of each whole sign-off run, and
+  ``signoff.csv`` the figures that the sign-off command compares.
