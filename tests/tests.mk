@@ -53,7 +53,7 @@ bench-fourstate:
 
 # Run the sign-off function checks of both levels, each into its own folder
 ci-signoff:
-	$(SIGNOFF) run signoff/lpm_trie.toml --only lock,design,bench,mutants -j $(OTHER_THREADS) \
+	$(SIGNOFF) run signoff/lpm_trie.toml --only lock,design,bench,coverage,mutants -j $(OTHER_THREADS) \
 	  --out $(BUILD)/signoff/lpm_trie.function
-	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants -j $(OTHER_THREADS) \
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants -j $(OTHER_THREADS) \
 	  --out $(BUILD)/signoff/lpm_top.function
