@@ -21,8 +21,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default via arrays between M5 and M8 and between M8 and M9 break the
-# deck's cut spacing, so their cuts are spread out.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# deck's cut spacing, so their cuts are spread out. A stack across a 1.6 um M8
+# strap is also held to seven rows, because a full-width stack leaves M6 pads
+# taller than M6's 0.64 um width limit and V7 arrays that overhang their M7
+# pads (M6.W.2, V7.M7.EN.1).
+set stack_rows 7
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows -max_columns $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Drop the M5 straps onto the M4 supply pins of the root arrays
@@ -31,4 +35,4 @@ add_pdn_connect -grid roots -layers {M4 M5}
 
 # Join the partitions' M5 supply pins to the mesh
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows -max_columns $stack_rows
