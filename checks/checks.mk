@@ -25,7 +25,7 @@ CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHEC
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
-OWN_CHECKS := flat-timing clock-targets layout-targets scan-shift xprop power-ratio ir-sum
+OWN_CHECKS := flat-timing clock-targets layout-targets scan-shift xprop power-ratio ir-sum spread-ir
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:

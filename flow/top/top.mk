@@ -204,3 +204,41 @@ signoff-top-layout: $(TOP)/final/lpm_top.def $(TOP)/final/lpm_top.gds check-powe
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only timing,layout -j $(LAYOUT_THREADS) --out $(SIGNOFF_TOP_LAYOUT) \
 	  2>&1 | tee $(BUILD)/signoff/lpm_top.back.log
+
+# Static drop of both levels with every block's current spread along its
+# supply pins. Sign-off gives a block its power at one node, tied to the
+# middle of each pin shape, which reads several times the drop of the grid
+# itself. The partition is solved first, with its macros spread, and the top
+# then takes each partition's current where the partition draws it. Powers
+# are those of the last sign-off runs, and the layouts are read as they stand.
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_top
+TRIE_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_trie
+TRIE_SPREAD_IR ?= $(TRIE)/spread_ir
+TOP_SPREAD_IR ?= $(TOP)/spread_ir
+TOP_SPREAD_DEF ?= $(TOP)/final/lpm_top.def
+SPREAD_IR_LIBERTY := $(firstword $(TYPICAL_LIBS))
+
+.PHONY: spread-ir spread-ir-trie spread-ir-top
+spread-ir: spread-ir-trie spread-ir-top
+
+spread-ir-trie:
+	@rm -f $(TRIE_SPREAD_IR)/*.csv
+	$(PYTHON) flow/top/spread_ir.py inputs --instances $(TRIE_SIGNOFF_RUN)/power/instances.tsv \
+	  --limits signoff/lpm_trie.limits.toml --settings flow/trie/settings.tcl --def $(TRIE)/final/lpm_trie.def \
+	  --rc $(KIT)/setRC.tcl --liberty $(SPREAD_IR_LIBERTY) --out $(TRIE_SPREAD_IR)
+	$(call stage,partition spread drop,$(TRIE_SPREAD_IR)/spread_ir.log,env TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TRIE_MACRO_LEFS)" DEF=$(TRIE)/final/lpm_trie.def \
+	  RESULTS=$(TRIE_SPREAD_IR) $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/spread_ir.tcl)
+	$(PYTHON) flow/top/spread_ir.py judge --results $(TRIE_SPREAD_IR)
+
+spread-ir-top:
+	@rm -f $(TOP_SPREAD_IR)/*.csv
+	$(PYTHON) flow/top/spread_ir.py inputs --instances $(TOP_SIGNOFF_RUN)/power/instances.tsv \
+	  --limits signoff/lpm_top.limits.toml --settings flow/top/settings.tcl --def $(TOP_SPREAD_DEF) \
+	  --rc $(KIT)/setRC.tcl --liberty $(SPREAD_IR_LIBERTY) --sources $(TOP_POWER_SOURCES) \
+	  --block lpm_trie=$(TRIE_SIGNOFF_RUN) --draw lpm_trie=$(TRIE_SPREAD_IR) --draw-settings flow/trie/settings.tcl \
+	  --out $(TOP_SPREAD_IR)
+	$(call stage,top spread drop,$(TOP_SPREAD_IR)/spread_ir.log,env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP_SPREAD_DEF) \
+	  RESULTS=$(TOP_SPREAD_IR) $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/spread_ir.tcl)
+	$(PYTHON) flow/top/spread_ir.py judge --results $(TOP_SPREAD_IR)
