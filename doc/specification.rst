@@ -664,18 +664,28 @@ takes 12 x 8 bumps, 48 on each rail, so one bump carries about 12 mA. A bump is
 modelled as a 16 um pad, that is as three feed points along each M9 strap of its
 rail under the pad (two straps a pad at 8 um pitch).
 ``signoff/lpm_top.power.toml``, written by ``flow/top/bumps.py``, holds the
-336 VDD and 288 VSS points for the drop analysis.
+312 VDD and 336 VSS points for the drop analysis.
 
 With M8 and M9 at 0.4 ohm a square, each rail's M9 straps form a sheet of
 0.4 x 8 / 1.6 = 2.0 ohm a square along y, and its M8 straps one of
 0.4 x 10.8 / 1.6 = 2.7 ohm a square along x. Between bumps 50 um apart, fed over
-a 16 um pad, such a mesh drops about 5 to 8 mV, that is 0.7 to 1.1% of 0.7 V.
-An M5 strap over a root array carries about 3 mA and is fed every 10.8 um, so
-it adds well under 0.1 mV. The top therefore keeps about half of its 2.0%
-budget in hand, which you can spend on narrower M8 straps if the top's signal
-routing needs M6 and M7 tracks over the partitions. Over the partitions the via
-stacks between M5 and M8 close about 30% of the M6 tracks (those under the M8
-straps) and about 7% of the M7 tracks (those over the partitions' straps).
+a 16 um pad, such a mesh drops about 5 to 8 mV, that is 0.7 to 1.1% of 0.7 V,
+if the load is spread evenly. The load is not even. The six 256x128 macros
+carry 49 of a partition's 63 mW, up to 11 mA on one partition strap, and in the
+east partitions that macro column stands against the die edge, 17 to 33 um from
+the nearest VDD bump column, since the alternating bump rows leave each rail
+33.5 um from one edge. Along those straps the drop also rises between the M8
+crossings and on the stub past the last one. The analysis of the routed top
+that spreads each partition's current where it draws it (``make spread-ir``)
+reads 2.37% on VDD at the top before the partition's own 0.38% is added, which
+misses the top's 2.0% share. Crossings of M8 near both ends of every partition
+strap, wider partition straps and staggered bump rows are the changes that
+the analysis points to.
+
+Each M5 to M8 stack is held to seven rows of cuts, so that its M6 pads stay
+within M6's 0.64 um width limit. Over the partitions the via stacks between M5
+and M8 close about 30% of the M6 tracks (those under the M8 straps) and about
+7% of the M7 tracks (those over the partitions' straps).
 
 Scan chains
 ~~~~~~~~~~~
