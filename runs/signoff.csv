@@ -5,19 +5,19 @@ lpm_top,bench_longest_write_wait_cycles,70
 lpm_top,bench_lookups_per_cycle,4
 lpm_top,bench_workload_end_ns,116153
 lpm_top,bench_workload_start_ns,113677
-lpm_top,cell_area_um2,1455.07
+lpm_top,cell_area_um2,1459.15
 lpm_top,core_area_um2,110882
 lpm_top,die_area_um2,110882
 lpm_top,excepted_endpoints,640
 lpm_top,exceptions,15
-lpm_top,hold_slack_ns,-0.002019
+lpm_top,hold_slack_ns,0.003407
 lpm_top,max_delays_ns,0.833
 lpm_top,period_ns,0.833
-lpm_top,power_mw,300.028
-lpm_top,setup_slack_ns,0.076593
+lpm_top,power_mw,299.971
+lpm_top,setup_slack_ns,0.082676
 lpm_top,synth_cells,6018
 lpm_top,timed_endpoints,13072
-lpm_top,wire_length_um,165134
+lpm_top,wire_length_um,164594
 lpm_trie,bench_idle_end_ns,114043
 lpm_trie,bench_idle_start_ns,111544
 lpm_trie,bench_longest_write_wait_cycles,70
