@@ -312,3 +312,8 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
+
+# Scale the routed top's picture down for the README
+.PHONY: doc-picture
+doc-picture: $(TOP)/final/lpm_top.png
+	convert $< -resize 600x doc/images/lpm_top.png

@@ -85,12 +85,21 @@ and the fix.
      - 0
      - 0
      - 1,470.1
+   * - lpm_top
+     - seven-row via stacks, scan inputs buffered twice
+     - GDS, whole sign-off
+     - +82.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 1,459.2
    * - both
      - flat timing, extracted, own check
      - --
-     - +17.1
+     - +60.2
      - 0
-     - +6.5 (shift FF)
+     - +5.8
      - --
      - --
      - --
