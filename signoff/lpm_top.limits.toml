@@ -61,3 +61,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: four partitions at 53% utilization, the root spine and
+# channels of at most 12 um give about 110,900 um2
+[[goal]]
+figure = "die_area_um2"
+max = 112500.0

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: the 53% partition utilization gives about 20,255 um2
+[[goal]]
+figure = "die_area_um2"
+max = 20500.0
