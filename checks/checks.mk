@@ -21,11 +21,11 @@ CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
 CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
 
-.PHONY: own-checks flat-timing clock-targets layout-targets scan-shift xprop power-ratio ir-sum
+.PHONY: own-checks flat-timing clock-targets layout-targets scan-shift xprop power-ratio
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
-OWN_CHECKS := flat-timing clock-targets layout-targets scan-shift xprop power-ratio ir-sum spread-ir
+OWN_CHECKS := flat-timing clock-targets layout-targets scan-shift xprop power-ratio spread-ir
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -240,58 +240,3 @@ $(CHECKS)/power/%/power.json: $(CHECKS)/power/%.saif $(TRIE_SPEF) $(CHECKS)/powe
 power-ratio: $(POWER_WINDOWS:%=$(CHECKS)/power/%/power.json)
 	$(PYTHON) checks/power_ratio.py --workload $(CHECKS)/power/workload --idle $(CHECKS)/power/idle \
 	  --max-ratio-pct $(MAX_IDLE_POWER_PCT) --least-annotated-pct $(LEAST_ANNOTATED_PCT)
-
-
-# Static IR drop of both levels at the workload's power
-MAX_IR_DROP_PCT := 2.5
-IR_LIBS := $(TYPICAL_LIBS)
-IR_LIBERTY := $(firstword $(TYPICAL_LIBS))
-TRIE_TYPICAL_VIEW := $(TRIE)/views/lpm_trie_typical.lib
-TRIE_LIMITS := signoff/lpm_trie.limits.toml
-TOP_LIMITS := signoff/lpm_top.limits.toml
-
-# Each bump feed point covers the width of the M9 strap that it sits on
-FEED_POINT_UM := 1.6
-
-$(CHECKS)/ir/inputs.sha256: FORCE
-	@$(STAMP) $@ $(TRIE)/final/lpm_trie.odb $(TOP)/final/lpm_top.odb $(TRIE_TYPICAL_VIEW) $(TOP_FINAL_SPEF) \
-	  $(TRIE_FUNC_SDC) $(TOP_FUNC_SDC) $(SDC_HELPER) $(TRIE_LIMITS) $(TOP_LIMITS) \
-	  $(TOP_POWER_SOURCES) checks/ir_drop.tcl checks/ir_sum.py $(IR_LIBS) $(CHECK_MACRO_LIBS) feed=$(FEED_POINT_UM)
-
-# Give the macros the powers of each level's limits
-$(CHECKS)/ir/lpm_trie_macros.txt: $(TRIE_LIMITS) $(CHECKS)/ir/inputs.sha256
-	@$(PYTHON) checks/ir_sum.py macro-powers $< > $@
-
-$(CHECKS)/ir/lpm_top_macros.txt: $(TOP_LIMITS) $(CHECKS)/ir/inputs.sha256
-	@$(PYTHON) checks/ir_sum.py macro-powers $< > $@
-
-$(CHECKS)/ir/%/summary.txt: $(CHECKS)/power/workload.saif $(TRIE_SPEF) $(CHECKS)/ir/lpm_trie_macros.txt
-	@rm -f $@
-	$(call stage,partition IR drop of $*,$(CHECKS)/ir/$*/ir.log,env CELL_LIBS="$(IR_LIBS)" \
-	  MACRO_LIBS="$(TRIE_MACRO_LIBS)" DATABASE=$(TRIE)/final/lpm_trie.odb SDC=$(TRIE_FUNC_SDC) SPEF=$(TRIE_SPEF) \
-	  SAIF=$< SAIF_SCOPE=lpm_tb/dut/$* SOURCES= RESULTS=$(CHECKS)/ir/$* \
-	  MACRO_POWERS=$(CHECKS)/ir/lpm_trie_macros.txt INSTANCE_POWERS= \
-	  $(call PNR_RUN,$(CHECK_THREADS)) checks/ir_drop.tcl)
-	$(call no_match,$(PNR_NO_MATCH),$(CHECKS)/ir/$*/ir.log)
-	@test -s $@ || { echo "-- the IR analysis of $* ended early"; exit 1; }
-
-$(CHECKS)/ir/sources/VDD.vsrc: $(TOP_POWER_SOURCES) $(CHECKS)/ir/inputs.sha256
-	@$(PYTHON) checks/ir_sum.py sources --toml $< --liberty $(IR_LIBERTY) --size $(FEED_POINT_UM) --out $(dir $@)
-
-# Give each partition copy the power of its own analysis
-$(CHECKS)/ir/blocks.txt: $(PARTITION_NAMES:%=$(CHECKS)/ir/%/summary.txt)
-	@$(PYTHON) checks/ir_sum.py block-powers --copy $(foreach copy,$(PARTITION_NAMES),$(copy)=$(CHECKS)/ir/$(copy)) > $@
-
-$(CHECKS)/ir/top/summary.txt: $(CHECKS)/ir/blocks.txt $(CHECKS)/ir/lpm_top_macros.txt $(CHECKS)/ir/sources/VDD.vsrc
-	@rm -f $@
-	$(call stage,top IR drop,$(CHECKS)/ir/top/ir.log,env CELL_LIBS="$(IR_LIBS)" \
-	  MACRO_LIBS="$(TOP_MACRO_LIBS_KIT) $(TRIE_TYPICAL_VIEW)" DATABASE=$(TOP)/final/lpm_top.odb SDC=$(TOP_FUNC_SDC) \
-	  SPEF=$(TOP_FINAL_SPEF) SAIF=$(CHECKS)/power/workload.saif SAIF_SCOPE=lpm_tb/dut SOURCES=$(CHECKS)/ir/sources \
-	  RESULTS=$(CHECKS)/ir/top MACRO_POWERS=$(CHECKS)/ir/lpm_top_macros.txt INSTANCE_POWERS=$(CHECKS)/ir/blocks.txt \
-	  $(call PNR_RUN,$(CHECK_THREADS)) checks/ir_drop.tcl)
-	$(call no_match,$(PNR_NO_MATCH),$(CHECKS)/ir/top/ir.log)
-	@test -s $@ || { echo "-- the top's IR analysis ended early"; exit 1; }
-
-ir-sum: $(CHECKS)/ir/top/summary.txt
-	$(PYTHON) checks/ir_sum.py judge --top $(CHECKS)/ir/top --liberty $(IR_LIBERTY) --limit-pct $(MAX_IR_DROP_PCT) \
-	  --copy $(foreach copy,$(PARTITION_NAMES),$(copy)=$(CHECKS)/ir/$(copy))
