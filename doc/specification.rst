@@ -641,9 +641,16 @@ layer      width   spacing   pitch      offset   use
 =========  ======  ========  =========  =======  ===================================================
 M1, M2     0.018   rails     0.54       rows     follow the rows in every channel
 M5         0.12    0.072     5.4        2.7      channels and over the root arrays, not over partitions
-M8         1.6     1.0       10.8       4.1      mesh, one pair centred on the middle channel
+M8         1.6     1.0       5.4 most   rows     pairs laid by the partition rows, VDD below
 M9         1.6     1.0       8.0        2.0      mesh and the top's supply pins, where the bumps land
 =========  ======  ========  =========  =======  ===================================================
+
+The M8 pairs follow the partitions, not the die. Each row of two partitions
+gets a pair 0.8 um inside both ends of its straps and 32 pairs evenly between,
+5.397 um apart, and one more pair runs along the middle channel, 69 pairs in
+all. No partition strap then ends beyond its last crossing, and no 0.12 um
+strap runs more than 5.4 um between two. The script finds the rows from the
+partitions' places, so it follows the floorplan.
 
 The vias are M1 to M2 and M2 to M5 in the rows, M4 to M5 onto the root arrays'
 supply pins, M5 to M8 wherever an M8 strap crosses an M5 strap (the top's own in
@@ -651,41 +658,44 @@ the channels and over the root arrays, and the partitions' supply pins), and M8
 to M9. The M5 to M8 stacks use a cut pitch of 0.078 um and the M8 to M9 arrays
 0.114 um, because the default arrays break the cut spacing rules. The M8 and M9
 straps are 1 um apart, which the wide-metal rule asks for at 1.6 um over the
-full die. Offsets are measured from the die's corner to the centre line of each
-pair's first strap.
+full die. The M9 offset is measured from the die's corner to the centre line of
+each pair's first strap.
 
-The load is an estimate. The macros take 192 mW (6, 2 and 8 mW per 256x128,
-256x32 and 2048x39), and the standard cells are taken at the same again until
-the power run gives them, so about 0.4 W, or 0.57 A per rail at 0.7 V.
+The load is about 0.30 W, or 0.43 A per rail at 0.7 V (sign-off's power check
+on the routed top). The macros take 192 mW (6, 2 and 8 mW per 256x128, 256x32
+and 2048x39), and a partition draws 90 mA per rail, of which the six 256x128
+macros take 49 of its 63 mW.
 
 The bumps stand in rows 50 um apart, and along each row the two rails alternate
-every 25 um, so each rail has a bump every 50 um in both directions. The die
-takes 12 x 8 bumps, 48 on each rail, so one bump carries about 12 mA. A bump is
-modelled as a 16 um pad, that is as three feed points along each M9 strap of its
-rail under the pad (two straps a pad at 8 um pitch).
+every 25 um, so each rail has a bump every 50 um in both directions. The rows
+are staggered, so that a rail's columns move by 25 um from one row to the next
+and every strap lies at most 12.5 um from a bump column of each rail in every
+other row. The die takes 12 x 8 bumps, 48 on each rail, so one bump carries
+about 9 mA. A bump is modelled as a 16 um pad, that is as three feed points
+along each M9 strap of its rail under the pad (two straps a pad at 8 um pitch).
 ``signoff/lpm_top.power.toml``, written by ``flow/top/bumps.py``, holds the
-312 VDD and 336 VSS points for the drop analysis.
+300 VDD and 336 VSS points for the drop analysis.
 
 With M8 and M9 at 0.4 ohm a square, each rail's M9 straps form a sheet of
-0.4 x 8 / 1.6 = 2.0 ohm a square along y, and its M8 straps one of
-0.4 x 10.8 / 1.6 = 2.7 ohm a square along x. Between bumps 50 um apart, fed over
-a 16 um pad, such a mesh drops about 5 to 8 mV, that is 0.7 to 1.1% of 0.7 V,
-if the load is spread evenly. The load is not even. The six 256x128 macros
-carry 49 of a partition's 63 mW, up to 11 mA on one partition strap, and in the
-east partitions that macro column stands against the die edge, 17 to 33 um from
-the nearest VDD bump column, since the alternating bump rows leave each rail
-33.5 um from one edge. Along those straps the drop also rises between the M8
-crossings and on the stub past the last one. The analysis of the routed top
-that spreads each partition's current where it draws it (``make spread-ir``)
-reads 2.37% on VDD at the top before the partition's own 0.38% is added, which
-misses the top's 2.0% share. Crossings of M8 near both ends of every partition
-strap, wider partition straps and staggered bump rows are the changes that
-the analysis points to.
+0.4 x 8 / 1.6 = 2.0 ohm a square along y, and its M8 straps over the partitions
+one of 0.4 x 5.4 / 1.6 = 1.35 ohm a square along x. A partition strap carries up
+to 11 mA over the macro columns, about 60 uA per um, and at 3.9 ohm per um it
+drops 60 uA x 5.4 um squared x 3.9 ohm / 8 = 0.85 mV midway between two
+crossings, against 3.4 mV at the 10.8 um pitch of a uniform mesh and about 6 mV
+on the 7.2 um stubs that the uniform mesh left at the strap ends. Each crossing
+has one stack of seven V5 cuts (1.7 ohm), which the shorter pitch also halves in
+load. The analysis of the routed top that spreads each partition's current
+where it draws it (``make spread-ir``) reads about 1.0% on each rail at the top,
+and about 1.4% with the partition's own 0.38% and 0.40% added. The partition's
+straps are left at 0.12 um, because the drop that they add between crossings
+at this pitch is under 1 mV.
 
 Each M5 to M8 stack is held to seven rows of cuts, so that its M6 pads stay
 within M6's 0.64 um width limit. Over the partitions the via stacks between M5
-and M8 close about 30% of the M6 tracks (those under the M8 straps) and about
-7% of the M7 tracks (those over the partitions' straps).
+and M8 close about 60% of the M6 tracks (those under the M8 straps, 3.2 um in
+every 5.4 um) and about 7% of the M7 tracks (those over the partitions' straps).
+No top signal crosses a partition, so the top's routing keeps to the channels
+and the spine.
 
 Scan chains
 ~~~~~~~~~~~

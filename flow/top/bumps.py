@@ -49,7 +49,10 @@ def main():
     width = die[2] - die[0]
     height = die[3] - die[1]
 
-    # Lay the bumps in rows, the two rails alternating at half the pitch, centred on the die
+    # Lay the bumps in rows, the two rails alternating at half the pitch, centred on
+    # the die. With the rows staggered, each rail's columns move by half the pitch
+    # from row to row, so that both rails reach both die edges.
+    stagger = int(settings.get("bump_stagger", "0"))
     step = pitch / 2
     columns = int((width - pad) // step) + 1
     rows = int((height - pad) // pitch) + 1
@@ -61,7 +64,7 @@ def main():
         y = y0 + row * pitch
         for column in range(columns):
             x = x0 + column * step
-            net = "VDD" if column % 2 == 0 else "VSS"
+            net = "VDD" if (column + stagger * row) % 2 == 0 else "VSS"
             bumps[net] += 1
 
             # Feed every strap of the rail under the pad, at three points along it

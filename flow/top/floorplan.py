@@ -256,12 +256,8 @@ def main():
         sys.exit(f"floorplan: ports without a pin place {unplaced[:20]}, places without a port {extra}")
     print(f"floorplan: {len(pins)} pins, north and south between {low:.2f} and {high:.2f} um")
 
-    # Centre a pair of M8 straps on the middle channel so that its rails reach the
-    # mesh. The grid's offset places the centre line of the pair's first strap.
-    m8_width = float(settings["mesh_m8_width"])
-    m8_pitch = float(settings["mesh_m8_pitch"])
-    spacing = float(settings["mesh_spacing"])
-    m8_offset = round((centre_y - (m8_width + spacing) / 2) % m8_pitch, 3)
+    # Offset the M9 pairs by a quarter pitch. The grid lays the M8 pairs by the
+    # partition rows itself.
     m9_pitch = float(settings["mesh_m9_pitch"])
     m9_offset = round(m9_pitch / 4, 3)
 
@@ -275,7 +271,6 @@ def main():
         for name, b in sorted(blocks.items(), key=lambda item: item[1]["stream"]):
             if b["kind"] == kind:
                 lines.append(f"dict set {kind}_place {b['stream']} {{{b['x']:.3f} {b['y']:.3f} {b['orientation']}}}")
-    lines.append(f"set mesh_m8_offset {m8_offset}")
     lines.append(f"set mesh_m9_offset {m9_offset}")
     with open(args.plan_tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -294,7 +289,7 @@ def main():
         "channels": {name: round(width, 3) for name, width in channels.items()},
         "blocks": blocks,
         "pins": pins,
-        "grid": {"m8_offset": m8_offset, "m9_offset": m9_offset},
+        "grid": {"m9_offset": m9_offset},
     }
     with open(args.plan, "w") as handle:
         json.dump(plan, handle, indent=1)

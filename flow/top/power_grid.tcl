@@ -13,8 +13,44 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_spacing \
-  -pitch $mesh_m8_pitch -offset $mesh_m8_offset
+
+# Lay the M8 pairs by the partition rows. Each row gets a pair just inside
+# both ends of its straps and pairs evenly between, at most mesh_m8_pitch
+# apart, so that no partition strap ends beyond its last crossing and no 0.12 um
+# strap runs more than one pitch between two crossings. pdngen drops the second
+# net of a pair laid one at a time this close, so each row is one pattern.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partition_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    dict set partition_rows [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+  }
+}
+if {[dict size $partition_rows] != 2} {
+  error "power grid: expected two rows of $partition_master, found [dict size $partition_rows]"
+}
+set pair [expr {2 * $mesh_m8_width + $mesh_spacing}]
+set m8_pairs 0
+dict for {low high} $partition_rows {
+  set first [expr {$low + $mesh_m8_end}]
+  set last [expr {$high - $mesh_m8_end - $pair}]
+  set count [expr {int(ceil(($last - $first) / $mesh_m8_pitch))}]
+  set step [expr {floor(1000 * ($last - $first) / $count) / 1000}]
+  add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_spacing -pitch $step \
+    -offset [format %.3f [expr {$first + $mesh_m8_width / 2}]] -number_of_straps [expr {$count + 1}] \
+    -starts_with POWER
+  incr m8_pairs [expr {$count + 1}]
+}
+
+# Add one pair along the middle channel between the rows
+lassign [lsort -real [dict keys $partition_rows]] south north
+set middle [expr {([dict get $partition_rows $south] + $north) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_spacing -pitch [expr {2 * $pair}] \
+  -offset [format %.3f [expr {$middle - $pair / 2 + $mesh_m8_width / 2}]] -number_of_straps 1 -starts_with POWER
+incr m8_pairs
+puts "power grid: $m8_pairs M8 pairs"
 add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing $mesh_spacing \
   -pitch $mesh_m9_pitch -offset $mesh_m9_offset
 add_pdn_connect -grid core -layers {M1 M2}

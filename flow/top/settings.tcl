@@ -38,12 +38,14 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set mesh_m8_width 1.6
-set mesh_m8_pitch 10.8
+set mesh_m8_pitch 5.4
+set mesh_m8_end 0.8
 set mesh_m9_width 1.6
 set mesh_m9_pitch 8.0
 set mesh_spacing 1.0
 set bump_pitch 50.0
 set bump_pad 16.0
+set bump_stagger 1
 
 # Taps and fill
 set tap_distance 25

@@ -141,32 +141,128 @@ def inputs(args):
     (out / "limit.txt").write_text(f"{limit}\n{volts}\n")
 
 
+def read_drops(folder, rail, volts):
+    """Rows of one rail's solution, each with its drop in volts."""
+    path = folder / f"{rail}.csv"
+    if not path.is_file():
+        sys.exit(f"spread-ir: {path} is missing, so the analysis did not end")
+    rows = list(csv.DictReader(path.open()))
+    if not any(row["Instance"].startswith("spread_") for row in rows):
+        sys.exit(f"spread-ir: {path} has no spread block pins")
+    for row in rows:
+        row["drop"] = volts - float(row["Voltage"]) if rail == "VDD" else float(row["Voltage"])
+    return rows
+
+
+def sink_layers(folder):
+    path = folder / "sinks.csv"
+    if not path.is_file():
+        sys.exit(f"spread-ir: {path} is missing")
+    return {row["sink"]: row["layer"] for row in csv.DictReader(path.open())}
+
+
+def place_of(row, layers, level):
+    """Block and layer of a node: a sink lies on its block's pin, a cell on its rails."""
+    name = row["Instance"]
+    if name.startswith("spread_"):
+        return name[len("spread_"):].rsplit("_", 2)[0], layers.get(name, "?")
+    return level, row["Layer"]
+
+
 def judge(args):
     folder = Path(args.results)
     limit, volts = (float(word) for word in (folder / "limit.txt").read_text().split())
+    layers = sink_layers(folder)
+    below = None
+    if args.add:
+        below = Path(args.add)
+        below_volts = float((below / "limit.txt").read_text().split()[1])
+        if below_volts != volts:
+            sys.exit(f"spread-ir: {below} was solved at {below_volts} V, this level at {volts} V")
     failed = False
     for rail in RAILS:
-        path = folder / f"{rail}.csv"
-        if not path.is_file():
-            sys.exit(f"spread-ir: {path} is missing, so the analysis did not end")
-        rows = list(csv.DictReader(path.open()))
-        if not any(row["Instance"].startswith("spread_") for row in rows):
-            sys.exit(f"spread-ir: {path} has no spread block pins")
-
-        def drop(row):
-            return volts - float(row["Voltage"]) if rail == "VDD" else float(row["Voltage"])
-
-        worst = max(rows, key=drop)
-        percent = 100.0 * drop(worst) / volts
-        place = worst["Instance"]
-        if place.startswith("spread_"):
-            place = place[len("spread_"):].rsplit("_", 2)[0]
+        rows = read_drops(folder, rail, volts)
+        rows.sort(key=lambda row: row["drop"], reverse=True)
+        worst = rows[0]
+        percent = 100.0 * worst["drop"] / volts
+        block, _ = place_of(worst, layers, args.level)
         verdict = "PASS" if percent <= limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"spread-ir: {rail} worst drop {1000 * drop(worst):.2f} mV, {percent:.3f}% (at most {limit:g}%), "
-              f"at {place} ({float(worst['X location']):.3f}, {float(worst['Y location']):.3f}): {verdict}")
+        print(f"spread-ir: {rail} worst drop {1000 * worst['drop']:.2f} mV, {percent:.3f}% (at most {limit:g}%), "
+              f"at {block} ({float(worst['X location']):.3f}, {float(worst['Y location']):.3f}): {verdict}")
+
+        # List the worst nodes with the block and layer of each
+        with (folder / f"worst_{rail}.txt").open("w") as handle:
+            handle.write(f"# Worst {args.worst} {rail} nodes of {args.level}, written by flow/top/spread_ir.py\n")
+            handle.write("rank  drop_mV  drop_pct  block  layer  x_um  y_um  instance\n")
+            for rank, row in enumerate(rows[:args.worst], 1):
+                block, layer = place_of(row, layers, args.level)
+                handle.write(f"{rank} {1000 * row['drop']:.3f} {100 * row['drop'] / volts:.3f} {block} {layer} "
+                             f"{float(row['X location']):.3f} {float(row['Y location']):.3f} {row['Instance']}\n")
+
+        # Add the worst drop of the level below to this level's worst
+        if below is not None:
+            own = max(row["drop"] for row in read_drops(below, rail, volts))
+            total = 100.0 * (worst["drop"] + own) / volts
+            verdict = "PASS" if total <= args.total_limit else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"spread-ir: {rail} both levels {1000 * (worst['drop'] + own):.2f} mV, {total:.3f}% "
+                  f"(at most {args.total_limit:g}%), the level below {1000 * own:.2f} mV: {verdict}")
     print(f"spread-ir: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
+
+
+def drop_map(args):
+    """Picture of one rail's drop, each pixel the worst node under it."""
+    import numpy
+    import struct
+    import zlib
+
+    folder = Path(args.results)
+    volts = float((folder / "limit.txt").read_text().split()[1])
+    rows = read_drops(folder, args.rail, volts)
+    xs = numpy.array([float(row["X location"]) for row in rows])
+    ys = numpy.array([float(row["Y location"]) for row in rows])
+    drops = numpy.array([100.0 * row["drop"] / volts for row in rows])
+    scale = args.pixels_per_um
+    width = int(numpy.ceil(xs.max() * scale)) + 1
+    height = int(numpy.ceil(ys.max() * scale)) + 1
+    image = numpy.full((height, width), -1.0)
+    columns = (xs * scale).astype(int)
+    lines = height - 1 - (ys * scale).astype(int)
+    numpy.maximum.at(image, (lines, columns), drops)
+
+    # Spread each node into the empty pixels around it, so that a strap reads as
+    # the area it feeds
+    for _ in range(args.fill):
+        empty = image < 0
+        if not empty.any():
+            break
+        grown = image.copy()
+        for shifted in (numpy.roll(image, 1, 0), numpy.roll(image, -1, 0),
+                        numpy.roll(image, 1, 1), numpy.roll(image, -1, 1)):
+            grown = numpy.maximum(grown, numpy.where(empty, shifted, -1.0))
+        image = numpy.where(empty, grown, image)
+
+    # Colour from blue at no drop to red at the full scale, grey where no node lies
+    top = args.full_scale
+    share = numpy.clip(image / top, 0.0, 1.0)
+    red = (255 * numpy.clip(2 * share, 0, 1)).astype(numpy.uint8)
+    green = (255 * (1 - numpy.abs(2 * share - 1))).astype(numpy.uint8)
+    blue = (255 * numpy.clip(2 - 2 * share, 0, 1)).astype(numpy.uint8)
+    pixels = numpy.stack([red, green, blue], axis=2)
+    pixels[image < 0] = (40, 40, 40)
+    raw = b"".join(b"\x00" + pixels[line].tobytes() for line in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
+    Path(args.out).write_bytes(png)
+    print(f"spread-ir: {args.rail} map {width} x {height}, worst {drops.max():.3f}%, "
+          f"red at {top:g}%, wrote {args.out}")
 
 
 def main():
@@ -186,8 +282,21 @@ def main():
     command.add_argument("--out", required=True)
     command = commands.add_parser("judge")
     command.add_argument("--results", required=True)
+    command.add_argument("--level", required=True, help="the level's name, given to its own cells")
+    command.add_argument("--worst", type=int, default=20, help="nodes to list for each rail")
+    command.add_argument("--add", help="the spread analysis of the level below, whose worst drop adds")
+    command.add_argument("--total-limit", type=float, help="limit in percent on both levels added")
+    command = commands.add_parser("map")
+    command.add_argument("--results", required=True)
+    command.add_argument("--rail", choices=RAILS, required=True)
+    command.add_argument("--pixels-per-um", type=float, default=2.0)
+    command.add_argument("--full-scale", type=float, required=True, help="drop in percent shown red")
+    command.add_argument("--fill", type=int, default=12, help="pixels that a node spreads into its empty surround")
+    command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"inputs": inputs, "judge": judge}[args.command](args)
+    if args.command == "judge" and args.add and args.total_limit is None:
+        parser.error("--add needs --total-limit")
+    {"inputs": inputs, "judge": judge, "map": drop_map}[args.command](args)
 
 
 if __name__ == "__main__":

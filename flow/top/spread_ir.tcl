@@ -176,15 +176,19 @@ puts $lef "END LIBRARY"
 close $lef
 read_lef $results/sinks.lef
 
-# Place the sinks on the pins that they replace
+# Place the sinks on the pins that they replace, and list the layer of each
+set listing [open $results/sinks.csv w]
+puts $listing "sink,layer"
 foreach sink $sinks {
   lassign $sink name net size x y power
+  puts $listing "$name,[lindex [split $size _] 1]"
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sink_$size] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   [$inst findITerm $net] connect [$block findNet $net]
   dict set watts $name $power
 }
+close $listing
 puts "spread-ir: [llength $sinks] sinks"
 
 # Give every instance its power, the sinks in place of their blocks

@@ -218,6 +218,12 @@ TOP_SPREAD_IR ?= $(TOP)/spread_ir
 TOP_SPREAD_DEF ?= $(TOP)/final/lpm_top.def
 SPREAD_IR_LIBERTY := $(firstword $(TYPICAL_LIBS))
 
+# Shares of the requirements' 2.5% per rail: 0.5% in the partition and 2.0% at
+# the top, as in each level's limits. The pictures show each share in red.
+TOTAL_IR_DROP_PCT := 2.5
+TRIE_IR_DROP_PCT := 0.5
+TOP_IR_DROP_PCT := 2.0
+
 .PHONY: spread-ir spread-ir-trie spread-ir-top
 spread-ir: spread-ir-trie spread-ir-top
 
@@ -229,7 +235,9 @@ spread-ir-trie:
 	$(call stage,partition spread drop,$(TRIE_SPREAD_IR)/spread_ir.log,env TECH_LEF=$(TECH_LEF) \
 	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TRIE_MACRO_LEFS)" DEF=$(TRIE)/final/lpm_trie.def \
 	  RESULTS=$(TRIE_SPREAD_IR) $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/spread_ir.tcl)
-	$(PYTHON) flow/top/spread_ir.py judge --results $(TRIE_SPREAD_IR)
+	$(PYTHON) flow/top/spread_ir.py judge --results $(TRIE_SPREAD_IR) --level lpm_trie
+	@for rail in VDD VSS; do $(PYTHON) flow/top/spread_ir.py map --results $(TRIE_SPREAD_IR) --rail $$rail \
+	  --pixels-per-um 4 --full-scale $(TRIE_IR_DROP_PCT) --out $(TRIE_SPREAD_IR)/$$rail.png; done
 
 spread-ir-top:
 	@rm -f $(TOP_SPREAD_IR)/*.csv
@@ -241,4 +249,7 @@ spread-ir-top:
 	$(call stage,top spread drop,$(TOP_SPREAD_IR)/spread_ir.log,env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP_SPREAD_DEF) \
 	  RESULTS=$(TOP_SPREAD_IR) $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/spread_ir.tcl)
-	$(PYTHON) flow/top/spread_ir.py judge --results $(TOP_SPREAD_IR)
+	$(PYTHON) flow/top/spread_ir.py judge --results $(TOP_SPREAD_IR) --level lpm_top \
+	  --add $(TRIE_SPREAD_IR) --total-limit $(TOTAL_IR_DROP_PCT)
+	@for rail in VDD VSS; do $(PYTHON) flow/top/spread_ir.py map --results $(TOP_SPREAD_IR) --rail $$rail \
+	  --pixels-per-um 2 --full-scale $(TOP_IR_DROP_PCT) --out $(TOP_SPREAD_IR)/$$rail.png; done
