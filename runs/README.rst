@@ -94,6 +94,15 @@ and the fix.
      - 0
      - 0
      - 1,459.2
+   * - lpm_top
+     - M8 pairs by partition rows, staggered bumps (``739b262``)
+     - GDS, sign-off timing and layout
+     - +30.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,470
    * - both
      - flat timing, extracted, own check
      - --
@@ -111,6 +120,7 @@ Records
   the clock-tree split, the SRAM clock lead and the macro-end spacing.
 * ``lpm_top_backend.rst``: the top from placement through the H-tree, the
   trees and routing to its first sign-off runs.
-* ``lpm_top_ir.rst``: the top's static IR drop.
+* ``lpm_top_ir.rst``: the top's static IR drop, the grid trials and the drop
+  maps in ``ir/``.
 * ``signoff/``: the verdict lines of each whole sign-off run, and
   ``signoff.csv`` the figures that the sign-off command compares.

@@ -1,126 +1,126 @@
 Top level static drop
 =====================
 
-Sign-off's ir check fails on the routed top at about three times the top's
-share of 2.0% per rail::
+The drop of both levels is judged by ``make spread-ir`` (``checks/README.rst``).
+Sign-off's own ir check stays open as a fault of the command, because it ties a
+hardened partition's whole current to the middle of each supply strap. On the
+routed top of commit ``739b262`` it reads::
 
-  fail drop/VDD: 6.182 % (at most 2), 43.3 mV at u_trie2 (237.294, 91.973)
-  fail drop/VSS: 6.2079 % (at most 2), 43.5 mV at u_trie3 (237.486, 287.676)
-  note: static, with ideal supplies: VDD at the 312 points of power.sources; VSS at the 336 points of power.sources
+  fail drop/VDD: 5.5061 % (at most 2), 38.5 mV at u_trie3 (237.294, 287.682)
+  fail drop/VSS: 5.7149 % (at most 2), 40 mV at u_trie3 (237.486, 287.676)
+  note: static, with ideal supplies: VDD at the 300 points of power.sources; VSS at the 336 points of power.sources
 
-The total is 300 mW. Each partition counts at its own run's 62.96 mW, the root
-arrays at their Liberty power plus the stated 8 mW, and the top's cells at
-16 mW. Every figure rests on the fakeram models and is an estimate.
+That run is ``signoff run signoff/lpm_top.toml --only timing,layout`` on the
+layout that ``make finish-top`` built at ``739b262``. It also gave the powers
+that the spread analysis below uses (300.2 mW in all). Every figure rests on
+the fakeram models and is an estimate.
+
+This record replaces the one of commit ``1263d41``. Its figures of 2.369%
+(VDD) and 1.705% (VSS) came from a scratch analysis made before the M5 to M8
+stacks were held to seven rows, so they were out of date when they landed.
+``make spread-ir`` on the landed layout of ``1263d41`` reads 2.761% and 2.106%,
+the figures that the README and the pending list gave then.
 
 Cause
 -----
 
-The partition enters the analysis as one instance with one power. OpenROAD's
-solver makes one node for its supply terminal and ties that node by 1 mohm to
-one node at the centre of each pin shape. The partition's supply pins are its
-21 M5 straps per rail, which run its full height, so its whole 90 mA enters
-each strap at mid height. The network that sign-off's own script builds, written
-out as SPICE (``write_pg_spice``), holds exactly these 21 ties for ``u_trie2``::
+The landed grid ran its M8 pairs at a uniform 10.8 um pitch over the whole die.
+Over the partitions each 0.12 um strap (3.9 ohm per um) then ran 10.8 um between
+two crossings, and 7.2 um past the last one at each end. The straps over the
+256x128 macro columns carry up to 11 mA, which drops about 3.4 mV midway between
+crossings and about 6 mV at the stub ends. The bumps were centred on the die
+with the rails alternating by column in every row, so each rail's outer column
+stood 33.5 um from one die edge, and the east partitions' macro columns lay 17
+to 33 um from the nearest VDD bump column.
 
-  R729075 ITermNode_M1_237294_91973 Node_M5_183294_91970 R=1.000000e-03
-  R729076 ITermNode_M1_237294_91973 Node_M5_188694_91970 R=1.000000e-03
-  ...
-  R729095 ITermNode_M1_237294_91973 Node_M5_291294_91977 R=1.000000e-03
+Trials
+------
 
-The current file agrees. Of the 97 mA counted in the M5 to M6 cuts over
-``u_trie2``, 67 mA takes the five rows of cuts under the M8 strap at
-y = 93.2 um, and about 14 mA the row below it. The other 315 of the
-partition's 357 stacks a rail share the remaining 16 mA. The 43 mV is then the M5 strap from
-mid height to that stack (about 1.2 um of a 0.12 um strap carrying 4 mA), the
-stacks of that one row, and the mesh around them. The top's cells read up to
-11.6 mV because these rows overload the mesh near them, and 7.3 mV once the
-current is spread.
+Each trial rebuilt the grid with ``pdngen`` on a copy of the routed top of
+``1263d41`` (which gives that layout's own figures exactly), wrote the bump
+points for it and ran ``spread-ir-top`` with the powers of the landed sign-off
+run. The partition's own drop (0.380% and 0.402%) is the same in every trial.
 
-Nothing in the layout is at fault. Every crossing of an M8 strap with a
-partition strap has its stack (2142 V7 cuts a rail over each partition, the
-same on all four), and every bump point lies on a strap of its rail. The only
-lever on this model is how the abstract cuts its straps into rectangles, and
-that makes it optimistic. Cut into 1.08 um pieces in memory, the straps read
-0.84% (VDD) and 0.74% (VSS), because then 3570 pieces a partition are all tied
-to one node, an ideal plane across the partition. That was therefore not done,
-and the abstract is unchanged. The sign-off figure goes on the pending list as
-a fault of the command's block model.
+=============================================================  ========  ========
+trial, top only                                                VDD       VSS
+=============================================================  ========  ========
+landed grid: uniform 10.8 um M8, rails alternate by column     2.761%    2.106%
+M8 pairs at both ends of every partition row, 10.8 um at most  2.198%    1.933%
+the same, with staggered bump rows                             1.916%    1.900%
+M8 pairs at both ends, 5.4 um at most, bumps by column         1.181%    1.026%
+M8 pairs at both ends, 5.4 um at most, staggered bump rows     1.011%    1.022%
+=============================================================  ========  ========
 
-Own analysis
-------------
+The last design was kept. The end pairs remove the stubs, the shorter pitch
+quarters the drop along the straps between crossings and halves the current
+through each stack of seven V5 cuts (1.7 ohm), and the stagger brings a bump
+column of each rail within 12.5 um of every strap in every other row. The bump
+pitch stays at 50 um for each rail in both directions, and the outline is
+unchanged. Wider partition straps were not needed: at a 5.4 um pitch the drop
+along a 0.12 um strap is under 1 mV, so the partition and its sign-off stay as
+they are.
 
-``make spread-ir`` (``flow/top/top.mk``, ``flow/top/spread_ir.py``,
-``flow/top/spread_ir.tcl``) stands in for the ir check. It runs the same
-OpenROAD solver on the routed DEF with the same resistances, powers and bump
-points, and replaces each block's terminal by sinks along its pins, one for
-each 0.54 um piece. The partition is solved first with its macros spread along
-their M4 pins, and fed at its straps as sign-off does. The top then gives each
-piece of each partition strap the current that the partition draws through its
-vias onto that piece. The root arrays are spread by length. Sinks made in the
-database alone crash the solver, so they are written as a LEF and read in, and
-no Liberty is read, because the solver then prices the cells that it holds on
-top of the given powers (that read 11.4% at some spine cells).
+Result
+------
 
-On the same model the layout tool's own solver reads 1.48% (VDD) and 0.91%
-(VSS) where OpenROAD reads 1.73% and 1.00%, so the analysis runs in
-``openroad`` from the DEF, as sign-off does.
+``make finish-top`` rebuilt the top from its floorplan with the new grid, and
+``make spread-ir`` ran on it with the powers of the sign-off run above::
 
-==========================================================  ====================================  ====================================
-analysis                                                    VDD                                   VSS
-==========================================================  ====================================  ====================================
-sign-off ir, block at one node                              6.182%, 43.3 mV, u_trie2 mid height   6.208%, 43.5 mV, u_trie3 mid height
-same, straps cut into 1.08 um pieces (ideal plane)          0.84%                                 0.74%
-own analysis, partition spread by strap length              1.732%, 12.12 mV                      1.000%, 7.00 mV
-own analysis, partition as it draws (``spread-ir-top``)     2.369%, 16.58 mV, u_trie2 (280.494,   1.705%, 11.94 mV, u_trie0 (63.642,
-                                                            1.111)                                379.083)
-partition, macros spread (``spread-ir-trie``)               0.380%, 2.66 mV                       0.402%, 2.81 mV
-partition, sign-off ir                                      0.38%, 2.66 mV                        0.40%, 2.81 mV
-both levels added                                           2.75%                                 2.11%
-bad input: bumps of the west half only                      23.84%, FAIL                          19.03%, FAIL
-==========================================================  ====================================  ====================================
+  spread-ir: VDD worst drop 7.09 mV, 1.013% (at most 2%), at u_trie1 (112.434, 183.381): PASS
+  spread-ir: VDD both levels 9.74 mV, 1.392% (at most 2.5%), the level below 2.66 mV: PASS
+  spread-ir: VSS worst drop 7.17 mV, 1.024% (at most 2%), at u_trie0 (112.242, 196.274): PASS
+  spread-ir: VSS both levels 9.98 mV, 1.426% (at most 2.5%), the level below 2.81 mV: PASS
 
-The last row shows the check failing on a bad input, as it must. The run that
-counts ends::
+=============================  ================  ================
+figure                         before (1263d41)  after (739b262)
+=============================  ================  ================
+top, VDD                       2.761%            1.013%
+top, VSS                       2.106%            1.024%
+both levels, VDD               3.141%            1.392%
+both levels, VSS               2.508%            1.426%
+partition, VDD / VSS           0.380% / 0.402%   0.380% / 0.402%
+sign-off ir (block at a node)  7.6% per rail     5.51% / 5.71%
+M8 pairs                       35                69
+VDD / VSS feed points          312 / 336         300 / 336
+top setup, SS (sign-off)       +82.7 ps          +30.1 ps
+top hold, FF (sign-off)        +3.4 ps           +5.1 ps
+=============================  ================  ================
 
-  spread-ir: VDD worst drop 16.58 mV, 2.369% (at most 2%), at u_trie2 (280.494, 1.111): FAIL
-  spread-ir: VSS worst drop 11.94 mV, 1.705% (at most 2%), at u_trie0 (63.642, 379.083): PASS
+The worst nodes lie at the partition straps' inner ends, beside the middle
+channel, on the straps nearest the spine. The 20 worst nodes of each rail, with
+the block and layer of each, are in ``runs/ir/lpm_top_worst_VDD.txt`` and
+``runs/ir/lpm_top_worst_VSS.txt``, and the partition's in
+``runs/ir/lpm_trie_worst_*.txt``. The first five VDD nodes of the top::
 
-What still fails
-----------------
+  rank  drop_mV  drop_pct  block  layer  x_um  y_um  instance
+  1 7.088 1.013 u_trie1 M5 112.434 183.381 spread_u_trie1_VDD_680
+  2 6.969 0.996 u_trie1 M5 112.434 182.841 spread_u_trie1_VDD_679
+  3 6.919 0.988 u_trie1 M5 112.434 138.619 spread_u_trie1_VDD_597
+  4 6.917 0.988 u_trie2 M5 280.494 15.132 spread_u_trie2_VDD_6148
+  5 6.913 0.988 u_trie3 M5 280.494 232.404 spread_u_trie3_VDD_6188
 
-With the current where the partition draws it, VDD misses the top's share.
-The six 256x128 macros carry 49 of the partition's 63 mW, and each macro's
-current enters the three or four straps over it, up to 11 mA a strap. In
-``u_trie2`` and ``u_trie3`` the west macro column lies against the die's east
-edge, 17 to 33 um from the nearest VDD bump column (x = 258.5 um). The bumps
-are centred on the die with the rails alternating, so each rail's outer column
-stands 8.5 um from one edge and 33.5 um from the other. Along a strap over
-that column the drop rises by 3 mV between M8 crossings 10.8 um apart, and by
-5 mV more at the strap end, 7.2 um beyond the last VDD crossing. Uniform
-spreading hides all three effects.
+The drop maps are ``runs/ir/lpm_top_VDD.png`` and ``runs/ir/lpm_top_VSS.png``
+(red at the top's 2.0% share, blue at no drop, each pixel the worst node under
+it), and ``runs/ir/lpm_trie_VDD.png`` and ``runs/ir/lpm_trie_VSS.png`` (red at
+the partition's 0.5%). The dark spots in the top's maps are the staggered bumps.
 
-Two changes were tried on a copy of the grid (``pdngen`` again on the final
-database, which reproduces the flow's figures exactly) and neither was kept:
+The sum check was seen to fail on a bad input: the judge on the same results
+with a 1.2% limit on both levels reads ``VDD both levels ... 1.392% (at most
+1.2%) ... FAIL`` and exits 1.
 
-=================================================================  ========  ========
-trial                                                              VDD       VSS
-=================================================================  ========  ========
-bump rows staggered, so each rail reaches both edges in turn       2.147%    1.565%
-M8 pitch 10.698 um, outer pairs at the die's south and north edge  2.667%    2.298%
-=================================================================  ========  ========
+Other effects
+-------------
 
-The second moves the stubs to the partitions' inner ends at the middle
-channel. A fix needs M8 crossings near both ends of every partition strap for
-both rails, or wider partition straps (``strap_width`` in the partition's
-settings), together with the staggered bumps, and a rebuild of the level that
-changes.
+The new stacks close about 60% of the M6 tracks over the partitions, where no
+top signal runs, and the top routed with no overflow and no violation. Setup at
+the top fell from +82.7 ps to +30.1 ps. The worst path is now ``req1_valid`` to
+``u_enable1.flight_count[3]``, an input path to the free clock whose reference
+register sits on stream 0's gated tree, 60 ps later than the capturing flop.
+The placement and trees moved with the rebuild, and the path still meets.
 
 Not run
 -------
 
-Sign-off's timing and layout groups were not run again, since no layout
-changed. Neither level was rebuilt. The own analysis takes the powers of the
-last sign-off runs (``build/signoff/lpm_top.ir`` and a copy of
-``build/signoff/lpm_trie``), assumes each fakeram's current even along its
-pins, and leaves out the sharing between partition straps through the rails
-in the top's run.
+The top's whole sign-off and its DRC and LVS were not run on this layout in
+this record. They come with the clean ``make signoff`` run. The analysis
+assumes each fakeram's current even along its supply pins.
