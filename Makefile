@@ -178,7 +178,30 @@ finish-trie: $(TRIE)/final/lpm_trie.gds
 $(eval $(call trie_stage,cts,dplace,flow/trie/clock_tree.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_CTS_ENV)))
 $(eval $(call trie_stage,groute,cts,flow/trie/global_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
 $(eval $(call trie_stage,droute,groute,flow/trie/detail_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
-$(eval $(call trie_stage,final,droute,flow/trie/finish.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
+
+# ECO on the routed partition: the setup, hold and limit misses that routing
+# left in either mode, mended by sizing and delay cells, with the changed nets
+# routed again. It writes the routed database unchanged when nothing misses.
+ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
+ECO_VT_ORDER := R L SL
+ECO_SCRIPTS := flow/eco.py flow/flowdata.py flow/eco_timing.tcl flow/eco_apply.tcl
+ECO_RUN = $(PYTHON) flow/eco.py --layout "$(call PNR_RUN,$(OTHER_THREADS))" --hold-cell $(ECO_HOLD_CELL) \
+  --vt-order $(ECO_VT_ORDER)
+
+$(TRIE)/eco/inputs.sha256: $(TRIE)/droute/lpm_trie.odb FORCE
+	@$(STAMP) $@ $< $(TRIE)/droute/lpm_trie.def $(ECO_SCRIPTS) $(TRIE_SHIFT_SDC) $(TRIE_LATE_INPUTS) $(TRIE_SETUP) \
+	  "eco=$(ECO_HOLD_CELL) $(ECO_VT_ORDER)"
+
+$(TRIE)/eco/lpm_trie.odb: $(TRIE)/eco/inputs.sha256
+	$(call stage,trie eco,$(TRIE)/eco/eco.log,env $(TRIE_ENV) $(TRIE_LATE_ENV) $(ECO_RUN) --level flow/trie \
+	  --input $(TRIE)/droute/lpm_trie.odb --input-def $(TRIE)/droute/lpm_trie.def --output $@ --output-def $(@:.odb=.def) \
+	  --mode func=$(TRIE_FUNC_SDC) --mode shift=$(TRIE_SHIFT_SDC) --work $(TRIE)/eco)
+	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/eco/sessions/*.log)
+	@tail -n 1 $(TRIE)/eco/eco.log
+
+$(TRIE)/eco/lpm_trie.def: $(TRIE)/eco/lpm_trie.odb ;
+
+$(eval $(call trie_stage,final,eco,flow/trie/finish.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
 
 $(TRIE)/final/lpm_trie.v: $(TRIE)/final/lpm_trie.odb ;
 

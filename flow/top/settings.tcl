@@ -92,4 +92,5 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 set balance_stages_max 10
 set partition_latency_estimate 150
+set setup_margin 5
 set hold_margin 5

@@ -135,7 +135,22 @@ $(eval $(call top_late_stage,cts,htree,flow/top/clock_tree.tcl,$(LAYOUT_THREADS)
 $(eval $(call top_late_stage,groute,cts,flow/top/global_route.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
 $(eval $(call top_late_stage,droute,groute,flow/top/detail_route.tcl,$(LAYOUT_THREADS),\
   flow/top/report_timing.tcl $(TOP)/groute/lpm_top.guide))
-$(eval $(call top_late_stage,final,droute,flow/top/finish.tcl,$(OTHER_THREADS),flow/top/report_timing.tcl))
+
+# ECO on the routed top, as on the partition
+$(TOP)/eco/inputs.sha256: $(TOP)/droute/lpm_top.odb FORCE
+	@$(STAMP) $@ $< $(TOP)/droute/lpm_top.def $(ECO_SCRIPTS) $(TOP_SHIFT_SDC) $(SDC_HELPER) $(TOP_LATE_SETUP) \
+	  "eco=$(ECO_HOLD_CELL) $(ECO_VT_ORDER)"
+
+$(TOP)/eco/lpm_top.odb: $(TOP)/eco/inputs.sha256
+	$(call stage,top eco,$(TOP)/eco/eco.log,env $(TOP_LATE_ENV) $(ECO_RUN) --level flow/top \
+	  --input $(TOP)/droute/lpm_top.odb --input-def $(TOP)/droute/lpm_top.def --output $@ --output-def $(@:.odb=.def) \
+	  --mode func=$(TOP_FUNC_SDC) --mode shift=$(TOP_SHIFT_SDC) --work $(TOP)/eco)
+	$(call no_match,$(PNR_NO_MATCH),$(TOP)/eco/sessions/*.log)
+	@tail -n 1 $(TOP)/eco/eco.log
+
+$(TOP)/eco/lpm_top.def: $(TOP)/eco/lpm_top.odb ;
+
+$(eval $(call top_late_stage,final,eco,flow/top/finish.tcl,$(OTHER_THREADS),flow/top/report_timing.tcl))
 
 $(TOP)/final/lpm_top.v: $(TOP)/final/lpm_top.odb ;
 $(TOP)/groute/lpm_top.guide: $(TOP)/groute/lpm_top.odb ;
