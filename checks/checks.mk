@@ -85,6 +85,15 @@ $(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(mode),fast,$(FAST_LIB
 flat-timing: $(FLAT_RESULTS:%=%/summary.txt)
 	$(PYTHON) checks/flat_timing.py --results $(FLAT_RESULTS) --min-slack-ps 0
 
+# Worst paths of the same sessions for the hand-off
+FLAT_REPORT := runs/flat_timing_report.txt
+
+.PHONY: flat-report
+flat-report: $(FLAT_RESULTS:%=%/summary.txt)
+	$(PYTHON) checks/flat_report.py --results $(FLAT_RESULTS) --partitions $(PARTITION_COPIES) \
+	  --inputs $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(TRIE_FINAL_NETLIST) $(TRIE_SPEF) \
+	  $(foreach mode,$(CHECK_MODES),$(CHECK_TOP_SDC_$(mode)) $(CHECK_TRIE_SDC_$(mode))) --out $(FLAT_REPORT)
+
 # Clock targets, from the same sessions
 CLOCK_MAX_INSERTION_PS := 595
 CLOCK_MAX_SKEW_PS := 100

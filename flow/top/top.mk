@@ -268,3 +268,7 @@ spread-ir-top:
 	  --add $(TRIE_SPREAD_IR) --total-limit $(TOTAL_IR_DROP_PCT)
 	@for rail in VDD VSS; do $(PYTHON) flow/top/spread_ir.py map --results $(TOP_SPREAD_IR) --rail $$rail \
 	  --pixels-per-um 2 --full-scale $(TOP_IR_DROP_PCT) --out $(TOP_SPREAD_IR)/$$rail.png; done
+
+# H-tree rebuilt from the floorplan
+
+include flow/top/htree.mk
