@@ -311,6 +311,7 @@ include tests/tests.mk
 # Own sign-off checks
 
 include checks/checks.mk
+include flow/handoff.mk
 
 # Early sign-off of both levels on their placed layouts
 
@@ -320,17 +321,21 @@ early-top: $(TOP)/dplace/lpm_top.def $(TRIE_VIEWS)
 
 ci-early: early-trie early-top
 
-# Whole sign-off: both levels from the sources to GDS, the command on each
-# level in turn, then the project's own checks. Every step runs, and the target
-# fails at the end if any failed.
+# Whole sign-off: both levels from the sources to GDS and their hand-off
+# views, the command on each level in turn, then the project's own checks.
+# Every step runs, and the target fails at the end if any failed.
+
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
+# moves the figures.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory finish-trie views-trie || status=1; \
-	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) || status=1; \
-	$(MAKE) --no-print-directory finish-top || status=1; \
-	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) || status=1; \
+	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \

@@ -105,3 +105,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# hand-off views, which make handoff builds and make handoff-views copies into views/
+[[rebuilt]]
+committed = "views/lpm_top/*.lef"
+built = "build/handoff/lpm_top/*.lef"
+
+[[rebuilt]]
+committed = "views/lpm_top/*.lib"
+built = "build/handoff/lpm_top/*.lib"
+
+[[rebuilt]]
+committed = "views/lpm_top/*.sdc"
+built = "build/handoff/lpm_top/*.sdc"
+
+[[rebuilt]]
+committed = "views/lpm_top/*_chains.txt"
+built = "build/handoff/lpm_top/*_chains.txt"

@@ -53,3 +53,20 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 what = "constant_output"
 names = ["chain_out[79]"]
 reason = "the top bit of the copy mask is 0 once the mask has been shifted right for the next partition"
+
+# hand-off views, which make handoff builds and make handoff-views copies into views/
+[[rebuilt]]
+committed = "views/lpm_trie/*.lef"
+built = "build/handoff/lpm_trie/*.lef"
+
+[[rebuilt]]
+committed = "views/lpm_trie/*.lib"
+built = "build/handoff/lpm_trie/*.lib"
+
+[[rebuilt]]
+committed = "views/lpm_trie/*.sdc"
+built = "build/handoff/lpm_trie/*.sdc"
+
+[[rebuilt]]
+committed = "views/lpm_trie/*_chains.txt"
+built = "build/handoff/lpm_trie/*_chains.txt"

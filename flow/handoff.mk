@@ -1,0 +1,289 @@
+# Hand-off views of both levels
+
+# Every view is written from the finished databases as they stand. No flow
+# output is a prerequisite here, so that make never reruns a layout stage: a
+# stamp over their contents starts a view again when they change, and stops
+# it when one is missing.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoffwork
+HANDOFF_COMMITTED := views
+HANDOFF_LEVELS := lpm_trie lpm_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := $(OTHER_THREADS)
+HANDOFF_RC_RULES := $(KIT)/rcx_patterns.rules
+STA := sta
+
+# Warnings of the plain timer that a constraint named nothing
+HANDOFF_STA_NO_MATCH := ^Warning 3[0-9][0-9]: .* not found|^Warning 471:
+
+# The constraints are written and checked with the slow and the fast corner
+# loaded together, as the flow's final stages time them
+HANDOFF_TIMING_CORNERS := slow fast
+
+# Largest gap allowed between the plain timer's worst slack and that of the
+# layout session or the flow's report. The hand-off constraints take their
+# reference registers from the extracted tree, where the flow's final stage
+# took them from its estimate, and at the top that moves an input budget by
+# about 5 ps.
+HANDOFF_SLACK_TOLERANCE_PS := 5
+
+# Levels: finished database, GDS, final report and title
+HANDOFF_DATABASE_lpm_trie := $(TRIE)/final/lpm_trie.odb
+HANDOFF_DATABASE_lpm_top := $(TOP)/final/lpm_top.odb
+HANDOFF_GDS_lpm_trie := $(TRIE)/final/lpm_trie.gds
+HANDOFF_GDS_lpm_top := $(TOP)/final/lpm_top.gds
+HANDOFF_REPORT_lpm_trie := $(TRIE)/final/final.log
+HANDOFF_REPORT_lpm_top := $(TOP)/final/final.log
+HANDOFF_TITLE_lpm_trie := Witherite-LPM trie partition
+HANDOFF_TITLE_lpm_top := Witherite-LPM top level
+
+# The top reads the partition through its hand-off abstract, timing models
+# and chain table
+HANDOFF_BLOCK_VIEWS_lpm_trie :=
+HANDOFF_BLOCK_VIEWS_lpm_top := $(HANDOFF)/lpm_trie/lpm_trie.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/lpm_trie/lpm_trie_%.lib)
+HANDOFF_BLOCK_CHAINS_lpm_trie :=
+HANDOFF_BLOCK_CHAINS_lpm_top := $(HANDOFF)/lpm_trie/lpm_trie_chains.txt
+HANDOFF_PARTITION_CHAINS_lpm_trie :=
+HANDOFF_PARTITION_CHAINS_lpm_top := lpm_trie=$(HANDOFF)/lpm_trie/lpm_trie_chains.txt
+HANDOFF_MACRO_LEFS_lpm_trie := $(TRIE_MACRO_LEFS)
+HANDOFF_MACRO_LEFS_lpm_top := $(TOP_MACRO_LEFS_KIT) $(HANDOFF)/lpm_trie/lpm_trie.lef
+HANDOFF_MACRO_LIBS_lpm_trie = $(TRIE_MACRO_LIBS)
+HANDOFF_MACRO_LIBS_lpm_top = $(TOP_MACRO_LIBS_KIT) $(HANDOFF)/lpm_trie/lpm_trie_$(1).lib
+HANDOFF_CELL_LIBS_slow := $(SLOW_LIBS)
+HANDOFF_CELL_LIBS_typical := $(TYPICAL_LIBS)
+HANDOFF_CELL_LIBS_fast := $(FAST_LIBS)
+
+# Liberty of a level at a corner, cells first: handoff_libs LEVEL, CORNER
+handoff_libs = $(HANDOFF_CELL_LIBS_$(2)) $(call HANDOFF_MACRO_LIBS_$(1),$(2))
+
+# Environment names of the corners' Liberty
+handoff_liberty = LIBERTY_$(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
+
+# Environment of every session on a level
+handoff_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" \
+  DATABASE=$(HANDOFF_DATABASE_$(1)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner))="$(call handoff_libs,$(1),$(corner))")
+
+# Inputs that every session on a level reads
+handoff_inputs = $(HANDOFF_DATABASE_$(1)) $(TECH_LEF) $(CELL_LEFS) $(HANDOFF_MACRO_LEFS_$(1)) flow/handoff/open.tcl \
+  tools/tools.mk
+
+# Record the commit that built each of some views, marked -dirty where the
+# checkout differs from it
+handoff_built = commit=$$(git rev-parse HEAD); \
+  if [ -n "$$(git --no-optional-locks status --porcelain)" ]; then commit="$$commit-dirty"; fi; \
+  mkdir -p $(HANDOFF_WORK)/commits; \
+  for view in $(1); do echo "$$commit" > $(HANDOFF_WORK)/commits/$$(echo $${view\#$(HANDOFF)/} | tr / _).commit; done
+
+# Put the project's header on a view: handoff_label RAW, VIEW, COMMENT, TITLE, SOURCE
+handoff_label = $(PYTHON) flow/handoff/label.py --raw $(1) --out $(2) --comment $(3) --line "$(strip $(4))" \
+  --line "$(strip $(5))"
+
+# Text views, committed under views/, and those that stay in build/
+handoff_text_views = $(1)/$(1).lef $(HANDOFF_CORNERS:%=$(1)/$(1)_%.lib) $(HANDOFF_MODES:%=$(1)/$(1)_%.sdc) \
+  $(1)/$(1)_chains.txt
+handoff_built_views = $(1)/$(1).gds $(1)/$(1).v $(HANDOFF_CORNERS:%=$(1)/$(1)_%.spef)
+HANDOFF_TEXT_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text_views,$(level)))
+HANDOFF_VIEWS := $(HANDOFF_TEXT_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(call handoff_built_views,$(level)))
+HANDOFF_CHECKS :=
+
+
+# Views of one level: handoff_level LEVEL
+define handoff_level
+# GDS, copied from the flow's own
+$(HANDOFF_WORK)/$(1)/gds.sha256: FORCE
+	@$$(STAMP) $$@ $(HANDOFF_GDS_$(1))
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/gds.sha256
+	@mkdir -p $$(dir $$@)
+	cp $(HANDOFF_GDS_$(1)) $$@
+	@$$(call handoff_built,$$@)
+
+# Parasitics of every corner, from one extraction
+$(HANDOFF_WORK)/$(1)/parasitics.sha256: $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(HANDOFF_RC_RULES) flow/handoff/parasitics.tcl
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) &: $(HANDOFF_WORK)/$(1)/parasitics.sha256
+	@mkdir -p $(HANDOFF)/$(1)
+	$$(call stage,$(1) parasitics,$(HANDOFF_WORK)/$(1)/parasitics.log,env $$(call handoff_env,$(1)) \
+	  RC_RULES=$$(HANDOFF_RC_RULES) SPEF_FILES="$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
+	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/parasitics.tcl)
+	@$$(call handoff_built,$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef))
+
+# Abstract
+$(HANDOFF_WORK)/$(1)/abstract.sha256: $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) flow/handoff/abstract.tcl flow/handoff/label.py
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/abstract.sha256
+	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1)/raw
+	$$(call stage,$(1) abstract,$(HANDOFF_WORK)/$(1)/abstract.log,env $$(call handoff_env,$(1)) \
+	  VIEW=$(HANDOFF_WORK)/$(1)/raw/$(1).lef $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/abstract.tcl)
+	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1).lef,$$@,hash,$(HANDOFF_TITLE_$(1)) abstract,\
+	  Written by flow/handoff/abstract.tcl (make handoff) from $(HANDOFF_DATABASE_$(1)))
+	@$$(call handoff_built,$$@)
+
+# Timing models drop set_driving_cell, which would count the clock port's
+# driver into every arc, and the case analysis, so that the models keep the
+# scan arcs that the shift mode times
+$(HANDOFF_WORK)/$(1)/models.sdc: constraints/$(1)_func.sdc
+	@mkdir -p $$(dir $$@)
+	grep -v -E '^[[:space:]]*set_(driving_cell|case_analysis)' $$< > $$@
+
+# Netlist
+$(HANDOFF_WORK)/$(1)/netlist.sha256: $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) flow/handoff/netlist.tcl flow/handoff/label.py
+
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/netlist.sha256
+	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1)/raw
+	$$(call stage,$(1) netlist,$(HANDOFF_WORK)/$(1)/netlist.log,env $$(call handoff_env,$(1)) \
+	  VIEW=$(HANDOFF_WORK)/$(1)/raw/$(1).v $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/netlist.tcl)
+	@grep -E '^netlist: ' $(HANDOFF_WORK)/$(1)/netlist.log
+	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1).v,$$@,slash,$(HANDOFF_TITLE_$(1)) final netlist,\
+	  Written by flow/handoff/netlist.tcl (make handoff) from $(HANDOFF_DATABASE_$(1)))
+	@$$(call handoff_built,$$@)
+
+# Scan chains, traced through the final database
+$(HANDOFF_WORK)/$(1)/chains.sha256: $(HANDOFF_BLOCK_VIEWS_$(1)) $(HANDOFF_BLOCK_CHAINS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(call handoff_libs,$(1),slow) constraints/$(1)_func.sdc \
+	  $$(SDC_HELPER) $(HANDOFF_BLOCK_CHAINS_$(1)) flow/handoff/scan_chains.tcl
+
+$(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/chains.sha256
+	@mkdir -p $$(dir $$@)
+	$$(call stage,$(1) scan chains,$(HANDOFF_WORK)/$(1)/chains.log,env $$(call handoff_env,$(1)) \
+	  CORNERS=slow SDC=constraints/$(1)_func.sdc PARTITION_CHAINS="$(HANDOFF_PARTITION_CHAINS_$(1))" \
+	  TITLE="$(HANDOFF_TITLE_$(1)) scan chains" VIEW=$$@ $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/scan_chains.tcl)
+	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/chains.log)
+	@grep -E '^chains: ' $(HANDOFF_WORK)/$(1)/chains.log
+	@$$(call handoff_built,$$@)
+
+# The flow's final report, which the functional timing check repeats
+$(HANDOFF_WORK)/$(1)/report.sha256: FORCE
+	@$$(STAMP) $$@ $(HANDOFF_REPORT_$(1))
+endef
+
+# Timing model of one level at one corner, in a session with that corner
+# alone. The extraction goes to the timer directly, as in the partition's own
+# views, which the top is built on: handoff_model LEVEL, CORNER
+define handoff_model
+$(HANDOFF_WORK)/$(1)/model_$(2).sha256: $(HANDOFF_WORK)/$(1)/models.sdc $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(call handoff_libs,$(1),$(2)) $(HANDOFF_WORK)/$(1)/models.sdc \
+	  $$(SDC_HELPER) $$(HANDOFF_RC_RULES) $$(PNR_HOOKS) flow/handoff/timing_model.tcl flow/handoff/label.py
+
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)/model_$(2).sha256
+	@mkdir -p $(HANDOFF_WORK)/$(1)/raw
+	$$(call stage,$(1) $(2) timing model,$(HANDOFF_WORK)/$(1)/model_$(2).log,env $$(call handoff_env,$(1)) \
+	  CORNERS=$(2) SDC=$(HANDOFF_WORK)/$(1)/models.sdc RC_RULES=$$(HANDOFF_RC_RULES) LAYOUT_HOOKS=$$(PNR_HOOKS) \
+	  VIEW=$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).lib $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/timing_model.tcl)
+	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/model_$(2).log)
+	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).lib,$$@,block,\
+	  $(HANDOFF_TITLE_$(1)) timing model at the $(2) corner,\
+	  Written by flow/handoff/timing_model.tcl (make handoff) from $(HANDOFF_DATABASE_$(1)))
+	@$$(call handoff_built,$$@)
+
+# Read the abstract and the model in OpenROAD, and report a clock-to-output arc
+$(HANDOFF_WORK)/$(1)/views_$(2).ok: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_$(2).lib flow/handoff/check_views.tcl
+	@rm -f $$@
+	$$(call stage,$(1) $(2) view check,$(HANDOFF_WORK)/$(1)/views_$(2).log,env TECH_LEF=$$(TECH_LEF) \
+	  VIEW_LEF=$(HANDOFF)/$(1)/$(1).lef DESIGN=$(1) CORNER=$(2) LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib \
+	  WRAPPER=$(HANDOFF_WORK)/$(1)/view_check_$(2).v $$(OPENROAD) -exit -no_splash -threads $$(HANDOFF_THREADS) \
+	  flow/handoff/check_views.tcl)
+	@grep -E '^views: ' $(HANDOFF_WORK)/$(1)/views_$(2).log
+	@touch $$@
+
+HANDOFF_CHECKS += $(HANDOFF_WORK)/$(1)/views_$(2).ok
+endef
+
+# Constraints of one level in one mode, written after the tree with every
+# budget a number, then read back in the plain timer with the hand-off
+# netlist and parasitics: handoff_mode LEVEL, MODE
+define handoff_mode
+$(HANDOFF_WORK)/$(1)/constraints_$(2).sha256: $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) \
+  $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
+	  $$(call handoff_libs,$(1),$$(corner)) $(HANDOFF)/$(1)/$(1)_$$(corner).spef) constraints/$(1)_$(2).sdc \
+	  $$(SDC_HELPER) flow/handoff/constraints.tcl flow/handoff/label.py
+
+$(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/slack_$(2).txt &: $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256
+	@mkdir -p $(HANDOFF_WORK)/$(1)/raw
+	$$(call stage,$(1) $(2) constraints,$(HANDOFF_WORK)/$(1)/constraints_$(2).log,env $$(call handoff_env,$(1)) \
+	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" SDC=constraints/$(1)_$(2).sdc \
+	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
+	  SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt VIEW=$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc \
+	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/constraints.tcl)
+	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/constraints_$(2).log)
+	@grep -E '^constraints: ' $(HANDOFF_WORK)/$(1)/constraints_$(2).log
+	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc,hash,\
+	  $(HANDOFF_TITLE_$(1)) constraints in $(2) mode,\
+	  Written by write_sdc in flow/handoff/constraints.tcl (make handoff) from constraints/$(1)_$(2).sdc \
+	  on $(HANDOFF_DATABASE_$(1)))
+	@$$(call handoff_built,$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+
+$(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc \
+  $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) \
+  $(HANDOFF_WORK)/$(1)/report.sha256 flow/handoff/check_timing.tcl
+	@rm -f $$@
+	$$(call stage,$(1) $(2) timing check,$(HANDOFF_WORK)/$(1)/timing_$(2).log,env DESIGN=$(1) MODE=$(2) \
+	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
+	  $$(call handoff_liberty,$$(corner))="$$(call handoff_libs,$(1),$$(corner))") \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt \
+	  FLOW_LOG=$(if $(filter func,$(2)),$(HANDOFF_REPORT_$(1))) TOLERANCE_PS=$$(HANDOFF_SLACK_TOLERANCE_PS) \
+	  RESULTS=$(HANDOFF_WORK)/$(1) $$(STA) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit \
+	  flow/handoff/check_timing.tcl)
+	$$(call no_match,$$(HANDOFF_STA_NO_MATCH),$(HANDOFF_WORK)/$(1)/timing_$(2).log)
+	@grep -E '^timing: ' $(HANDOFF_WORK)/$(1)/timing_$(2).log
+	@touch $$@
+
+HANDOFF_CHECKS += $(HANDOFF_WORK)/$(1)/timing_$(2).ok
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
+
+# The top must be built on the partition views that are handed off. Compare
+# them, below the writer's stamp, with those that the top's flow reads.
+$(HANDOFF_WORK)/lpm_top/partition.sha256: FORCE
+	@$(STAMP) $@ $(TOP_TRIE_LEF) $(TOP_TRIE_LIB) $(TOP_TRIE_FAST_LIB)
+
+$(HANDOFF_WORK)/lpm_top/partition.ok: $(HANDOFF_BLOCK_VIEWS_lpm_top) $(HANDOFF_WORK)/lpm_top/partition.sha256
+	@rm -f $@
+	@status=0; \
+	for pair in lpm_trie.lef=$(TOP_TRIE_LEF) lpm_trie_slow.lib=$(TOP_TRIE_LIB) lpm_trie_fast.lib=$(TOP_TRIE_FAST_LIB); do \
+	  view=$${pair%%=*}; used=$${pair#*=}; \
+	  if cmp -s <(sed 1d $(HANDOFF_WORK)/lpm_trie/raw/$$view) <(sed 1d $$used); then \
+	    echo "partition: $(HANDOFF)/lpm_trie/$$view is the view that the top reads, $$used"; \
+	  else echo "partition: $(HANDOFF)/lpm_trie/$$view differs from $$used, which the top reads"; status=1; fi; \
+	done; exit $$status
+	@touch $@
+
+HANDOFF_CHECKS += $(HANDOFF_WORK)/lpm_top/partition.ok
+
+# Manifest of every view, with its size, digest and the commit that built it
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF_CHECKS) flow/handoff/manifest.py
+	@$(PYTHON) flow/handoff/manifest.py --root $(HANDOFF) --records $(HANDOFF_WORK)/commits --views $(HANDOFF_VIEWS) \
+	  --out $@
+
+# Build and check every view, then say which committed views differ
+.PHONY: handoff handoff-views
+handoff: $(HANDOFF)/MANIFEST
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF)/$$view || { echo "-- handoff: $(HANDOFF)/$$view is missing or empty"; exit 1; }; \
+	done
+	@stale=0; for view in $(HANDOFF_TEXT_VIEWS); do \
+	  if [ ! -f $(HANDOFF_COMMITTED)/$$view ]; then echo "-- handoff: $(HANDOFF_COMMITTED)/$$view is not in the checkout"; stale=1; \
+	  elif ! cmp -s $(HANDOFF)/$$view $(HANDOFF_COMMITTED)/$$view; then \
+	    echo "-- handoff: $(HANDOFF_COMMITTED)/$$view differs from the build"; stale=1; fi; \
+	done; \
+	if [ $$stale = 1 ]; then echo "-- handoff: make handoff-views copies the built views into $(HANDOFF_COMMITTED)/"; fi
+	@echo "-- handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+
+# Copy the text views and the manifest into the checkout, for a commit
+handoff-views: handoff
+	@for view in $(HANDOFF_TEXT_VIEWS); do \
+	  mkdir -p $(HANDOFF_COMMITTED)/$$(dirname $$view); cp $(HANDOFF)/$$view $(HANDOFF_COMMITTED)/$$view; \
+	done
+	cp $(HANDOFF)/MANIFEST $(HANDOFF_COMMITTED)/MANIFEST
+	@echo "-- handoff: $(words $(HANDOFF_TEXT_VIEWS)) views and the manifest copied into $(HANDOFF_COMMITTED)/"
