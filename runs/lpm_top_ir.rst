@@ -87,10 +87,10 @@ top hold, FF (sign-off)        +3.4 ps           +5.1 ps
 =============================  ================  ================
 
 The worst nodes lie at the partition straps' inner ends, beside the middle
-channel, on the straps nearest the spine. The 20 worst nodes of each rail, with
-the block and layer of each, are in ``runs/ir/lpm_top_worst_VDD.txt`` and
-``runs/ir/lpm_top_worst_VSS.txt``, and the partition's in
-``runs/ir/lpm_trie_worst_*.txt``. The first five VDD nodes of the top::
+channel, on the straps nearest the spine. ``runs/ir/drop_report.txt``
+(``make drop-report``) gives each level's worst drop per rail, their sum, and
+the 20 worst nodes of each rail at both levels with the block and layer of
+each. The first five VDD nodes of the top::
 
   rank  drop_mV  drop_pct  block  layer  x_um  y_um  instance
   1 7.088 1.013 u_trie1 M5 112.434 183.381 spread_u_trie1_VDD_680

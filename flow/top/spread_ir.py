@@ -265,6 +265,78 @@ def drop_map(args):
           f"red at {top:g}%, wrote {args.out}")
 
 
+def commit_of():
+    """The checked-out commit, marked where the checkout differs from it."""
+    import subprocess
+
+    head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        sys.exit("spread-ir: the checkout's commit cannot be read")
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    return head.stdout.strip() + (", with changes not yet committed" if dirty.stdout.strip() else "")
+
+
+def report(args):
+    """Drop report of both levels for the hand-off."""
+    levels = [("top", Path(args.top), "lpm_top"), ("partition", Path(args.partition), "lpm_trie")]
+    figures = {}
+    for name, folder, level in levels:
+        limit, volts = (float(word) for word in (folder / "limit.txt").read_text().split())
+        layers = sink_layers(folder)
+        for rail in RAILS:
+            rows = sorted(read_drops(folder, rail, volts), key=lambda row: row["drop"], reverse=True)
+            figures[name, rail] = (limit, volts, rows, layers, level)
+    lines = [
+        "Static drop of Witherite-LPM",
+        "============================",
+        "",
+        "Written by flow/top/spread_ir.py (make drop-report) from the spread analyses of both levels.",
+        "Every figure rests on the fakeram models' supply pins and the stated macro powers, and is an",
+        "estimate. Drops are static, in mV and in percent of the supply, at "
+        f"{figures['top', 'VDD'][1]:g} V, as in the sign-off command's ir check.",
+        "",
+        f"commit     {commit_of()}",
+        f"tool       OpenROAD {args.tool_version.strip()}, static solver (analyze_power_grid), from the routed DEFs",
+        f"top run    {args.top}",
+        f"partition  {args.partition}",
+        f"bumps      {args.sources}",
+        "",
+        "rail  level      worst_mV  worst_pct  limit_pct  verdict  block      layer  x_um      y_um",
+    ]
+    failed = False
+    for rail in RAILS:
+        total = 0.0
+        for name, _, _ in levels:
+            limit, volts, rows, layers, level = figures[name, rail]
+            worst = rows[0]
+            block, layer = place_of(worst, layers, level)
+            percent = 100.0 * worst["drop"] / volts
+            verdict = "PASS" if percent <= limit else "FAIL"
+            failed |= verdict == "FAIL"
+            total += worst["drop"]
+            lines.append(f"{rail:4}  {name:9}  {1000 * worst['drop']:8.2f}  {percent:9.3f}  {limit:9.2f}  {verdict:7}  "
+                         f"{block:9}  {layer:5}  {float(worst['X location']):8.3f}  {float(worst['Y location']):8.3f}")
+        percent = 100.0 * total / volts
+        verdict = "PASS" if percent <= args.total_limit else "FAIL"
+        failed |= verdict == "FAIL"
+        lines.append(f"{rail:4}  {'sum':9}  {1000 * total:8.2f}  {percent:9.3f}  {args.total_limit:9.2f}  {verdict}")
+    for name, folder, level in levels:
+        for rail in RAILS:
+            limit, volts, rows, layers, level = figures[name, rail]
+            lines += ["", f"Worst {args.worst} {rail} nodes, {name} ({level})", "",
+                      "rank  drop_mV  drop_pct  block      layer  x_um      y_um      instance"]
+            for rank, row in enumerate(rows[:args.worst], 1):
+                block, layer = place_of(row, layers, level)
+                lines.append(f"{rank:4}  {1000 * row['drop']:7.3f}  {100 * row['drop'] / volts:8.3f}  {block:9}  "
+                             f"{layer:5}  {float(row['X location']):8.3f}  {float(row['Y location']):8.3f}  "
+                             f"{row['Instance']}")
+    lines += ["", "Drop maps: lpm_top_VDD.png, lpm_top_VSS.png (red at the top's share), lpm_trie_VDD.png,",
+              "lpm_trie_VSS.png (red at the partition's share), blue at no drop.", ""]
+    Path(args.out).write_text("\n".join(lines))
+    print(f"spread-ir: wrote {args.out}: {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -293,10 +365,18 @@ def main():
     command.add_argument("--full-scale", type=float, required=True, help="drop in percent shown red")
     command.add_argument("--fill", type=int, default=12, help="pixels that a node spreads into its empty surround")
     command.add_argument("--out", required=True)
+    command = commands.add_parser("report")
+    command.add_argument("--top", required=True, help="the top's spread analysis")
+    command.add_argument("--partition", required=True, help="the partition's spread analysis")
+    command.add_argument("--sources", required=True, help="the bump points that fed the top")
+    command.add_argument("--tool-version", required=True)
+    command.add_argument("--total-limit", type=float, required=True)
+    command.add_argument("--worst", type=int, default=20)
+    command.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "judge" and args.add and args.total_limit is None:
         parser.error("--add needs --total-limit")
-    {"inputs": inputs, "judge": judge, "map": drop_map}[args.command](args)
+    {"inputs": inputs, "judge": judge, "map": drop_map, "report": report}[args.command](args)
 
 
 if __name__ == "__main__":

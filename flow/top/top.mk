@@ -272,3 +272,15 @@ spread-ir-top:
 # H-tree rebuilt from the floorplan
 
 include flow/top/htree.mk
+
+# Drop report of both levels and its maps, for the hand-off
+DROP_REPORT := runs/ir
+
+.PHONY: drop-report
+drop-report:
+	$(PYTHON) flow/top/spread_ir.py report --top $(TOP_SPREAD_IR) --partition $(TRIE_SPREAD_IR) \
+	  --sources $(TOP_POWER_SOURCES) --tool-version "$$($(OPENROAD) -version)" --total-limit $(TOTAL_IR_DROP_PCT) \
+	  --out $(DROP_REPORT)/drop_report.txt
+	@for rail in VDD VSS; do cp $(TOP_SPREAD_IR)/$$rail.png $(DROP_REPORT)/lpm_top_$$rail.png; \
+	  cp $(TRIE_SPREAD_IR)/$$rail.png $(DROP_REPORT)/lpm_trie_$$rail.png; done
+
