@@ -322,8 +322,9 @@ early-top: $(TOP)/dplace/lpm_top.def $(TRIE_VIEWS)
 ci-early: early-trie early-top
 
 # Whole sign-off: both levels from the sources to GDS and their hand-off
-# views, the command on each level in turn, then the project's own checks.
-# Every step runs, and the target fails at the end if any failed.
+# views, the command on each level in turn, the project's own checks, and the
+# H-tree, flat timing and drop reports under runs/. Every step runs, and the
+# target fails at the end if any failed.
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
 # moves the figures.
@@ -338,6 +339,7 @@ signoff:
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory htree-report flat-report drop-report || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
 
