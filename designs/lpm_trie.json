@@ -23,39 +23,25 @@
     "sync": true
   },
   "bench": {
-    "top": "lpm_tb",
+    "top": "trie_tb",
     "files": [
-      "rtl/lpm_sync.sv",
-      "rtl/lpm_clock_gate.sv",
-      "rtl/lpm_sram_2048x39.sv",
-      "rtl/lpm_stream_enable.sv",
-      "rtl/lpm_root_stage.sv",
-      "rtl/lpm_return_stage.sv",
-      "rtl/lpm_update_engine.sv",
-      "rtl/lpm_ahb_slave.sv",
-      "rtl/lpm_top.sv",
-      "tb/lpm_tb.sv"
+      "tb/trie_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_trie0",
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=updates",
-      "+test=guard",
-      "+test=same_copy",
-      "+test=one_stream",
-      "+test=timeout",
-      "+test=withdraw",
-      "+test=sparse",
-      "+test=lookup_reset",
-      "+test=ahb_reset",
-      "+test=random +seed=1"
+      "+test=cases",
+      "+test=chain",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -144,6 +144,16 @@ port                   dir    bits  edge         meaning
 A lookup on ``lk_in_*`` at partition edge ``f`` (cycle 3's register in the top)
 is registered at ``f + 1`` and leaves on ``lk_out_*`` after edge ``f + 22``.
 
+A beat on ``chain_in`` at partition edge ``f`` is registered at ``f + 1`` and
+leaves on ``chain_out`` after that edge with the copy mask shifted right. For
+this copy a half-0 beat may come at any time, and the last one before a half-1
+beat gives the low half. A half-1 beat completes the word with its own unit and
+address, and ``wr_pending`` is high from edge ``f + 2`` until the edge of the
+word's last write. A half-1 beat for this copy may come only while
+``wr_pending`` is low and after a half-0 beat since the last half-1 beat or
+reset. A lookup or a beat sampled at edge ``z`` is taken only if ``srst_n`` was
+sampled high at edge ``z - 1``.
+
 Where requests meet
 -------------------
 

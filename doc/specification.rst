@@ -326,18 +326,31 @@ Clock gating
 Each stream has two integrated clock gates in the top: one at the tap of its
 partition, which clocks the whole partition, and one for the stream's own top
 logic after the input register (cycles 1, 2, 3, 26 and 27, and the root array).
-Both take the same enable, which is registered on the free clock and is high:
+Both take the same enable, which is a register on the free clock. It is loaded
+from ``req<s>_valid`` at the same edge as the input register, so the root read
+in cycle 1 is always clocked. The test enable of every gate is ``scan_en``.
 
-* in the cycle after a valid request is captured, and until the 28th edge after
-  the last one, so that every stage valid is cleared before the clock stops;
-* while the update engine is busy;
-* while a beat is on the chain ahead of the partition (a shift register of beat
-  valids as long as the chain);
-* from reset until four cycles after the partition's ``srst_n`` is released.
+Because the enable is a register, a term that holds in the cycle that ends at
+edge ``k`` of ``clk`` opens the gates for edge ``k + 1``. The gates of stream
+``s`` pass these edges and no others:
 
-The enable is loaded from ``req<s>_valid`` at the same edge as the input
-register, so the root read in cycle 1 is always clocked. The test enable of
-every gate is ``scan_en``.
+* Edges ``e + 1`` to ``e + 28`` for a request of the stream that is sampled at
+  edge ``e`` with ``rst_n`` high. The last of them clears the output valid, so
+  every stage valid is cleared before the clock stops.
+* Every edge that the engine's busy flag opens. The flag is set at the edge
+  that captures a command and cleared at the edge ``b`` at which the engine
+  falls idle, so the last edge that a command opens is ``b + 1``.
+* Every edge that a beat opens while it is on the chain ahead of the partition
+  or in its pin register. The engine keeps a shift register of beat valids as
+  long as the chain for this term. It stays busy for at least 30 cycles after
+  its last beat has reached ``u_trie3``, so this term never opens a later edge
+  than the busy flag.
+* Edges ``r + 2`` to ``r + L + 5`` for a lookup-domain reset in which ``rst_n``
+  is first sampled low at edge ``r`` and sampled high again at edge ``r + L``.
+  The partition's pin register therefore samples ``srst_n`` low at the first
+  edge at which it is low, and the gates stay open up to the fourth edge after
+  the one that releases ``srst_n`` (``r + L + 1``). The reset also ends the
+  request term, which passes no edge after ``r + 1``.
 
 Resets
 ------

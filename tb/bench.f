@@ -19,3 +19,4 @@ tb/models/fakeram7_2048x39.sv
 tb/models/fakeram7_256x32.sv
 tb/models/fakeram_256x128.sv
 tb/lpm_tb.sv
+tb/lpm_gate_check.sv

@@ -625,6 +625,14 @@ module lpm_tb;
   int measured_results = 0;
   real measure_start_ns = 0.0;
   real measure_end_ns = 0.0;
+  int last_request_cycle = LONG_AGO;
+
+  // Windows in which no command runs, so that the partition clocks follow the
+  // lookups and resets alone. The partition clock check of make bench judges
+  // them, and the sign-off build leaves them unused.
+  int gate_window_from = NEVER;
+  int gate_window_to = NEVER;
+  int gate_windows = 0;
 
   always @(posedge clk) begin
     if (cycle + 1 == measure_from)
@@ -863,6 +871,7 @@ module lpm_tb;
                              directed: request.directed, hit: request.hit, hop: request.hop};
         outstanding++;
         requests_sent++;
+        last_request_cycle = next_edge;
       end
     end
   endfunction
@@ -1602,6 +1611,16 @@ module lpm_tb;
       fail($sformatf("%0d results still due after the drain", outstanding));
   endtask
 
+  function automatic void open_gate_window();
+    gate_window_from = cycle + 1;
+    gate_window_to = NEVER;
+  endfunction
+
+  function automatic void close_gate_window(int last_edge);
+    gate_window_to = last_edge;
+    gate_windows++;
+  endfunction
+
   task automatic lookup_reset(input int length);
     @(negedge clk);
     rst_from = cycle + 2;
@@ -1799,16 +1818,35 @@ module lpm_tb;
 
   task automatic test_idle();
     real start_ns;
+    int  gaps [4] = '{0, 1, 5, 27};
     load_case("base");
+    open_gate_window();
     run_cycles(60);
     start_ns = $realtime;
     note("idle: tables loaded, no requests for 3000 cycles");
     run_cycles(3000);
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
-    note("idle: lookups after the idle window");
+
+    // Give each stream alone pairs of requests at growing distances, so that
+    // the partition clocks open and close around every one of them.
+    note("idle: request pairs on one stream at a time after the idle window");
+    for (int s = 0; s < STREAMS; s++)
+      foreach (gaps[g]) begin
+        probe_queue[s].push_back(generate_key());
+        run_cycles(gaps[g] + 1);
+        probe_queue[s].push_back(generate_key());
+        run_cycles(LATENCY + 20);
+      end
+    note("idle: one request on every stream at once");
+    for (int s = 0; s < STREAMS; s++)
+      probe_queue[s].push_back(generate_key());
+    run_cycles(LATENCY + 20);
+    note("idle: lookups at one idle cycle in 128");
     set_traffic(MODE_RULE);
     run_cycles(400);
+    drain();
+    close_gate_window(cycle);
   endtask
 
   task automatic test_updates();
@@ -1937,7 +1975,9 @@ module lpm_tb;
         probe_item(items[k], 4'hf, 2, probe);
     end
 
-    // command in the first cycle allowed after a lookup-domain reset
+    // R3 at the minimum reset length: every gate closed, rst_n for exactly
+    // 16 cycles, and the command retried until the first one that the slave
+    // takes after the release, so that its beats leave as early as they can.
     release_requests = 1'b0;
     set_traffic(MODE_IDLE);
     for (int k = 0; k < rounds; k++) begin
@@ -1949,8 +1989,10 @@ module lpm_tb;
       bit [31:0]  status;
       bit         ok;
       int         attempts = 0;
+      int         attempt_cycle = 0;
 
-      note($sformatf("one_stream: streams idle, command as soon as the reset ends (%0d)", k));
+      note($sformatf("one_stream: gates closed, rst_n for 16 cycles, then a %s command as early as it is taken (%0d)",
+                     item >= FOCUS_ROOT ? "root" : "leaf", k));
       item_word(item, 0, 4'hf, hop, target, address, data);
       if (item >= FOCUS_ROOT)
         open_root_window(item - FOCUS_ROOT, 4'hf, hop);
@@ -1958,12 +2000,16 @@ module lpm_tb;
         open_hop_window(item, 4'hf, hop);
       load_data(data, ok);
       wait_idle(status);
-      @(negedge clk);
+      while (cycle - last_request_cycle <= LATENCY + 4)
+        @(negedge clk);
+      open_gate_window();
+      run_cycles(8);
       rst_from = cycle + 2;
       rst_until = rst_from + 16;
       while (cycle < rst_from + 8)
         @(negedge clk);
       do begin
+        attempt_cycle = cycle;
         bus_access(1'b1, ADDR_COMMAND, command_word(target, 4'hf, address), unused, resp, waits);
         if (attempts == 0 && resp != RESP_ERROR)
           fail("COMMAND issued while rst_n is low did not end with ERROR");
@@ -1971,6 +2017,16 @@ module lpm_tb;
         if (attempts > 100)
           fail_stop("COMMAND still refused 100 attempts after the lookup-domain reset");
       end while (resp != RESP_OKAY);
+
+      // The request reaches the engine through its synchronizer no earlier
+      // than four edges after the attempt starts, so those edges still follow
+      // the reset alone.
+      close_gate_window(attempt_cycle + 4);
+      if (attempt_cycle + 4 < rst_until + 5)
+        fail($sformatf("COMMAND taken from cycle %0d, too early to judge the gates after the reset ends in cycle %0d",
+                       attempt_cycle, rst_until));
+      note($sformatf("one_stream: the COMMAND that ends OKAY starts %0d and ends %0d cycles after rst_n is sampled high",
+                     attempt_cycle - rst_until, cycle - rst_until));
       note_image(target, address, 4'hf, data);
       commands_written++;
       wait_idle(status);

@@ -8,7 +8,15 @@ BENCH_RUNS := workload idle updates guard same_copy one_stream timeout withdraw 
 BENCH_ARGS_random := +seed=1
 CLOCK_PERIOD_NS := 0.833
 
-.PHONY: model-test cases bench bench-fourstate ci-signoff signoff-function
+# Runs whose logs must show the partition clock check of tb/lpm_gate_check.sv
+GATE_RUNS := idle one_stream
+
+TRIE_BENCH := $(BUILD)/trie_sim
+TRIE_BENCH_LIST := tb/trie_bench.f
+TRIE_BENCH_FILES = $(shell cat $(TRIE_BENCH_LIST))
+TRIE_BENCH_RUNS := workload cases chain reset random:1 random:2 random:3 random:4
+
+.PHONY: model-test cases bench bench-fourstate trie-bench ci-signoff signoff-function
 
 # Run the model tests
 model-test:
@@ -33,10 +41,12 @@ bench: $(BENCH)/obj/lpm_tb
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args="+test=$$run +period_ns=$(CLOCK_PERIOD_NS)"; \
 	  [ $$run != random ] || args="$$args $(BENCH_ARGS_random)"; \
-	  timeout 120 $(BENCH)/obj/lpm_tb $$args < /dev/null > $(BENCH)/$$run.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH)/$$run.log | tail -n 1); \
-	  echo "$$run: $${verdict:-no verdict}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	  code=0; timeout 120 $(BENCH)/obj/lpm_tb $$args < /dev/null > $(BENCH)/$$run.log 2>&1 || code=$$?; \
+	  verdict=$$({ grep -E '^BENCH (PASS|FAIL)' $(BENCH)/$$run.log || true; } | tail -n 1); \
+	  echo "$$run: $${verdict:-no verdict} (exit $$code)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$code = 0 ] || status=1; \
+	  case " $(GATE_RUNS) " in *" $$run "*) grep -q 'partition clocks, cycles' $(BENCH)/$$run.log \
+	    || { echo "$$run: no partition clock window judged"; status=1; };; esac; \
 	done; exit $$status
 
 # Run every bench run in four states
@@ -45,8 +55,32 @@ bench-fourstate:
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args="+test=$$run +period_ns=$(CLOCK_PERIOD_NS)"; \
 	  [ $$run != random ] || args="$$args $(BENCH_ARGS_random)"; \
-	  timeout 600 $(call SIM_RUN,lpm_tb,1,$(BENCH_LIST)) $$args < /dev/null > $(BENCH)/fourstate/$$run.log 2>&1; \
-	  code=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH)/fourstate/$$run.log | tail -n 1); \
+	  code=0; timeout 600 $(call SIM_RUN,lpm_tb,1,$(BENCH_LIST)) $$args < /dev/null > $(BENCH)/fourstate/$$run.log 2>&1 \
+	    || code=$$?; \
+	  verdict=$$({ grep -E '^BENCH (PASS|FAIL)' $(BENCH)/fourstate/$$run.log || true; } | tail -n 1); \
+	  echo "$$run: $${verdict:-no verdict} (exit $$code)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$code = 0 ] || status=1; \
+	  case " $(GATE_RUNS) " in *" $$run "*) grep -q 'partition clocks, cycles' $(BENCH)/fourstate/$$run.log \
+	    || { echo "$$run: no partition clock window judged"; status=1; };; esac; \
+	done; exit $$status
+
+# Build the partition bench in Verilator
+$(TRIE_BENCH)/inputs.sha256: FORCE
+	@$(STAMP) $@ $(TRIE_BENCH_LIST) $(TRIE_BENCH_FILES)
+
+$(TRIE_BENCH)/obj/trie_tb: $(TRIE_BENCH)/inputs.sha256
+	@mkdir -p $(TRIE_BENCH)
+	verilator --binary --timing -j $(OTHER_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module trie_tb -f $(TRIE_BENCH_LIST) -Mdir $(TRIE_BENCH)/obj -o trie_tb < /dev/null > $(TRIE_BENCH)/build.log 2>&1 \
+	  || { tail -n 30 $(TRIE_BENCH)/build.log; exit 1; }
+
+# Run every partition bench run, each to its own log
+trie-bench: $(TRIE_BENCH)/obj/trie_tb
+	@status=0; for run in $(TRIE_BENCH_RUNS); do \
+	  test=$${run%%:*}; args="+test=$$test +period_ns=$(CLOCK_PERIOD_NS)"; log=$(TRIE_BENCH)/$$test.log; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}"; log=$(TRIE_BENCH)/$$test.$${run#*:}.log;; esac; \
+	  code=0; timeout 60 $(TRIE_BENCH)/obj/trie_tb $$args < /dev/null > $$log 2>&1 || code=$$?; \
+	  verdict=$$({ grep -E '^BENCH (PASS|FAIL)' $$log || true; } | tail -n 1); \
 	  echo "$$run: $${verdict:-no verdict} (exit $$code)"; \
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$code = 0 ] || status=1; \
 	done; exit $$status
