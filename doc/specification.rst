@@ -578,10 +578,10 @@ on one side of the spine and one side of the middle channel.
 =======  ========  ======================  =====  ==========================  =====
 stream   quadrant  partition at            turn   root array at               turn
 =======  ========  ======================  =====  ==========================  =====
-0        NW        (8.016, 194.976)        R0     (134.000, 194.960)          R180
-1        SW        (8.016, 0.000)          MX     (134.000, 16.416)           MY
-2        SE        (190.632, 0.000)        R180   (164.330, 16.416)           R0
-3        NE        (190.632, 194.976)      MY     (164.330, 194.960)          MX
+0        NW        (9.072, 195.744)        R0     (125.232, 195.776)          R180
+1        SW        (9.072, 0.042)          MX     (125.232, 17.232)           MY
+2        SE        (181.896, 0.042)        R180   (155.562, 17.232)           R0
+3        NE        (181.896, 195.744)      MY     (155.562, 195.776)          MX
 =======  ========  ======================  =====  ==========================  =====
 
 The turns follow from the pins. A partition has its lookup pins on the east
@@ -602,9 +602,9 @@ Channels
 =====================  ======  ===================================================
 channel                width   holds
 =====================  ======  ===================================================
-west strip             8.016   AHB, clock, reset and test pins and their logic
-middle channel         11.976  clock trunk, write chain hops, update engine
-spine channels         5.984   stations beside the partitions (cycles 3 and 26)
+west strip             9.072   AHB, clock, reset and test pins and their logic
+middle channel         11.832  clock trunk, write chain hops, update engine
+spine channels         6.000   stations beside the partitions (cycles 3 and 26)
 root pin channels      10.000  address, data and enable wiring of the root arrays
 centre gap             11.944  H-tree centre and the root cluster tap
 =====================  ======  ===================================================
@@ -628,12 +628,12 @@ Pins
 =================  =======  ======  =================================================
 interface          edge     layer   place
 =================  =======  ======  =================================================
-requests           north    M5      128.60 to 190.04, stream 0 westmost, 76 pins each
-results            south    M5      128.80 to 189.85, stream 0 westmost, 26 pins each
-``clk``            west     M4      188.988, at mid height
-AHB-Lite, hclk,    west     M4      189.95 to 231.71, 0.48 apart
+requests           north    M5      119.82 to 180.78, stream 0 westmost, 76 pins each
+results            south    M5      120.01 to 180.59, stream 0 westmost, 26 pins each
+``clk``            west     M4      189.804, at mid height
+AHB-Lite, hclk,    west     M4      190.76 to 232.52, 0.48 apart
 hresetn
-rst_n, scan        west     M4      176.99 to 188.03, 0.48 apart
+rst_n, scan        west     M4      177.80 to 188.84, 0.48 apart
 =================  =======  ======  =================================================
 
 The request and result pins stand between the inner edges of the partitions,
