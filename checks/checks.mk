@@ -249,3 +249,10 @@ $(CHECKS)/power/%/power.json: $(CHECKS)/power/%.saif $(TRIE_SPEF) $(CHECKS)/powe
 power-ratio: $(POWER_WINDOWS:%=$(CHECKS)/power/%/power.json)
 	$(PYTHON) checks/power_ratio.py --workload $(CHECKS)/power/workload --idle $(CHECKS)/power/idle \
 	  --max-ratio-pct $(MAX_IDLE_POWER_PCT) --least-annotated-pct $(LEAST_ANNOTATED_PCT)
+
+
+# Worst paths of each level's last whole sign-off run, for runs/signoff/
+.PHONY: timing-excerpt
+timing-excerpt:
+	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_trie --level lpm_trie --out runs/signoff/lpm_trie_paths.txt
+	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_top --level lpm_top --out runs/signoff/lpm_top_paths.txt
