@@ -46,7 +46,9 @@ Rows R12 and R13 came from a second reading of the plan and the requirements.
      - Each gate is held open while the engine is busy, while a beat is on the
        chain ahead of its partition, and until four cycles after the
        partition's reset is released.
-     - ``one_stream`` run
+     - ``one_stream`` run, at the 16-cycle reset minimum with every gate
+       closed, with the partition clock check counting the edges at each
+       ``u_trie<s>/clk``
    * - R4
      - All four streams request in every cycle. A root write never finds a free
        cycle and every later command ends with ERROR.
