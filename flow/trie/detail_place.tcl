@@ -6,7 +6,7 @@ source flow/trie/open.tcl
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize and check
 detailed_placement

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 source flow/trie/report_timing.tcl
 report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

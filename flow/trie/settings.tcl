@@ -33,6 +33,7 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
+set edge_strap_inset 2.5
 
 # Taps
 set tap_distance 25
@@ -68,7 +69,10 @@ set sram_branch_lead 95
 set sram_branch_per_um 1.0
 set sram_buffer_offset 2.0
 
-# Timing repair
+# Timing repair. Slew and load are repaired with room for what detailed
+# routing adds to the global route's wires.
+set slew_margin 20
+set cap_margin 20
 set setup_margin 5
 set hold_margin 5
 
