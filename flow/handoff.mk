@@ -21,12 +21,15 @@ HANDOFF_STA_NO_MATCH := ^Warning 3[0-9][0-9]: .* not found|^Warning 471:
 # loaded together, as the flow's final stages time them
 HANDOFF_TIMING_CORNERS := slow fast
 
-# Largest gap allowed between the plain timer's worst slack and that of the
-# layout session or the flow's report. The hand-off constraints take their
-# reference registers from the extracted tree, where the flow's final stage
-# took them from its estimate, and at the top that moves an input budget by
-# about 5 ps.
-HANDOFF_SLACK_TOLERANCE_PS := 5
+# Largest gaps allowed in the worst slack of the written constraints. In the
+# plain timer, on the same netlist and parasitics, they must give the project's
+# own constraints' figure. Against the layout session and the flow's report,
+# which are another timer, the gap is wider: the two price coupling
+# capacitance differently, which moved the top's clock arrivals by 6 ps and one
+# partition path by 15 ps, and the flow's final stage takes its reference
+# registers from the placement estimate.
+HANDOFF_SAME_TOLERANCE_PS := 1
+HANDOFF_SLACK_TOLERANCE_PS := 10
 
 # Levels: finished database, GDS, final report and title
 HANDOFF_DATABASE_lpm_trie := $(TRIE)/final/lpm_trie.odb
@@ -219,9 +222,22 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/slack_$(2).txt &: $(HANDOFF_W
 	  on $(HANDOFF_DATABASE_$(1)))
 	@$$(call handoff_built,$(HANDOFF)/$(1)/$(1)_$(2).sdc)
 
+$(HANDOFF_WORK)/$(1)/reference_$(2).txt: $(HANDOFF)/$(1)/$(1).v constraints/$(1)_$(2).sdc $$(SDC_HELPER) \
+  $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) flow/handoff/check_timing.tcl
+	@rm -f $$@
+	$$(call stage,$(1) $(2) reference timing,$(HANDOFF_WORK)/$(1)/reference_$(2).log,env DESIGN=$(1) MODE=$(2) \
+	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
+	  $$(call handoff_liberty,$$(corner))="$$(call handoff_libs,$(1),$$(corner))") \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=constraints/$(1)_$(2).sdc \
+	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" REFERENCE_OUT=$$@ TOLERANCE_PS=0 \
+	  RESULTS=$(HANDOFF_WORK)/$(1) $$(STA) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit \
+	  flow/handoff/check_timing.tcl)
+	$$(call no_match,$$(HANDOFF_STA_NO_MATCH),$(HANDOFF_WORK)/$(1)/reference_$(2).log)
+	@test -s $$@ || { echo "-- $(1) $(2) reference timing wrote nothing"; exit 1; }
+
 $(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc \
   $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) \
-  $(HANDOFF_WORK)/$(1)/report.sha256 flow/handoff/check_timing.tcl
+  $(HANDOFF_WORK)/$(1)/report.sha256 flow/handoff/check_timing.tcl $(HANDOFF_WORK)/$(1)/reference_$(2).txt
 	@rm -f $$@
 	$$(call stage,$(1) $(2) timing check,$(HANDOFF_WORK)/$(1)/timing_$(2).log,env DESIGN=$(1) MODE=$(2) \
 	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
@@ -229,6 +245,7 @@ $(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)
 	  NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
 	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt \
 	  FLOW_LOG=$(if $(filter func,$(2)),$(HANDOFF_REPORT_$(1))) TOLERANCE_PS=$$(HANDOFF_SLACK_TOLERANCE_PS) \
+	  REFERENCE=$(HANDOFF_WORK)/$(1)/reference_$(2).txt SAME_TOLERANCE_PS=$$(HANDOFF_SAME_TOLERANCE_PS) \
 	  RESULTS=$(HANDOFF_WORK)/$(1) $$(STA) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit \
 	  flow/handoff/check_timing.tcl)
 	$$(call no_match,$$(HANDOFF_STA_NO_MATCH),$(HANDOFF_WORK)/$(1)/timing_$(2).log)

@@ -14,16 +14,30 @@ foreach corner $corners {
   }
 }
 
-# Read the netlist, the hand-off constraints and each corner's parasitics
+# Read the netlist, the constraints and each corner's parasitics. The
+# project's own constraints take their reference registers from the
+# extracted tree, as in the session that wrote the hand-off file, so the
+# parasitics come first for them and again after them.
+proc read_parasitics {} {
+  foreach corner $::corners spef $::env(SPEF_FILES) {
+    read_spef -corner $corner $spef
+  }
+}
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(SDC)
-if {[info procs at_mean_arrival] ne "" || [info procs mean_clock_arrival] ne ""} {
-  error "timing: $::env(SDC) loaded the sign-off helper"
+set reference_run [expr {[info exists ::env(REFERENCE_OUT)] && $::env(REFERENCE_OUT) ne ""}]
+if {$reference_run} {
+  read_parasitics
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC)
+  if {[info procs at_mean_arrival] ne "" || [info procs mean_clock_arrival] ne ""} {
+    error "timing: $::env(SDC) loaded the sign-off helper"
+  }
 }
-foreach corner $corners spef $::env(SPEF_FILES) {
-  read_spef -corner $corner $spef
-}
+read_parasitics
 
 # Fail on a loaded net without parasitics. Unused macro outputs drive nothing
 # and have none.
@@ -59,9 +73,30 @@ foreach corner $corners {
   }
 }
 
-# Read the same figures from the layout session that wrote the file, on the
-# project's own constraints, and from the flow's final report where it has one
+# Write the figures of the project's own constraints for the check of the
+# written ones, and stop there
+if {$reference_run} {
+  set record [open $::env(REFERENCE_OUT) w]
+  foreach side {max min} {
+    puts $record "$side [tcl::mathfunc::min {*}[dict get $worst $side]]"
+  }
+  close $record
+  puts "timing: $design $mode reference figures written to $::env(REFERENCE_OUT)"
+  exit
+}
+
+# Judge the written constraints against the project's own in this same timer,
+# on the same netlist and parasitics. The layout session and the flow's final
+# report are another timer, whose coupling capacitance and delays differ by
+# several ps on some paths, so their figures are printed beside it but judged
+# only at the looser tolerance.
 set references {}
+set record [open $::env(REFERENCE)]
+while {[gets $record line] >= 0} {
+  lassign $line side slack
+  dict lappend references [list "plain timer on the project's constraints" $side] $slack
+}
+close $record
 set record [open $::env(SLACK)]
 while {[gets $record line] >= 0} {
   lassign $line corner side slack
@@ -86,12 +121,13 @@ dict for {key figures} $references {
   set own [tcl::mathfunc::min {*}[dict get $worst $side]]
   set other [tcl::mathfunc::min {*}$figures]
   set gap [expr {abs($own - $other)}]
-  set verdict [expr {$gap <= $tolerance ? "PASS" : "FAIL"}]
+  set limit [expr {[string match "plain timer*" $source] ? $::env(SAME_TOLERANCE_PS) : $tolerance}]
+  set verdict [expr {$gap <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failed
   }
   puts [format "timing: worst %s slack %.2f ps against %.2f ps in the %s, %.2f ps apart, limit %s ps: %s" \
-    $check $own $other $source $gap $tolerance $verdict]
+    $check $own $other $source $gap $limit $verdict]
 }
 if {$failed} {
   error "timing: $failed worst slacks differ from their references"
