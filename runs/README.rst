@@ -103,6 +103,15 @@ and the fix.
      - 0
      - 0
      - 1,470
+   * - lpm_trie
+     - strap pairs beside two macro columns, 20% slew margin (``1bdce27``)
+     - GDS, sign-off timing and layout
+     - +61.3
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,395.1
    * - both
      - flat timing, extracted, own check
      - --
@@ -122,5 +131,12 @@ Records
   trees and routing to its first sign-off runs.
 * ``lpm_top_ir.rst``: the top's static IR drop, the grid trials and the drop
   maps in ``ir/``.
+* ``lpm_trie_ir.rst``: the partition's drop with its own bench, and the strap
+  pairs beside the macro columns.
+* ``eco_stage.rst``: the ECO stage, on the routed layouts and on injected faults.
+* ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
+  floorplan and its tap arrivals.
+* ``handoff.rst``: the hand-off views and their checks.
+* ``flat_timing_report.txt``: the flat timing report of the hand-off.
 * ``signoff/``: the verdict lines of each whole sign-off run, and
   ``signoff.csv`` the figures that the sign-off command compares.
