@@ -112,6 +112,33 @@ and the fix.
      - 0
      - 0
      - 1,395.1
+   * - lpm_trie
+     - clean ``make signoff`` of ``a646233``, fresh checkout
+     - GDS, SIGNOFF PASS
+     - +61.3
+     - 0
+     - +11.3
+     - 2 tracks
+     - 0
+     - 1,395.1
+   * - lpm_top
+     - clean ``make signoff`` of ``a646233``, fresh checkout
+     - GDS, SIGNOFF OPEN (ir, a fault of the command)
+     - +61.8
+     - 0
+     - +6.5
+     - 4 tracks
+     - 0
+     - 1,463.5
+   * - both
+     - flat timing, clean run of ``a646233``, own check
+     - --
+     - +54.6
+     - 0
+     - +6.3
+     - --
+     - --
+     - --
    * - both
      - flat timing, extracted, own check
      - --

@@ -23,36 +23,38 @@ placed at the tap's arrival plus the view's longest clock tree path.
 Results
 -------
 
-The figures are late arrivals of the rising edge of ``clk`` in ps. Rebuilt is
-the first run after its clock tree stage, with wires estimated from the
-placement. Routed is ``build/lpm_top/final`` with its extracted SPEF, the
-partitions taken by their views as in the rebuild. Flat is the ``clock-targets``
-check, which times both netlists with both SPEFs and sees every partition
+The figures come from ``make signoff`` in a fresh checkout of commit
+``a646233``, which runs ``make htree-report`` after the sign-off runs. They
+are late arrivals of the rising edge of ``clk`` in ps. Rebuilt is the first
+run after its clock tree stage, with wires estimated from the placement.
+Routed is the routed top with its extracted SPEF, the partitions taken by
+their views as in the rebuild. Flat is the ``clock-targets`` check of the
+same run, which times both netlists with both SPEFs and sees every partition
 flop.
 
 ==============================  ===============  ===============  ===============  ======
 figure                          rebuilt          routed           flat             target
 ==============================  ===============  ===============  ===============  ======
-SS partition taps               175.6 to 176.6   165.9 to 167.8   165.6 to 167.5   --
-SS partition tap spread         0.9              1.9              1.9              25
-SS root cluster tap             116.5            104.1            --               --
-SS top ``clk`` flops            352.0 to 381.7   332.4 to 362.7   332.4 to 362.7   --
-SS latest partition registers   371.6 to 372.9   361.8 to 363.8   375.3 to 377.3   --
-SS insertion delay              381.7            363.8            377.3            595
-SS skew                         29.7             31.4             44.9             100
-FF partition taps               113.0 to 113.5   96.3 to 97.9     96.0 to 97.6     --
-FF partition tap spread         0.5              1.6              1.6              25
+SS partition taps               176.0 to 176.9   165.4 to 166.8   165.0 to 166.4   --
+SS partition tap spread         0.9              1.4              1.4              25
+SS root cluster tap             116.5            104.5            --               --
+SS top ``clk`` flops            351.9 to 380.5   334.5 to 362.2   --               --
+SS latest partition registers   369.3 to 370.7   358.9 to 360.2   --               --
+SS insertion delay              380.5            362.2            362.2            595
+SS skew                         28.6             27.7             27.7             100
+FF partition taps               113.2 to 113.6   95.9 to 96.9     95.5 to 96.5     --
+FF partition tap spread         0.5              1.0              1.0              25
 FF root cluster tap             77.0             63.2             --               --
-FF top ``clk`` flops            216.6 to 246.0   195.5 to 228.0   195.5 to 228.0   --
-FF latest partition registers   237.1 to 237.7   220.3 to 222.0   230.3 to 231.9   --
-FF insertion delay              246.0            228.0            231.9            595
-FF skew                         29.4             32.5             36.5             100
+FF top ``clk`` flops            219.4 to 246.1   199.5 to 229.3   --               --
+FF latest partition registers   235.5 to 236.1   218.3 to 219.2   --               --
+FF insertion delay              246.1            229.3            229.3            595
+FF skew                         26.7             29.8             29.8             100
 ==============================  ===============  ===============  ===============  ======
 
 Every target is met at both corners in all three. The two runs wrote the
 same figures and the same DEF at every stage, and each DEF is also equal to
-the one of the flow's own stage in ``build/lpm_top``, although the flow runs
-placement and the clock tree on eight threads. The report reads::
+the one of the flow's own stage, although the flow runs placement and the
+clock tree on eight threads. The report reads::
 
   htree  flow/top/htree.tcl       none
   cts    flow/top/clock_tree.tcl  '-threads 4' for '-threads 8'
@@ -61,19 +63,15 @@ These rows compare the command lines that ``make -n`` gives for the flow's
 stages and for the first run's. Only the folder and, for the clock tree
 stage, the thread count differ.
 
-The placement estimate reads every partition tap 8 to 10 ps later than
-extraction at SS and 15 to 17 ps later at FF, and the root cluster tap 12 to
-14 ps later. The four taps move together within 2 ps, so the spread grows by
-only about 1 ps after routing. The estimate gives a safe insertion delay at
-both corners (381.7 against 377.3 ps flat at SS).
+The placement estimate reads every partition tap 10 to 11 ps later than
+extraction at SS and 17 ps later at FF, and the root cluster tap 12 to 14 ps
+later. The four taps move together within 2 ps, so the spread grows by only
+about 0.5 ps after routing. The estimate gives a safe insertion delay at both
+corners (380.5 against 362.2 ps flat at SS).
 
-The partition's timing view reads the latest partition register 10 to 14 ps
-earlier than the flat timing, which sees every partition flop on the
-partition's own extracted wires. The rebuilt and routed skews therefore fall
-short of the flat one (44.9 ps at SS). The clock tree stage balances the top
-registers that talk to the partitions to the view's delay, so the same gap
-lands on the boundary paths. Hold into the partitions at FF stays positive in
-the flat timing (11.6 to 19.6 ps in functional mode).
+The report's commit line reads "with changes not yet committed" because the
+run had just renewed ``runs/signoff.csv`` with ``--record``. No other file
+differed from the commit.
 
 H-tree on the bare floorplan
 ----------------------------
@@ -107,4 +105,4 @@ rebuild and the routed session read skew from the top's flops and each
 partition's latest register. The flat check covers every flop. The root
 arrays' clock pin arrivals rest on the SRAM model's pin capacitance and are
 estimates. The rebuild uses the partition views in ``build/lpm_trie/views``
-as they stand. No sign-off figures were compared.
+as they stand.

@@ -108,12 +108,28 @@ The sum check was seen to fail on a bad input: the judge on the same results
 with a 1.2% limit on both levels reads ``VDD both levels ... 1.392% (at most
 1.2%) ... FAIL`` and exits 1.
 
+The partition was given strap pairs beside two macro columns afterwards
+(``runs/lpm_trie_ir.rst``), and its own bench now gives it 76.7 mW. The clean
+``make signoff`` of commit ``a646233`` from a fresh checkout, which counts,
+reads (``runs/ir/drop_report.txt``)::
+
+  VDD   top            8.85      1.265       2.00  PASS     u_trie1    M5      112.434   183.381
+  VDD   partition      2.61      0.373       0.50  PASS     lpm_trie   M1       77.436   183.060
+  VDD   sum           11.46      1.638       2.50  PASS
+  VSS   top            9.04      1.292       2.00  PASS     u_trie0    M5      112.242   196.274
+  VSS   partition      2.45      0.350       0.50  PASS     lpm_trie   M1       99.900    41.850
+  VSS   sum           11.50      1.642       2.50  PASS
+
+and the command's own ir check at the top reads 6.33% and 6.56%, which stays
+listed as a fault of its block model. The figures of the table above came
+before the partition's change and are overtaken by these.
+
 Other effects
 -------------
 
 The new stacks close about 60% of the M6 tracks over the partitions, where no
-top signal runs, and the top routed with no overflow and no violation. Setup at
-the top fell from +82.7 ps to +30.1 ps. The worst path is now ``req1_valid`` to
+top signal runs, and the top routed with no violation. Setup at the top fell
+from +82.7 ps to +30.1 ps in this run, and reads +61.8 ps in the clean run. The worst path is now ``req1_valid`` to
 ``u_enable1.flight_count[3]``, an input path to the free clock whose reference
 register sits on stream 0's gated tree, 60 ps later than the capturing flop.
 The placement and trees moved with the rebuild, and the path still meets.
@@ -121,6 +137,6 @@ The placement and trees moved with the rebuild, and the path still meets.
 Not run
 -------
 
-The top's whole sign-off and its DRC and LVS were not run on this layout in
-this record. They come with the clean ``make signoff`` run. The analysis
-assumes each fakeram's current even along its supply pins.
+The clean run ran the top's whole sign-off, DRC and LVS included, on the
+final layout (``runs/signoff/lpm_top.txt``). The analysis assumes each
+fakeram's current even along its supply pins.
