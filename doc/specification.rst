@@ -491,6 +491,14 @@ interface                              edge          place
 
 The grid has M1 and M2 rails and M5 straps of 0.12 um at a 5.4 um pitch. The
 straps cross the macros' M4 supply pins and are the partition's supply pins.
+Where the regular pattern leaves a row piece beside a macro column more than
+about 3 um from its first strap, one more pair stands 2.5 um clear of the
+halo (at x = 20.57 and 79.65 um in the partition's own view), 23 straps a rail
+in all. The buffers that drive the macro pins crowd into those row pieces, and
+without the pairs their current ran up to 4.4 um along the 0.018 um rails,
+which drops 0.78% at the partition's full load of 76.7 mW against its 0.5%
+share. The pairs stand clear of the halo because a via column right at the
+pin edge takes the M4 tracks on which the pins escape.
 Taps stand at most 25 um apart along the rows.
 
 Partition port budgets
@@ -674,17 +682,18 @@ straps are 1 um apart, which the wide-metal rule asks for at 1.6 um over the
 full die. The M9 offset is measured from the die's corner to the centre line of
 each pair's first strap.
 
-The load is about 0.30 W, or 0.43 A per rail at 0.7 V (sign-off's power check
-on the routed top). The macros take 192 mW (6, 2 and 8 mW per 256x128, 256x32
-and 2048x39), and a partition draws 90 mA per rail, of which the six 256x128
-macros take 49 of its 63 mW.
+The load is about 0.36 W, or 0.51 A per rail at 0.7 V (sign-off's power check
+on the routed top, with each partition at the power of its own bench's
+workload). The macros take 192 mW (6, 2 and 8 mW per 256x128, 256x32 and
+2048x39), and a partition draws 110 mA per rail, of which its eight macros
+take 40 of its 77 mW at their stated powers.
 
 The bumps stand in rows 50 um apart, and along each row the two rails alternate
 every 25 um, so each rail has a bump every 50 um in both directions. The rows
 are staggered, so that a rail's columns move by 25 um from one row to the next
 and every strap lies at most 12.5 um from a bump column of each rail in every
 other row. The die takes 12 x 8 bumps, 48 on each rail, so one bump carries
-about 9 mA. A bump is modelled as a 16 um pad, that is as three feed points
+about 11 mA. A bump is modelled as a 16 um pad, that is as three feed points
 along each M9 strap of its rail under the pad (two straps a pad at 8 um pitch).
 ``signoff/lpm_top.power.toml``, written by ``flow/top/bumps.py``, holds the
 300 VDD and 336 VSS points for the drop analysis.
@@ -698,8 +707,8 @@ crossings, against 3.4 mV at the 10.8 um pitch of a uniform mesh and about 6 mV
 on the 7.2 um stubs that the uniform mesh left at the strap ends. Each crossing
 has one stack of seven V5 cuts (1.7 ohm), which the shorter pitch also halves in
 load. The analysis of the routed top that spreads each partition's current
-where it draws it (``make spread-ir``) reads about 1.0% on each rail at the top,
-and about 1.4% with the partition's own 0.38% and 0.40% added. The partition's
+where it draws it (``make spread-ir``) reads about 1.3% on each rail at the top,
+and about 1.6% with the partition's own 0.37% and 0.35% added. The partition's
 straps are left at 0.12 um, because the drop that they add between crossings
 at this pitch is under 1 mV.
 
