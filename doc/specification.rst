@@ -685,8 +685,8 @@ each pair's first strap.
 The load is about 0.36 W, or 0.51 A per rail at 0.7 V (sign-off's power check
 on the routed top, with each partition at the power of its own bench's
 workload). The macros take 192 mW (6, 2 and 8 mW per 256x128, 256x32 and
-2048x39), and a partition draws 110 mA per rail, of which its eight macros
-take 40 of its 77 mW at their stated powers.
+2048x39), and a partition draws 110 mA per rail, of which its six 256x128
+macros take 56 of its 77 mW (their Liberty power with the stated power).
 
 The bumps stand in rows 50 um apart, and along each row the two rails alternate
 every 25 um, so each rail has a bump every 50 um in both directions. The rows
@@ -716,8 +716,8 @@ Each M5 to M8 stack is held to seven rows of cuts, so that its M6 pads stay
 within M6's 0.64 um width limit. Over the partitions the via stacks between M5
 and M8 close about 60% of the M6 tracks (those under the M8 straps, 3.2 um in
 every 5.4 um) and about 7% of the M7 tracks (those over the partitions' straps).
-No top signal crosses a partition, so the top's routing keeps to the channels
-and the spine.
+About 100 top nets still cross the partitions, with about 2.0 mm of M6 and
+0.7 mm of M7 over them in all.
 
 Scan chains
 ~~~~~~~~~~~

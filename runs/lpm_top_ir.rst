@@ -127,8 +127,8 @@ before the partition's change and are overtaken by these.
 Other effects
 -------------
 
-The new stacks close about 60% of the M6 tracks over the partitions, where no
-top signal runs, and the top routed with no violation. Setup at the top fell
+The new stacks close about 60% of the M6 tracks over the partitions, which
+about 100 top nets cross on M6 and M7, and the top routed with no violation. Setup at the top fell
 from +82.7 ps to +30.1 ps in this run, and reads +61.8 ps in the clean run. The worst path is now ``req1_valid`` to
 ``u_enable1.flight_count[3]``, an input path to the free clock whose reference
 register sits on stream 0's gated tree, 60 ps later than the capturing flop.

@@ -1,0 +1,674 @@
+Witherite-LPM integration notes
+===============================
+
+Witherite-LPM is handed to chip integration as one hardened subsystem,
+``lpm_top``, of 292.086 x 379.62 um in ASAP7. It answers four longest-prefix
+lookups per cycle on a 1.2 GHz lookup clock and takes table updates over a
+32-bit AHB-Lite slave on a 500 MHz clock. It contains four copies of the
+hardened partition ``lpm_trie`` (``u_trie0`` to ``u_trie3``, one per stream)
+in its corners and four root arrays in a vertical spine between them. The
+chip carries eight subsystems, so it holds 32 copies of the partition.
+
+The partition is signed off (SIGNOFF PASS). The subsystem is not signed off,
+because its sign-off run ends SIGNOFF OPEN. There, 29 checks pass and the
+command's own drop check stays open as a fault of the command, which gives each
+partition its whole current at one node. The project's own drop analysis,
+which stands in for it, keeps both rails within their shares, and every
+project check passes (see `Power and drop`_). Both levels were rebuilt from a
+fresh checkout for these figures, each with an ECO stage after detailed
+routing. Each figure below names the run that it comes from (see `Runs
+quoted`_). Every figure that rests on the fakeram SRAM models, which have a
+typical view only, is an estimate, and `Estimates`_ lists them.
+
+You get the same views of ``lpm_trie`` and ``lpm_top``: the GDS, the gate
+netlist with its scan chain table, SPEF for the slow, typical and fast
+corners, the abstract (LEF), slow, typical and fast timing views (Liberty),
+and functional and scan shift constraints (SDC). ``make handoff`` writes them
+under ``build/handoff/<level>/``. The text views are committed under
+``views/``, and ``views/MANIFEST`` gives the size and SHA-256 digest of every
+view. The constraints are written by ``write_sdc`` from the final layout and
+read in a plain timer without the sign-off command, where they give exactly
+the worst slack of the project's own constraints. One set of RC rules serves
+every corner, so the three SPEF files of a level are the same.
+
+The partition, accepted for reuse
+---------------------------------
+
+This part lets you place ``lpm_trie`` in a parent of your own without
+reading its scripts. Pin and strap places are in um in the partition's own
+(R0) view, from its south-west corner.
+
+Outline and orientations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 110.16 x 183.87 um (class BLOCK). Its lookup pins lie on the
+east edge and its chain and scan pins on the south edge, so the top turns
+each copy to put the lookup pins on the spine and the chain pins on the
+middle channel:
+
+=========  ========  ===========  ===================  ============================
+instance   quadrant  orientation  DEF orientation      placed in the top at (um)
+=========  ========  ===========  ===================  ============================
+u_trie0    NW        R0           N                    (9.072, 195.744)
+u_trie1    SW        MX           FS                   (9.072, 0.042)
+u_trie2    SE        R180         S                    (181.896, 0.042)
+u_trie3    NE        MY           FN                   (181.896, 195.744)
+=========  ========  ===========  ===================  ============================
+
+Use only these four orientations. A turn by 90 degrees would put the M4 pins
+on a north or south edge, where the horizontal M4 tracks cannot reach them.
+Move each origin by less than one track (0.048 um) so that the M4 pins land
+on your M4 tracks and the M5 pins on your M5 tracks, as the top's floorplan
+script does.
+
+Pins
+~~~~
+
+Every pin is a 0.024 x 0.084 um shape on a track at the edge. Bits of one
+bus are spread evenly over the range given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 34
+
+   * - group
+     - edge
+     - layer
+     - place along the edge (um)
+   * - lookup inputs ``lk_in_valid``, ``_key``, ``_tag``, ``_state``,
+       ``_index``, ``_pos``, ``_next_hop``, ``_hit`` (100 bits)
+     - east
+     - M4
+     - y 93.852 to 180.492
+   * - lookup outputs ``lk_out_valid``, ``_hit``, ``_next_hop``, ``_tag``
+       (26 bits)
+     - east
+     - M4
+     - y 85.548 to 90.348
+   * - clock ``clk``
+     - east
+     - M4
+     - y 91.932
+   * - reset ``srst_n``
+     - east
+     - M4
+     - y 91.164
+   * - write chain ``chain_in[80:0]`` and ``chain_out[80:0]``, in and out
+       bits alternating
+     - south
+     - M5
+     - x 18.540 to 41.244
+   * - write chain ``wr_pending``
+     - south
+     - M5
+     - x 41.388
+   * - scan ``scan_in[0]``, ``scan_out[0]``, ``scan_en``
+     - south
+     - M5
+     - x 18.156, 18.300 and 18.444
+   * - scan ``scan_in[1]``, ``scan_out[1]``
+     - south
+     - M5
+     - x 77.628 and 78.636
+
+The lookup inputs fill the north half of the east edge and the outputs sit
+level with the corridor between the macro rows. The interface guide's
+section on partition ports gives each port's meaning.
+
+Blockages and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract blocks M1 to M5 over the whole outline, so your signals may
+cross the block on M6 and above only, and may reach M5 inside the outline
+only at the pins. The partition routes signals on M2 to M5 and its clock on
+M4 and M5, and uses M1 for cell pins and rails. In this top, M8 and M9 carry
+only power, and the M5 to M8 via stacks onto the partition's straps close
+about 60% of the M6 tracks and 7% of the M7 tracks over each partition
+(specification, Top floorplan). The top's router still uses the M6 and M7
+tracks that are left. In the routed top of the top sign-off about 100 top
+nets run over the partitions, with about 2.0 mm of M6 and 0.7 mm of M7 over
+the four copies, and a few repeater nets from the west strip cross a whole
+partition on M6.
+
+Supply pins and current
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the partition's own M5 straps, which run its full height
+(y 0.247 to 183.623) and also cross every macro's M4 supply pins. Each rail
+has 23 straps of 0.12 um: 21 at a 5.4 um pitch, and one pair 2.5 um clear of
+the halo on the east side of the west and the east macro columns.
+
+=====  =====  =======================================  ==================
+rail   count  regular straps (x of the west edge)      added straps
+=====  =====  =======================================  ==================
+VSS    23     0.510, then every 5.4 up to 108.510      20.570 and 79.646
+VDD    23     0.702, then every 5.4 up to 108.702      20.762 and 79.838
+=====  =====  =======================================  ==================
+
+Each VDD strap stands 0.072 um east of its VSS strap. Join the straps to your
+grid wherever one of your straps crosses them. The top lays its M8 pairs
+(1.6 um straps) by the partition rows: one pair 0.8 um inside both ends of
+each row's straps and 32 pairs evenly between, no more than 5.4 um apart,
+and one more pair along the middle channel, 69 pairs in all. It drops an M5
+to M8 stack at every crossing, held to seven rows of cuts because of M6's
+width rule.
+
+The partition's own testbench fills every table and then sends a lookup in
+every cycle. At this workload's power of 76.74 mW (partition sign-off,
+estimate) each copy draws 109.62 mA per rail through its 23 straps (own
+checks, ``spread-ir``), or 4.8 mA a strap on average. The draw is uneven,
+because the six 256x128 macros carry 56 of the 77 mW and each macro's
+current enters the three or four straps over it, up to 12.4 mA on one
+strap. The added straps carry 0.2 mA (x 20.6) and 2.4 mA (x 79.7) on each
+rail (per-strap sums of the partition's spread analysis in the own checks).
+
+Drop share
+~~~~~~~~~~
+
+Of the 2.5% per rail that the chip allows the subsystem, the partition keeps
+0.5% (3.5 mV at 0.7 V) and the parent 2.0% (14 mV). The partition's share is
+measured with its straps as ideal supplies, so the parent's drop down to the
+straps adds to it. The partition reads 0.373% on VDD and 0.350% on VSS
+(partition sign-off, estimate).
+
+Clock pin
+~~~~~~~~~
+
+``clk`` is the gated lookup clock from the parent's tap. The partition was
+signed off with ``clk`` driven by a ``BUFx4_ASAP7_75t_L`` and its timing views
+hold for a slew of 0 to 319.5 ps at the pin (the Liberty ``max_transition``).
+The pin loads 2.4 fF at the slow corner. A root buffer beside the pin feeds
+two tap buffers and a tree in each logic channel, and each SRAM clock pin is
+fed about 20 to 46 ps ahead of the registers (specification, Partition clock
+tree).
+
+The views give the delay from ``clk`` to the partition's sinks, rising edge,
+at slews of 0 and 319.5 ps (partition views):
+
+=========  ==============================  =================================
+view       shortest (to SRAM clock pins)   longest (to registers)
+=========  ==============================  =================================
+slow       130 to 176 ps                   186 to 232 ps
+typical    99 to 133 ps                    143 to 177 ps
+fast       82 to 106 ps                    119 to 144 ps
+=========  ==============================  =================================
+
+With its ideal driver the mean register arrival is 170.3 ps at the slow
+corner, 130.4 ps at typical and 108.3 ps at fast. The skew is 11.1 ps over all
+registers, and no register lies more than 5.8 ps from the mean (partition
+sign-off). In this top the view puts about 193 ps behind the pin at the slew
+that the tap delivers (reports, H-tree), and the four copies' registers
+arrive at a mean of 352.0 to 353.3 ps at the slow corner (own checks, arrival
+list of ``flat-timing``).
+
+The port budgets count from the partition's mean register arrival, so its own
+insertion delay does not move them. Your station flops must instead keep to a
+window around that mean, which follows from the budgets below:
+
+* A flop that launches into the partition (lookup station, ``srst_n``
+  register, chain origin) is clocked no earlier than the partition's mean
+  arrival, because the 30 ps minimum covers only its own clock to output at
+  the fast corner. It is clocked no more than 50 ps after it, which is the
+  offset that the 450 ps maximum assumes.
+* A flop that captures from the partition (return station, ``wr_pending``
+  register, the next copy on the chain) sees the outputs change from the
+  partition's mean arrival on (0 ps minimum). Any lateness of its clock must
+  be covered by its wire delay less its hold time.
+
+In this top the launching flops run from 17.9 ps before to 14.9 ps after
+their copy's mean, and the capturing flops from 16.9 ps before to 9.2 ps
+after it, over both corners (own checks, late arrivals in the arrival list of
+``flat-timing``). The early launching flops fall outside the window. They are
+the chain origin, the ``srst_n`` registers and some lookup station flops, and
+the hold margin covers them, which flat timing reads as +21.4 ps at the fast
+corner on the worst path into a partition (reports, flat timing).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is registered at its pin. The budgets hold in both
+modes and count from the mean clock arrival at the partition's registers. Each
+input is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ports
+     - max
+     - min
+     - direction
+   * - ``lk_in_*``, ``srst_n``, ``chain_in*``, ``scan_en``, ``scan_in*``
+     - 450 ps
+     - 30 ps
+     - in
+   * - ``lk_out_*``, ``chain_out*``, ``wr_pending``, ``scan_out*``
+     - 450 ps
+     - 0 ps
+     - out
+
+In functional mode ``scan_en`` is held at 0 by case analysis, and it is timed
+in the shift mode at the 100 MHz shift clock. The specification's section on
+partition port budgets derives the figures, and the parent's side is made of
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - item
+     - figure
+   * - station clock offset from the partition's mean arrival (tap spread and
+       derate on unshared branches)
+     - 50 ps
+   * - station flop, clock to output
+     - 97 ps
+   * - repeater and 100 um of M4
+     - 80 ps
+   * - parent's share of an input in all
+     - 227 ps
+   * - left to the parent for longer wires
+     - 223 ps
+   * - left to the partition, pin to input flop (833 - 450 - 25 - 42)
+     - 316 ps
+   * - left to the partition, clock to output pin (833 - 450 - 25)
+     - 358 ps
+   * - longest hop outside, the chain from ``u_trie1`` to ``u_trie2`` across
+       the spine (about 250 um, two repeaters)
+     - 180 ps
+   * - minimum input, the station flop's clock to output at the fast corner
+       with the early derate
+     - 30 ps
+
+Against these budgets the partition closes with +61.3 ps of setup at the slow
+corner and +11.3 ps of hold at the fast corner (partition sign-off). The top
+closes its side with +61.8 ps and +6.5 ps against the partition's views (top
+sign-off), and the flat design across both levels with +54.6 ps and +6.3 ps
+(own checks, ``flat-timing``). The partition's repair at global routing keeps
+a 20% margin on slew and load, and its ECO stage after detailed routing mended
+the two slew misses that routing left, with three changes (ECO stage of the
+clean run). The routed
+partition therefore has no slew or capacitance miss, but its worst slew is
+319 ps against the 320 ps limit at the slow corner (partition sign-off). The
+top's ECO stage found nothing to mend.
+
+Scan, reset and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition has two scan chains on its shift clock (``clk``), with
+``scan_en`` as the shift enable (own checks, ``scan-shift``):
+
+=======  ======================================  ======  ==========
+chain    ports                                   flops   inverting
+=======  ======================================  ======  ==========
+0        ``scan_in[0]`` to ``scan_out[0]``       1,250   no
+1        ``scan_in[1]`` to ``scan_out[1]``       1,249   yes
+=======  ======================================  ======  ==========
+
+``srst_n`` is a synchronous reset, asserted low. The partition registers it
+once at its pin and resets every stage from that register, so it must be low
+at one clock edge at the pin with the clock running. In this top it follows
+``rst_n`` and is low for at least the 16 cycles that ``rst_n`` needs. It
+clears every lookup in flight and the write staging and pending registers,
+and keeps the table contents.
+
+The partition has no clock gate of its own and expects its clock from an
+integrated clock gate at its tap. Your gate must keep the clock running:
+
+* from the cycle after a valid request of its stream is captured until the
+  28th edge after the last one
+* while the update engine is busy
+* while a write beat is on the chain ahead of the partition, because the
+  partition passes every beat on to the next copy
+* from reset until four cycles after ``srst_n`` is released
+
+Tie the gate's test enable to ``scan_en`` so that every gate is open in shift.
+The specification's section on clock gating gives the enable as built.
+
+What holds for every copy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's sign-off results hold for every copy, all four stream
+positions in all eight subsystems: its timing against the budgets at every
+corner in both modes, its clock tree and port register skew, electrical
+limits, DRC, LVS and its drop share. Three things make this so. Every copy is
+the same GDS with the same views, since no parameter differs between copies
+and each copy finds its own writes by the place of the copy mask on the
+chain. The budgets count from the copy's own mean clock arrival, so a copy's
+tap delay does not move them. And the copies take only R0, MX, MY and R180,
+which mirror the layout without changing the direction of any layer. If the
+chip mirrors a subsystem, each copy is still in one of these four.
+
+What you must check in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Check these in your parent, because the partition's own sign-off cannot
+cover them:
+
+* The drop of your grid down to the straps, added per rail to the
+  partition's 0.373% (VDD) and 0.350% (VSS), against 2.5%.
+* Hold across taps, with the station flops' clocks against the window above
+  and the chain hops between copies whose taps differ. This top's taps
+  spread by 1.4 ps at the slow corner (own checks, ``clock-targets``).
+* Antennas on your long nets (chain hops, the clock tree, scan). The kit has
+  no antenna rules, so neither level has checked them.
+* Your routing over the block. The partition was extracted alone, so the
+  coupling of your M6 wires to its M5 wires is in neither level's timing.
+* The slew at ``clk``, which must stay within the views' 0 to 319.5 ps.
+* DRC and LVS inside the SRAMs. The fakeram models ship no layout, so the
+  partition's GDS holds them as empty cells and LVS takes them as black
+  boxes. The real macros must be merged in and checked before tape-out.
+
+The subsystem as the chip sees it
+---------------------------------
+
+Ports and budgets
+~~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the top's registers of
+its clock (see `Clock entry`_). Each input is driven by a
+``BUFx4_ASAP7_75t_L`` and each output drives 10 fF. The clock uncertainty is
+25 ps for setup and 8 ps for hold, with 5% on-chip variation (10% on the root
+arrays). Places are along the edge, in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 22 22
+
+   * - ports
+     - edge, layer
+     - clock
+     - functional (max / min)
+     - scan shift (max / min)
+   * - requests ``req<s>_valid``, ``_key``, ``_family``, ``_tag`` (76 bits a
+       stream, stream 0 westmost)
+     - north, M5, x 119.82 to 180.73
+     - ``clk``
+     - in 375 / 0 ps
+     - in 375 / 0 ps
+   * - results ``res<s>_valid``, ``_hit``, ``_next_hop``, ``_tag`` (26 bits
+       a stream, stream 0 westmost)
+     - south, M5, x 120.01 to 180.59
+     - ``clk``
+     - out 415 / 0 ps
+     - out 415 / 0 ps
+   * - ``rst_n``
+     - west, M4, y 188.844
+     - ``clk``
+     - in 375 / 0 ps
+     - in 375 / 0 ps
+   * - AHB-Lite inputs ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``, and
+       ``hresetn``
+     - west, M4, y 191.244 to 216.204
+     - ``hclk``
+     - in 900 / 0 ps
+     - in 900 / 0 ps
+   * - AHB-Lite outputs ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - west, M4, y 216.684 to 232.524
+     - ``hclk``
+     - out 900 / 0 ps
+     - out 900 / 0 ps
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - west, M4, y 177.804 to 187.884
+     - ``clk``
+     - 100 / 0 ps each way
+     - 4,000 / 0 ps each way
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - west, M4, in the same group
+     - ``hclk``
+     - 100 / 0 ps each way
+     - 4,000 / 0 ps each way
+   * - ``scan_en``
+     - west, M4, y 188.364
+     - ``clk``
+     - held at 0
+     - in 4,000 / 0 ps
+   * - ``clk``, ``hclk``
+     - west, M4, y 189.804 and 190.764
+     - --
+     - 833 ps and 2 ns, asynchronous
+     - both 10 ns
+
+In functional mode the scan ports carry only the ends of the chains, which the
+chip's scan multiplexer takes beside the west edge. In shift the tester's path
+through the pads takes 40% of the shift period each way. Change ``scan_en``
+only with the clocks stopped or in shift, because its tree takes over 400 ps
+at the slow corner. The interface guide's section on top ports gives each
+port's meaning and the request-to-result timing (27 cycles).
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` enters at mid height on the west edge. An H-tree on M6 and M7 carries
+it along the middle channel to the centre of the spine and from there to the
+four partition taps and a fifth tap for the top's own tree (specification,
+Top clock structure). ``hclk`` has its own tree from its pin beside ``clk``.
+The port budgets count from the mean arrival at the top's registers:
+
+=======  ========  ======================  ==============================
+clock    corner    mean at top registers   latest flop, both levels
+=======  ========  ======================  ==============================
+clk      slow      331.1 ps                362.2 ps (skew 27.7 ps)
+clk      typical   254.3 ps                --
+clk      fast      211.5 ps                229.3 ps (skew 29.8 ps)
+hclk     slow      66.3 ps                 74.5 ps (skew 2.6 ps)
+hclk     typical   48.5 ps                 --
+hclk     fast      38.3 ps                 42.9 ps (skew 2.4 ps)
+=======  ========  ======================  ==============================
+
+The mean arrivals come from the top sign-off and the latest arrivals from the
+own checks (``clock-targets``), which time both levels flat. The four
+partition taps arrive at 165.0 to 166.4 ps at the slow corner and 95.5 to
+96.5 ps at the fast corner (``clock-targets``). Balance the chip's request and
+result flops to the mean arrival of the subsystem's ``clk``, or take the
+difference out of the budgets above.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and asserted low, because no ASAP7 scan flop has
+an asynchronous reset. Assert and release each on an edge of its own clock,
+with that clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 60 16
+
+   * - reset
+     - domain
+     - what it does alone
+     - minimum
+   * - ``rst_n``
+     - ``clk``
+     - Drops every lookup in flight with no result, except one already in the
+       output register. Clears the update engine, its pending bits, the write
+       chain and every partition's staging and pending registers, and keeps
+       the tables. A word in progress may have reached some copies only.
+       Sets ``STATUS.RESET_SEEN``, holds ``STATUS.IN_RESET`` high, and ends a
+       COMMAND write with ERROR. The AHB side goes on working.
+     - 16 ``clk`` cycles
+   * - ``hresetn``
+     - ``hclk``
+     - Resets the AHB slave, whose outputs follow AMBA during reset. Lookups
+       and a word that the engine has captured go on. A COMMAND that was
+       waiting for capture may or may not be applied. The data and command
+       registers keep their values. Sets ``STATUS.RESET_SEEN``.
+     - 8 ``hclk`` cycles
+   * - both
+     - --
+     - As each alone.
+     - as each
+
+The resets need no order. Either can be asserted and released while the other
+domain runs, and they can overlap. After a release of ``rst_n`` a request in
+the first cycle is accepted, and software must see ``STATUS.IN_RESET`` low
+before its first COMMAND write (a few ``hclk`` cycles). The specification's
+section on resets gives the reason for each minimum.
+
+Register map and update rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave takes word accesses only. Any other size or address ends with an
+ERROR response.
+
+========  =========  ======  ===============================================
+address   register   access  content
+========  =========  ======  ===============================================
+0x000     DATA0      RW      word bits 31:0
+0x004     DATA1      RW      word bits 63:32
+0x008     DATA2      RW      word bits 95:64
+0x00C     DATA3      RW      word bits 127:96
+0x010     COMMAND    RW      2:0 target, 7:4 copy mask, 18:8 address
+0x014     STATUS     RW      0 BUSY, 1 RESET_SEEN, 2 TIMEOUT, 3 IN_RESET
+========  =========  ======  ===============================================
+
+Bit ``s`` of the copy mask selects stream ``s``. The interface guide's
+register map gives the access rules and wait states, and the specification's
+section on table updates the targets and the engine. Software must keep these
+rules:
+
+* Write COMMAND only while ``STATUS.BUSY`` is low. A COMMAND write while BUSY
+  or IN_RESET is set ends with ERROR and changes nothing.
+* While BUSY is set, each stream must leave at least one cycle in every 128
+  without a valid request, because a memory is written only in a cycle in
+  which it is not read. At 1.2 GHz this still carries 1.19 G lookups per
+  second per stream. A copy still pending 256 cycles after the capture sets
+  ``STATUS.TIMEOUT``, and the write lands at the first free cycle.
+* Build a subtree before you write the pointer to it, and unlink a subtree
+  before you reuse its words. BUSY falls 27 cycles after the last copy of a
+  word is written, when every lookup that read the old word has finished its
+  reads, so any word that you unlinked may be reused once BUSY is low.
+* When ``STATUS.RESET_SEEN`` is set, write again the word that was in
+  progress, and clear the bit.
+
+Scan chains
+~~~~~~~~~~~
+
+In shift both clock ports carry the 100 MHz shift clock, ``scan_en`` is 1 and
+every clock gate is open. No chain mixes ``clk`` and ``hclk`` flops. The
+shift simulation of the own checks passes through all 11 chains with no
+differing bit:
+
+=============  ============================  ======  =======  ==========
+chain          flops                         clock   length   inverting
+=============  ============================  ======  =======  ==========
+0, 2, 4, 6     chain 0 of u_trie0 to 3       clk     1,250    no
+1, 3, 5, 7     chain 1 of u_trie0 to 3       clk     1,249    yes
+8              top, north half               clk     992      no
+9              top, south half               clk     992      no
+10             top, AHB side                 hclk    174      no
+=============  ============================  ======  =======  ==========
+
+The first stage of each synchronizer is on no chain.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At the workload's activity the subsystem takes 355.2 mW (top sign-off,
+estimate), that is 0.51 A per rail at 0.7 V and about 4.1 A per rail for
+eight subsystems. The top counts each partition copy at the 76.74 mW of the
+partition's own workload (109.62 mA per rail), and the root arrays and the
+top's own cells take the remaining 48.2 mW. In the idle run the standard
+cells take 3.61 mW against 40.77 mW at full load, or 8.9% (own checks,
+``power-ratio``, estimate).
+
+The drop analysis assumes bumps of 16 um in rows 50 um apart. Along a row the
+two rails alternate every 25 um, and the rows are staggered, so each rail
+has a bump every 50 um in both directions. The 12 x 8 bumps are centred on
+the die, with 48 on each rail:
+
+==============================  ==============================================
+rows, y (um)                    VDD bump columns, x (um)
+==============================  ==============================================
+14.81, 114.81, 214.81, 314.81   8.54, 58.54, 108.54, 158.54, 208.54, 258.54
+64.81, 164.81, 264.81, 364.81   33.54, 83.54, 133.54, 183.54, 233.54, 283.54
+==============================  ==============================================
+
+VSS takes the other columns of each row. Each bump feeds every M9 strap of
+its rail under its pad at three points, 300 points on VDD and 336 on VSS, and
+the supplies are ideal at those points. The package must therefore give each
+bump of this map its rail, and the package's own drop is not counted. The M9
+straps (1.6 um at 8.0 um pitch) are the subsystem's supply pins.
+
+===========================  ========  ===============  ===============
+level                        share     VDD              VSS
+===========================  ========  ===============  ===============
+partition                    0.5%      0.373%           0.350%
+top, down to the straps      2.0%      1.265%           1.292%
+both added                   2.5%      1.638%           1.642%
+===========================  ========  ===============  ===============
+
+The partition's figures come from the partition sign-off and the top's from
+the own checks (``spread-ir``), all of them estimates, and the drop report
+of the clean run gives the worst nodes of each level. The worst top nodes lie
+at the inner ends of the partition straps nearest the spine, beside the
+middle channel (VDD at 112.434, 183.381 um in ``u_trie1``). The sign-off
+command's own drop check reads 6.33% on VDD and 6.56% on VSS (top sign-off),
+because it gives each partition's whole current to the middle of every
+strap. It is listed as a fault of the command in the pending list. The run
+records on the top's static drop and on the partition's drop with its own
+bench give the analysis and the grid trials.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7, with M1 for cell pins and rails, and
+keeps its H-tree on M6 and M7. M8 and M9 carry only power, M8 as pairs laid
+by the partition rows and M9 as a mesh over the whole die. No signal pin lies
+above M7, and the chip can route no signal over the subsystem below the kit's
+pad layer.
+
+Estimates
+~~~~~~~~~
+
+These figures rest on the fakeram models, which have a typical view only,
+and are estimates:
+
+* every timing figure on a path into or out of an SRAM, at both levels, where
+  the SRAMs carry a 10% derate instead of 5%
+* the SRAM hold of 50 ps and the SRAM clock lead that covers it
+* every power and current figure, which adds 6, 2 and 8 mW for each 256x128,
+  256x32 and 2048x39 macro to its Liberty power
+* every static drop figure, at both levels and added
+* the idle power ratio
+
+Runs quoted
+-----------
+
+Every figure above comes from one clean run, ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh checkout of commit ``a646233``. It
+rebuilt both levels from RTL to GDS with their ECO stages and hand-off views,
+and ran the sign-off command on both levels, the own checks and the reports.
+It ended with all its steps passed after 1,907 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - name used here
+     - part of the clean run
+     - commit
+   * - partition sign-off
+     - Whole sign-off run of ``lpm_trie``, SIGNOFF PASS with 29 checks
+       passed, with its verdicts in ``runs/signoff/lpm_trie.txt``.
+     - a646233
+   * - partition views
+     - Abstract and slow, typical and fast timing views that ``make
+       handoff`` wrote from that layout, equal to those under
+       ``views/lpm_trie/``.
+     - a646233
+   * - top sign-off
+     - Whole sign-off run of ``lpm_top``, SIGNOFF OPEN, in which 29 checks
+       pass and the ir check stays open as a fault of the command. The
+       verdicts are in ``runs/signoff/lpm_top.txt``.
+     - a646233
+   * - own checks
+     - ``make own-checks`` on the final layouts of both levels, in which
+       every check passes.
+     - a646233
+   * - reports
+     - ``runs/flat_timing_report.txt`` (flat timing), ``runs/htree_report.txt``
+       (H-tree) and ``runs/ir/drop_report.txt`` (drop report), written from
+       the run's own sessions.
+     - a646233
