@@ -759,11 +759,14 @@ pin.
 =======================================  ===================  ==========
 figure, routed and extracted             measured             target
 =======================================  ===================  ==========
-partition tap spread                     1.7 ps (FF 0.9 ps)   25 ps
-partition tap arrival, slow corner       158.6 to 160.3 ps    --
-top register arrival, slow corner        332.9 to 361.8 ps    --
-partition register arrival, slow corner  about 356 ps         --
+partition tap spread                     1.4 ps (FF 1.0 ps)   25 ps
+partition tap arrival, slow corner       165.0 to 166.4 ps    --
+top register arrival, slow corner        334.5 to 362.2 ps    --
+partition register arrival, slow corner  about 359 ps         --
 =======================================  ===================  ==========
+
+The figures are those of the clean ``make signoff`` run of commit
+``a646233`` (``runs/htree_report.txt`` and the ``clock-targets`` check).
 
 Partition clock tree
 --------------------
@@ -793,17 +796,16 @@ register spread                 18.1 ps          10.9 ps
 SRAM clock lead                 20 to 46 ps      13 to 30 ps
 =============================  ===============  ===============
 
-On the routed partition, sign-off reads a mean register arrival of 182 ps at
-the slow corner, 24 ps of skew and a clock slew of 29 ps at the typical
-corner. The timing views give the clock tree delay that the top balances its
+On the routed partition, the clean run of ``a646233`` reads a mean register
+arrival of 170 ps at the slow corner and 11 ps of skew. The timing views give the clock tree delay that the top balances its
 stations to, from the partition's clock pin to its registers:
 
 =============  ================  ================
 view           shortest          longest
 =============  ================  ================
-slow           131 to 177 ps     189 to 235 ps
-typical        100 to 133 ps     145 to 179 ps
-fast           83 to 107 ps      121 to 146 ps
+slow           130 to 176 ps     186 to 232 ps
+typical        99 to 133 ps      143 to 177 ps
+fast           82 to 106 ps      119 to 144 ps
 =============  ================  ================
 
 Each range runs with the slew at the clock pin, from 0 to 320 ps. The
@@ -815,7 +817,7 @@ Partition routing
 
 Signals route on M2 to M5 and the clock on M4 and M5. M1 holds only the
 cells' pins and rails. Global routing keeps no capacity back on any layer,
-and ends with no overflow. Its tightest place, where the east channel meets
+and ends 2 tracks short on 2 gcell edges, which detailed routing clears. Its tightest place, where the east channel meets
 the corridor, asks for 117% of what detailed routing fills with ease, and
 0.7% of the die is above 100%. Detailed routing closes with no marker.
 
