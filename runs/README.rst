@@ -164,6 +164,7 @@ Records
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
+* ``release.rst``: release 1.0 and the verdict of each level.
 * ``flat_timing_report.txt``: the flat timing report of the hand-off.
 * ``signoff/``: the verdict lines of each whole sign-off run, and
   ``signoff.csv`` the figures that the sign-off command compares.
