@@ -4,10 +4,12 @@
 import argparse
 import datetime
 import hashlib
-import subprocess
 import sys
 import textwrap
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+import provenance  # noqa: E402
 
 COLUMNS = 11
 WORST_COUNT = 20
@@ -82,12 +84,9 @@ def digest(path):
 
 def commit_of():
     try:
-        commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True,
-                                check=True).stdout.strip()
-        clean = subprocess.run(["git", "diff-index", "--quiet", "HEAD", "--"]).returncode == 0
-    except (OSError, subprocess.CalledProcessError) as error:
-        fail(f"cannot read the commit: {error}")
-    return commit if clean else f"{commit}, with changes not yet committed"
+        return provenance.describe()
+    except (OSError, RuntimeError) as error:
+        fail(f"cannot read the checkout: {error}")
 
 
 def table(headings, rows):

@@ -3,9 +3,11 @@
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+import provenance  # noqa: E402
 
 CHECKS = (("setup", "SS"), ("setup", "FF"), ("hold", "FF"), ("hold", "SS"))
 
@@ -47,10 +49,14 @@ def main():
         if (run / "timing").is_dir() else []
     if not modes:
         sys.exit(f"timing-excerpt: {run} has no timing results")
-    head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True)
+    try:
+        source = provenance.describe()
+    except (OSError, RuntimeError) as error:
+        sys.exit(f"timing-excerpt: the checkout cannot be read: {error}")
     lines = [f"Worst paths of {args.level}", "=" * (15 + len(args.level)), "",
              f"Written by checks/timing_excerpt.py (make timing-excerpt) from {run}/timing,",
-             f"the worst of the paths that the sign-off command's own reports list, at commit {head.stdout.strip() or 'unknown'}.",
+             "the worst of the paths that the sign-off command's own reports list,",
+             f"at commit {source}.",
              "Slack in ps. Paths into or out of an SRAM rest on the fakeram models and are estimates.", ""]
     for mode in modes:
         for check, corner in CHECKS:

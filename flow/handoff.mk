@@ -72,10 +72,9 @@ handoff_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(HANDOF
 handoff_inputs = $(HANDOFF_DATABASE_$(1)) $(TECH_LEF) $(CELL_LEFS) $(HANDOFF_MACRO_LEFS_$(1)) flow/handoff/open.tcl \
   tools/tools.mk
 
-# Record the commit that built each of some views, marked -dirty where the
-# checkout differs from it
-handoff_built = commit=$$(git rev-parse HEAD); \
-  if [ -n "$$(git --no-optional-locks status --porcelain)" ]; then commit="$$commit-dirty"; fi; \
+# Record the commit that built each of some views, marked -changed where a
+# design input differs from it. views/ and runs/ are the run's own outputs.
+handoff_built = commit=$$($(PYTHON) flow/provenance.py --token); \
   mkdir -p $(HANDOFF_WORK)/commits; \
   for view in $(1); do echo "$$commit" > $(HANDOFF_WORK)/commits/$$(echo $${view\#$(HANDOFF)/} | tr / _).commit; done
 

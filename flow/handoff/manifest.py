@@ -34,7 +34,7 @@ def main():
     lines = ["# Witherite-LPM hand-off views",
              f"# Written by flow/handoff/manifest.py (make handoff) from {root}",
              "# Each view's size in bytes, its SHA-256 and the commit that built it, marked",
-             "# -dirty where the checkout differed from that commit.",
+             "# -changed where a design input differed from that commit (flow/provenance.py).",
              ""]
     width = max(len(row[0]) for row in rows)
     lines.append(f"{'view':<{width}}  {'bytes':>10}  {'sha256':<64}  commit")

@@ -5,9 +5,11 @@ import argparse
 import datetime
 import hashlib
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
+import provenance  # noqa: E402
 
 STAGES = ("scan", "gplace", "dplace", "htree", "cts")
 CORNERS = ("slow", "fast")
@@ -109,12 +111,9 @@ def clock_figures(figures, corner):
 
 def commit_of():
     try:
-        commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True,
-                                check=True).stdout.strip()
-        clean = subprocess.run(["git", "diff-index", "--quiet", "HEAD", "--"]).returncode == 0
-    except (OSError, subprocess.CalledProcessError) as error:
-        fail(f"cannot read the commit: {error}")
-    return commit if clean else f"{commit}, with changes not yet committed"
+        return provenance.describe()
+    except (OSError, RuntimeError) as error:
+        fail(f"cannot read the checkout: {error}")
 
 
 def stage_commands(path, flow, run):

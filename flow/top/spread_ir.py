@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from flowdata import parse_settings  # noqa: E402
+import provenance  # noqa: E402
 
 RAILS = ("VDD", "VSS")
 
@@ -266,14 +267,11 @@ def drop_map(args):
 
 
 def commit_of():
-    """The checked-out commit, marked where the checkout differs from it."""
-    import subprocess
-
-    head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True)
-    if head.returncode != 0:
-        sys.exit("spread-ir: the checkout's commit cannot be read")
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
-    return head.stdout.strip() + (", with changes not yet committed" if dirty.stdout.strip() else "")
+    """The checked-out commit and the digest of the design's inputs."""
+    try:
+        return provenance.describe()
+    except (OSError, RuntimeError) as error:
+        sys.exit(f"spread-ir: the checkout cannot be read: {error}")
 
 
 def report(args):
