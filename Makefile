@@ -337,11 +337,18 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory pending-figures || status=1; \
 	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
+
+# Hold the pending reasons to the figures of the last whole run of each level,
+# so that a release run never quotes an older layout
+.PHONY: pending-figures
+pending-figures:
+	$(PYTHON) checks/pending_figures.py --pending signoff/pending --runs $(BUILD)/signoff
 
 # Scale the routed top's picture down for the README
 .PHONY: doc-picture
