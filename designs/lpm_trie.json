@@ -41,7 +41,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=lone",
+      "+test=position",
+      "+test=position_wrap"
     ]
   },
   "spec": "doc/specification.rst",

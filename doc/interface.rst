@@ -143,16 +143,72 @@ port                   dir    bits  edge         meaning
 
 A lookup on ``lk_in_*`` at partition edge ``f`` (cycle 3's register in the top)
 is registered at ``f + 1`` and leaves on ``lk_out_*`` after edge ``f + 22``.
+A lookup sampled at edge ``z`` is taken only if ``srst_n`` was sampled high at
+edge ``z - 1``.
+
+Walk positions
+~~~~~~~~~~~~~~
+
+A walk (``lk_in_state`` 1) reads its level-1 record at key position
+``lk_in_pos``, and every internal record moves the position on by its skip and
+stride, as the specification's section on node records gives. The position
+has no upper bound. A walk that enters near the end of the key passes 63, and
+it can also pass 127, the largest value of ``lk_in_pos``. Walks that the root
+stage starts never pass 127, but the partition's pins accept any position.
+Every walk gives the reference model's result, in which the position is an
+unbounded integer:
+
+========================  ======================  ===========================================
+key position ``p``        bit read                guard bit that differs from it
+========================  ======================  ===========================================
+0 to 63                   ``aligned_key[63-p]``   sets the mismatch position if it is the first
+64 and above              0                       ignored
+========================  ======================  ===========================================
+
+A position past 127 reads 0 like any other position past the key, and never
+starts again from the top of the key. A guard difference past the key is
+ignored because the leaf check's common-prefix length counts key bits only.
+
+Write chain
+~~~~~~~~~~~
 
 A beat on ``chain_in`` at partition edge ``f`` is registered at ``f + 1`` and
-leaves on ``chain_out`` after that edge with the copy mask shifted right. For
-this copy a half-0 beat may come at any time, and the last one before a half-1
-beat gives the low half. A half-1 beat completes the word with its own unit and
-address, and ``wr_pending`` is high from edge ``f + 2`` until the edge of the
-word's last write. A half-1 beat for this copy may come only while
-``wr_pending`` is low and after a half-0 beat since the last half-1 beat or
-reset. A lookup or a beat sampled at edge ``z`` is taken only if ``srst_n`` was
-sampled high at edge ``z - 1``.
+leaves on ``chain_out`` after that edge with the copy mask shifted right. Every
+valid beat is passed on in this way, whatever this copy does with it. A beat
+is for this copy when its mask bit 0 is set. A beat sampled at edge ``z`` is
+taken only if ``srst_n`` was sampled high at edge ``z - 1``, and it acts only
+if ``srst_n`` was also sampled high at edge ``z``.
+
+The staging register holds the low half of the next word. A half-0 beat fills
+it and a half-1 beat always empties it. A reset empties it too, at the edge
+after the first edge that samples ``srst_n`` low, and drops a pending word,
+which may or may not have been written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - half-1 beat for this copy
+     - outcome
+   * - a half-0 beat has acted since the last half-1 beat and since the last
+       reset
+     - The word is completed with the unit and address of the half-1 beat and
+       the data of the last half-0 beat. The unit and address of the half-0
+       beats are not used. ``wr_pending`` is high from edge ``f + 2`` until
+       the edge of the word's last write. A word for unit 7 is dropped and
+       ``wr_pending`` stays low.
+   * - no half-0 beat since the last half-1 beat
+     - Ignored.
+   * - no half-0 beat since reset
+     - Ignored.
+   * - the half-0 beat came before a reset
+     - Ignored, because the reset emptied the staging register.
+
+An ignored half-1 beat writes nothing and leaves ``wr_pending`` and a pending
+word as they are, so it may come at any time. Every word therefore needs its
+own half-0 beat after the last half-1 beat and the last reset. A half-0 beat
+may come at any time, also while a word is pending. A half-1 beat that
+completes a word may come only while ``wr_pending`` is low.
 
 Where requests meet
 -------------------

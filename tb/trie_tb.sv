@@ -37,11 +37,16 @@ module trie_tb;
   localparam int ORDER_MIXED = 5;
   localparam int ORDERS = 6;
 
+  // single beats outside the random pool: a half 1 with no half 0 before it, and a half 0 that a reset cuts
+  localparam int ORDER_LONE = 6;
+  localparam int ORDER_HALF0 = 7;
+
   // plan entries
-  localparam bit [1:0] PLAN_HALF0 = 2'd0;
-  localparam bit [1:0] PLAN_HALF1 = 2'd1;
-  localparam bit [1:0] PLAN_OTHER = 2'd2;
-  localparam bit [1:0] PLAN_IDLE = 2'd3;
+  localparam bit [2:0] PLAN_HALF0 = 3'd0;
+  localparam bit [2:0] PLAN_HALF1 = 3'd1;
+  localparam bit [2:0] PLAN_OTHER = 3'd2;
+  localparam bit [2:0] PLAN_IDLE = 3'd3;
+  localparam bit [2:0] PLAN_LONE = 3'd4;
 
   // lookup traffic
   localparam int TRAFFIC_NONE = 0;
@@ -89,7 +94,7 @@ module trie_tb;
   } beat_t;
 
   typedef struct packed {
-    bit [1:0] kind;
+    bit [2:0] kind;
     beat_t    beat;
   } plan_t;
 
@@ -157,6 +162,7 @@ module trie_tb;
   int resets_applied = 0;
   int results_unsure = 0;
   int words_unsure = 0;
+  int lone_ignored = 0;
   bit finished = 1'b0;
 
   always @(posedge clk)
@@ -170,9 +176,9 @@ module trie_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("summary: %0d lookups, %0d results checked, %0d of them also against the case, %0d cleared by a reset, %0d that read a word left unsure by a reset, %0d words written in %0d beats, %0d resets, %0d of them with a word pending, %0d errors",
+    $display("summary: %0d lookups, %0d results checked, %0d of them also against the case, %0d cleared by a reset, %0d that read a word left unsure by a reset, %0d words written in %0d beats, %0d lone half-1 beats ignored, %0d resets, %0d of them with a word pending, %0d errors",
              lookups_sent, results_checked, answers_checked, results_dropped, results_unsure, words_written, beats_sent,
-             resets_applied, words_unsure, errors);
+             lone_ignored, resets_applied, words_unsure, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -268,6 +274,7 @@ module trie_tb;
   bit         srst_sampled [64];
   bit         pin_valid = 1'b0;
   beat_t      pin_beat = '0;
+  int         pin_lone = -1;
   bit         staged = 1'b0;
   bit [63:0]  staging = 64'd0;
   bit [7:0]   pending_macros = 8'd0;
@@ -278,10 +285,12 @@ module trie_tb;
   bit         was_in_reset = 1'b1;
   bit         release_lookup = 1'b0;
   bit         release_beat = 1'b0;
+  bit         release_lone = 1'b0;
 
   lookup_t    driven_lookup = '0;
   bit         driven_lookup_valid = 1'b0;
   beat_t      driven_beat = '0;
+  int         driven_lone = -1;
 
   function automatic bit [31:0] record_of(int level, int index);
     bit [127:0] word = node_image[level][index / 4];
@@ -600,6 +609,62 @@ module trie_tb;
     return port_lookup(STATE_WALK, 10'(random_word()), random_below(41), random_word(), chance(50), 14'(random_word()));
   endfunction
 
+  // walks that start deep in the key
+
+  // Give the largest position at which a walk reads an internal record at
+  // levels 1 to 3, the level of that read, and the position that the walk
+  // moves on to from there. The partition computes the next position only at
+  // these records.
+  function automatic int internal_reach(lookup_t lookup, output int reach_level, output int end_position);
+    int reach = -1;
+    int macro;
+    reach_level = 0;
+    end_position = lookup.position;
+    for (int level = 0; level < 3 && lookup.state == STATE_WALK; level++) begin
+      bit [31:0] record = record_of(level, int'(lookup.index));
+      if (record[31:30] == 2'd1 && lookup.position > reach) begin
+        reach = lookup.position;
+        reach_level = level + 1;
+      end
+      lookup = level_step(lookup, level, macro);
+      if (record[31:30] == 2'd1)
+        end_position = lookup.position;
+    end
+    return reach;
+  endfunction
+
+  function automatic lookup_t position_lookup(int position);
+    bit [63:0] key = chance(25) ? '1 : random_word();
+    int        index = random_below(1024);
+    bit [31:0] record = record_of(0, index);
+
+    // prefer internal level-1 records
+    for (int tries = 0; tries < 8 && record[31:30] != 2'd1 && chance(80); tries++) begin
+      index = random_below(1024);
+      record = record_of(0, index);
+    end
+
+    // Copy the guard into the key bits below 64 for half of the walks, so
+    // that only the guard bits past the key can differ.
+    if (record[31:30] == 2'd1 && chance(50))
+      for (int offset = 0; offset < int'(record[25:22]); offset++)
+        if (position + offset < 64)
+          key[63 - position - offset] = record[21 - offset];
+    return port_lookup(STATE_WALK, 10'(index), position, key, chance(50), 14'(random_word()));
+  endfunction
+
+  // An address of the unit that some lookup can read
+  function automatic int readable_address(int unit);
+    lookup_t lookup;
+    int      address = random_below(256);
+    for (int tries = 0; tries < 20; tries++) begin
+      if (unit == UNIT_IGNORED || reader_of(unit < UNIT_BACKTRACK ? unit : MACRO_BACKTRACK2, address, lookup))
+        break;
+      address = random_below(256);
+    end
+    return address;
+  endfunction
+
   // case files
 
   bit [95:0]  prefix_lines [0:MAX_PREFIXES];
@@ -729,7 +794,7 @@ module trie_tb;
     return beat;
   endfunction
 
-  function automatic void add_plan(bit [1:0] kind, beat_t beat);
+  function automatic void add_plan(bit [2:0] kind, beat_t beat);
     plan_t entry;
     entry.kind = kind;
     entry.beat = beat;
@@ -744,6 +809,14 @@ module trie_tb;
     int         order = word_order[id];
     plan.delete();
     case (order)
+      ORDER_LONE: begin
+        add_plan(PLAN_LONE, beat_of(1'b1, unit, address, data[127:64]));
+        return;
+      end
+      ORDER_HALF0: begin
+        add_plan(PLAN_HALF0, beat_of(1'b0, unit, address, data[63:0]));
+        return;
+      end
       ORDER_GAP: begin
         add_plan(PLAN_HALF0, beat_of(1'b0, unit, address, data[63:0]));
         repeat (1 + random_below(6))
@@ -780,12 +853,14 @@ module trie_tb;
     return chance(other_percent) ? other_beat() : idle_beat();
   endfunction
 
-  // Choose the beat for the next edge. A half-1 beat for this copy waits
-  // until wr_pending is low, so that no word completes while another is
-  // still pending. The wait follows the reference, so that a wrong
-  // wr_pending is reported by the pin checks and not taken as a rule.
+  // Choose the beat for the next edge. A half-1 beat that completes a word
+  // waits until wr_pending is low, so that no word completes while another
+  // is still pending. The wait follows the reference, so that a wrong
+  // wr_pending is reported by the pin checks and not taken as a rule. A
+  // lone half-1 beat completes nothing, so it does not wait.
   function automatic beat_t next_beat(bit accepting, int next_edge);
     beat_t beat;
+    driven_lone = -1;
     if (!accepting)
       return beat_t'({random_word(), 17'(random_word())});
     if (sending_word < 0 && word_queue.size() > 0) begin
@@ -804,7 +879,11 @@ module trie_tb;
       sent_word = sending_word;
       sending_word = -1;
     end
+    if (plan[0].kind == PLAN_LONE)
+      driven_lone = sending_word;
     plan.delete(0);
+    if (plan.size() == 0)
+      sending_word = -1;
     if (beat.valid)
       beats_sent++;
     return beat;
@@ -841,6 +920,7 @@ module trie_tb;
     pending_word = -1;
     staged = 1'b0;
     pin_valid = 1'b0;
+    pin_lone = -1;
     for (int slot = 0; slot < RING; slot++)
       if (ring[slot].active) begin
         ring[slot].active = 1'b0;
@@ -860,6 +940,7 @@ module trie_tb;
     if (was_in_reset) begin
       release_lookup = driven_lookup_valid;
       release_beat = driven_beat.valid && driven_beat.mask[0];
+      release_lone = driven_lone >= 0;
       was_in_reset = 1'b0;
     end
 
@@ -903,6 +984,17 @@ module trie_tb;
       if (!pin_beat.half) begin
         staged = 1'b1;
         staging = pin_beat.data;
+      end else if (pin_lone >= 0) begin
+        // A half 1 with no half 0 since the last half 1 or reset completes
+        // nothing. Its unit and address are read back, and must still hold
+        // the old word.
+        if (staged) begin
+          fail_stop("the bench sent a lone half-1 beat after a half 0");
+        end else begin
+          lone_ignored++;
+          readback_words.push_back(pin_lone);
+          progress++;
+        end
       end else begin
         int unit = int'(pin_beat.unit);
         if (!staged || pending_macros != 8'd0 || sent_word < 0)
@@ -926,6 +1018,7 @@ module trie_tb;
     // what the pins take at this edge
     pin_valid = driven_beat.valid;
     pin_beat = driven_beat;
+    pin_lone = driven_lone;
     if (driven_lookup_valid) begin
       lookup_t lookup = driven_lookup;
       lookup.active = 1'b1;
@@ -1388,6 +1481,153 @@ module trie_tb;
     end
   endtask
 
+  task automatic test_lone();
+    fill_tables(ORDER_ENGINE);
+    traffic = TRAFFIC_RANDOM;
+    traffic_percent = 50;
+
+    // lone half 1 after a reset, in the first cycle taken or a few later
+    for (int k = 0; k < 8; k++) begin
+      int unit = random_below(8);
+      int address = readable_address(unit);
+      note($sformatf("lone: srst_n, then a lone half 1 to unit %0d address %0d %0s", unit, address,
+                     k % 2 == 0 ? "in the first cycle taken" : "a few cycles later"));
+      @(negedge clk);
+      reset_from = edge_count + 2;
+      reset_until = reset_from + 16;
+      resets_applied++;
+      while (edge_count + 1 < reset_until)
+        @(negedge clk);
+      if (k % 2 == 1)
+        run_cycles(2 + random_below(5));
+      void'(queue_word(unit, address, random_unit_word(unit), ORDER_LONE));
+      if (k >= 4)
+        void'(queue_word(unit, address, random_unit_word(unit), ORDER_ENGINE));
+      while (edge_count < reset_until + 2)
+        @(negedge clk);
+      if (k % 2 == 0 && !release_lone)
+        fail($sformatf("no lone half 1 in the first cycle after the reset that ends in cycle %0d", reset_until));
+      wait_words("lone");
+      run_cycles(4);
+      read_back("lone: after a reset");
+    end
+
+    // lone half 1 ahead of a word
+    for (int n = 0; n < 16; n++) begin
+      int unit = random_below(8);
+      int address = readable_address(unit);
+      int lone_unit = chance(50) ? unit : random_below(8);
+      void'(queue_word(lone_unit, lone_unit == unit ? address : readable_address(lone_unit),
+                       random_unit_word(lone_unit), ORDER_LONE));
+      void'(queue_word(unit, address, random_unit_word(unit), random_below(ORDERS)));
+    end
+    wait_words("lone");
+    run_cycles(4);
+    read_back("lone: 16 lone half-1 beats, each ahead of a word");
+
+    // one or two lone half 1 right behind the half 1 of a word, while it is pending
+    for (int n = 0; n < 16; n++) begin
+      int unit = random_below(8);
+      int address = readable_address(unit);
+      void'(queue_word(unit, address, random_unit_word(unit), random_below(ORDERS)));
+      repeat (1 + n % 2) begin
+        int lone_unit = chance(50) ? unit : random_below(8);
+        void'(queue_word(lone_unit, lone_unit == unit ? address : readable_address(lone_unit),
+                         random_unit_word(lone_unit), ORDER_LONE));
+      end
+    end
+    wait_words("lone");
+    run_cycles(4);
+    read_back("lone: 16 words, each with one or two lone half-1 beats behind it");
+
+    // half 0 cut by srst_n, then the half 1 of the same word
+    for (int k = 0; k < 12; k++) begin
+      int         unit = random_below(8);
+      int         address = readable_address(unit);
+      bit [127:0] data = random_unit_word(unit);
+      int         length = k % 3 == 2 ? 16 + random_below(9) : 16;
+      int         offset = k % 6;
+      int         id;
+      note($sformatf("lone: half 0 to unit %0d address %0d, srst_n for %0d cycles from %0d cycles after it, then %0s",
+                     unit, address, length, offset, k % 2 == 0 ? "half 1 and the whole word" : "half 1 alone"));
+      id = queue_word(unit, address, data, ORDER_HALF0);
+      while (word_half0_edge[id] == NEVER)
+        @(negedge clk);
+      while (edge_count + 1 < word_half0_edge[id] + offset)
+        @(negedge clk);
+      reset_from = edge_count + 1;
+      reset_until = reset_from + length;
+      resets_applied++;
+      @(negedge clk);
+      void'(queue_word(unit, address, data, ORDER_LONE));
+      if (k % 2 == 0)
+        void'(queue_word(unit, address, data, ORDER_ENGINE));
+      while (edge_count < reset_until + 2)
+        @(negedge clk);
+      if (!release_lone)
+        fail($sformatf("no lone half 1 in the first cycle after the reset that ends in cycle %0d", reset_until));
+      wait_words("lone");
+      run_cycles(4);
+      read_back("lone: after a cut half 0");
+    end
+    traffic = TRAFFIC_NONE;
+  endtask
+
+  task automatic test_position();
+    fill_tables(ORDER_ENGINE);
+    for (int group = 0; group < 2; group++) begin
+      int found = 0;
+      int deepest = 0;
+      int leaving = 0;
+      for (int tries = 0; tries < 20000 && found < 300; tries++) begin
+        int      reach_level;
+        int      reach;
+        int      end_position;
+        int      position = group == 0 ? 41 + random_below(23) : chance(30) ? 120 + random_below(8) : 64 + random_below(64);
+        lookup_t lookup = position_lookup(position);
+        reach = internal_reach(lookup, reach_level, end_position);
+        if (reach > 127)
+          continue;
+        if (reach > deepest)
+          deepest = reach;
+        if (end_position > (group == 0 ? 63 : 127))
+          leaving++;
+        directed.push_back(lookup);
+        found++;
+      end
+      if (found < 300)
+        fail_stop($sformatf("position: only %0d walks found for group %0d", found, group));
+      note($sformatf("position: %0d walks from level-1 positions %0s, internal records read up to position %0d, %0d walks move past position %0d",
+                     found, group == 0 ? "41 to 63" : "64 to 127", deepest, leaving, group == 0 ? 63 : 127));
+      wait_lookups();
+    end
+  endtask
+
+  task automatic test_position_wrap();
+    int found [2:3];
+    fill_tables(ORDER_ENGINE);
+    found[2] = 0;
+    found[3] = 0;
+
+    // collect 100 walks for each level
+    for (int tries = 0; tries < 40000 && found[2] + found[3] < 200; tries++) begin
+      int      reach_level;
+      int      reach;
+      int      end_position;
+      lookup_t lookup = position_lookup(100 + random_below(28));
+      reach = internal_reach(lookup, reach_level, end_position);
+      if (reach <= 127 || found[reach_level] >= 100)
+        continue;
+      directed.push_back(lookup);
+      found[reach_level]++;
+    end
+    if (found[2] < 100 || found[3] < 100)
+      fail_stop($sformatf("position_wrap: only %0d and %0d walks found", found[2], found[3]));
+    note($sformatf("position_wrap: %0d walks that read an internal record past 127 at level 2, %0d at level 3",
+                   found[2], found[3]));
+    wait_lookups();
+  endtask
+
   // main
 
   initial begin : main
@@ -1447,6 +1687,9 @@ module trie_tb;
       "chain": test_chain();
       "reset": test_reset();
       "random": test_random();
+      "lone": test_lone();
+      "position": test_position();
+      "position_wrap": test_position_wrap();
       default: fail_stop($sformatf("unknown test %s", test_name));
     endcase
 

@@ -14,7 +14,7 @@ GATE_RUNS := idle one_stream
 TRIE_BENCH := $(BUILD)/trie_sim
 TRIE_BENCH_LIST := tb/trie_bench.f
 TRIE_BENCH_FILES = $(shell cat $(TRIE_BENCH_LIST))
-TRIE_BENCH_RUNS := workload cases chain reset random:1 random:2 random:3 random:4
+TRIE_BENCH_RUNS := workload cases chain reset random:1 random:2 random:3 random:4 lone position position_wrap
 
 .PHONY: model-test cases bench bench-fourstate trie-bench ci-signoff signoff-function
 
