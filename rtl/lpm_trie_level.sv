@@ -248,10 +248,13 @@ module lpm_trie_level #(
     assign next_mismatch = (walk && kind == KIND_INTERNAL && mismatch_new) ? mismatch_position[6:0] : node_mismatch;
 
     if (LEVEL < LEVELS - 1) begin : g_position
+      logic [7:0] position_sum;
       logic [6:0] next_position;
 
       // Advance the position
-      assign next_position = node_position + {3'd0, skip} + {3'd0, stride};
+      // The position stops at 127, because every key bit from 64 on reads as 0 and a wrapped position would read the key again.
+      assign position_sum = {1'b0, node_position} + {4'd0, skip} + {4'd0, stride};
+      assign next_position = position_sum[7] ? 7'd127 : position_sum[6:0];
 
       always_ff @(posedge clk) begin
         out_position <= next_position;
