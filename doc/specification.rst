@@ -297,7 +297,9 @@ mask bit ``s`` at the top. The chain output of ``u_trie3`` is not read.
 
 A half-0 beat loads the low 64 bits of the partition's staging register. A
 half-1 beat completes the word and moves unit, address and all 128 bits to the
-pending register, and ``wr_pending`` rises in the next cycle. A pending word is
+pending register, and ``wr_pending`` rises in the next cycle. A half-1 beat
+with no half-0 beat since the last half-1 beat or reset is ignored, so a word
+whose low half a reset has cut is never written half old. A pending word is
 written into its macro in the first cycle in which that macro is not read. A
 backtrack word is written into each of the two backtrack arrays in the first
 cycle in which that array is not read, and is pending until both are written.
