@@ -21,11 +21,11 @@ CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
 CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
 
-.PHONY: own-checks flat-timing clock-targets layout-targets scan-shift xprop power-ratio
+.PHONY: own-checks flat-timing clock-targets layout-targets limit-margin scan-shift xprop power-ratio
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
-OWN_CHECKS := flat-timing clock-targets layout-targets scan-shift xprop power-ratio spread-ir
+OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin scan-shift xprop power-ratio spread-ir
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -256,3 +256,31 @@ power-ratio: $(POWER_WINDOWS:%=$(CHECKS)/power/%/power.json)
 timing-excerpt:
 	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_trie --level lpm_trie --out runs/signoff/lpm_trie_paths.txt
 	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_top --level lpm_top --out runs/signoff/lpm_top_paths.txt
+
+
+# Slew and load margin
+
+# The routed layouts keep every slew and load within LIMIT_SHARE of its own
+# limit at both corners and in both modes, for the load that the top's wires
+# and straps add over the partition. A pin above the share fails the check.
+LIMIT_SHARE := 0.9
+
+# Measure one level in one mode: limit_run LEVEL, DATABASE, SPEF (empty: extract), SDC, MODE, ENVIRONMENT
+define limit_run
+$(call stage,limits $(1) $(5),$(CHECKS)/limits/$(1)_$(5).log,env $(6) SDC=$(4) LIMIT_LEVEL=flow/$(1) \
+  STAGE_IN=$(2) LIMIT_SPEF=$(3) LIMIT_MODE=$(5) LIMIT_SHARE=$(LIMIT_SHARE) \
+  LIMIT_REPORT=$(CHECKS)/limits/$(1)_$(5).tsv $(call PNR_RUN,$(CHECK_THREADS)) flow/limit_report.tcl)
+endef
+
+limit-margin:
+	@rm -rf $(CHECKS)/limits
+	$(call limit_run,trie,$(TRIE)/final/lpm_trie.odb,,$(TRIE_FUNC_SDC),func,$(TRIE_ENV) $(TRIE_LATE_ENV))
+	$(call limit_run,trie,$(TRIE)/final/lpm_trie.odb,,$(TRIE_SHIFT_SDC),shift,$(TRIE_ENV) $(TRIE_LATE_ENV))
+	$(call limit_run,top,$(TOP)/final/lpm_top.odb,$(TOP_FINAL_SPEF),$(TOP_FUNC_SDC),func,$(TOP_LATE_ENV))
+	$(call limit_run,top,$(TOP)/final/lpm_top.odb,$(TOP_FINAL_SPEF),$(TOP_SHIFT_SDC),shift,$(TOP_LATE_ENV))
+	@lines=$$(cat $(CHECKS)/limits/*.log | grep -c '^limits: .* worst ' || true); \
+	if [ "$$lines" -ne 16 ]; then echo "limit-margin: $$lines of 16 worst-pin lines read, FAIL"; exit 1; fi
+	@grep -h '^limits: .* worst ' $(CHECKS)/limits/*.log | sed 's/^limits:/limit-margin:/'
+	@if grep -h '^limits: .* worst ' $(CHECKS)/limits/*.log | grep -qv ' 0 pins over '; then \
+	  echo "limit-margin: pins above $(LIMIT_SHARE) of their limit, FAIL"; exit 1; fi
+	@echo "limit-margin: every slew and load within $(LIMIT_SHARE) of its limit, PASS"

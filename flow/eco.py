@@ -35,6 +35,9 @@ STAGES_PER_PATH = 3
 # do not count as worse
 NOISE = 0.5
 
+# A load slew over this many times the driver's own is the wire's
+WIRE_SLEW_RATIO = 2.0
+
 LIMIT_UNITS = {"max_slew": "ps", "max_capacitance": "fF", "max_fanout": "loads"}
 
 
@@ -92,7 +95,8 @@ class Timing:
                     self.limits.append({"mode": mode, "kind": fields[1], "corner": fields[2], "pin": fields[3],
                                         "limit": float(fields[4]), "value": float(fields[5]),
                                         "slack": float(fields[6]), "driver": fields[7], "master": fields[8],
-                                        "net": fields[9], "loads": int(fields[10]), "clock": fields[11] == "clock"})
+                                        "net": fields[9], "loads": int(fields[10]), "clock": fields[11] == "clock",
+                                        "direction": fields[12], "driver_slew": number(fields[13])})
                 elif kind == "equiv":
                     self.equiv.setdefault(fields[1], {})[fields[2]] = {"area": float(fields[3]),
                                                                        "dont_use": fields[4] == "1"}
@@ -215,6 +219,7 @@ class Stage:
             passed, log = self.run(f"{label}_{mode}", TIMING_SCRIPT, {
                 "STAGE_IN": odb, "SDC": sdc, "ECO_MODE": mode, "ECO_SPEF": spef, "ECO_REPORT": report,
                 "ECO_SETUP_LIMIT": str(margins["setup"]), "ECO_HOLD_LIMIT": str(margins["hold"]),
+                "ECO_LIMIT_SHARE": str(1 - margins["limit"] / 100),
                 "ECO_WATCH": watch_file, "ECO_TRACE": str(trace), "ECO_CELLS": self.cells})
             if not passed:
                 fail(f"the timing session of mode {mode} failed, log {log}")
@@ -227,9 +232,10 @@ class Stage:
 class Planner:
     """Chooses the changes of one round from the timing of the layout."""
 
-    def __init__(self, timing, margins, hold_cell, cell_delays, vt_order):
+    def __init__(self, timing, margins, hold_cell, cell_delays, vt_order, resized=()):
         self.timing = timing
         self.margins = margins
+        self.resized = set(resized)
         self.hold_cell = hold_cell
         self.cell_delays = cell_delays
         self.vt_order = vt_order
@@ -238,6 +244,7 @@ class Planner:
         self.left = []
         self.sized = {}
         self.split = set()
+        self.repeated = set()
 
     def flavour(self, master):
         return master.rsplit("_", 1)[-1]
@@ -324,16 +331,25 @@ class Planner:
 
     def plan_limit(self, item):
         unit = LIMIT_UNITS[item["check"]]
-        reason = (f"{item['check'].replace('_', ' ')} {item['value']:g} {unit} against {item['limit']:g} "
-                  f"on net {item['net']}")
+        against = f"{item['limit']:g}"
+        if item["check"] != "max_fanout":
+            against += f" ({100 - self.margins['limit']:g}% of the limit)"
+        reason = f"{item['check'].replace('_', ' ')} {item['value']:g} {unit} against {against} on net {item['net']}"
         if item["clock"]:
             self.left.append(dict(item, reason=f"{reason}, a clock net, which the tree owns"))
             return
         if item["master"] == "-":
             self.left.append(dict(item, reason=f"{reason}, driven by {item['driver']}, which cannot be sized"))
             return
+        # A slew that the wire more than doubles, or that a driver grown in an
+        # earlier round still leaves over the share, comes from a wire too long
+        # for any cell, and a repeater halves it
+        long_wire = item["check"] == "max_slew" and (
+            item["driver"] in self.resized
+            or (item["direction"] == "input" and item["driver_slew"] is not None
+                and item["value"] > WIRE_SLEW_RATIO * item["driver_slew"]))
         cell = None
-        if item["check"] != "max_fanout":
+        if item["check"] != "max_fanout" and not long_wire:
             ratio = item["value"] / item["limit"] if item["limit"] else 2.0
             cell, change = self.larger(item["master"], ratio)
         if cell is not None:
@@ -344,13 +360,23 @@ class Planner:
             self.changes.append(dict(item, change=f"{change} {item['master']} to {cell}", made=item["driver"],
                                      reason=reason, watch="net:" + item["net"]))
             return
+        split, _ = self.larger(self.hold_cell, 2.0)
+        if item["check"] != "max_fanout" and (item["check"] == "max_slew" or item["loads"] < 2):
+            if item["pin"] in self.repeated or item["direction"] != "input":
+                self.left.append(dict(item, reason=f"{reason}, with no larger driver and no load pin to repeat"))
+                return
+            self.repeated.add(item["pin"])
+            self.edits.append(f"# {reason}")
+            self.edits.append(f"eco_repeater {{{item['pin']}}} {split or self.hold_cell}")
+            self.changes.append(dict(item, change=f"add a repeater {split or self.hold_cell}", made=item["pin"],
+                                     reason=reason, watch="net:" + item["net"]))
+            return
         if item["loads"] < 2:
             self.left.append(dict(item, reason=f"{reason}, with no larger driver"))
             return
         if item["net"] in self.split:
             return
         self.split.add(item["net"])
-        split, _ = self.larger(self.hold_cell, 2.0)
         limit = int(item["limit"]) if item["check"] == "max_fanout" else max(2, item["loads"] // 2)
         self.edits.append(f"# {reason}")
         self.edits.append(f"eco_split_fanout {{{item['net']}}} {split or self.hold_cell} {limit}")
@@ -373,7 +399,7 @@ def slack_of(timing, change):
 def describe(figures):
     return (f"setup {rounded(figures['setup'][0], 1)} ps, hold {rounded(figures['hold'][0], 1)} ps, "
             f"{len(figures['setup'][1])} setup, {len(figures['hold'][1])} hold and "
-            f"{len(figures['limits'][1])} limit violations")
+            f"{len(figures['limits'][1])} limit margin misses")
 
 
 def worse(before, after):
@@ -383,7 +409,8 @@ def worse(before, after):
         new = sorted(after[check][1] - before[check][1])
         if new:
             example = new[0] if check != "limits" else f"{new[0][0].replace('_', ' ')} at {new[0][1]}"
-            reasons.append(f"{len(new)} new {check.rstrip('s')} violations, such as {example}")
+            kind = "limit margin misses" if check == "limits" else f"{check} violations"
+            reasons.append(f"{len(new)} new {kind}, such as {example}")
         old, now = before[check][0], after[check][0]
         if old is not None and now is not None and now < 0 and now < old - NOISE:
             reasons.append(f"worst {check} slack fell from {old:.1f} to {now:.1f} ps")
@@ -411,12 +438,13 @@ def main():
     # Read the margins
     settings = parse_settings(args.settings or os.path.join(args.level, "settings.tcl"))
     margins = {}
-    for check in ("setup", "hold"):
+    for check in ("setup", "hold", "limit"):
         if f"{check}_margin" not in settings:
             fail(f"{args.settings or args.level + '/settings.tcl'} sets no {check}_margin")
         margins[check] = float(settings[f"{check}_margin"])
     say(f"{os.path.basename(args.input)}: fixing to {margins['setup']:g} ps of setup and "
-        f"{margins['hold']:g} ps of hold slack in modes {', '.join(mode for mode, _ in args.mode)}")
+        f"{margins['hold']:g} ps of hold slack, and slew and load {margins['limit']:g}% under their limits, "
+        f"in modes {', '.join(mode for mode, _ in args.mode)}")
 
     # Clear the last run's sessions
     stage = Stage(args)
@@ -431,10 +459,11 @@ def main():
     say(f"before: {describe(figures)}, {plural(len(failing), 'endpoint or pin', 'endpoints and pins')} "
         f"under the margins")
     record = os.path.join(args.work, "changes.csv")
-    columns = ["round", "cell", "change", "check", "endpoint", "mode", "corner", "slack_before", "slack_after",
+    columns = ["round", "cell", "change", "check", "endpoint", "net", "mode", "corner", "slack_before", "slack_after",
                "unit", "reason"]
     rows = []
     left = []
+    resized = set()
 
     if not failing:
         shutil.copyfile(args.input, args.output)
@@ -451,7 +480,7 @@ def main():
                                                               os.path.join(stage.work, "before.spef"), before, figures)
         ending = f"for a round past the {args.rounds} allowed"
         for round_number in range(1, args.rounds + 1):
-            planner = Planner(timing, margins, args.hold_cell, delays, args.vt_order)
+            planner = Planner(timing, margins, args.hold_cell, delays, args.vt_order, resized)
             planner.plan(timing.failing(margins))
             left = planner.left
             if not planner.edits:
@@ -480,7 +509,7 @@ def main():
             with open(done) as handle:
                 for line in handle:
                     fields = line.rstrip("\n").split("\t")
-                    if fields[0] in ("buffered", "split"):
+                    if fields[0] in ("buffered", "split", "repeated"):
                         made.setdefault(fields[1], []).append(fields[2])
                     elif fields[0] == "resized":
                         made[fields[1]] = [fields[1]]
@@ -520,7 +549,8 @@ def main():
             for change in planner.changes:
                 rows.append({"round": round_number, "cell": " ".join(made[change["made"]]),
                              "change": ("dropped: " if problems else "") + change["change"],
-                             "check": change["check"], "endpoint": change["pin"], "mode": change["mode"],
+                             "check": change["check"], "endpoint": change["pin"], "net": change.get("net", "-"),
+                             "mode": change["mode"],
                              "corner": change["corner"], "slack_before": rounded(change["slack"]),
                              "slack_after": rounded(slack_of(after, change)),
                              "unit": LIMIT_UNITS.get(change["check"], "ps"), "reason": change["reason"]})
@@ -534,11 +564,12 @@ def main():
                 ending = f"which {label} tried and dropped"
                 break
             current, current_def, current_spef, timing = odb, layout_def, spef, after
+            resized.update(name for name, cells in made.items() if cells == [name])
             if not after.failing(margins):
                 break
 
         # Give the reason for each endpoint or pin still under its margin
-        final = Planner(timing, margins, args.hold_cell, delays, args.vt_order)
+        final = Planner(timing, margins, args.hold_cell, delays, args.vt_order, resized)
         final.plan(timing.failing(margins))
         left = final.left + [dict(change, reason=f"{change['reason']}, {ending}") for change in final.changes]
 
@@ -551,7 +582,8 @@ def main():
                        f"{plural(len(remaining), 'endpoint or pin stays', 'endpoints and pins stay')} "
                        f"under the margins")
         else:
-            summary = (f"eco: {plural(len(kept_rows), 'change')} in "
+            cells = {cell for row in kept_rows for cell in row["cell"].split()}
+            summary = (f"eco: {plural(len(kept_rows), 'change')} to {plural(len(cells), 'cell')} in "
                        f"{plural(max(row['round'] for row in kept_rows), 'round')}, "
                        f"from {describe(start)} to {describe(timing.figures())}; "
                        f"{plural(len(remaining), 'endpoint or pin stays', 'endpoints and pins stay')} "
@@ -566,7 +598,8 @@ def main():
     with open(os.path.join(args.work, "summary.txt"), "w") as handle:
         handle.write(summary + "\n")
     for row in rows:
-        say(f"changed {row['cell']}: {row['change']}, {row['check']} at {row['endpoint']} in mode {row['mode']} "
+        net = f" on net {row['net']}" if row["net"] != "-" else ""
+        say(f"changed {row['cell']}: {row['change']}, {row['check']} at {row['endpoint']}{net} in mode {row['mode']} "
             f"at {row['corner']}, {row['slack_before']} to {row['slack_after']} {row['unit']}")
     print(summary, flush=True)
 

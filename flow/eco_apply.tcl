@@ -112,6 +112,56 @@ proc eco_hold_buffer {pin_name cell count} {
   }
 }
 
+# Put a repeater in front of one load pin, on the middle of the net's route.
+# The middle is the centre of the wire segment that lies about as far from the
+# driver as from the pin, so that a net that goes round a macro is cut on its
+# way round and not over the macro.
+proc eco_repeater {pin_name cell} {
+  set iterm [$::block findITerm $pin_name]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  set wire [$net getWire]
+  if {$driver eq "" || $wire eq "NULL"} {
+    error "eco apply: net [$net getName] of $pin_name has no driver or no wire"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found load_x load_y
+  set best ""
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set to_load [expr {abs($x - $load_x) + abs($y - $load_y)}]
+    set score [expr {abs($to_driver - $to_load)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $x $y]
+    }
+  }
+  if {$best eq ""} {
+    error "eco apply: net [$net getName] of $pin_name has no wire segment"
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  set location [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]]
+  dict set ::touched [$net getName] $net
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
+                -buffer_name eco_repeater -net_name eco_repeater]
+  set inst [$::block findInst [get_full_name $buffer]]
+  dict set ::placed [$inst getName] $inst
+  touch_nets $inst
+  puts $::log [join [list repeated $pin_name [$inst getName] $cell [$net getName] {*}$location] \t]
+}
+
 # Split the loads of a net over new buffers until each driver keeps at most
 # limit loads. The driver keeps the loads of least setup slack, and the others
 # go to the buffers in groups by place along x.

@@ -154,36 +154,59 @@ proc limit_rows {text} {
   return $rows
 }
 
-# List the slew, capacitance and fanout violations with their drivers
+# List the pins over their share of the slew and capacitance limits, and the
+# fanout violations, with their drivers. A row gives the share as its limit.
+set limit_share $::env(ECO_LIMIT_SHARE)
+set pin_count [llength [get_pins -hierarchical *]]
 foreach corner $corners {
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner}
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_count $pin_count -digits 4 -scenes $corner
+  }
+  with_output_to_variable fanout_text {report_check_types -max_fanout -violators -digits 4 -scenes $corner}
   set count 0
-  foreach row [limit_rows $text] {
+  foreach row [concat [limit_rows $text] [limit_rows $fanout_text]] {
     lassign $row kind pin limit value slack
+    if {$kind ne "max_fanout"} {
+      set limit [format %.4f [expr {$limit_share * $limit}]]
+      set slack [format %.4f [expr {$limit - $value}]]
+      if {$slack >= 0} {
+        continue
+      }
+    }
     set object [get_pins -quiet $pin]
+    set direction port
     if {$object eq ""} {
       set object [get_ports $pin]
+    } else {
+      set direction [get_property $object direction]
     }
     set net [get_nets -of_objects $object]
     lassign [net_driver $net] driver master
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     set clock [expr {[sta::is_clock [lindex [get_pins -quiet -of_objects $net] 0]] ? "clock" : "data"}]
+    set driver_slew -
+    foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver_slew [format %.2f [get_property $driver_pin slew_max]]
+    }
     puts $out [join [list limit $kind $corner $pin $limit $value $slack $driver $master [get_full_name $net] \
-                       $loads $clock] \t]
+                       $loads $clock $direction $driver_slew] \t]
     if {$master ne "-"} {
       dict set masters $master 1
     }
     incr count
   }
-  puts "eco timing: $count slew, capacitance and fanout violations at $corner"
+  puts "eco timing: $count pins over [expr {round(100 * $limit_share)}]% of their slew or capacitance limit, or over their fanout limit, at $corner"
 }
 
-# Give the worst check of each kind on the nets asked for
+# Give the worst check of each kind on the nets asked for, against the share
 foreach net $watched_nets {
   foreach corner $corners {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -net [get_nets $net] -scenes $corner}
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -net [get_nets $net] -digits 4 -scenes $corner}
     foreach row [limit_rows $text] {
       lassign $row kind pin limit value slack
+      if {$kind ne "max_fanout"} {
+        set slack [format %.4f [expr {$limit_share * $limit - $value}]]
+      }
       puts $out [join [list netlimit $net $corner $kind $slack] \t]
     }
   }

@@ -6,11 +6,15 @@ routing and finishing (``droute``, ``eco``, ``final``). The stage times the
 routed database in the functional and the scan shift mode at the slow and the
 fast corner, on parasitics extracted from the routed wires. It mends what is
 left under the level's margins (``setup_margin`` and ``hold_margin``, 5 ps
-each) and every slew, capacitance and fanout violation. Setup misses get
-faster threshold flavours or larger cells on their worst paths, hold misses
-get delay cells (``BUFx2_ASAP7_75t_R``) in front of their endpoints, and a net
-over its fanout limit is split over new buffers. No macro, partition or pin
-moves. The changed nets are routed again incrementally, extracted and timed
+each), every pin over 90% of its slew or capacitance limit (``limit_margin``,
+10%) and every fanout violation. Setup misses get faster threshold flavours or
+larger cells on their worst paths, hold misses get delay cells
+(``BUFx2_ASAP7_75t_R``) in front of their endpoints, and a net over its fanout
+limit is split over new buffers. A slew or load over its share gets a larger
+driver. Where the load's slew is over twice the driver's, or a driver grown in
+an earlier round still leaves it over, the wire itself is too long, and a
+repeater goes in front of the load on the middle of the routed wire. No macro,
+partition or pin moves. The changed nets are routed again incrementally, extracted and timed
 again in both modes, for up to three rounds. When nothing misses, the stage
 copies the routed database and DEF unchanged.
 
@@ -19,7 +23,8 @@ You run it as ``make build/lpm_trie/eco/lpm_trie.odb`` or
 starts from its result. Each run leaves ``changes.csv`` (one row for each
 change, with its endpoint, mode, corner and slack before and after) and
 ``summary.txt`` in the stage folder, and the sessions' scripts, logs and
-reports in ``sessions/``.
+reports in ``sessions/``. A row of a slew, capacitance or fanout change also
+names its net.
 
 The constraints carry the sign-off's 25 ps of setup and 8 ps of hold
 uncertainty and its 5% derates (10% on the SRAM models), so the margins come
@@ -45,6 +50,10 @@ run   input                                               before             aft
       one register and a fanout limit of 20               115 limit misses   58 limit misses    splits in three rounds
 7     partition with a capacitance limit of 6 fF on       1,119 limit        --                 legalization failed, exit 1,
       every net                                           misses                                nothing saved
+8     routed partition of the release build, held to      5 pins over 90%,   worst 89.6%,       4 larger cells and 3 repeaters in
+      90% of the slew limit                               worst 110.8%       setup +55.6        two rounds
+9     routed top on the new partition views, before the   31 pins over 90%,  worst 79.9%,       one larger driver
+      scan enable repair at global routing                worst 93.0%        setup +78.4
 ====  ==================================================  =================  =================  ==================================
 
 Each run took 5 to 20 s with 4 threads. The routed partition has about 9,000
@@ -111,6 +120,44 @@ modes. The stage put two delay cells back and routed three nets::
 The worst hold slack of the top came back to +5.9 ps, and no block or pin
 moved.
 
+Slew margin on the release partition
+------------------------------------
+
+Run 8 started from the routed partition of the release build
+(``build/slewwork/droute_base``), whose corridor nets leave five load pins
+over 288 ps, 90% of the 320 ps limit::
+
+    eco: before: setup 56.3 ps, hold 11.7 ps, 0 setup, 0 hold and 5 limit margin misses, 5 endpoints and pins under the margins
+    eco: 7 changes to 7 cells in 2 rounds, from setup 56.3 ps, hold 11.7 ps, 0 setup, 0 hold and 5 limit margin misses to setup 55.6 ps, hold 11.7 ps, 0 setup, 0 hold and 0 limit margin misses; 0 endpoints and pins stay under the margins
+
+Its record (slack against 288 ps)::
+
+    round,cell,change,check,endpoint,net,mode,corner,slack_before,slack_after
+    1,u_level3.g_walk.read_window[19]$_DFF_P_,upsize SDFHx3_ASAP7_75t_R to SDFHx4_ASAP7_75t_R,max_slew,load_slew1722/A,_00696_,shift,slow,-66.68,24.23
+    1,load_slew1713,upsize BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R,max_slew,load_slew1714/A,net1680,shift,slow,-45.22,-125.71
+    1,load_slew1726,upsize BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R,max_slew,load_slew1727/A,net1693,shift,slow,-28.58,-14.08
+    1,load_slew1725,upsize BUFx3_ASAP7_75t_R to BUFx4_ASAP7_75t_R,max_slew,u_level1.out_state[1]$_DFF_P_/SI,net1692,shift,slow,-15.86,1.32
+    1,eco_repeater1877,add a repeater BUFx6f_ASAP7_75t_R,max_slew,u_write.beat[0]$_DFF_P_/SI,net1718,shift,slow,-3.84,186.05
+    2,eco_repeater1878,add a repeater BUFx6f_ASAP7_75t_R,max_slew,load_slew1714/A,net1680,shift,slow,-125.71,135.60
+    2,eco_repeater1879,add a repeater BUFx6f_ASAP7_75t_R,max_slew,load_slew1727/A,net1693,func,slow,-14.08,159.03
+
+The repeaters were put in the corridor, at (49.1, 89.3), (58.7, 98.9) and
+(59.8, 97.3) um, halfway along their nets' routes and not over the macros,
+and legalized within 0.9 um of those places. The
+larger ``load_slew1713`` made its net worse once the net was routed again, and
+the repeater of round 2 mended it. The worst slew of the result is 286.7 ps at
+``u_level1.out_state[1]$_DFF_P_/SI``. A first version of the stage sized every
+driver in round 1, and the larger flop's scan input put the net before it over
+its share, so the round made the layout worse, and the stage stopped with
+exit status 1 and saved nothing.
+
+Run 9 is the top's own stage under make, built on the new partition views
+before its global routing repaired the scan enable tree. One ``BUFx2`` drove
+31 scan enable pins of ``u_root1`` at up to 297.6 ps. The stage took
+``rebuffer636`` to ``BUFx3`` and the worst slew of that net to 200.4 ps
+(62.6%). The
+record has a row for each of the 31 pins, and the summary counts one cell.
+
 Misses that stay
 ----------------
 
@@ -166,6 +213,6 @@ layout tool's and not sign-off's. Runs 3 to 7 ran on copies with faults put in
 by hand, and only runs 1 and 2 are on the routed layouts as make builds them.
 A rerouted net that breaks an antenna rule would pass unseen, because the
 kit's technology LEF has no antenna rules. Larger cells have not yet mended a
-setup miss (the one upsize tried lost slack), and slew and capacitance repair
-was tried only in run 7, whose changes did not fit. No routed layout so far
-has shown a slew or capacitance violation.
+setup miss (the one upsize tried lost slack). Slew repair ran on real misses
+in runs 8 and 9, but capacitance repair only in run 7, whose changes did not
+fit, because no routed layout has shown a load over 52% of its limit.

@@ -16,9 +16,14 @@ if {[info commands hold_net_layers] ne ""} {
 # Route on the gcell grid, keeping a route that overflows for its report
 global_route -congestion_report_file $reports/congestion_first.rpt -allow_congestion -verbose
 
-# Repair timing on the global routes, then route the changed nets again
+# Repair timing on the global routes, then route the changed nets again. The
+# functional constraints hold scan_en at 0, which takes the scan enable tree out
+# of the slew and load checks, so the case is lifted while slew and load are
+# repaired. That tree switches in the shift mode.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -92,5 +92,8 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 set balance_stages_max 10
 set partition_latency_estimate 150
+
+# Timing repair. The routed layout keeps 10% of each slew and load limit free.
 set setup_margin 5
 set hold_margin 5
+set limit_margin 10

@@ -70,11 +70,14 @@ set sram_branch_per_um 1.0
 set sram_buffer_offset 2.0
 
 # Timing repair. Slew and load are repaired with room for what detailed
-# routing adds to the global route's wires.
+# routing adds to the global route's wires. The routed layout keeps 10% of
+# each limit free, for the top's wires and straps over the partition.
 set slew_margin 20
 set cap_margin 20
+set corridor_buffer BUFx4f_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 5
+set limit_margin 10
 
 # Global routing. No layer keeps capacity back. The congestion map is hot only
 # at the macro pin edges and the corridor mouths, which an adjustment cannot
