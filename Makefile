@@ -340,7 +340,7 @@ signoff:
 	$(MAKE) --no-print-directory pending-figures || status=1; \
 	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt || status=1; \
+	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt over-partition-report || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
 

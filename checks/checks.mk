@@ -284,3 +284,48 @@ limit-margin:
 	@if grep -h '^limits: .* worst ' $(CHECKS)/limits/*.log | grep -qv ' 0 pins over '; then \
 	  echo "limit-margin: pins above $(LIMIT_SHARE) of their limit, FAIL"; exit 1; fi
 	@echo "limit-margin: every slew and load within $(LIMIT_SHARE) of its limit, PASS"
+
+# Top wiring over the partitions
+
+# The report reads the routed top and partition as they stand. The partition
+# is then extracted twice more, once with the top's supply pads on M6 and M7
+# over it and once with all the top's supply metal over it (M6 to M9), in
+# each case those of all four copies together, and timed at the slow corner
+# on each set of parasitics.
+OVER := $(CHECKS)/over_partition
+OVER_PARTITION_DEF ?= $(TOP_FINAL_DEF)
+OVER_PARTITION_RUN ?= $(realpath $(dir $(OVER_PARTITION_DEF)))
+OVER_PARTITION_REPORT ?= runs/over_partition.txt
+OVER_TIMING_ENV = $(CHECK_LEF_ENV) CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(TRIE_MACRO_LIBS)" DESIGN=lpm_trie \
+  NETLIST=$(TRIE_FINAL_NETLIST) SDC=$(TRIE_FUNC_SDC)
+
+# over_timing NAME, PARASITICS
+define over_timing
+$(call stage,partition timing $(1),$(OVER)/$(1)/session.log,env $(OVER_TIMING_ENV) SPEF=$(2) \
+  RESULTS=$(OVER)/$(1) $(call PNR_RUN,$(CHECK_THREADS)) checks/over_partition_timing.tcl)
+$(call no_match,$(PNR_NO_MATCH),$(OVER)/$(1)/session.log)
+endef
+
+# over_extraction NAME
+define over_extraction
+$(call stage,partition extraction with the top's $(1),$(OVER)/$(1).log,env $(CHECK_LEF_ENV) \
+  DEF=$(OVER)/lpm_trie_$(1).def RC_RULES=$(KIT)/rcx_patterns.rules SPEF=$(OVER)/lpm_trie_$(1).spef \
+  $(call PNR_RUN,$(CHECK_THREADS)) checks/extract.tcl)
+endef
+
+.PHONY: over-partition-report
+over-partition-report: $(TRIE_SPEF)
+	$(call need,$(OVER_PARTITION_DEF) $(TRIE_FINAL_DEF) $(TRIE_FINAL_NETLIST) $(TRIE_ABSTRACT))
+	@rm -rf $(OVER)
+	@mkdir -p $(OVER)
+	$(PYTHON) checks/over_partition.py wiring --top-def $(OVER_PARTITION_DEF) --partition-def $(TRIE_FINAL_DEF) \
+	  --partition-lef $(TRIE_ABSTRACT) --run "$(OVER_PARTITION_RUN)" --pads-def $(OVER)/lpm_trie_pads.def \
+	  --supply-def $(OVER)/lpm_trie_supply.def --out $(OVER)/wiring.txt
+	$(call over_extraction,pads)
+	$(call over_extraction,supply)
+	$(call over_timing,alone,$(TRIE_SPEF))
+	$(call over_timing,pads,$(OVER)/lpm_trie_pads.spef)
+	$(call over_timing,supply,$(OVER)/lpm_trie_supply.spef)
+	$(PYTHON) checks/over_partition.py judge --wiring $(OVER)/wiring.txt --alone $(OVER)/alone $(TRIE_SPEF) \
+	  --context pads $(OVER)/pads $(OVER)/lpm_trie_pads.spef --context supply $(OVER)/supply $(OVER)/lpm_trie_supply.spef \
+	  --out $(OVER_PARTITION_REPORT)

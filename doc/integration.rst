@@ -118,17 +118,48 @@ section on partition ports gives each port's meaning.
 Blockages and routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract blocks M1 to M5 over the whole outline, so your signals may
-cross the block on M6 and above only, and may reach M5 inside the outline
-only at the pins. The partition routes signals on M2 to M5 and its clock on
-M4 and M5, and uses M1 for cell pins and rails. In this top, M8 and M9 carry
-only power, and the M5 to M8 via stacks onto the partition's straps close
-about 60% of the M6 tracks and 7% of the M7 tracks over each partition
-(specification, Top floorplan). The top's router still uses the M6 and M7
-tracks that are left. In the routed top of the top sign-off about 100 top
-nets run over the partitions, with about 2.0 mm of M6 and 0.7 mm of M7 over
-the four copies, and a few repeater nets from the west strip cross a whole
-partition on M6.
+The abstract blocks M1 to M5 over the whole outline, so your wires may reach
+M5 and below inside the outline only at the pins. The partition routes
+signals on M2 to M5 and its clock on M4 and M5, and uses M1 for cell pins and
+rails.
+
+The partition is extracted alone, so its timing views and its sign-off
+assume that nothing lies over its M5 wiring. Keep every signal and clock wire
+off the outline on M6 and M7. This top lays a routing blockage over each copy
+on M6 and M7 before global routing, and the blockage leaves the supply nets
+out so that the stacks onto the straps can stand inside it (specification,
+What crosses the partitions). No clock drop needs to enter, because ``clk``
+is an M4 pin on the east edge. The table gives what may lie over the outline
+and what has been checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - layer
+     - over the outline
+     - checked at the slow corner
+   * - M6, M7
+     - supply via stacks onto the straps, each pad within its strap's
+       0.12 um (this top has 1,564 pads a layer, 0.22% of the outline on
+       M6 and 0.13% on M7)
+     - no change in setup slack, slew or capacitance, 1.8 fF added over
+       257 nets
+   * - M6, M7
+     - no signal or clock wire
+     - none in this top
+   * - M8, M9
+     - supply straps (this top covers 59% of the outline on M8 and about
+       40% on M9)
+     - setup slack 0.2 ps lower, up to 2.4 fF added on a net and 10 to
+       12 ps more slew on the scan enable tree, which stands at the
+       320 ps limit, so this is open
+
+``make over-partition-report`` measures the top's wire over each copy from
+the routed DEF (``runs/over_partition.txt``), extracts the partition again
+with the top's supply metal of all four copies over it and times it against
+the partition extracted alone. The figures above come from that report on
+the routed top with the blockages.
 
 Supply pins and current
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,8 +383,9 @@ cover them:
   spread by 1.4 ps at the slow corner (own checks, ``clock-targets``).
 * Antennas on your long nets (chain hops, the clock tree, scan). The kit has
   no antenna rules, so neither level has checked them.
-* Your routing over the block. The partition was extracted alone, so the
-  coupling of your M6 wires to its M5 wires is in neither level's timing.
+* Your metal over the block. Keep signal and clock wires off M6 and M7 over
+  it, and time the partition with your supply straps above it, because its
+  own sign-off has none (see `Blockages and routing over the block`_).
 * The slew at ``clk``, which must stay within the views' 0 to 319.5 ps.
 * DRC and LVS inside the SRAMs. The fakeram models ship no layout, so the
   partition's GDS holds them as empty cells and LVS takes them as black

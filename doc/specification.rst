@@ -715,11 +715,76 @@ straps are left at 0.12 um, because the drop that they add between crossings
 at this pitch is under 1 mV.
 
 Each M5 to M8 stack is held to seven rows of cuts, so that its M6 pads stay
-within M6's 0.64 um width limit. Over the partitions the via stacks between M5
-and M8 close about 60% of the M6 tracks (those under the M8 straps, 3.2 um in
-every 5.4 um) and about 7% of the M7 tracks (those over the partitions' straps).
-About 100 top nets still cross the partitions, with about 2.0 mm of M6 and
-0.7 mm of M7 over them in all.
+within M6's 0.64 um width limit. Over a partition these stacks are the only
+top metal on M6 and M7 (see `What crosses the partitions`_).
+
+What crosses the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No signal or clock net of the top crosses a partition. The partition is
+extracted and signed off alone, and the chip places it 32 times, so its timing
+must not depend on what a parent routes above it. Its abstract closes M1 to M5
+over the outline. Before global routing, ``flow/top/global_route.tcl`` finds
+the four partitions by their master and lays a routing blockage over each
+outline on the layers in ``partition_blocked_layers`` of
+``flow/top/settings.tcl`` (M6 and M7). The blockages leave the supply nets
+out, because the M5 to M8 stacks onto the partition's straps stand inside
+them. The top's nets meet a partition only at its pins, from the spine channel
+(lookup, clock and reset pins on M4) and from the middle channel (chain and
+scan pins on M5). No clock drop enters a partition, because each tap gate
+stands in the spine channel beside the partition's ``clk`` pin.
+
+Without the blockages the router took M6 and M7 over the partitions wherever
+that was shorter, and 103 signal nets and one clock net ran over them, 1.95 mm
+of M6 and 0.70 mm of M7 in all. Those nets now run in the channels:
+
+=============================================  =====  ==========================
+nets                                           count  route with the blockages
+=============================================  =====  ==========================
+AHB, reset and test wires between the west     45     west strip on M7, then
+pins beside ``u_trie0`` and the update logic          middle channel on M6
+at the west end of the middle channel
+write chain hops and their repeaters           38     middle channel
+lookup inputs from the spine channel           10     spine channels
+partition scan outputs, scan enables and       8      middle and spine channels
+root array write data
+scan outputs of chains 8 and 9, whose last     2      spine channel, middle
+flops stand in the east root arrays                   channel and west strip
+=============================================  =====  ==========================
+
+Most of them keep their length and only turn the other way round a corner.
+The scan outputs of chains 8 and 9 no longer cross ``u_trie0`` and ``u_trie1``
+and grow from about 320 and 310 um to 566 and 649 um, with 12 and 16 buffers,
+which the 10 ns shift cycle covers. Global routing ends 4 tracks short on 4
+gcell edges, as it did without the blockages, and detailed routing ends with
+no violation.
+
+Over each partition the top then holds only supply metal:
+
+=====  ================================  ===========  ============
+layer  shapes                            area (um2)   of outline
+=====  ================================  ===========  ============
+M6     1,564 stack pads, 0.054 x 0.522   44.1         0.22%
+M7     1,564 stack pads, 0.032 x 0.522   26.1         0.13%
+M8     pairs of 1.6 um straps            11,985       59.2%
+M9     1.6 um straps of the mesh         7,943        39.2%
+=====  ================================  ===========  ============
+
+The M9 area is that over ``u_trie2`` and ``u_trie3``, and 8,237 um2 over the
+west pair. Each M6 and M7 pad stands on the middle of a 0.12 um partition
+strap, so no partition signal wire lies under it, and the nearest M5 signal
+wires run at least 0.11 um to its side. ``make over-partition-report`` measures
+the top's wiring over each partition from the routed DEF and extracts the
+partition again with the supply metal of all four copies over it. With the M6
+and M7 pads over it, 257 nets gain 1.8 fF in all (at most 0.10 fF on one
+net), and the setup slack, slews and capacitances at the slow corner do not
+change. With the M8 and M9 straps added as well, 5,926 nets gain 439 fF (at
+most 2.4 fF on one net). The worst setup slack moves by 0.2 ps, and the
+slowest nets, those that cross the corridor, gain 10 to 12 ps of slew. The
+partition therefore keeps every routed slew and load within 90% of its limit
+(``make limit-margin``), which leaves 32 ps of the 320 ps slew limit for what
+the parent's supply metal adds, and the report fails where a pin goes over a
+limit with the top's metal above it that was within it alone.
 
 Scan chains
 ~~~~~~~~~~~

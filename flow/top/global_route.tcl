@@ -13,6 +13,24 @@ if {[info commands hold_net_layers] ne ""} {
   hold_net_layers $htree_layers $htree_nets $htree_spines $htree_match
 }
 
+# Close the upper layers over each partition to the top's own nets. The
+# partition is extracted alone, so a wire above its M5 wiring would add
+# coupling that neither level times. The blockages leave the supply nets out,
+# because the stacks onto the partition's straps stand inside them.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer $partition_blocked_layers {
+    set blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $blockage setExceptPGNetsObstruction
+  }
+  puts "groute: [$inst getName] closed on $partition_blocked_layers"
+}
+
 # Route on the gcell grid, keeping a route that overflows for its report
 global_route -congestion_report_file $reports/congestion_first.rpt -allow_congestion -verbose
 
@@ -33,7 +51,6 @@ global_route -guide_file $reports/lpm_top.guide -congestion_report_file $reports
 
 # Check that the H-tree's guides leave M6 and M7 only where they drop to a
 # pin, within the gcells of its cells
-set block [ord::get_db_block]
 set handle [open $reports/lpm_top.guide]
 set guides [read $handle]
 close $handle

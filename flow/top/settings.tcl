@@ -59,6 +59,9 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 set top_routing_layer M7
 
+# Layers of the top closed over the partitions
+set partition_blocked_layers {M6 M7}
+
 # Scan
 set synchronizer_first {*_sync.stage1*}
 set lookup_chains {8 9}
