@@ -167,14 +167,18 @@ Supply pins and current
 The supply pins are the partition's own M5 straps, which run its full height
 (y 0.247 to 183.623) and also cross every macro's M4 supply pins. Each rail
 has 23 straps of 0.12 um: 21 at a 5.4 um pitch, and one pair 2.5 um clear of
-the halo on the east side of the west and the east macro columns.
+the halo on the east side of the west and the east macro columns. Two
+regular pairs that would land on the east edge of a macro column stand on
+the macros' supply pins instead.
 
-=====  =====  =======================================  ==================
-rail   count  regular straps (x of the west edge)      added straps
-=====  =====  =======================================  ==================
-VSS    23     0.510, then every 5.4 up to 108.510      20.570 and 79.646
-VDD    23     0.702, then every 5.4 up to 108.702      20.762 and 79.838
-=====  =====  =======================================  ==================
+=====  =====  =======================================  ==================  ==================
+rail   count  regular straps (x of the west edge)      moved onto pins     added straps
+=====  =====  =======================================  ==================  ==================
+VSS    23     0.510, then every 5.4 up to 108.510      16.630 and 75.706   20.570 and 79.646
+VDD    23     0.702, then every 5.4 up to 108.702      16.822 and 75.898   20.762 and 79.838
+=====  =====  =======================================  ==================  ==================
+
+The moved pairs replace the regular ones at 16.710 and 76.110 (VSS).
 
 Each VDD strap stands 0.072 um east of its VSS strap. Join the straps to your
 grid wherever one of your straps crosses them. The top lays its M8 pairs

@@ -500,7 +500,10 @@ in all. The buffers that drive the macro pins crowd into those row pieces, and
 without the pairs their current ran up to 4.4 um along the 0.018 um rails,
 which drops 0.78% at the partition's full load of 76.7 mW against its 0.5%
 share. The pairs stand clear of the halo because a via column right at the
-pin edge takes the M4 tracks on which the pins escape.
+pin edge takes the M4 tracks on which the pins escape. A regular pair that
+would land on a macro's edge or halo reaches neither the macro's supply pins,
+which end 0.048 um inside its edge, nor a row, so it is moved onto the pins
+(at x = 16.63 and 75.71 um).
 Taps stand at most 25 um apart along the rows.
 
 Partition port budgets
