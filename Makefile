@@ -247,6 +247,7 @@ $(TRIE)/final/lpm_trie.gds: $(TRIE)/final/gds.sha256
 # on scan_en, so that the views keep the scan arcs that the shift mode times.
 TRIE_VIEWS := $(TRIE)/views/lpm_trie.lef $(foreach corner,slow typical fast,$(TRIE)/views/lpm_trie_$(corner).lib)
 TRIE_VIEW_SDC := $(TRIE)/views/lpm_trie_views.sdc
+TRIE_VIEW_SPEF := $(TRIE)/views/lpm_trie.spef
 
 views-trie: $(TRIE_VIEWS)
 
@@ -254,9 +255,18 @@ $(TRIE_VIEW_SDC): $(TRIE_FUNC_SDC)
 	@mkdir -p $(dir $@)
 	grep -v -E '^[[:space:]]*set_(driving_cell|case_analysis)' $< > $@
 
-$(TRIE)/views/inputs.sha256: $(TRIE)/final/lpm_trie.odb $(TRIE_VIEW_SDC) FORCE
-	@$(STAMP) $@ $< $(TRIE_VIEW_SDC) flow/trie/abstract.tcl flow/trie/timing_view.tcl $(TRIE_SETUP) \
-	  $(FAST_LIBS) $(TYPICAL_LIBS)
+# Extract the routed DEF for the timing views
+$(TRIE)/views/parasitics.sha256: $(TRIE)/final/lpm_trie.def FORCE
+	@$(STAMP) $@ $< checks/extract.tcl $(KIT)/rcx_patterns.rules $(TECH_LEF) $(CELL_LEFS) $(TRIE_MACRO_LEFS)
+
+$(TRIE_VIEW_SPEF): $(TRIE)/views/parasitics.sha256
+	$(call stage,trie view parasitics,$(TRIE)/views/parasitics.log,env TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TRIE_MACRO_LEFS)" DEF=$(TRIE)/final/lpm_trie.def \
+	  RC_RULES=$(KIT)/rcx_patterns.rules SPEF=$@ $(call PNR_RUN,$(OTHER_THREADS)) checks/extract.tcl)
+
+$(TRIE)/views/inputs.sha256: $(TRIE)/final/lpm_trie.odb $(TRIE_VIEW_SDC) $(TRIE_VIEW_SPEF) FORCE
+	@$(STAMP) $@ $< $(TRIE_VIEW_SDC) $(TRIE_VIEW_SPEF) flow/trie/abstract.tcl flow/trie/timing_view.tcl \
+	  $(TRIE_SETUP) $(FAST_LIBS) $(TYPICAL_LIBS)
 
 $(TRIE)/views/lpm_trie.lef: $(TRIE)/views/inputs.sha256
 	$(call stage,trie abstract,$(TRIE)/views/abstract.log,env $(TRIE_ENV) STAGE_IN=$(TRIE)/final/lpm_trie.odb \
@@ -264,7 +274,7 @@ $(TRIE)/views/lpm_trie.lef: $(TRIE)/views/inputs.sha256
 
 $(TRIE)/views/lpm_trie_%.lib: $(TRIE)/views/inputs.sha256
 	$(call stage,trie $* timing view,$(TRIE)/views/$*.log,env $(TRIE_ENV) CORNERS=$* CLOCK_TREE_BUILT=1 \
-	  SDC=$(TRIE_VIEW_SDC) STAGE_IN=$(TRIE)/final/lpm_trie.odb VIEW=$@ \
+	  SDC=$(TRIE_VIEW_SDC) SPEF=$(TRIE_VIEW_SPEF) STAGE_IN=$(TRIE)/final/lpm_trie.odb VIEW=$@ \
 	  $(call PNR_RUN,$(OTHER_THREADS)) flow/trie/timing_view.tcl)
 	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/views/$*.log)
 

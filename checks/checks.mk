@@ -16,7 +16,7 @@ TRIE_FINAL_DEF := $(TRIE)/final/lpm_trie.def
 TRIE_FINAL_NETLIST := $(TRIE)/final/lpm_trie.v
 TOP_FINAL_DEF := $(TOP)/final/lpm_top.def
 TOP_FINAL_NETLIST := $(TOP)/final/lpm_top.v
-TOP_FINAL_SPEF := $(TOP)/final/lpm_top.spef
+TOP_FINAL_SPEF := $(BUILD)/checks/parasitics/lpm_top.spef
 CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
 CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
@@ -52,12 +52,24 @@ $(TRIE_SPEF): $(CHECKS)/parasitics/inputs.sha256
 	  DEF=$(TRIE_FINAL_DEF) RC_RULES=$(KIT)/rcx_patterns.rules SPEF=$@ \
 	  $(call PNR_RUN,$(CHECK_THREADS)) checks/extract.tcl)
 
+# The top's flow writes its SPEF from the database read back after routing,
+# which has lost the router's patches, so the top is extracted here from its
+# routed DEF as well.
+$(CHECKS)/parasitics/top_inputs.sha256: FORCE
+	@$(STAMP) $@ $(TOP_FINAL_DEF) checks/extract.tcl $(KIT)/rcx_patterns.rules $(TECH_LEF) $(CELL_LEFS) \
+	  $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT)
+
+$(TOP_FINAL_SPEF): $(CHECKS)/parasitics/top_inputs.sha256
+	$(call stage,top extraction,$(CHECKS)/parasitics/extract_top.log,env TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT)" DEF=$(TOP_FINAL_DEF) \
+	  RC_RULES=$(KIT)/rcx_patterns.rules SPEF=$@ $(call PNR_RUN,$(CHECK_THREADS)) checks/extract.tcl)
+
 
 # Flat timing
 
 # One session for each mode and corner: flat_session MODE, CORNER, CELL LIBRARIES
 define flat_session
-$(CHECKS)/flat/$(1)_$(2)/inputs.sha256: $(TRIE_SPEF) FORCE
+$(CHECKS)/flat/$(1)_$(2)/inputs.sha256: $(TRIE_SPEF) $(TOP_FINAL_SPEF) FORCE
 	@$$(STAMP) $$@ $(TRIE_SPEF) $$(TRIE_FINAL_NETLIST) $$(TOP_FINAL_NETLIST) $$(TOP_FINAL_SPEF) \
 	  $$(CHECK_TOP_SDC_$(1)) $$(CHECK_TRIE_SDC_$(1)) $$(SDC_HELPER) checks/flat_timing.tcl $(3) $$(CHECK_MACRO_LIBS)
 
@@ -230,7 +242,7 @@ $(CHECKS)/power/%.saif: $(CHECKS)/power/%.log
 	@test -s $@.run || { echo "-- the activity run of $* wrote no activity"; exit 1; }
 	@mv $@.run $@
 
-$(CHECKS)/power/session.sha256: FORCE
+$(CHECKS)/power/session.sha256: $(TOP_FINAL_SPEF) FORCE
 	@$(STAMP) $@ $(TOP_FINAL_SPEF) $(TOP_FUNC_SDC) $(SDC_HELPER) checks/power.tcl checks/flat_design.tcl $(POWER_LIBS) \
 	  $(CHECK_MACRO_LIBS) scope=$(POWER_SCOPE)
 
@@ -272,7 +284,7 @@ $(call stage,limits $(1) $(5),$(CHECKS)/limits/$(1)_$(5).log,env $(6) SDC=$(4) L
   LIMIT_REPORT=$(CHECKS)/limits/$(1)_$(5).tsv $(call PNR_RUN,$(CHECK_THREADS)) flow/limit_report.tcl)
 endef
 
-limit-margin:
+limit-margin: $(TOP_FINAL_SPEF)
 	@rm -rf $(CHECKS)/limits
 	$(call limit_run,trie,$(TRIE)/final/lpm_trie.odb,,$(TRIE_FUNC_SDC),func,$(TRIE_ENV) $(TRIE_LATE_ENV))
 	$(call limit_run,trie,$(TRIE)/final/lpm_trie.odb,,$(TRIE_SHIFT_SDC),shift,$(TRIE_ENV) $(TRIE_LATE_ENV))

@@ -21,19 +21,40 @@ HANDOFF_STA_NO_MATCH := ^Warning 3[0-9][0-9]: .* not found|^Warning 471:
 # loaded together, as the flow's final stages time them
 HANDOFF_TIMING_CORNERS := slow fast
 
-# Largest gaps allowed in the worst slack of the written constraints. In the
-# plain timer, on the same netlist and parasitics, they must give the project's
-# own constraints' figure. Against the layout session and the flow's report,
-# which are another timer, the gap is wider: the two price coupling
-# capacitance differently, which moved the top's clock arrivals by 6 ps and one
-# partition path by 15 ps, and the flow's final stage takes its reference
-# registers from the placement estimate.
+# Largest gaps allowed between the written constraints and their references.
+# In the plain timer, on the same netlist and parasitics, every endpoint's
+# slack must be that of the project's own constraints. Against the layout
+# session and the flow's report, which are another timer, only the worst slack
+# is compared and the gap is wider: the two price coupling capacitance
+# differently, which moved the top's clock arrivals by 6 ps and one partition
+# path by 15 ps, and the flow's final stage takes its reference registers from
+# the placement estimate.
 HANDOFF_SAME_TOLERANCE_PS := 1
 HANDOFF_SLACK_TOLERANCE_PS := 10
+
+# Time a copy of one written SDC with one port's -max delay changed, to see
+# the constraints check fail: make handoff HANDOFF_SDC_FAULT="lpm_trie func wr_pending -20"
+HANDOFF_SDC_FAULT ?=
+handoff_sdc_fault = $(and $(filter $(1),$(word 1,$(HANDOFF_SDC_FAULT))),$(filter $(2),$(word 2,$(HANDOFF_SDC_FAULT))))
+HANDOFF_SDC_INJECT = perl -pi -e 'if (/^set_(input|output)_delay (\S+) (.* -max .*\[get_ports \{\Q$$ENV{FAULT_PORT}\E\}\])$$/) \
+  { $$_ = sprintf("set_%s_delay %.4f %s\n", $$1, $$2 + $$ENV{FAULT_PS}, $$3); $$count++ } \
+  END { if ($$count != 1) { print STDERR "no single -max delay on $$ENV{FAULT_PORT}\n"; $$? = 1 } }'
+
+# Time the top on other partition models, to see the boundary comparison
+# fail: the model of one corner at every corner (HANDOFF_VIEW_FAULT=typical),
+# or those in a folder of your own (HANDOFF_VIEW_FAULT=build/oldviews, which
+# holds lpm_trie_slow.lib and lpm_trie_fast.lib)
+HANDOFF_VIEW_FAULT ?=
+
+# A fault setting that changes starts its checks again
+$(HANDOFF_WORK)/faults.sha256: FORCE
+	@$(STAMP) $@ "sdc_fault=$(HANDOFF_SDC_FAULT)" "view_fault=$(HANDOFF_VIEW_FAULT)"
 
 # Levels: finished database, GDS, final report and title
 HANDOFF_DATABASE_lpm_trie := $(TRIE)/final/lpm_trie.odb
 HANDOFF_DATABASE_lpm_top := $(TOP)/final/lpm_top.odb
+HANDOFF_DEF_lpm_trie := $(TRIE)/final/lpm_trie.def
+HANDOFF_DEF_lpm_top := $(TOP)/final/lpm_top.def
 HANDOFF_GDS_lpm_trie := $(TRIE)/final/lpm_trie.gds
 HANDOFF_GDS_lpm_top := $(TOP)/final/lpm_top.gds
 HANDOFF_REPORT_lpm_trie := $(TRIE)/final/final.log
@@ -102,14 +123,15 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/gds.sha256
 	cp $(HANDOFF_GDS_$(1)) $$@
 	@$$(call handoff_built,$$@)
 
-# Parasitics of every corner, from one extraction
+# Parasitics of every corner, from one extraction of the routed DEF, as
+# sign-off extracts it
 $(HANDOFF_WORK)/$(1)/parasitics.sha256: $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
-	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(HANDOFF_RC_RULES) flow/handoff/parasitics.tcl
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $(HANDOFF_DEF_$(1)) $$(HANDOFF_RC_RULES) flow/handoff/parasitics.tcl
 
 $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) &: $(HANDOFF_WORK)/$(1)/parasitics.sha256
 	@mkdir -p $(HANDOFF)/$(1)
 	$$(call stage,$(1) parasitics,$(HANDOFF_WORK)/$(1)/parasitics.log,env $$(call handoff_env,$(1)) \
-	  RC_RULES=$$(HANDOFF_RC_RULES) SPEF_FILES="$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
+	  DEF=$(HANDOFF_DEF_$(1)) RC_RULES=$$(HANDOFF_RC_RULES) SPEF_FILES="$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
 	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/parasitics.tcl)
 	@$$(call handoff_built,$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef))
 
@@ -165,17 +187,18 @@ $(HANDOFF_WORK)/$(1)/report.sha256: FORCE
 endef
 
 # Timing model of one level at one corner, in a session with that corner
-# alone. The extraction goes to the timer directly, as in the partition's own
-# views, which the top is built on: handoff_model LEVEL, CORNER
+# alone, on the parasitics of that corner as in the partition's own views,
+# which the top is built on: handoff_model LEVEL, CORNER
 define handoff_model
-$(HANDOFF_WORK)/$(1)/model_$(2).sha256: $(HANDOFF_WORK)/$(1)/models.sdc $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+$(HANDOFF_WORK)/$(1)/model_$(2).sha256: $(HANDOFF_WORK)/$(1)/models.sdc $(HANDOFF)/$(1)/$(1)_$(2).spef \
+  $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
 	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(call handoff_libs,$(1),$(2)) $(HANDOFF_WORK)/$(1)/models.sdc \
-	  $$(SDC_HELPER) $$(HANDOFF_RC_RULES) $$(PNR_HOOKS) flow/handoff/timing_model.tcl flow/handoff/label.py
+	  $(HANDOFF)/$(1)/$(1)_$(2).spef $$(SDC_HELPER) flow/handoff/timing_model.tcl flow/handoff/label.py
 
 $(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)/model_$(2).sha256
 	@mkdir -p $(HANDOFF_WORK)/$(1)/raw
 	$$(call stage,$(1) $(2) timing model,$(HANDOFF_WORK)/$(1)/model_$(2).log,env $$(call handoff_env,$(1)) \
-	  CORNERS=$(2) SDC=$(HANDOFF_WORK)/$(1)/models.sdc RC_RULES=$$(HANDOFF_RC_RULES) LAYOUT_HOOKS=$$(PNR_HOOKS) \
+	  CORNERS=$(2) SDC=$(HANDOFF_WORK)/$(1)/models.sdc SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
 	  VIEW=$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).lib $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/timing_model.tcl)
 	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/model_$(2).log)
 	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).lib,$$@,block,\
@@ -236,12 +259,18 @@ $(HANDOFF_WORK)/$(1)/reference_$(2).txt: $(HANDOFF)/$(1)/$(1).v constraints/$(1)
 
 $(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc \
   $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) \
-  $(HANDOFF_WORK)/$(1)/report.sha256 flow/handoff/check_timing.tcl $(HANDOFF_WORK)/$(1)/reference_$(2).txt
+  $(HANDOFF_WORK)/$(1)/report.sha256 flow/handoff/check_timing.tcl $(HANDOFF_WORK)/$(1)/reference_$(2).txt \
+  $(HANDOFF_WORK)/faults.sha256
 	@rm -f $$@
+	$(if $(call handoff_sdc_fault,$(1),$(2)),@cp $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/fault_$(2).sdc && \
+	  FAULT_PORT='$(word 3,$(HANDOFF_SDC_FAULT))' FAULT_PS='$(word 4,$(HANDOFF_SDC_FAULT))' \
+	  $$(HANDOFF_SDC_INJECT) $(HANDOFF_WORK)/$(1)/fault_$(2).sdc && \
+	  echo "-- $(1) $(2) fault: -max delay on $(word 3,$(HANDOFF_SDC_FAULT)) changed by $(word 4,$(HANDOFF_SDC_FAULT)) ps")
 	$$(call stage,$(1) $(2) timing check,$(HANDOFF_WORK)/$(1)/timing_$(2).log,env DESIGN=$(1) MODE=$(2) \
 	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
 	  $$(call handoff_liberty,$$(corner))="$$(call handoff_libs,$(1),$$(corner))") \
-	  NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  SDC=$(if $(call handoff_sdc_fault,$(1),$(2)),$(HANDOFF_WORK)/$(1)/fault_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc) \
 	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt \
 	  FLOW_LOG=$(if $(filter func,$(2)),$(HANDOFF_REPORT_$(1))) TOLERANCE_PS=$$(HANDOFF_SLACK_TOLERANCE_PS) \
 	  REFERENCE=$(HANDOFF_WORK)/$(1)/reference_$(2).txt SAME_TOLERANCE_PS=$$(HANDOFF_SAME_TOLERANCE_PS) \
@@ -258,6 +287,69 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_model,$(level),$(corner)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
+
+# Partition views against flat timing. The routed top is timed in each mode
+# at SS and FF twice, flat with the hand-off netlists and parasitics of both
+# levels, and with the partition taken by its hand-off views. Each partition
+# pin's clock-to-output, setup and hold must agree within the tolerance, or
+# differ on the safe side.
+HANDOFF_BOUNDARY := $(HANDOFF_WORK)/lpm_top/boundary
+HANDOFF_BOUNDARY_CORNERS := slow fast
+HANDOFF_BOUNDARY_TOLERANCE_PS := 3
+HANDOFF_BOUNDARY_TABLES := $(foreach kind,flat view,$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_BOUNDARY_CORNERS:%=$(HANDOFF_BOUNDARY)/$(kind)_$(mode)_%.tsv)))
+handoff_boundary_model = $(if $(and $(HANDOFF_VIEW_FAULT),$(wildcard $(HANDOFF_VIEW_FAULT)/.)),\
+  $(HANDOFF_VIEW_FAULT)/lpm_trie_$(1).lib,$(HANDOFF)/lpm_trie/lpm_trie_$(or $(HANDOFF_VIEW_FAULT),$(1)).lib)
+
+# Top constraints of the boundary sessions. The written file names the slow
+# corner's library in set_driving_cell, so the name is left out and each
+# session takes the cell from its own corner.
+$(HANDOFF_BOUNDARY)/lpm_top_%.sdc: $(HANDOFF)/lpm_top/lpm_top_%.sdc
+	@mkdir -p $(dir $@)
+	sed -E 's/ -library [^ ]+//' $< > $@
+
+# Environment of a boundary session: handoff_boundary_env MODE, CORNER
+handoff_boundary_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(HANDOFF_CELL_LIBS_$(2))" \
+  TOP=lpm_top TOP_NETLIST=$(HANDOFF)/lpm_top/lpm_top.v TOP_SPEF=$(HANDOFF)/lpm_top/lpm_top_$(2).spef \
+  PARTITION=lpm_trie PARTITION_COUNT=$(PARTITION_COPIES) CLOCK_PIN=clk SDC=$(HANDOFF_BOUNDARY)/lpm_top_$(1).sdc \
+  PARTITION_SDC=constraints/lpm_trie_$(1).sdc MODE=$(1) CORNER=$(2)
+
+# Flat and view sessions of one mode and corner: handoff_boundary MODE, CORNER
+define handoff_boundary
+$(HANDOFF_BOUNDARY)/flat_$(1)_$(2).tsv: $(HANDOFF)/lpm_trie/lpm_trie.v $(HANDOFF)/lpm_top/lpm_top.v \
+  $(HANDOFF)/lpm_trie/lpm_trie_$(2).spef $(HANDOFF)/lpm_top/lpm_top_$(2).spef $(HANDOFF_BOUNDARY)/lpm_top_$(1).sdc \
+  constraints/lpm_trie_$(1).sdc flow/handoff/boundary_timing.tcl checks/flat_design.tcl
+	@rm -f $$@
+	$$(call stage,boundary flat $(1) $(2),$(HANDOFF_BOUNDARY)/flat_$(1)_$(2).log,env $$(call handoff_boundary_env,$(1),$(2)) \
+	  KIND=flat MACRO_LEFS="$$(TRIE_MACRO_LEFS) $$(TOP_MACRO_LEFS_KIT)" MACRO_LIBS="$$(TRIE_MACRO_LIBS) $$(TOP_MACRO_LIBS_KIT)" \
+	  TRIE_NETLIST=$(HANDOFF)/lpm_trie/lpm_trie.v TRIE_SPEF=$(HANDOFF)/lpm_trie/lpm_trie_$(2).spef OUT=$$@ \
+	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/boundary_timing.tcl)
+	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_BOUNDARY)/flat_$(1)_$(2).log)
+	@test -s $$@ || { echo "-- boundary flat $(1) $(2) wrote no table"; exit 1; }
+
+$(HANDOFF_BOUNDARY)/view_$(1)_$(2).tsv: $(HANDOFF)/lpm_trie/lpm_trie.lef $$(call handoff_boundary_model,$(2)) \
+  $(HANDOFF)/lpm_top/lpm_top.v $(HANDOFF)/lpm_top/lpm_top_$(2).spef $(HANDOFF_BOUNDARY)/lpm_top_$(1).sdc \
+  flow/handoff/boundary_timing.tcl $(HANDOFF_WORK)/faults.sha256
+	@rm -f $$@
+	$$(call stage,boundary view $(1) $(2),$(HANDOFF_BOUNDARY)/view_$(1)_$(2).log,env $$(call handoff_boundary_env,$(1),$(2)) \
+	  KIND=view MACRO_LEFS="$$(TOP_MACRO_LEFS_KIT) $(HANDOFF)/lpm_trie/lpm_trie.lef" \
+	  MACRO_LIBS="$$(TOP_MACRO_LIBS_KIT) $$(call handoff_boundary_model,$(2))" OUT=$$@ \
+	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/boundary_timing.tcl)
+	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_BOUNDARY)/view_$(1)_$(2).log)
+	@test -s $$@ || { echo "-- boundary view $(1) $(2) wrote no table"; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BOUNDARY_CORNERS),\
+  $(eval $(call handoff_boundary,$(mode),$(corner)))))
+
+$(HANDOFF_BOUNDARY)/boundary.ok: $(HANDOFF_BOUNDARY_TABLES) flow/handoff/compare_boundary.py
+	@rm -f $@
+	$(PYTHON) flow/handoff/compare_boundary.py --results $(HANDOFF_BOUNDARY) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_BOUNDARY_CORNERS) --tolerance-ps $(HANDOFF_BOUNDARY_TOLERANCE_PS) \
+	  --out $(HANDOFF_BOUNDARY)/boundary.txt
+	@touch $@
+
+HANDOFF_CHECKS += $(HANDOFF_BOUNDARY)/boundary.ok
 
 # The top must be built on the partition views that are handed off. Compare
 # them, below the writer's stamp, with those that the top's flow reads.

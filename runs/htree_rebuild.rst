@@ -18,7 +18,13 @@ Below the taps, the clock tree stage builds the trees of the root cluster
 tap, the stream gates and ``hclk``. The partitions' own trees are not built
 again. Their clock tree delay is read from the partition's slow and fast
 timing views at the slew at each tap, so a partition's latest register is
-placed at the tap's arrival plus the view's longest clock tree path.
+placed at the tap's arrival plus the view's longest clock tree path. That
+path ends at the partition's latest clock pin, which is an SRAM's, and
+carries no derate, so it is not the latest flop that flat timing reports.
+The views are now written from the extraction of the partition's routed DEF,
+which put every boundary arc within 0.8 ps of flat timing, apart from the
+scan enable's hold in shift mode, as the section on the partition's timing
+views below gives.
 
 Results
 -------
@@ -89,6 +95,61 @@ The entry buffer belongs at 0.486 um on the west edge. The script's own
 spread check stopped the run. The flow's placement stages therefore run
 first in each rebuild. They build no clock tree, and the H-tree stage still
 finds 605 sinks on ``clk`` itself.
+
+Partition timing views
+----------------------
+
+The views of the run above were timed on an extraction of the partition's
+routed database as it is read back, which lacks the router's patches. They
+read the partition's clock tree 3 to 4 ps early, so the top timed the
+partition's outputs 3.7 to 5.1 ps early and its hold checks 3.4 to 5.2 ps
+short against flat timing, while the latest partition registers in the
+table above agreed with flat timing at SS. The views now read the SPEF of the
+routed DEF, as flat timing and sign-off do. The hand-off record, section
+Partition views against flat timing, gives the figures by port group, and
+``make handoff`` now compares every partition pin against flat timing.
+
+The top was built again on the new views (``make finish-top`` in the same
+``build/``). The partitions' registers now sit 3.5 ps later behind their
+taps, so the clock tree stage needs a fourth delay buffer of about 20 ps on
+the centre tap to bring the top's registers that talk to the partitions up
+to them::
+
+  cts: the top's registers that talk to the partitions at 301.0 ps, the partitions' at 373.5 ps
+  cts: centre tap delayed by 3 buffers, the top's registers at 360.2 ps
+  cts: centre tap delayed by 4 buffers, the top's registers at 380.0 ps
+
+The rest of the top's tree moved with it. Figures are in ps. Before is the
+run above, and after is the rebuilt top with its own flat timing
+(``make flat-timing clock-targets``) and sign-off's ``slack`` check
+(``signoff run signoff/lpm_top.toml --only slack --out build/so_slack``).
+
+==================================  ==============  ==============
+figure                              before          after
+==================================  ==============  ==============
+SS partition taps, routed           165.4 to 166.8  163.1 to 164.2
+SS latest partition registers       358.9 to 360.2  360.0 to 361.4
+from the views, routed
+SS latest partition flops, flat     359.2 to 360.5  356.8 to 358.3
+SS insertion delay, flat            362.2           379.2
+SS skew, flat                       27.7            37.9
+SS tap spread, flat                 1.4             1.0
+FF latest partition registers       218.3 to 219.2  220.3 to 221.0
+from the views, routed
+FF latest partition flops, flat     221.3 to 222.2  219.2 to 219.9
+FF insertion delay, flat            229.3           238.8
+FF skew, flat                       29.8            34.7
+FF tap spread, flat                 1.0             0.5
+top setup slack, flow report        +55.5           +27.0
+flat setup slack, SS                +54.6           +27.0
+flat hold slack, FF                 +6.3            +5.2
+sign-off ``slack``, setup and hold  +61.8, +6.5     +39.0, +4.6
+==================================  ==============  ==============
+
+Every target is still met. The setup loss is inside the root cluster, from
+``u_root0.entry[19]`` to ``u_root0.lookup_index[8]``, whose launch and
+capture clocks are now 48 ps apart. ``make htree-report`` was not run again,
+so ``runs/htree_report.txt`` still holds the run above.
 
 What was checked and what was not
 ---------------------------------

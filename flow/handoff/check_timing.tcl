@@ -58,49 +58,90 @@ if {$bare} {
   error "timing: $bare loaded nets have no parasitics"
 }
 
-# Find the worst setup and hold slack of each corner
+# Find the slack of every endpoint at each corner, and the worst of each
+# corner from them
+set slacks [dict create]
 set worst [dict create max {} min {}]
 foreach corner $corners {
   foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
-    if {$path eq ""} {
+    set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    if {![llength $paths]} {
       error "timing: no $side path at the $corner corner"
     }
+    foreach path $paths {
+      dict set slacks [list $corner $side [get_full_name [$path pin]]] [sta::time_sta_ui [$path slack]]
+    }
+    set path [lindex $paths 0]
     set slack [sta::time_sta_ui [$path slack]]
-    puts [format "timing: worst %s slack %.2f ps at the %s corner, at %s" [dict get {max setup min hold} $side] \
-      $slack $corner [get_full_name [$path pin]]]
+    puts [format "timing: worst %s slack %.2f ps at the %s corner, at %s, %d endpoints" \
+      [dict get {max setup min hold} $side] $slack $corner [get_full_name [$path pin]] [llength $paths]]
     dict lappend worst $side $slack
   }
 }
 
-# Write the figures of the project's own constraints for the check of the
-# written ones, and stop there
+# Write every endpoint's slack under the project's own constraints for the
+# check of the written ones, and stop there
 if {$reference_run} {
   set record [open $::env(REFERENCE_OUT) w]
-  foreach side {max min} {
-    puts $record "$side [tcl::mathfunc::min {*}[dict get $worst $side]]"
+  dict for {key slack} $slacks {
+    puts $record [list {*}$key [format %.4f $slack]]
   }
   close $record
-  puts "timing: $design $mode reference figures written to $::env(REFERENCE_OUT)"
+  puts "timing: $design $mode reference slack of [dict size $slacks] endpoints written to $::env(REFERENCE_OUT)"
   exit
 }
 
-# Judge the written constraints against the project's own in this same timer,
-# on the same netlist and parasitics. The layout session and the flow's final
-# report are another timer, whose coupling capacitance and delays differ by
-# several ps on some paths, so their figures are printed beside it but judged
-# only at the looser tolerance.
-set references {}
+# Compare the slack of every endpoint with the project's own constraints in
+# this same timer, on the same netlist and parasitics
+set references [dict create]
 set record [open $::env(REFERENCE)]
 while {[gets $record line] >= 0} {
-  lassign $line side slack
-  dict lappend references [list "plain timer on the project's constraints" $side] $slack
+  lassign $line corner side pin slack
+  dict set references [list $corner $side $pin] $slack
 }
 close $record
+if {![dict size $references]} {
+  error "timing: $::env(REFERENCE) holds no endpoint"
+}
+set limit $::env(SAME_TOLERANCE_PS)
+set largest -1
+set differing {}
+dict for {key slack} $references {
+  if {![dict exists $slacks $key]} {
+    lappend differing "[join $key { }] has no path under the written constraints"
+    continue
+  }
+  set gap [expr {abs([dict get $slacks $key] - $slack)}]
+  if {$gap > $largest} {
+    set largest $gap
+    set widest $key
+  }
+  if {$gap > $limit} {
+    lappend differing [format "%s: %.2f ps against %.2f ps" [join $key " "] [dict get $slacks $key] $slack]
+  }
+}
+dict for {key slack} $slacks {
+  if {![dict exists $references $key]} {
+    lappend differing "[join $key { }] has a path only under the written constraints"
+  }
+}
+foreach line [lrange $differing 0 9] {
+  puts "timing: endpoint $line"
+}
+set verdict [expr {[llength $differing] ? "FAIL" : "PASS"}]
+puts [format "timing: %d endpoint slacks against the project's constraints, %d differ, largest gap %.2f ps at %s, limit %s ps: %s" \
+  [dict size $references] [llength $differing] $largest [join $widest " "] $limit $verdict]
+set failed [expr {[llength $differing] > 0}]
+
+# Judge the worst slack against the layout session and the flow's report,
+# which are another timer. Their coupling capacitance and delays differ by
+# several ps on some paths, so they are judged at the looser tolerance.
+set others {}
 set record [open $::env(SLACK)]
 while {[gets $record line] >= 0} {
   lassign $line corner side slack
-  dict lappend references [list "layout session" $side] $slack
+  dict lappend others [list "layout session" $side] $slack
 }
 close $record
 if {$::env(FLOW_LOG) ne ""} {
@@ -109,27 +150,23 @@ if {$::env(FLOW_LOG) ne ""} {
     if {![regexp -line "^worst slack $side (\\S+)\$" $log -> slack]} {
       error "timing: $::env(FLOW_LOG) gives no worst $side slack"
     }
-    dict lappend references [list "flow report" $side] $slack
+    dict lappend others [list "flow report" $side] $slack
   }
 }
-
-# Compare the worst slack over the corners with each reference
-set failed 0
-dict for {key figures} $references {
+dict for {key figures} $others {
   lassign $key source side
   set check [dict get {max setup min hold} $side]
   set own [tcl::mathfunc::min {*}[dict get $worst $side]]
   set other [tcl::mathfunc::min {*}$figures]
   set gap [expr {abs($own - $other)}]
-  set limit [expr {[string match "plain timer*" $source] ? $::env(SAME_TOLERANCE_PS) : $tolerance}]
-  set verdict [expr {$gap <= $limit ? "PASS" : "FAIL"}]
+  set verdict [expr {$gap <= $tolerance ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failed
   }
   puts [format "timing: worst %s slack %.2f ps against %.2f ps in the %s, %.2f ps apart, limit %s ps: %s" \
-    $check $own $other $source $gap $limit $verdict]
+    $check $own $other $source $gap $tolerance $verdict]
 }
 if {$failed} {
-  error "timing: $failed worst slacks differ from their references"
+  error "timing: the written constraints differ from their references"
 }
 puts "timing: $design $mode constraints read in the plain timer: PASS"

@@ -1,14 +1,13 @@
 # Hand-off timing model of one corner
 
 source flow/handoff/open.tcl
-source $::env(LAYOUT_HOOKS)
 set corner [lindex $corners 0]
 
-# Time the extracted layout on the built tree, as the partition's own views do
+# Time the hand-off parasitics on the built tree, as the partition's own views do
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-extract_for_timing $::env(RC_RULES)
+read_spef $::env(SPEF)
 report_clock_skew -digits 1
 
 # Write the level as one Liberty cell named as its module

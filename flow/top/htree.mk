@@ -10,7 +10,7 @@ HTREE_ROUTED := $(HTREE_WORK)/routed
 HTREE_THREADS := 4
 HTREE_FLOORPLAN := $(TOP)/floorplan/lpm_top.odb
 HTREE_ROUTED_ODB := $(TOP)/final/lpm_top.odb
-HTREE_ROUTED_SPEF := $(TOP)/final/lpm_top.spef
+HTREE_ROUTED_SPEF := $(BUILD)/checks/parasitics/lpm_top.spef
 HTREE_REPORT := runs/htree_report.txt
 HTREE_FIGURES = flow/top/htree_report.tcl $(TOP_LATE_SETUP)
 
@@ -31,7 +31,7 @@ endef
 
 # Tap figures of a clock stage: folder, database, parasitics or nothing
 define htree_figures
-$(1)/report/inputs.sha256: FORCE
+$(1)/report/inputs.sha256: $(3) FORCE
 	@$$(STAMP) $$@ $(2) $(3) $$(HTREE_FIGURES)
 
 $(1)/report/figures.tsv: $(1)/report/inputs.sha256

@@ -6,6 +6,16 @@ source flow/trie/open.tcl
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports
+
+# Buffer the scan enable beside its pin too. buffer_ports leaves it out, since
+# the functional constraints hold it at 0, and its wire to the enable tree
+# would stand in the timing views as one lumped pin load.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_box [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell $scan_enable_branch_buffer -net scan_en -buffer_name scan_enable_port \
+  -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
+  [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize and check

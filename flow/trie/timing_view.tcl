@@ -2,8 +2,10 @@
 
 source flow/trie/open.tcl
 
-# Time the extracted layout at the one corner loaded
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Time the parasitics extracted from the routed DEF, as flat timing and
+# sign-off do. The database read back extracts without the router's patches,
+# which read the partition's clock tree about 3 ps early.
+read_spef $::env(SPEF)
 report_clock_skew -digits 1
 
 # Write the partition as one Liberty cell named as its module
