@@ -2,27 +2,101 @@ Top level static drop
 =====================
 
 The drop of both levels is judged by ``make spread-ir`` (``checks/README.rst``).
-Sign-off's own ir check stays open as a fault of the command, because it ties a
-hardened partition's whole current to the middle of each supply strap. On the
-routed top of commit ``739b262`` it reads::
+Sign-off's own ir check stays open as a fault of the command, because it feeds
+a hardened partition's whole current in at the middle of each of its supply
+straps. On the layout of release 1.0, ``signoff run signoff/lpm_top.toml --only
+ir`` (folder ``build/so_ir_top``) reads::
 
-  fail drop/VDD: 5.5061 % (at most 2), 38.5 mV at u_trie3 (237.294, 287.682)
-  fail drop/VSS: 5.7149 % (at most 2), 40 mV at u_trie3 (237.486, 287.676)
+  fail drop/VDD: 6.3281 % (at most 2), 44.3 mV at u_trie3 (237.676, 287.682)
+  fail drop/VSS: 6.5593 % (at most 2), 45.9 mV at u_trie3 (237.868, 287.675)
   note: static, with ideal supplies: VDD at the 300 points of power.sources; VSS at the 336 points of power.sources
 
-That run is ``signoff run signoff/lpm_top.toml --only timing,layout`` on the
-layout that ``make finish-top`` built at ``739b262``. It also gave the powers
-that the spread analysis below uses (300.2 mW in all). Every figure rests on
-the fakeram models and is an estimate.
+``make spread-ir`` on the same layout, in the clean run of ``a646233``
+(``runs/signoff/``), reads 1.265% on VDD and 1.292% on VSS at the top, and
+1.638% and 1.642% with the partition's own drop added. Every figure here rests
+on the fakeram models and is an estimate.
+
+Sign-off's block model
+----------------------
+
+The command's script (``ir/VDD.tcl`` in the run's folder) gives every instance
+its power and leaves the network to OpenROAD's solver. A hardened partition is
+one instance, at the 76.74 mW of its own sign-off run, or 109.6 mA at 0.7 V.
+The solver puts that current on one node near the centre of the block and ties
+the node to the middle of each of the block's supply pin shapes. The
+partition's pins are its 23 M5 straps a rail, each the full height of the
+block, so every strap is tied at mid height and nowhere else.
+
+The run's current files (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``)
+list every wire piece and cut with its current, but not the ties. A tie shows
+there as the one node on a partition strap where no cut lands and the strap
+currents from both sides meet. Every partition has exactly 23 such nodes on
+each rail, at y = 91.94 um in its own view, the middle of its straps (0.26 to
+183.62 um). The solver's own network shows the ties themselves. The run's
+script was run once more by hand, in a scratch folder, with
+``write_pg_spice -net VDD`` after its ``analyze_power_grid``. It read 6.33%
+again and wrote 1,105,440 resistors, among them exactly 23 ties of 1 mohm
+from each partition's block node to one node on each of its straps, all at
+the same height. Those of ``u_trie3`` read::
+
+  R728756 ITermNode_M1_237676_287682 Node_M5_183294_287686 R=1.000000e-03
+  R728757 ITermNode_M1_237676_287682 Node_M5_188694_287686 R=1.000000e-03
+  ...
+  R728778 ITermNode_M1_237676_287682 Node_M5_291294_287679 R=1.000000e-03
+
+At 5 mA a tie drops 5 uV, so the figure does not depend on their value. The
+figures of ``u_trie3``, the worst partition on both rails, are:
+
+===============================================  ===================  ===================
+figure (``build/so_ir_top``, ``u_trie3``)        VDD                  VSS
+===============================================  ===================  ===================
+block node                                       (237.676, 287.682)   (237.868, 287.675)
+ties, each to the middle of one M5 strap         23, at y = 287.68    23, at y = 287.68
+current per tie                                  4.06 to 5.77 mA      4.46 to 5.58 mA
+current of all ties                              109.62 mA            109.62 mA
+stacks onto the partition's straps               782                  782
+current in their M5 to M6 cuts                   112.4 mA             112.7 mA
+the 23 stacks of the M8 strap beside the ties    59.8 mA (53%)        57.2 mA (51%)
+the 23 stacks of the next M8 strap               26.0 mA (23%)        28.8 mA (26%)
+the other 736 stacks                             26.6 mA (24%)        26.7 mA (24%)
+drop at the block node                           44.3 mV, 6.33%       45.9 mV, 6.56%
+===============================================  ===================  ===================
+
+The other three partitions read the same to within 2.5 mV. The cut current
+exceeds the partition's own by about 3 mA, which runs down one stack and back
+up another. So the whole current leaves by the 23 ties, and three quarters of it
+comes down the 46 stacks beside them. In the partition's own run the same
+109.6 mA leaves its VDD straps through 6,210 V4 cuts along their full height.
+
+On VDD the nearest stacks stand 1.16 um above the ties and 3.93 um below them.
+On these two pieces each 0.12 um strap (0.463 ohm a square) carries up to
+3.9 mA and 1.8 mA, which drop 12 to 18 mV and 22 to 28 mV. These few um of
+strap thus hold a third to two thirds of the 44.3 mV, and the stacks and the
+mesh that feeds them the rest. The top's own cells read up to 12.9 mV (1.84%),
+in the west strip beside the ties of ``u_trie0``.
+
+The model also ignores where the partition draws. The VDD strap at
+x = 16.90 um, which drew 12 nA in the partition's own run
+(``runs/lpm_trie_ir.rst``), carries 4.51 mA to its tie in ``u_trie3``, as much
+as any other strap.
+
+``make spread-ir`` stands in for the check. It replaces each partition by sinks
+along its straps, each drawing the current that the partition's own analysis
+draws through its vias there, on the same network, powers and bump points.
+
+Grid of the release
+-------------------
+
+The grid below was chosen on the routed top of ``739b262``, where sign-off's
+timing and layout groups (``--only timing,layout``) read 5.5061% on VDD and
+5.7149% on VSS in the ir check. That run also gave the powers that the trials
+below use (300.2 mW in all).
 
 This record replaces the one of commit ``1263d41``. Its figures of 2.369%
 (VDD) and 1.705% (VSS) came from a scratch analysis made before the M5 to M8
 stacks were held to seven rows, so they were out of date when they landed.
 ``make spread-ir`` on the landed layout of ``1263d41`` reads 2.761% and 2.106%,
 the figures that the README and the pending list gave then.
-
-Cause
------
 
 The landed grid ran its M8 pairs at a uniform 10.8 um pitch over the whole die.
 Over the partitions each 0.12 um strap (3.9 ohm per um) then ran 10.8 um between
@@ -134,9 +208,43 @@ from +82.7 ps to +30.1 ps in this run, and reads +61.8 ps in the clean run. The 
 register sits on stream 0's gated tree, 60 ps later than the capturing flop.
 The placement and trees moved with the rebuild, and the path still meets.
 
+Partition straps on the macro pins
+----------------------------------
+
+Two strap pairs of the partition were later moved onto the macros' supply pins
+(``runs/lpm_trie_ir.rst``). The top's grid finds the partition's pins by query,
+so ``make finish-top`` rebuilt the top on the new abstract, with its stacks on
+the moved straps. The ECO stage found nothing to fix (setup +43.7 ps, hold
++5.5 ps in the flow's reports). ``make spread-ir`` then ran with the partition's
+run ``build/so_lay_trie`` and the top's powers of ``build/so_ir_top``::
+
+  spread-ir: VDD worst drop 8.89 mV, 1.271% (at most 2%), at u_trie1 (112.434, 183.381): PASS
+  spread-ir: VDD both levels 11.22 mV, 1.603% (at most 2.5%), the level below 2.33 mV: PASS
+  spread-ir: VSS worst drop 9.02 mV, 1.288% (at most 2%), at u_trie0 (112.242, 196.274): PASS
+  spread-ir: VSS both levels 11.69 mV, 1.670% (at most 2.5%), the level below 2.67 mV: PASS
+
+====================  =========================  ==========================
+figure                release 1.0 (``a646233``)  partition straps moved
+====================  =========================  ==========================
+top, VDD / VSS        1.265% / 1.292%            1.271% / 1.288%
+partition, VDD / VSS  0.373% / 0.350%            0.333% / 0.382%
+both levels, VDD      1.638%                     1.603%
+both levels, VSS      1.642%                     1.670%
+====================  =========================  ==========================
+
+``runs/ir/`` now holds this run's report and maps. The top's powers are those
+of the release layout. The partition's new timing views made synthesis run
+again at the top, and 0.63 mW of those powers (of 16 mW in the top's cells)
+belong to 779 cells that the new netlist names differently, which the analysis
+therefore leaves out.
+
 Not run
 -------
 
 The clean run ran the top's whole sign-off, DRC and LVS included, on the
 final layout (``runs/signoff/lpm_top.txt``). The analysis assumes each
 fakeram's current even along its supply pins.
+
+Sign-off's ir check was not run again on the rebuilt top, because it needs much
+memory, so its 6.33% and 6.56% belong to the release layout. Neither were the
+top's timing, layout and deck groups on the rebuilt top.
