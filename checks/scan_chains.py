@@ -8,6 +8,8 @@ from pathlib import Path
 
 from netlists import Netlist, read_lefs, single_path
 
+SPARE_PREFIX = "spare_"
+
 
 def followers(netlist, net, macros):
     # Chain elements that a net reaches through buffers and inverters, with the
@@ -111,12 +113,16 @@ def main():
         print(f"scan-shift: chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'} "
               f"({', '.join(path)})")
 
-    # Every scan flop of every copy must be on a chain
+    # Every scan flop of every copy must be on a chain, except the spare flops,
+    # whose scan pins stay tied until a fix takes them
     copies = [name for name, (master, _) in top.instances.items() if macros[master].kind.startswith("BLOCK")
               and master == trie.name]
     scan_flops = {name for name, (_, pins) in top.instances.items() if "SI" in pins}
     trie_scan = {name for name, (_, pins) in trie.instances.items() if "SI" in pins}
     scan_flops.update(f"{copy}/{name}" for copy in copies for name in trie_scan)
+    spares = {name for name in scan_flops if name.split("/")[-1].startswith(SPARE_PREFIX)}
+    scan_flops -= spares
+    print(f"scan-shift: {len(spares)} spare flops stay off the chains")
     off_chain = sorted(scan_flops - on_chain)
     print(f"scan-shift: {len(on_chain)} of {len(scan_flops)} scan flops on the chains")
     if off_chain:

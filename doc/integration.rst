@@ -598,6 +598,63 @@ chain          flops                         clock   length   inverting
 
 The first stage of each synchronizer is on no chain.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold spare cells for a fix in the metal layers. Each copy of the
+partition holds 8 clusters and the top 10, and every cluster holds the same
+cells:
+
+=======  =======================  ==================  =================================
+type     cell                     in each cluster     inputs
+=======  =======================  ==================  =================================
+tiehi    ``TIEHIx1_ASAP7_75t_R``  1                   drives ``spare_<cluster>_high``
+tielo    ``TIELOx1_ASAP7_75t_R``  1                   drives ``spare_<cluster>_low``
+inv      ``INVx2_ASAP7_75t_R``    2                   tied low
+buf      ``BUFx2_ASAP7_75t_R``    2                   tied low
+nand2    ``NAND2x1_ASAP7_75t_R``  2                   tied low
+nor2     ``NOR2x1_ASAP7_75t_R``   2                   tied high
+aoi22    ``AOI22x1_ASAP7_75t_R``  1                   tied low
+oai22    ``OAI22x1_ASAP7_75t_R``  1                   tied high
+ao22     ``AO22x1_ASAP7_75t_R``   1                   tied low (the multiplexer)
+flop     ``SDFHx1_ASAP7_75t_R``   2                   ``D``, ``SI``, ``SE`` tied low,
+                                                      ``CLK`` on the cluster's clock
+=======  =======================  ==================  =================================
+
+That makes 104 spares and 16 ties in each partition copy, 416 and 64 in the
+four copies, and 130 spares and 20 ties in the top. The spare flops are on
+no scan chain, and their clock pins are sinks of the clock trees.
+
+=========  =====================================================  ==========================
+level      clusters                                               clock of the spare flops
+=========  =====================================================  ==========================
+partition  ``level1`` to ``level4``, ``leaf``, ``write``,         ``clk``
+           ``input``, ``output``
+top        ``engine``                                             ``clk``
+top        ``ahb``                                                ``hclk``
+top        ``root0`` to ``root3``, ``return0`` to ``return3``     the gated clock of stream
+                                                                  ``0`` to ``3``
+=========  =====================================================  ==========================
+
+Every spare cell is named ``spare_<cluster>_<type>_<n>`` (for example
+``spare_leaf_nand2_1``), each tie cell ``spare_<cluster>_tiehi`` or
+``spare_<cluster>_tielo``, and each tie net ``spare_<cluster>_high`` or
+``spare_<cluster>_low``. Every output of a spare is open, and every spare is
+FIXED in the routed DEF. You find them with ``get_cells spare_*`` in the
+timer or by the prefix in the netlist and DEF, and a cluster by its name
+(``get_cells spare_write_*``). The specification's section on spare cells
+lists the logic that each cluster stands beside.
+
+To use a spare in a fix, you take its input pins off the tie net and put them
+on the fix's nets, and put its output on the net that it drives. A spare
+flop already has its clock from the tree and needs only its ``D`` and ``QN``
+wired, and its ``SI`` and ``SE`` if the fix puts it on a scan chain. The
+cell keeps its place and name, so the change is in the metal layers alone.
+Add its name to ``spare_used`` in the level's settings, so that the project's
+spare count (own checks, ``spare-cells``) stops holding its pins to the ties.
+A tie net must reach the spares of its own cluster alone, so a fix that needs
+a constant takes a tie cell of its own.
+
 Power and drop
 ~~~~~~~~~~~~~~
 

@@ -428,6 +428,77 @@ about 39,000 placed, with taps and end caps on top, against the 92,000 first
 estimated. The figures are from the first synthesis at the slow corner and
 move with the RTL until it is frozen.
 
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a logic fix after tape-out can be made
+in the metal layers alone. The spares stand in clusters, one beside each
+piece of logic that a fix is likely to touch. Every cluster holds the same 13
+cells and one ``TIEHIx1`` and one ``TIELOx1`` that tie their inputs:
+
+======  =======================  =====  ====  ========================================================
+type    cell                     count  tie   use in a fix
+======  =======================  =====  ====  ========================================================
+inv     ``INVx2_ASAP7_75t_R``    2      low   polarity of a new or changed term
+buf     ``BUFx2_ASAP7_75t_R``    2      low   a repeater on a rerouted net, or hold delay
+nand2   ``NAND2x1_ASAP7_75t_R``  2      low   a qualifying term, or with an inverter an AND
+nor2    ``NOR2x1_ASAP7_75t_R``   2      high  an OR of two conditions, or a gated low level
+aoi22   ``AOI22x1_ASAP7_75t_R``  1      low   a sum of two products in one stage
+oai22   ``OAI22x1_ASAP7_75t_R``  1      high  a product of two sums in one stage
+ao22    ``AO22x1_ASAP7_75t_R``   1      low   a two-input multiplexer, with an inverter for the select
+flop    ``SDFHx1_ASAP7_75t_R``   2      low   a register bit for a delayed or added signal
+======  =======================  =====  ====  ========================================================
+
+The kit has no multiplexer cell, so ``AO22x1`` stands in for one. The cells
+are the smallest strengths that the layout may use, since the kit's ``xp``
+sizes are on the list of cells that no step may add, and regular Vt, like
+most cells of both levels (96% of the partition's and 83% of the top's). Each input is tied to the level
+that turns off the cell's series stack, to keep the leakage low.
+
+A fix of this design is expected to add or remove a term in one stage's
+next-state or data logic: a few gates, an inverter or buffer for polarity or
+drive, and at most a register bit or two. One cluster holds such a fix, and
+the count follows from the places where one is likely:
+
+=========  =============  ==========================================================
+level      cluster        logic beside it
+=========  =============  ==========================================================
+partition  ``level1``     bit extract and child-base add of trie level 1
+partition  ``level2``     bit extract and child-base add of trie level 2
+partition  ``level3``     bit extract and child-base add of trie level 3
+partition  ``level4``     leaf decode of trie level 4
+partition  ``leaf``       leaf compare and common-prefix length
+partition  ``write``      write port, its staging and pending registers
+partition  ``input``      input port registers
+partition  ``output``     output port registers of backtrack stage 2
+top        ``engine``     update engine
+top        ``ahb``        AHB-Lite slave
+top        ``root<s>``    root stage and outgoing station of stream ``s``
+top        ``return<s>``  return station of stream ``s``
+=========  =============  ==========================================================
+
+The partition therefore holds 104 spares and 16 ties, and the top 130 spares
+and 20 ties. Against the other logic cells of the routed levels, about 8,000
+in the partition and 10,400 in the top, the spares are 1.3% and 1.2% of each
+level. The partition's spares and ties take 14.8 um2, or 0.07% of its core,
+and the top's 18.5 um2, so the partition's utilization stays at the 53% that
+the floorplan plans (52.79% routed, ``layout-targets``).
+
+The spare step runs right after global placement and the scan stitching. It
+places each cluster on the free sites nearest the median place of the flops
+that the cluster serves, found by the instance names in the level's settings,
+and fixes the cells there. The logic spares, the ties and the tie nets are
+marked dont_touch, so no repair step changes them.
+
+The spare flops are scan flops, so that a fix can put a new register on a
+chain in metal. Their ``D``, ``SI`` and ``SE`` are tied low, and they stay
+off the scan chains, which the scan checks know by their names. Their clock
+pin is on the clock net of the flops that the cluster serves, so the clock
+tree builder takes them as sinks (two in each cluster). A clock pin tied to a
+constant would leave a register that the timer reports as unclocked, which
+the constraint checks of continuous integration and sign-off refuse. With
+its clock from the tree a spare flop also needs no new clock wire in a fix.
+
 Partition floorplan
 -------------------
 

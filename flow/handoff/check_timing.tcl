@@ -39,8 +39,8 @@ if {$reference_run} {
 }
 read_parasitics
 
-# Fail on a loaded net without parasitics. Unused macro outputs drive nothing
-# and have none.
+# Fail on a loaded net without parasitics. Unused macro outputs and the
+# spare cells' open outputs drive nothing and have none.
 report_parasitic_annotation -report_unannotated > $::env(RESULTS)/unannotated_$mode.txt
 set bare 0
 foreach line [split [read [open $::env(RESULTS)/unannotated_$mode.txt]] "\n"] {
@@ -48,7 +48,11 @@ foreach line [split [read [open $::env(RESULTS)/unannotated_$mode.txt]] "\n"] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]]} {
     incr bare
     puts "timing: no parasitics on the loaded net at $name"

@@ -92,13 +92,21 @@ proc pin_clock {name} {
   return [lindex $clocks 0]
 }
 
-# Count the scan flops, which are the cells with a scan input
+# Count the scan flops, which are the cells with a scan input. The spare
+# flops (spare_*) keep their scan pins tied until a fix takes them, so they
+# stay off the chains and are counted apart.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-    dict set scan_flops [timer_name $inst] 0
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      dict set scan_flops [timer_name $inst] 0
+    }
   }
 }
+puts "chains: $spare_flops spare flops stay off the chains"
 
 # Trace every chain from its scan input port
 set used {}
@@ -126,6 +134,9 @@ foreach port $ports {
     }
     if {$kind eq "flop"} {
       set name [timer_name $item]
+      if {![dict exists $scan_flops $name]} {
+        error "chains: chain $chain meets the spare flop $name"
+      }
       if {[dict get $scan_flops $name]} {
         error "chains: chain $chain meets $name a second time"
       }
@@ -186,6 +197,7 @@ puts $handle "# $::env(TITLE)"
 puts $handle "# Traced by flow/handoff/scan_chains.tcl (make handoff) from $::env(DATABASE)"
 puts $handle "# Each flop shifts in on SI from the previous flop's QN, so every flop inverts. Flops are"
 puts $handle "# named as in the constraints, and those of a partition below its instance."
+puts $handle "# The level's $spare_flops spare flops (spare_*) are on no chain."
 puts $handle ""
 puts $handle [format "%-6s %-12s %-12s %-7s %-6s %s" chain scan_in scan_out length clock inverts]
 foreach row $rows {

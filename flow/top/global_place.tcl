@@ -29,6 +29,9 @@ global_placement -timing_driven -density $place_density
 # Stitch the top's own chains by place
 source flow/top/scan_stitch.tcl
 
+# Add the spare cells beside the logic that they serve, off the chains
+source flow/spare_cells.tcl
+
 # Save the stage
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

@@ -73,6 +73,35 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set place_density 0.60
 set max_fanout 24
 
+# Spare cells, as in the partition
+set spare_ties {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set spare_mix {
+  {inv   INVx2_ASAP7_75t_R   2 low}
+  {buf   BUFx2_ASAP7_75t_R   2 low}
+  {nand2 NAND2x1_ASAP7_75t_R 2 low}
+  {nor2  NOR2x1_ASAP7_75t_R  2 high}
+  {aoi22 AOI22x1_ASAP7_75t_R 1 low}
+  {oai22 OAI22x1_ASAP7_75t_R 1 high}
+  {ao22  AO22x1_ASAP7_75t_R  1 low}
+  {flop  SDFHx1_ASAP7_75t_R  2 low}
+}
+set spare_clusters {
+  engine  {u_engine.*}
+  ahb     {u_ahb.*}
+  root0   {u_root0.request_* u_root0.read_* u_root0.entry* u_root0.lookup_*}
+  root1   {u_root1.request_* u_root1.read_* u_root1.entry* u_root1.lookup_*}
+  root2   {u_root2.request_* u_root2.read_* u_root2.entry* u_root2.lookup_*}
+  root3   {u_root3.request_* u_root3.read_* u_root3.entry* u_root3.lookup_*}
+  return0 {u_return0.*}
+  return1 {u_return1.*}
+  return2 {u_return2.*}
+  return3 {u_return3.*}
+}
+set spare_search_rows 40
+
+# Spares that a fix has taken, by name
+set spare_used {}
+
 # H-tree, found by the gates' wrapper names and the blocks' masters
 set tap_gate {u_trie_gate(\d)}
 set stream_gate {u_stream_gate(\d)}

@@ -47,6 +47,36 @@ set top_routing_layer M5
 set place_density 0.60
 set max_fanout 24
 
+# Spare cells, one set in each cluster, placed after global placement beside
+# the flops that a fix would touch. Each input is tied to the level that turns
+# off the cell's series stack, and a spare flop's clock pin joins the clock of
+# those flops.
+set spare_ties {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set spare_mix {
+  {inv   INVx2_ASAP7_75t_R   2 low}
+  {buf   BUFx2_ASAP7_75t_R   2 low}
+  {nand2 NAND2x1_ASAP7_75t_R 2 low}
+  {nor2  NOR2x1_ASAP7_75t_R  2 high}
+  {aoi22 AOI22x1_ASAP7_75t_R 1 low}
+  {oai22 OAI22x1_ASAP7_75t_R 1 high}
+  {ao22  AO22x1_ASAP7_75t_R  1 low}
+  {flop  SDFHx1_ASAP7_75t_R  2 low}
+}
+set spare_clusters {
+  level1 {u_level1.g_walk.* u_level1.out_index* u_level1.out_position*}
+  level2 {u_level2.g_walk.* u_level2.out_index* u_level2.out_position*}
+  level3 {u_level3.g_walk.* u_level3.out_index* u_level3.out_position*}
+  level4 {u_level4.g_last.* u_level4.out_index* u_level4.out_state*}
+  leaf   {u_leaf.read_key* u_leaf.entry_difference* u_leaf.entry_mismatch*}
+  write  {u_write.*}
+  input  {stage_*}
+  output {u_backtrack2.out_*}
+}
+set spare_search_rows 40
+
+# Spares that a fix has taken, by name
+set spare_used {}
+
 # Scan
 set scan_chains 2
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
