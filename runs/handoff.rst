@@ -148,6 +148,18 @@ and -0.54 ps for that hold, and every other group within 0.7 ps, on a
 rebuilt partition and top. The hold slack on that path is over 550 ps, and
 the enable changes only with the clocks stopped.
 
+The port buffer is now part of the flow (``flow/trie/detail_place.tcl``). On
+the build with spare cells and moved straps, setup repair after the clock
+tree rebuffered the pin's net with two ``rebuffer`` cells and took the port
+buffer out again, and ``make handoff`` failed on that hold in shift mode::
+
+  shift  slow    scan enable   hold   4   -4.99  u_trie2/scan_en   FAIL
+  shift  fast    scan enable   hold   4   -4.74  u_trie2/scan_en   FAIL
+
+The pin's net is now dont_touch once the buffer is in, and the rebuilt
+partition and top read -0.39 ps (SS) and -0.48 ps (FF) there, with every
+group check within 3 ps.
+
 Failing inputs
 --------------
 

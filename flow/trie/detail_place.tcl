@@ -16,6 +16,10 @@ set pin_box [[$block findBTerm scan_en] getBBox]
 insert_buffer -buffer_cell $scan_enable_branch_buffer -net scan_en -buffer_name scan_enable_port \
   -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
   [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
+
+# Keep the pin's net as it is: setup repair after the clock tree otherwise
+# rebuffers it and takes the port buffer out again
+set_dont_touch [get_nets scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize and check
