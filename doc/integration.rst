@@ -174,11 +174,13 @@ the macros' supply pins instead.
 =====  =====  =======================================  ==================  ==================
 rail   count  regular straps (x of the west edge)      moved onto pins     added straps
 =====  =====  =======================================  ==================  ==================
-VSS    23     0.510, then every 5.4 up to 108.510      16.630 and 75.706   20.570 and 79.646
-VDD    23     0.702, then every 5.4 up to 108.702      16.822 and 75.898   20.762 and 79.838
+VSS    23     0.510, then every 5.4 up to 108.510      16.390 and 75.466   20.570 and 79.646
+VDD    23     0.702, then every 5.4 up to 108.702      16.582 and 75.658   20.762 and 79.838
 =====  =====  =======================================  ==================  ==================
 
-The moved pairs replace the regular ones at 16.710 and 76.110 (VSS).
+The moved pairs replace the regular ones at 16.710 and 76.110 (VSS). Each
+stands 0.24 um inside the east end of the macros' supply pins, clear of the
+macros' signal pins on that edge.
 
 Each VDD strap stands 0.072 um east of its VSS strap. Join the straps to your
 grid wherever one of your straps crosses them. The top lays its M8 pairs

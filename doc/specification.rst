@@ -574,7 +574,9 @@ share. The pairs stand clear of the halo because a via column right at the
 pin edge takes the M4 tracks on which the pins escape. A regular pair that
 would land on a macro's edge or halo reaches neither the macro's supply pins,
 which end 0.048 um inside its edge, nor a row, so it is moved onto the pins
-(at x = 16.63 and 75.71 um).
+(at x = 16.39 and 75.47 um). It stands 0.24 um inside the pins' ends, since a
+cut at the very end of a supply pin comes within 0.03 um of the signal pins
+on the macro's edge, against the 0.04 um that M4 needs.
 Taps stand at most 25 um apart along the rows.
 
 Partition port budgets

@@ -143,3 +143,41 @@ The moved straps are supply pins, so the partition's abstract changed, and the
 top must be rebuilt on it (``runs/lpm_top_ir.rst``). The committed hand-off
 views were not renewed, and neither the partition's whole sign-off nor the
 top's sign-off was run on the new layout.
+
+M4 spacing at the moved pairs
+-----------------------------
+
+The first whole sign-off of the top on the moved straps (``make signoff`` in
+the working tree, on commit ``3fea81e``'s spare cells) failed ``drc`` on one
+rule::
+
+  fail rule/M4.S.2: 104 of 'Min. horizontal spacing between M4 : 40nm' at
+  (26.01, 197.24) in lpm_top, (26.04, 197.24) in lpm_top, (26.01, 182.42) in
+  lpm_top and 101 more; stock blocks have none
+
+Every marker lies in a partition copy at x = 16.94 to 16.97 um or 76.01 to
+76.04 um of the partition, the east ends of the macros' supply pins under
+the moved VDD straps. The macros in those columns are mirrored, so their
+signal pins lie on that edge, 0.024 um past the supply pins' ends. A V4 cut
+at the very end of a supply pin has an M4 enclosure that comes within 0.024
+to 0.032 um of them, against the 0.04 um of M4.S.2. The partition's own
+whole run had passed ``drc``: its windows did not fall on those pins, and
+the top's did.
+
+The moved pairs now stand 0.24 um inside the pins' ends
+(``macro_pin_strap_inset`` in ``flow/trie/settings.tcl``): VSS at 16.39 and
+75.466 um, VDD at 16.582 and 75.658 um. The kit's own KLayout deck, run by
+hand with its M4 and V4 rules alone on the whole partition GDS, gives:
+
+==============  ======================  ======================
+rule            pairs on the pin ends   pairs 0.24 um inside
+==============  ======================  ======================
+M4.S.2          232 edges               0
+M4.S.3          240 edges (234 at the   4 (none at the straps)
+                pin ends)
+==============  ======================  ======================
+
+Its other M4 markers (M4.S.5, 440 to 448 edges spread over the placement,
+and two in a via definition) are the same with both grids. The whole
+sign-off of both levels on the rebuilt layout is in the release record
+(``runs/release.rst``).

@@ -35,21 +35,25 @@ set pair_width [expr {2 * $strap_width + $strap_spacing}]
 
 # Lay out the regular pairs. A pair that lands on a macro's edge or halo
 # reaches neither the macro's supply pins, which end 0.048 um inside its edge,
-# nor a row, and carries no current, so it is moved onto the pins.
+# nor a row, and carries no current, so it is moved onto the pins. It stands
+# macro_pin_strap_inset inside the pins' ends: the macro's signal pins lie on
+# its edge, 0.024 um past the supply pins' ends, and a cut's M4 enclosure at
+# the very end of a supply pin comes within 0.03 um of them (M4.S.2).
 set regular_pairs {}
 for {set x [expr {$core_x0 + $strap_offset - $strap_width / 2}]} {$x + $pair_width <= $core_x1} {set x [expr {$x + $strap_pitch}]} {
   set start $x
   set on_pins 0
   foreach macro $macros {
     lassign $macro x0 x1 pin_x0 pin_x1
-    if {$x >= $pin_x0 && $x + $pair_width <= $pin_x1} {
+    if {$x >= $pin_x0 + $macro_pin_strap_inset && $x + $pair_width <= $pin_x1 - $macro_pin_strap_inset} {
       set on_pins 1
     }
   }
   foreach macro $macros {
     lassign $macro x0 x1 pin_x0 pin_x1
     if {!$on_pins && $start < $x1 + $macro_halo && $start + $pair_width > $x0 - $macro_halo} {
-      set start [expr {min(max($start, $pin_x0), $pin_x1 - $pair_width)}]
+      set start [expr {min(max($start, $pin_x0 + $macro_pin_strap_inset),
+        $pin_x1 - $pair_width - $macro_pin_strap_inset)}]
     }
   }
   lappend regular_pairs [expr {round($start * $dbu) / double($dbu)}]

@@ -34,6 +34,7 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
 set edge_strap_inset 2.5
+set macro_pin_strap_inset 0.24
 
 # Taps
 set tap_distance 25
