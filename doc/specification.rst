@@ -508,7 +508,9 @@ the two leaf banks, and the two ``fakeram7_256x32`` backtrack macros stand one
 above the other against the east edge, which faces the spine in the top.
 ``flow/floorplan.py`` derives the outline from the synthesized netlist and
 places every macro and pin by query, and ``flow/check_floorplan.py`` holds the
-placed partition to the result.
+placed partition to the result. It counts the spare flops apart from the
+chains and holds their ``SI`` and ``SE`` on a spare tie net. A placed DEF with
+the ``SE`` of ``spare_level1_flop_0`` taken off its tie net fails it.
 
 The height is fixed by the macros, two rows of 84 um and a corridor of at least
 15 um. The width follows from the utilization target of 53% on the routed

@@ -252,6 +252,8 @@ def main():
     # Scan chains
     print("scan")
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    spare_flops = {n for n in flops if n.startswith("spare_")}
+    flops -= spare_flops
     plain = sorted(n for n, c in components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", c["master"])
                    and not fnmatch.fnmatchcase(n, settings["scan_skip"]))
     check.figure("flops without scan", len(plain), not plain, "none but synchronizer first stages")
@@ -305,6 +307,12 @@ def main():
                      length > 0 and ended == f"scan_out[{chain}]", f"from scan_in[{chain}] to scan_out[{chain}]")
     check.figure("chains", chains, len(seen) == len(flops) and flops,
                  f"{len(seen)} of {len(flops)} scan flops on them, each once")
+
+    # Spare flops keep SI and SE on their cluster's tie net until a fix takes them
+    untied = sorted(n for n in spare_flops
+                    if not all((pin_of.get((n, pin)) or "").startswith("spare_") for pin in ("SI", "SE")))
+    check.figure("spare flops", f"{len(spare_flops)} off the chains, {len(untied)} with SI or SE untied",
+                 not untied, "SI and SE on a spare tie net")
 
     # Scan enable through buffers only
     reached = set()
