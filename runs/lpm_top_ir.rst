@@ -4,81 +4,99 @@ Top level static drop
 The drop of both levels is judged by ``make spread-ir`` (``checks/README.rst``).
 Sign-off's own ir check stays open as a fault of the command, because it feeds
 a hardened partition's whole current in at the middle of each of its supply
-straps. On the layout of release 1.0, ``signoff run signoff/lpm_top.toml --only
-ir`` (folder ``build/so_ir_top``) reads::
+straps. On the layout of release 1.1, the whole sign-off run of the top in
+``make signoff`` (commit ``9fff6fe``'s layout, ``runs/signoff/lpm_top.txt``)
+reads::
 
-  fail drop/VDD: 6.3281 % (at most 2), 44.3 mV at u_trie3 (237.676, 287.682)
-  fail drop/VSS: 6.5593 % (at most 2), 45.9 mV at u_trie3 (237.868, 287.675)
+  fail drop/VDD: 6.3063 % (at most 2), 44.1 mV at u_trie3 (237.716, 287.682)
+  fail drop/VSS: 6.541 % (at most 2), 45.8 mV at u_trie3 (237.908, 287.675)
   note: static, with ideal supplies: VDD at the 300 points of power.sources; VSS at the 336 points of power.sources
 
-``make spread-ir`` on the same layout, in the clean run of ``a646233``
-(``runs/signoff/``), reads 1.265% on VDD and 1.292% on VSS at the top, and
-1.638% and 1.642% with the partition's own drop added. Every figure here rests
-on the fakeram models and is an estimate.
+``make spread-ir`` in the same run reads 1.272% on VDD and
+1.295% on VSS at the top, and 1.650% and 1.633% with
+the partition's own drop added. On the layout of release 1.0 the command read
+6.3281% and 6.5593%, and ``make spread-ir`` 1.265%, 1.292%, 1.638% and
+1.642%. Every figure here rests on the fakeram models and is an estimate.
 
 Sign-off's block model
 ----------------------
 
 The command's script (``ir/VDD.tcl`` in the run's folder) gives every instance
 its power and leaves the network to OpenROAD's solver. A hardened partition is
-one instance, at the 76.74 mW of its own sign-off run, or 109.6 mA at 0.7 V.
+one instance, at the 76.49 mW of its own sign-off run, or 109.27 mA at 0.7 V.
 The solver puts that current on one node near the centre of the block and ties
 the node to the middle of each of the block's supply pin shapes. The
 partition's pins are its 23 M5 straps a rail, each the full height of the
 block, so every strap is tied at mid height and nowhere else.
 
 The run's current files (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``)
-list every wire piece and cut with its current, but not the ties. A tie shows
-there as the one node on a partition strap where no cut lands and the strap
-currents from both sides meet. Every partition has exactly 23 such nodes on
-each rail, at y = 91.94 um in its own view, the middle of its straps (0.26 to
-183.62 um). The solver's own network shows the ties themselves. The run's
-script was run once more by hand, in a scratch folder, with
-``write_pg_spice -net VDD`` after its ``analyze_power_grid``. It read 6.33%
-again and wrote 1,105,440 resistors, among them exactly 23 ties of 1 mohm
-from each partition's block node to one node on each of its straps, all at
-the same height. Those of ``u_trie3`` read::
+list every wire piece and cut with its current, but not the ties. The
+solver's own network shows them. The run's script was run once more by hand,
+in a scratch folder, with ``write_pg_spice -net VDD`` (and ``VSS``) after its
+``analyze_power_grid``. It read 6.31% and 6.54% again, and its voltage and
+current files were equal byte for byte to the run's. ``write_pg_spice`` wrote
+the whole resistor network and then stopped with ``Error: map::at`` before
+the sources and sinks, which no figure here needs. The VDD netlist holds
+1,105,435 resistors, the solver's 646,614 and 458,821 ties of 1 mohm. Among
+them are exactly 23 ties from each partition's block node to one node on
+each of its straps, all at y = 91.93 to 91.94 um in the partition's own view,
+the middle of straps that run from 0.25 to 183.62 um. No cut lands on a tie
+node. Those of ``u_trie3`` read::
 
-  R728756 ITermNode_M1_237676_287682 Node_M5_183294_287686 R=1.000000e-03
-  R728757 ITermNode_M1_237676_287682 Node_M5_188694_287686 R=1.000000e-03
+  R729124 ITermNode_M1_237716_287682 Node_M5_183294_287686 R=1.000000e-03
+  R729125 ITermNode_M1_237716_287682 Node_M5_188694_287686 R=1.000000e-03
   ...
-  R728778 ITermNode_M1_237676_287682 Node_M5_291294_287679 R=1.000000e-03
+  R729146 ITermNode_M1_237716_287682 Node_M5_291246_287679 R=1.000000e-03
 
-At 5 mA a tie drops 5 uV, so the figure does not depend on their value. The
-figures of ``u_trie3``, the worst partition on both rails, are:
+At 5.8 mA a tie drops 5.8 uV, so the figure does not depend on their value.
+A tie's current is the sum of the two strap pieces that meet at its node, and
+the 23 add up to the partition's current within 2 uA. The figures of
+``u_trie3``, the worst partition on both rails, are:
 
 ===============================================  ===================  ===================
-figure (``build/so_ir_top``, ``u_trie3``)        VDD                  VSS
+figure (release 1.1 layout, ``u_trie3``)         VDD                  VSS
 ===============================================  ===================  ===================
-block node                                       (237.676, 287.682)   (237.868, 287.675)
+block node                                       (237.716, 287.682)   (237.908, 287.675)
 ties, each to the middle of one M5 strap         23, at y = 287.68    23, at y = 287.68
-current per tie                                  4.06 to 5.77 mA      4.46 to 5.58 mA
-current of all ties                              109.62 mA            109.62 mA
+current per tie                                  4.04 to 5.75 mA      4.45 to 5.57 mA
+current of all ties                              109.27 mA            109.27 mA
 stacks onto the partition's straps               782                  782
-current in their M5 to M6 cuts                   112.4 mA             112.7 mA
-the 23 stacks of the M8 strap beside the ties    59.8 mA (53%)        57.2 mA (51%)
-the 23 stacks of the next M8 strap               26.0 mA (23%)        28.8 mA (26%)
-the other 736 stacks                             26.6 mA (24%)        26.7 mA (24%)
-drop at the block node                           44.3 mV, 6.33%       45.9 mV, 6.56%
+current in their M5 to M6 cuts                   112.0 mA             112.4 mA
+the 23 stacks of the M8 strap beside the ties    59.6 mA (53%)        57.0 mA (51%)
+the 23 stacks of the next M8 strap               25.9 mA (23%)        28.7 mA (26%)
+the other 736 stacks                             26.5 mA (24%)        26.6 mA (24%)
+drop at the block node                           44.14 mV, 6.31%      45.79 mV, 6.54%
 ===============================================  ===================  ===================
 
-The other three partitions read the same to within 2.5 mV. The cut current
-exceeds the partition's own by about 3 mA, which runs down one stack and back
-up another. So the whole current leaves by the 23 ties, and three quarters of it
-comes down the 46 stacks beside them. In the partition's own run the same
-109.6 mA leaves its VDD straps through 6,210 V4 cuts along their full height.
+The other three partitions read within 2.2 mV (VDD) and 1.5 mV (VSS) of
+``u_trie3``. The cut current exceeds the partition's own by about 3 mA, which
+runs down one stack and back up another. So the whole current leaves by the
+23 ties, and three quarters of it comes down the 46 stacks beside them. In the
+partition's own run the same current leaves its VDD straps through V4 cuts
+along their full height.
 
-On VDD the nearest stacks stand 1.16 um above the ties and 3.93 um below them.
-On these two pieces each 0.12 um strap (0.463 ohm a square) carries up to
-3.9 mA and 1.8 mA, which drop 12 to 18 mV and 22 to 28 mV. These few um of
-strap thus hold a third to two thirds of the 44.3 mV, and the stacks and the
-mesh that feeds them the rest. The top's own cells read up to 12.9 mV (1.84%),
-in the west strip beside the ties of ``u_trie0``.
+On VDD the nearest stacks stand 1.16 um above the ties and 3.92 um below them
+(on VSS 1.32 um below and 3.77 um above). On these two pieces each 0.12 um
+strap (0.463 ohm a square) carries up to 3.9 mA and 1.8 mA, which drop 11.7
+to 17.5 mV and 21.7 to 27.6 mV on VDD, and 14.8 to 18.7 mV and 22.2 to 27.6 mV
+on VSS. These few um of strap thus hold a quarter to two thirds of the drop
+at the block node, and the stacks and the mesh that feeds them the rest. The
+drops along the pieces are their currents times their resistance in the
+netlist, since the solver gives no voltage at a wire node. The top's own
+cells read up to 12.84 mV (1.83%) on VDD and 11.73 mV (1.68%) on VSS, at row
+ends in the west strip beside the ties of ``u_trie0``.
 
-The model also ignores where the partition draws. The VDD strap at
-x = 16.90 um, which drew 12 nA in the partition's own run
-(``runs/lpm_trie_ir.rst``), carries 4.51 mA to its tie in ``u_trie3``, as much
-as any other strap.
+The model also ignores where the partition draws. The straps that stand on the
+macros' supply pins (16.582 and 75.658 um on VDD in the partition's view)
+carry 4.44 to 4.70 mA each to their ties in the top's model, about the mean of
+4.75 mA, while the partition's own analysis gives them about 2 mA
+(``runs/lpm_trie_ir.rst``).
+
+The release 1.0 layout read the same within 0.4 mA a figure (current per tie
+4.06 to 5.77 mA on VDD, 59.8 mA down the stacks beside the ties, 44.3 mV at
+the block node). The partition's current fell by 0.35 mA with its power
+(76.74 to 76.49 mW), and the drop with it. So the fault does not depend on
+the layout.
 
 ``make spread-ir`` stands in for the check. It replaces each partition by sinks
 along its straps, each drawing the current that the partition's own analysis
