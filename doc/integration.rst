@@ -143,23 +143,23 @@ and what has been checked.
      - supply via stacks onto the straps, each pad within its strap's
        0.12 um (this top has 1,564 pads a layer, 0.22% of the outline on
        M6 and 0.13% on M7)
-     - no change in setup slack, slew or capacitance, 1.8 fF added over
-       257 nets
+     - no change in setup slack, slew or capacitance, 1.5 fF added over
+       208 nets
    * - M6, M7
      - no signal or clock wire
      - none in this top
    * - M8, M9
      - supply straps (this top covers 59% of the outline on M8 and about
        40% on M9)
-     - setup slack 0.2 ps lower, up to 2.4 fF added on a net and 10 to
-       12 ps more slew on the scan enable tree, which stands at the
-       320 ps limit, so this is open
+     - setup slack 0.3 ps lower, up to 2.1 fF added on a net (428 fF
+       over 5,727 nets), and the slew nearest its limit 5.8 ps higher, at
+       275.9 of 320 ps
 
 ``make over-partition-report`` measures the top's wire over each copy from
 the routed DEF (``runs/over_partition.txt``), extracts the partition again
 with the top's supply metal of all four copies over it and times it against
-the partition extracted alone. The figures above come from that report on
-the routed top with the blockages.
+the partition extracted alone. The figures above come from that report in
+the release run.
 
 Supply pins and current
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,13 +174,16 @@ the macros' supply pins instead.
 =====  =====  =======================================  ==================  ==================
 rail   count  regular straps (x of the west edge)      moved onto pins     added straps
 =====  =====  =======================================  ==================  ==================
-VSS    23     0.510, then every 5.4 up to 108.510      16.390 and 75.466   20.570 and 79.646
-VDD    23     0.702, then every 5.4 up to 108.702      16.582 and 75.658   20.762 and 79.838
+VSS    23     0.558, then 5.910 and every 5.4 up to   16.390 and 75.466   20.570 and 79.646
+              108.510
+VDD    23     0.750, then 6.102 and every 5.4 up to   16.582 and 75.658   20.762 and 79.838
+              108.702
 =====  =====  =======================================  ==================  ==================
 
 The moved pairs replace the regular ones at 16.710 and 76.110 (VSS). Each
 stands 0.24 um inside the east end of the macros' supply pins, clear of the
-macros' signal pins on that edge.
+macros' signal pins on that edge. The first pair stands 0.24 um inside the
+west end of the west column's pins, 0.048 um east of the regular pattern.
 
 Each VDD strap stands 0.072 um east of its VSS strap. Join the straps to your
 grid wherever one of your straps crosses them. The top lays its M8 pairs
@@ -317,17 +320,16 @@ these:
        with the early derate
      - 30 ps
 
-Against these budgets the partition closes with +61.3 ps of setup at the slow
-corner and +11.3 ps of hold at the fast corner (partition sign-off). The top
-closes its side with +61.8 ps and +6.5 ps against the partition's views (top
-sign-off), and the flat design across both levels with +54.6 ps and +6.3 ps
+Against these budgets the partition closes with +48.9 ps of setup at the slow
+corner and +8.7 ps of hold at the fast corner (partition sign-off). The top
+closes its side with +86.3 ps and +7.9 ps against the partition's views (top
+sign-off), and the flat design across both levels with +42.5 ps and +9.7 ps
 (own checks, ``flat-timing``). The partition's repair at global routing keeps
-a 20% margin on slew and load, and its ECO stage after detailed routing mended
-the two slew misses that routing left, with three changes (ECO stage of the
-clean run). The routed
-partition therefore has no slew or capacitance miss, but its worst slew is
-319 ps against the 320 ps limit at the slow corner (partition sign-off). The
-top's ECO stage found nothing to mend.
+a 20% margin on slew and load and buffers the long nets along the corridor,
+and both ECO stages hold every routed slew and load within 90% of its limit.
+On the release layout they found nothing to mend. The partition's worst
+routed slew at the slow corner is 276.3 ps of the 320 ps limit (86.3%, in
+shift mode) and the top's 93.8 ps (own checks, ``limit-margin``).
 
 Scan, reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,17 +691,17 @@ straps (1.6 um at 8.0 um pitch) are the subsystem's supply pins.
 ===========================  ========  ===============  ===============
 level                        share     VDD              VSS
 ===========================  ========  ===============  ===============
-partition                    0.5%      0.373%           0.350%
-top, down to the straps      2.0%      1.265%           1.292%
-both added                   2.5%      1.638%           1.642%
+partition                    0.5%      0.377%           0.338%
+top, down to the straps      2.0%      1.272%           1.295%
+both added                   2.5%      1.650%           1.633%
 ===========================  ========  ===============  ===============
 
 The partition's figures come from the partition sign-off and the top's from
 the own checks (``spread-ir``), all of them estimates, and the drop report
-of the clean run gives the worst nodes of each level. The worst top nodes lie
+of the release run gives the worst nodes of each level. The worst top nodes lie
 at the inner ends of the partition straps nearest the spine, beside the
 middle channel (VDD at 112.434, 183.381 um in ``u_trie1``). The sign-off
-command's own drop check reads 6.33% on VDD and 6.56% on VSS (top sign-off),
+command's own drop check reads 6.31% on VDD and 6.54% on VSS (top sign-off),
 because it gives each partition's whole current to the middle of every
 strap. It is listed as a fault of the command in the pending list. The run
 records on the top's static drop and on the partition's drop with its own
@@ -731,39 +733,33 @@ and are estimates:
 Runs quoted
 -----------
 
-Every figure above comes from one clean run, ``make signoff
-SIGNOFF_FLAGS=--record`` from a fresh checkout of commit ``a646233``. It
-rebuilt both levels from RTL to GDS with their ECO stages and hand-off views,
-and ran the sign-off command on both levels, the own checks and the reports.
-It ended with all its steps passed after 1,907 s.
+Every figure above comes from one run, the release run of 1.1
+(``runs/release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+checkout of the release's layout commit. It rebuilt both levels from RTL to
+GDS with their ECO stages and hand-off views, and ran the sign-off command on
+both levels, the own checks and the reports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 24 76
 
    * - name used here
-     - part of the clean run
-     - commit
+     - part of the release run
    * - partition sign-off
      - Whole sign-off run of ``lpm_trie``, SIGNOFF PASS with 29 checks
        passed, with its verdicts in ``runs/signoff/lpm_trie.txt``.
-     - a646233
    * - partition views
      - Abstract and slow, typical and fast timing views that ``make
        handoff`` wrote from that layout, equal to those under
        ``views/lpm_trie/``.
-     - a646233
    * - top sign-off
      - Whole sign-off run of ``lpm_top``, SIGNOFF OPEN, in which 29 checks
        pass and the ir check stays open as a fault of the command. The
        verdicts are in ``runs/signoff/lpm_top.txt``.
-     - a646233
    * - own checks
      - ``make own-checks`` on the final layouts of both levels, in which
        every check passes.
-     - a646233
    * - reports
      - ``runs/flat_timing_report.txt`` (flat timing), ``runs/htree_report.txt``
        (H-tree) and ``runs/ir/drop_report.txt`` (drop report), written from
        the run's own sessions.
-     - a646233

@@ -482,7 +482,7 @@ and 20 ties. Against the other logic cells of the routed levels, about 8,000
 in the partition and 10,400 in the top, the spares are 1.3% and 1.2% of each
 level. The partition's spares and ties take 14.8 um2, or 0.07% of its core,
 and the top's 18.5 um2, so the partition's utilization stays at the 53% that
-the floorplan plans (52.79% routed, ``layout-targets``).
+the floorplan plans (52.73% routed, ``layout-targets``).
 
 The spare step runs right after global placement and the scan stitching. It
 places each cluster on the free sites nearest the median place of the flops
@@ -833,9 +833,12 @@ flops stand in the east root arrays                   channel and west strip
 Most of them keep their length and only turn the other way round a corner.
 The scan outputs of chains 8 and 9 no longer cross ``u_trie0`` and ``u_trie1``
 and grow from about 320 and 310 um to 566 and 649 um, with 12 and 16 buffers,
-which the 10 ns shift cycle covers. Global routing ends 4 tracks short on 4
-gcell edges, as it did without the blockages, and detailed routing ends with
-no violation.
+which the 10 ns shift cycle covers. On the release layout the first global
+route sends two repeater nets from the west strip to the spine straight over
+``u_trie1`` on M2, where the partition leaves no track, and so runs one track
+short on 388 gcell edges. Repair at global routing rebuffers them, the route
+after it takes them round with no overflow, and detailed routing ends with no
+violation.
 
 Over each partition the top then holds only supply metal:
 
@@ -853,12 +856,12 @@ west pair. Each M6 and M7 pad stands on the middle of a 0.12 um partition
 strap, so no partition signal wire lies under it, and the nearest M5 signal
 wires run at least 0.11 um to its side. ``make over-partition-report`` measures
 the top's wiring over each partition from the routed DEF and extracts the
-partition again with the supply metal of all four copies over it. With the M6
-and M7 pads over it, 257 nets gain 1.8 fF in all (at most 0.10 fF on one
-net), and the setup slack, slews and capacitances at the slow corner do not
-change. With the M8 and M9 straps added as well, 5,926 nets gain 439 fF (at
-most 2.4 fF on one net). The worst setup slack moves by 0.2 ps, and the
-slowest nets, those that cross the corridor, gain 10 to 12 ps of slew. The
+partition again with the supply metal of all four copies over it. On the
+release layout, with the M6 and M7 pads over it, 208 nets gain 1.5 fF in all
+(at most 0.05 fF on one net), and the setup slack, slews and capacitances at
+the slow corner do not change. With the M8 and M9 straps added as well, 5,727
+nets gain 428 fF (at most 2.1 fF on one net). The worst setup slack moves by
+0.3 ps, and the slew nearest its limit grows by 5.8 ps to 275.9 ps. The
 partition therefore keeps every routed slew and load within 90% of its limit
 (``make limit-margin``), which leaves 32 ps of the 320 ps slew limit for what
 the parent's supply metal adds, and the report fails where a pin goes over a
@@ -904,14 +907,15 @@ pin.
 =======================================  ===================  ==========
 figure, routed and extracted             measured             target
 =======================================  ===================  ==========
-partition tap spread                     1.4 ps (FF 1.0 ps)   25 ps
-partition tap arrival, slow corner       165.0 to 166.4 ps    --
-top register arrival, slow corner        334.5 to 362.2 ps    --
-partition register arrival, slow corner  about 359 ps         --
+partition tap spread                     0.6 ps (FF 0.2 ps)   25 ps
+partition tap arrival, slow corner       165.8 to 166.4 ps    --
+top register arrival, slow corner        325.8 to 355.5 ps    --
+partition register arrival, slow corner  up to 363.4 ps       --
 =======================================  ===================  ==========
 
-The figures are those of the clean ``make signoff`` run of commit
-``a646233`` (``runs/htree_report.txt`` and the ``clock-targets`` check).
+The figures are those of the release 1.1 layout, from the ``clock-targets``
+check of its ``make signoff`` run (``runs/htree_report.txt`` gives the same
+taps from the views).
 
 Partition clock tree
 --------------------
@@ -941,16 +945,17 @@ register spread                 18.1 ps          10.9 ps
 SRAM clock lead                 20 to 46 ps      13 to 30 ps
 =============================  ===============  ===============
 
-On the routed partition, the clean run of ``a646233`` reads a mean register
-arrival of 170 ps at the slow corner and 11 ps of skew. The timing views give the clock tree delay that the top balances its
+On the routed partition of release 1.1, the partition sign-off reads a mean
+port register arrival of 172.7 ps at the slow corner, with every port
+register within 5.6 ps of it. The timing views give the clock tree delay that the top balances its
 stations to, from the partition's clock pin to its registers:
 
 =============  ================  ================
 view           shortest          longest
 =============  ================  ================
-slow           130 to 176 ps     186 to 232 ps
-typical        99 to 133 ps      143 to 177 ps
-fast           82 to 106 ps      119 to 144 ps
+slow           136 to 182 ps     179 to 226 ps
+typical        104 to 138 ps     139 to 172 ps
+fast           87 to 111 ps      117 to 142 ps
 =============  ================  ================
 
 Each range runs with the slew at the clock pin, from 0 to 320 ps. The
@@ -962,9 +967,9 @@ Partition routing
 
 Signals route on M2 to M5 and the clock on M4 and M5. M1 holds only the
 cells' pins and rails. Global routing keeps no capacity back on any layer,
-and ends 2 tracks short on 2 gcell edges, which detailed routing clears. Its tightest place, where the east channel meets
-the corridor, asks for 117% of what detailed routing fills with ease, and
-0.7% of the die is above 100%. Detailed routing closes with no marker.
+and ends with no overflow on the release layout. Its tightest place, where
+the east channel meets the corridor, asks for 114% of what detailed routing
+fills with ease, and 1.0% of the die is above 100%. Detailed routing closes with no marker.
 
 The rows are filled with decap cells, then plain fill cells, before detailed
 routing, because the decap cells carry M1 shapes that the router must keep

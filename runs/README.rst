@@ -130,6 +130,42 @@ and the fix.
      - 4 tracks
      - 0
      - 1,463.5
+   * - lpm_trie
+     - spare cells and strap pairs moved onto the macro pins, trial ``make signoff``
+     - GDS, sign-off
+     - +38.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,396.4
+   * - lpm_top
+     - same trial, partition copies with the moved pairs (``runs/lpm_trie_ir.rst``)
+     - GDS, sign-off, drc FAIL (104 M4.S.2)
+     - +83.4
+     - 0
+     - +6.8
+     - 0
+     - 104
+     - 1,501.3
+   * - lpm_trie
+     - pairs 0.24 um inside the pin ends, scan enable buffer held (``9fff6fe``)
+     - GDS, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,383.5
+   * - lpm_top
+     - same run, on the views of that partition
+     - GDS, SIGNOFF OPEN (ir, a fault of the command)
+     - +86.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,506.8
    * - both
      - flat timing, clean run of ``a646233``, own check
      - --
@@ -164,7 +200,10 @@ Records
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
-* ``release.rst``: release 1.0 and the verdict of each level.
+* ``release.rst``: releases 1.0 and 1.1 and the verdict of each level.
+* ``slew_margin.rst``: the 90% margin on routed slew and load at both levels.
+* ``over_partition.txt`` and ``over_partition_1.0.txt``: the top's wire over
+  the partitions on the release layout and on that of release 1.0.
 * ``flat_timing_report.txt``: the flat timing report of the hand-off.
 * ``signoff/``: the verdict lines of each whole sign-off run, and
   ``signoff.csv`` the figures that the sign-off command compares.
