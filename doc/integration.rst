@@ -174,9 +174,9 @@ the macros' supply pins instead.
 =====  =====  =======================================  ==================  ==================
 rail   count  regular straps (x of the west edge)      moved onto pins     added straps
 =====  =====  =======================================  ==================  ==================
-VSS    23     0.558, then 5.910 and every 5.4 up to   16.390 and 75.466   20.570 and 79.646
+VSS    23     0.558, then 5.910 and every 5.4 up to    16.390 and 75.466   20.570 and 79.646
               108.510
-VDD    23     0.750, then 6.102 and every 5.4 up to   16.582 and 75.658   20.762 and 79.838
+VDD    23     0.750, then 6.102 and every 5.4 up to    16.582 and 75.658   20.762 and 79.838
               108.702
 =====  =====  =======================================  ==================  ==================
 
