@@ -735,7 +735,7 @@ Runs quoted
 
 Every figure above comes from one run, the release run of 1.1
 (``runs/release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
-checkout of the release's layout commit. It rebuilt both levels from RTL to
+checkout of commit ``556a926``. It rebuilt both levels from RTL to
 GDS with their ECO stages and hand-off views, and ran the sign-off command on
 both levels, the own checks and the reports.
 

@@ -166,6 +166,33 @@ and the fix.
      - 0
      - 0
      - 1,506.8
+   * - lpm_trie
+     - clean ``make signoff`` of ``556a926``, fresh checkout (release 1.1)
+     - GDS, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,383.5
+   * - lpm_top
+     - clean ``make signoff`` of ``556a926``, fresh checkout (release 1.1)
+     - GDS, SIGNOFF OPEN (ir, a fault of the command)
+     - +86.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,506.8
+   * - both
+     - flat timing, clean run of ``556a926``, own check
+     - --
+     - +42.5
+     - 0
+     - +9.7
+     - --
+     - --
+     - --
    * - both
      - flat timing, clean run of ``a646233``, own check
      - --

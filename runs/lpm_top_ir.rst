@@ -5,7 +5,7 @@ The drop of both levels is judged by ``make spread-ir`` (``checks/README.rst``).
 Sign-off's own ir check stays open as a fault of the command, because it feeds
 a hardened partition's whole current in at the middle of each of its supply
 straps. On the layout of release 1.1, the whole sign-off run of the top in
-``make signoff`` (commit ``9fff6fe``'s layout, ``runs/signoff/lpm_top.txt``)
+the release's ``make signoff`` (``runs/release.rst``, ``runs/signoff/lpm_top.txt``)
 reads::
 
   fail drop/VDD: 6.3063 % (at most 2), 44.1 mV at u_trie3 (237.716, 287.682)
@@ -241,28 +241,26 @@ run ``build/so_lay_trie`` and the top's powers of ``build/so_ir_top``::
   spread-ir: VSS worst drop 9.02 mV, 1.288% (at most 2%), at u_trie0 (112.242, 196.274): PASS
   spread-ir: VSS both levels 11.69 mV, 1.670% (at most 2.5%), the level below 2.67 mV: PASS
 
-====================  =========================  ==========================
-figure                release 1.0 (``a646233``)  partition straps moved
-====================  =========================  ==========================
-top, VDD / VSS        1.265% / 1.292%            1.271% / 1.288%
-partition, VDD / VSS  0.373% / 0.350%            0.333% / 0.382%
-both levels, VDD      1.638%                     1.603%
-both levels, VSS      1.642%                     1.670%
-====================  =========================  ==========================
+====================  ==================  ======================  ==================
+figure                release 1.0         partition straps moved  release 1.1
+====================  ==================  ======================  ==================
+top, VDD / VSS        1.265% / 1.292%     1.271% / 1.288%         1.272% / 1.295%
+partition, VDD / VSS  0.373% / 0.350%     0.333% / 0.382%         0.377% / 0.338%
+both levels, VDD      1.638%              1.603%                  1.650%
+both levels, VSS      1.642%              1.670%                  1.633%
+====================  ==================  ======================  ==================
 
-``runs/ir/`` now holds this run's report and maps. The top's powers are those
-of the release layout. The partition's new timing views made synthesis run
-again at the top, and 0.63 mW of those powers (of 16 mW in the top's cells)
-belong to 779 cells that the new netlist names differently, which the analysis
-therefore leaves out.
+The middle column is the trial above. Release 1.1 adds the 0.24 um inset of
+the moved pairs, the spare cells and the rebuilt placement of both levels,
+and its figures come from the release run (``runs/release.rst``), whose
+report and maps ``runs/ir/`` now holds. The partition's worst nodes move with
+its placement, so its two rails trade places between the trial and the
+release.
 
 Not run
 -------
 
-The clean run ran the top's whole sign-off, DRC and LVS included, on the
-final layout (``runs/signoff/lpm_top.txt``). The analysis assumes each
-fakeram's current even along its supply pins.
-
-Sign-off's ir check was not run again on the rebuilt top, because it needs much
-memory, so its 6.33% and 6.56% belong to the release layout. Neither were the
-top's timing, layout and deck groups on the rebuilt top.
+The release run ran the top's whole sign-off, DRC and LVS included, on the
+final layout (``runs/signoff/lpm_top.txt``), and its ir check reads 6.31% and
+6.54%. The analysis assumes each fakeram's current even along its supply
+pins.

@@ -1,5 +1,87 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit ``556a926``. The commits after it up to
+the release commit change only records, documents, the tools' notes and the
+manifest, none of which is an input of a flow stage, so the release commit
+rebuilds the same layout. The routed DEFs of both levels were equal byte for
+byte to those of the whole run on ``9fff6fe``'s layout that the README's
+figures were first taken from.
+
+The release was made in a fresh checkout of ``556a926`` with an empty
+``build/``, on 8 layout threads, in this order:
+
+#. ``make signoff SIGNOFF_FLAGS=--record``: both levels from the sources to
+   GDS with their ECO stages, ``make handoff``, the whole sign-off run of each
+   level, the pending figures, equivalence of both final netlists, the own
+   checks and the reports. All its steps passed after 4,236 s. A test run of
+   ``.ci/run`` in another checkout shared the machine for its first 12
+   minutes, which lengthened the run and changed no result.
+#. ``make handoff`` once more, which found every view up to date.
+#. ``signoff run signoff/lpm_trie.toml -j 8 --release`` and
+   ``signoff run signoff/lpm_top.toml -j 8 --release`` on the same build.
+
+=========  ============================  ==================================================
+level      release run                   verdict
+=========  ============================  ==================================================
+lpm_trie   SIGNOFF PASS, 30 checks pass  released, signed off
+lpm_top    SIGNOFF FAIL, 30 checks pass  released OPEN: ir alone fails, a fault of the
+                                         command's block model
+=========  ============================  ==================================================
+
+The release run of the top reads::
+
+  fail drop/VDD: 6.3063 % (at most 2), 44.1 mV at u_trie3 (237.716, 287.682)
+  fail drop/VSS: 6.541 % (at most 2), 45.8 mV at u_trie3 (237.908, 287.675)
+  SIGNOFF FAIL lpm_top (not signed off): 30 passed; failed: ir
+
+A release run honours no pending row, so the ir item that the whole run
+shows as OPEN fails here. The command gives each partition its whole current
+at one node at the middle of each strap (``runs/lpm_top_ir.rst``). The stand-in
+check, ``make spread-ir`` in the same clean run, reads 1.272% (VDD) and
+1.295% (VSS) at the top against 2.0%, and 1.650% and 1.633% with the
+partition added against 2.5% (``runs/ir/drop_report.txt``). Every drop figure
+rests on the fakeram models and is an estimate.
+
+Against release 1.0:
+
+====================================  ===================  ===================
+figure                                1.0                  1.1
+====================================  ===================  ===================
+setup, partition / top / flat (ps)    +61.3 / +61.8 /      +48.9 / +86.3 /
+                                      +54.6                +42.5
+hold, partition / top / flat (ps)     +11.3 / +6.5 / +6.3  +8.7 / +7.9 / +9.7
+insertion delay, SS                   362.2 ps             363.4 ps
+skew, SS                              27.7 ps              37.6 ps
+partition worst routed slew, SS       319 ps               276.3 ps (shift)
+partition utilization                 52.79%               52.73%
+top signal wire on M6 and M7 over     1,953.78 and         0 and 0
+the partitions (um)                   703.02
+spare cells, partition / top          0 / 0                104 / 130
+spread-ir, top (VDD / VSS)            1.265% / 1.292%      1.272% / 1.295%
+spread-ir, both levels                1.638% / 1.642%      1.650% / 1.633%
+command's ir, top                     6.33% / 6.56%        6.31% / 6.54%
+====================================  ===================  ===================
+
+The partition's setup slack fell by 12.4 ps. Its worst path is now
+``u_level1.g_walk.node_window[8]`` to ``u_level1.out_mismatch[5]``, and its
+placement moved with the corridor repeaters, the spare cells and the moved
+straps. The skew rose by 9.9 ps, against the 100 ps limit, because the top's
+earliest flops (request registers of ``u_root1``) now arrive at 325.8 ps,
+while the partitions' latest registers moved by 1.2 ps.
+
+The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the whole
+runs of ``make signoff``), ``runs/signoff/lpm_trie_release.txt`` and
+``lpm_top_release.txt`` (the release runs), ``runs/signoff.csv`` (recorded by
+the first), ``views/MANIFEST`` (the hand-off views of that build), the
+layout picture (``doc/images/lpm_top.png``), the top's congestion map and
+routed pictures (``runs/images/``) and the drop maps (``runs/ir/``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of commit ``a646233``. Every later commit up to the
 release commit changes only records, documents, the pending list and the
@@ -38,7 +120,7 @@ check, ``make spread-ir`` in the same clean run, reads 1.265% (VDD) and
 partition added against 2.5% (``runs/ir/drop_report.txt``). Every drop figure
 rests on the fakeram models and is an estimate.
 
-The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the whole
-runs of ``make signoff``), ``runs/signoff/lpm_trie_release.txt`` and
-``lpm_top_release.txt`` (the release runs), ``runs/signoff.csv`` (recorded by
-the first), and ``views/MANIFEST`` (the hand-off views of that build).
+The records are ``runs/signoff/1.0/lpm_trie.txt`` and ``lpm_top.txt`` (the
+whole runs of ``make signoff``) and ``runs/signoff/1.0/lpm_trie_release.txt``
+and ``lpm_top_release.txt`` (the release runs). ``runs/signoff.csv`` and
+``views/MANIFEST`` of that build stand at ``8f406a1``.

@@ -5,31 +5,31 @@ lpm_top,bench_longest_write_wait_cycles,70
 lpm_top,bench_lookups_per_cycle,4
 lpm_top,bench_workload_end_ns,116153
 lpm_top,bench_workload_start_ns,113677
-lpm_top,cell_area_um2,1463.5
+lpm_top,cell_area_um2,1506.76
 lpm_top,core_area_um2,110882
 lpm_top,die_area_um2,110882
 lpm_top,excepted_endpoints,640
 lpm_top,exceptions,15
-lpm_top,hold_slack_ns,0.0065
+lpm_top,hold_slack_ns,0.007881
 lpm_top,max_delays_ns,0.833
 lpm_top,period_ns,0.833
-lpm_top,power_mw,355.203
-lpm_top,setup_slack_ns,0.061781
-lpm_top,synth_cells,6014
+lpm_top,power_mw,354.383
+lpm_top,setup_slack_ns,0.086347
+lpm_top,synth_cells,6017
 lpm_top,timed_endpoints,13072
-lpm_top,wire_length_um,165498
+lpm_top,wire_length_um,165616
 lpm_trie,bench_lookups_per_cycle,1
 lpm_trie,bench_workload_end_ns,8871.45
 lpm_trie,bench_workload_start_ns,6372.45
-lpm_trie,cell_area_um2,1395.13
+lpm_trie,cell_area_um2,1383.45
 lpm_trie,core_area_um2,20096.6
 lpm_trie,die_area_um2,20255.1
 lpm_trie,excepted_endpoints,0
 lpm_trie,exceptions,1
-lpm_trie,hold_slack_ns,0.011263
+lpm_trie,hold_slack_ns,0.008654
 lpm_trie,period_ns,0.833
-lpm_trie,power_mw,76.7353
-lpm_trie,setup_slack_ns,0.061318
-lpm_trie,synth_cells,6665
+lpm_trie,power_mw,76.4876
+lpm_trie,setup_slack_ns,0.04885
+lpm_trie,synth_cells,6694
 lpm_trie,timed_endpoints,14537
-lpm_trie,wire_length_um,130284
+lpm_trie,wire_length_um,125170
