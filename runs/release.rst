@@ -4,8 +4,9 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is the layout of commit ``556a926``. The commits after it up to
-the release commit change only records, documents, the tools' notes and the
+Release 1.1 is the layout of commit ``556a926``, and its records landed in
+commit ``23d4972``. The commits after the layout commit up to that one change
+only records, documents, the tools' notes and the
 manifest, none of which is an input of a flow stage, so the release commit
 rebuilds the same layout. The routed DEFs of both levels were equal byte for
 byte to those of the whole run on ``9fff6fe``'s layout that the README's
