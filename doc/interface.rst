@@ -87,17 +87,30 @@ address   name         access  content
                                (bit ``s`` for stream ``s``), 18:8 address. Reads return
                                the last value written.
 0x014     STATUS       RW      0 BUSY (read only), 1 RESET_SEEN (write 1 to clear),
-                               2 TIMEOUT (write 1 to clear), 3 IN_RESET (read only)
+                               2 TIMEOUT (write 1 to clear), 3 IN_RESET (read only),
+                               4 ERROR_SEEN (write 1 to clear). Bits 31:5 read 0.
 ========  ===========  ======  =========================================================
 
-DATA and COMMAND have no reset. STATUS resets to ``RESET_SEEN`` = 1 and the
-other bits as the engine shows them. BUSY and IN_RESET are the engine's busy
-flag and the lookup domain's reset flag, as seen through two-flop synchronizers.
-RESET_SEEN is set by ``hresetn`` and by every lookup-domain reset, and TIMEOUT by
-the engine's timeout. Writing 1 to either bit clears it unless its cause is
-still present. The targets and the data bits that each uses are in the
-specification's section on table updates. Address bits above those that a
-target uses are ignored.
+DATA and COMMAND have no reset. STATUS resets to ``RESET_SEEN`` = 1,
+``ERROR_SEEN`` = 0 and the other bits as the engine shows them. BUSY and
+IN_RESET are the engine's busy flag and the lookup domain's reset flag, as seen
+through two-flop synchronizers. RESET_SEEN is set by ``hresetn`` and by every
+lookup-domain reset, and TIMEOUT by the engine's timeout. Writing 1 to either
+bit clears it unless its cause is still present. The targets and the data bits
+that each uses are in the specification's section on table updates. Address
+bits above those that a target uses are ignored.
+
+ERROR_SEEN keeps a record of every transfer that this slave ends with ERROR, for
+a fabric that posts writes and does not return the response to the processor.
+You can issue a sequence of writes and read STATUS once at its end. The bit is
+set by each of the ERROR responses listed below (a size other than word, an
+unlisted address, a COMMAND write while BUSY or IN_RESET is set, and a COMMAND
+write during which the lookup domain enters reset). It is set in the response's
+second cycle, so a STATUS read whose address phase is sampled at the end of that
+cycle already returns it set. A STATUS write with bit 4 set clears it, and one
+with bit 4 clear leaves it. If a clear and a setting response fall in the same
+``hclk`` cycle, the bit stays set. ``hresetn`` clears it, and a lookup-domain
+reset leaves it as it is.
 
 Write and read transfers are zero-wait except:
 

@@ -236,6 +236,15 @@ request raised, if the engine is busy or the lookup domain is in reset, as seen
 through the status synchronizers. It also ends with ERROR if the lookup domain
 enters reset while it waits. Software polls ``STATUS.BUSY`` to avoid the error.
 
+The fabric bridge posts writes and does not return an ERROR response to the
+processor, so the slave keeps a sticky ``STATUS.ERROR_SEEN`` bit. It is set in
+the second cycle of every ERROR response (the cycle with ``ahb_hresp`` and
+``ahb_hreadyout`` both high), so the next transfer's data phase reads it set. A
+STATUS write with bit 4 set clears it, a response in the same cycle wins over
+the clear, and ``hresetn`` clears it. The bit was added after the RTL freeze of
+release 1.1 and is built in the top's metal layers from its spare cells (see
+Spare cells).
+
 Engine
 ~~~~~~
 
@@ -393,7 +402,8 @@ hresetn     8 hclk      a request that fell with the reset has passed the engine
 
 A reset of either domain alone leaves the other working. The status register's
 ``RESET_SEEN`` bit is set by every lookup-domain reset and by ``hresetn``, and
-stays set until software clears it.
+stays set until software clears it. ``ERROR_SEEN`` is cleared by ``hresetn``
+alone, and a lookup-domain reset leaves it as it is.
 
 Test
 ----
