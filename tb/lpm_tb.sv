@@ -24,6 +24,7 @@ module lpm_tb;
   localparam int STATUS_RESET_SEEN = 1;
   localparam int STATUS_TIMEOUT = 2;
   localparam int STATUS_IN_RESET = 3;
+  localparam int STATUS_ERROR_SEEN = 4;
 
   localparam bit [1:0] HTRANS_IDLE = 2'd0;
   localparam bit [1:0] HTRANS_BUSY = 2'd1;
@@ -201,6 +202,8 @@ module lpm_tb;
   int requests_sent = 0;
   int transfers_done = 0;
   int commands_written = 0;
+  int error_responses = 0;
+  int status_reads = 0;
   int progress = 0;
   bit finished = 1'b0;
 
@@ -215,8 +218,9 @@ module lpm_tb;
   endfunction
 
   function automatic void summary();
-    $display("summary: %0d requests, %0d results checked, %0d left out and %0d cleared by a reset, %0d AHB transfers, %0d commands, %0d errors",
-             requests_sent, results_checked, results_dropped, results_cleared, transfers_done, commands_written, errors);
+    $display("summary: %0d requests, %0d results checked, %0d left out and %0d cleared by a reset, %0d AHB transfers, %0d ERROR responses, %0d STATUS reads, %0d commands, %0d errors",
+             requests_sent, results_checked, results_dropped, results_cleared, transfers_done, error_responses, status_reads,
+             commands_written, errors);
   endfunction
 
   function automatic void finish_run();
@@ -923,6 +927,31 @@ module lpm_tb;
   int  command_accept_hcycle = 0;
   real command_accept_ns = 0.0;
 
+  // Reference of STATUS.ERROR_SEEN as it stands in the current hclk cycle,
+  // kept from the responses and writes that the manager sees
+  bit  error_seen = 1'b0;
+  int  last_error_hcycle = -1;
+  int  last_clear_hcycle = -1;
+
+  function automatic bit status_write_slot(int slot);
+    int index = slot % SLOTS;
+    return slot >= 0 && xfer_select[index] && xfer_trans[index][1] && xfer_write[index] &&
+           xfer_addr[index] == ADDR_STATUS && xfer_size[index] == 3'd2;
+  endfunction
+
+  function automatic bit status_read_slot(int slot);
+    int index = slot % SLOTS;
+    return slot >= 0 && xfer_select[index] && xfer_trans[index][1] && !xfer_write[index] &&
+           xfer_addr[index] == ADDR_STATUS && xfer_size[index] == 3'd2;
+  endfunction
+
+  function automatic void check_status_read(bit [31:0] data);
+    status_reads++;
+    if (data[31:5] !== 27'd0 || data[STATUS_ERROR_SEEN] !== error_seen)
+      fail($sformatf("STATUS reads 0x%08h in hclk cycle %0d, expected ERROR_SEEN %0d and bits 31:5 clear (last ERROR response ended in cycle %0d, last clear in %0d)",
+                     data, hcycle, error_seen, last_error_hcycle, last_clear_hcycle));
+  endfunction
+
   function automatic void finish_transfer(int slot, int resp);
     int index = slot % SLOTS;
     if (resp == RESP_RESET)
@@ -990,6 +1019,10 @@ module lpm_tb;
         ahb_haddr = 12'd0;
         if (reset_now && ahb_checks_on && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
           fail($sformatf("slave gives hreadyout %b hresp %b while hresetn is low", ahb_hreadyout, ahb_hresp));
+
+        // hresetn clears ERROR_SEEN at the edge that samples it low
+        if (reset_next)
+          error_seen = 1'b0;
       end else begin
         // response of the data phase
         if (data_slot >= 0) begin
@@ -999,6 +1032,8 @@ module lpm_tb;
             xfer_rdata[index] = ahb_hrdata;
             if (!xfer_write[index] && xfer_select[index] && xfer_trans[index][1] && !resp && $isunknown(ahb_hrdata))
               fail($sformatf("ahb_hrdata unknown on a read of 0x%03h", xfer_addr[index]));
+            if (status_read_slot(data_slot) && !resp)
+              check_status_read(ahb_hrdata);
           end else begin
             xfer_waits[index]++;
             if (xfer_waits[index] > 2000)
@@ -1043,6 +1078,18 @@ module lpm_tb;
           ahb_hwdata = xfer_wdata[data_slot % SLOTS];
         else if (was_ready)
           ahb_hwdata = 32'(bus_random_word());
+
+        // Update the reference for the next cycle from the response and the
+        // write data that the coming edge samples. The second cycle of an
+        // ERROR response sets the bit, and wins over a clear in the same cycle.
+        if (ready && resp) begin
+          error_seen = 1'b1;
+          error_responses++;
+          last_error_hcycle = hcycle;
+        end else if (ready && status_write_slot(data_slot) && ahb_hwdata[STATUS_ERROR_SEEN]) begin
+          error_seen = 1'b0;
+          last_clear_hcycle = hcycle;
+        end
       end
 
       hresetn = !reset_next;
@@ -1081,6 +1128,53 @@ module lpm_tb;
     resp = xfer_resp[id % SLOTS];
     waits = xfer_waits[id % SLOTS];
   endtask
+
+  // Transfers queued together go out back to back.
+  int batch [$];
+
+  task automatic batch_add(input bit [1:0] trans, input bit select, input bit write, input bit [11:0] addr,
+                           input bit [2:0] size, input bit [31:0] wdata);
+    int id;
+    ahb_submit(trans, select, write, addr, size, wdata, id);
+    batch.push_back(id);
+  endtask
+
+  task automatic batch_wait();
+    foreach (batch[k])
+      ahb_wait(batch[k]);
+
+    // check that no idle cycle came between two transfers
+    for (int k = 1; k < batch.size(); k++) begin
+      int previous = batch[k - 1] % SLOTS;
+      int index = batch[k] % SLOTS;
+      if (xfer_resp[previous] != RESP_RESET && xfer_resp[index] != RESP_RESET &&
+          xfer_accept_hcycle[index] != xfer_accept_hcycle[previous] + xfer_waits[previous] + 1)
+        fail($sformatf("transfer %0d of a batch taken in hclk cycle %0d, not right after the one taken in %0d with %0d wait states",
+                       k, xfer_accept_hcycle[index], xfer_accept_hcycle[previous], xfer_waits[previous]));
+    end
+  endtask
+
+  function automatic void batch_expect(int k, string what, int resp, int waits);
+    int index = batch[k] % SLOTS;
+    if (xfer_resp[index] != resp || xfer_waits[index] != waits)
+      fail($sformatf("%s: response %0d after %0d wait states, expected %0d after %0d", what, xfer_resp[index],
+                     xfer_waits[index], resp, waits));
+  endfunction
+
+  function automatic void batch_expect_status(int k, string what, bit [31:0] status);
+    int index = batch[k] % SLOTS;
+    if (xfer_resp[index] != RESP_OKAY || xfer_waits[index] != 0 || xfer_rdata[index] != status)
+      fail($sformatf("%s: STATUS reads 0x%08h with response %0d after %0d wait states, expected 0x%08h",
+                     what, xfer_rdata[index], xfer_resp[index], xfer_waits[index], status));
+  endfunction
+
+  // The Verilator build sizes a ternary of two strings as one vector and
+  // prints the shorter word with a leading space.
+  function automatic string direction(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
 
   function automatic string register_name(bit [11:0] addr);
     case (addr)
@@ -1637,13 +1731,17 @@ module lpm_tb;
       @(posedge hclk);
   endtask
 
-  // Check the sticky reset flag and clear it.
+  // Check the sticky reset flag and clear it. Every other call clears
+  // ERROR_SEEN too, so that the runs with resets judge it after a clear.
+  int reset_checks = 0;
+
   task automatic serve_check_reset_seen(input string where);
     bit [31:0] status;
     wait_idle(status);
     if (!status[STATUS_RESET_SEEN])
       fail($sformatf("STATUS.RESET_SEEN is clear after %s", where));
-    write_register(ADDR_STATUS, 32'h2);
+    write_register(ADDR_STATUS, reset_checks % 2 == 0 ? 32'h2 : 32'h12);
+    reset_checks++;
     read_register(ADDR_STATUS, status);
     if (status[STATUS_RESET_SEEN])
       fail($sformatf("STATUS.RESET_SEEN does not clear after %s", where));
@@ -1662,12 +1760,12 @@ module lpm_tb;
 
     // status after reset
     wait_idle(status);
-    if (status[3:0] != 4'b0010)
-      fail($sformatf("STATUS reads 0x%h after reset, expected RESET_SEEN alone", status[3:0]));
-    write_register(ADDR_STATUS, 32'hf);
+    if (status != 32'h2)
+      fail($sformatf("STATUS reads 0x%08h after reset, expected RESET_SEEN alone", status));
+    write_register(ADDR_STATUS, 32'hffff_ffff);
     read_register(ADDR_STATUS, status);
-    if (status[3:0] != 4'b0000)
-      fail($sformatf("STATUS reads 0x%h after writing 1 to every bit", status[3:0]));
+    if (status != 32'd0)
+      fail($sformatf("STATUS reads 0x%08h after writing 1 to every bit", status));
 
     // data registers read back
     for (int n = 0; n < 4; n++)
@@ -1687,20 +1785,34 @@ module lpm_tb;
     if (readback != value[1])
       fail($sformatf("DATA1 reads 0x%08h after an unselected write, expected 0x%08h", readback, value[1]));
 
-    // unlisted addresses and other sizes end with ERROR
+    // Unlisted addresses and other sizes end with ERROR, which the next
+    // transfer sees in STATUS.ERROR_SEEN. Only a STATUS write with bit 4 set
+    // clears it, here also in the cycle right after the response.
     for (int n = 0; n < 8; n++) begin
       bit [11:0] addr = bad_addr[n];
       bit [2:0]  size = bad_size[n];
       bit        write = n[0];
-      ahb_submit(HTRANS_NONSEQ, 1'b1, write, addr, size, 32'(random_word()), id);
-      ahb_wait(id);
-      if (xfer_resp[id % SLOTS] != RESP_ERROR || xfer_waits[id % SLOTS] != 1)
-        fail($sformatf("%s of 0x%03h size %0d: expected a two-cycle ERROR, seen response %0d after %0d wait states",
-                       write ? "write" : "read", addr, size, xfer_resp[id % SLOTS], xfer_waits[id % SLOTS]));
+      string     what = $sformatf("%s of 0x%03h size %0d", direction(write), addr, size);
+      batch.delete();
+      batch_add(HTRANS_NONSEQ, 1'b1, write, addr, size, 32'(random_word()));
+      if (n % 2 == 0) begin
+        batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+        batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'hffff_ffef);
+        batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      end
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h10);
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      batch_wait();
+      batch_expect(0, what, RESP_ERROR, 1);
+      if (n % 2 == 0) begin
+        batch_expect_status(1, {"STATUS read right after the ", what}, 32'h10);
+        batch_expect_status(3, {"STATUS write with bit 4 clear after the ", what}, 32'h10);
+      end
+      batch_expect_status(batch.size() - 1, {"STATUS write with bit 4 set after the ", what}, 32'd0);
     end
     read_register(ADDR_STATUS, status);
-    if (status[3:0] != 4'b0000)
-      fail($sformatf("STATUS reads 0x%h after the bus checks", status[3:0]));
+    if (status != 32'd0)
+      fail($sformatf("STATUS reads 0x%08h after the bus checks", status));
     progress++;
   endtask
 
@@ -2090,6 +2202,8 @@ module lpm_tb;
       read_register(ADDR_STATUS, status);
       if (!status[STATUS_TIMEOUT])
         fail("STATUS.TIMEOUT cleared while the write still waits");
+      if (!status[STATUS_ERROR_SEEN])
+        fail("STATUS.ERROR_SEEN is clear after a COMMAND refused while busy");
 
       // idle cycles let the write land
       set_traffic(MODE_RULE);
@@ -2471,6 +2585,9 @@ module lpm_tb;
       bus_access(1'b1, ADDR_COMMAND, command_word(target, 4'hf, address), unused, resp, waits);
       if (resp != RESP_ERROR || waits != 1)
         fail($sformatf("COMMAND while IN_RESET: response %0d after %0d wait states, expected ERROR at once", resp, waits));
+      read_register(ADDR_STATUS, status);
+      if (!status[STATUS_ERROR_SEEN])
+        fail("STATUS.ERROR_SEEN is clear after a COMMAND refused while IN_RESET");
       if (cycle >= rst_until)
         fail("the reset ended before the refused command could be checked");
       while (cycle < rst_until + 2)
@@ -2498,6 +2615,247 @@ module lpm_tb;
       int       item = (k % 2 == 0) ? pick_leaf(1'b1) : pick_root();
       disturbed_edit(item, mask, -1, 0, k, 8, k % 3);
     end
+  endtask
+
+  // Register contents that the error_seen run expects to stay as written
+  bit [31:0] known_data [4];
+  bit [31:0] known_command = 32'd0;
+
+  // Read every register and compare it with the last value written.
+  task automatic check_register_file(input string where, input bit [31:0] status);
+    bit [31:0] value;
+    for (int n = 0; n < 6; n++) begin
+      bit [11:0] addr = 12'(4 * n);
+      bit [31:0] expected = n < 4 ? known_data[n % 4] : n == 4 ? known_command : status;
+      read_register(addr, value);
+      if (value != expected)
+        fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h", where, register_name(addr), value, expected));
+    end
+  endtask
+
+  task automatic test_error_seen();
+    bit [31:0]  status;
+    bit [127:0] data;
+    bit         found = 1'b0;
+    int         root;
+    int         cases = 17;
+    bit         bad_write [17] = '{0, 1, 1, 1, 0, 1, 1, 0, 1, 0, 1, 1, 1, 0, 1, 1, 1};
+    bit [11:0]  bad_addr [17] = '{ADDR_STATUS, ADDR_STATUS, ADDR_STATUS, ADDR_DATA0, ADDR_COMMAND, ADDR_COMMAND,
+                                  ADDR_DATA3, 12'h018, 12'h01c, 12'h034, 12'h034, 12'h414, 12'h016, 12'h011,
+                                  12'h404, 12'h210, 12'h800};
+    bit [2:0]   bad_size [17] = '{3'd0, 3'd0, 3'd1, 3'd1, 3'd3, 3'd0, 3'd7, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2,
+                                  3'd2, 3'd2, 3'd2, 3'd2};
+    bit [31:0]  bad_data [17];
+
+    load_case("base");
+    set_traffic(MODE_RULE);
+
+    // known DATA and COMMAND contents, from a root entry rewritten as it stands
+    root = root_candidates[random_below(root_candidates.size())];
+    data = image[image_index(0, 3'(TARGET_ROOT), 11'(root))];
+    write_word(3'(TARGET_ROOT), 11'(root), 4'b0001, data, 1'b1);
+    for (int n = 0; n < 4; n++)
+      known_data[n] = data[32 * n +: 32];
+    known_command = command_word(3'(TARGET_ROOT), 4'b0001, 11'(root));
+    write_register(ADDR_STATUS, 32'h12);
+    check_register_file("before the first ERROR", 32'd0);
+
+    // Write data that a clear, a write of another register or a command would
+    // take, so that a write that the slave must refuse shows if it lands.
+    for (int k = 0; k < cases; k++)
+      bad_data[k] = 32'h10;
+    bad_data[2] = 32'hffff_ffff;
+    bad_data[3] = ~known_data[0];
+    bad_data[5] = ~known_command;
+    bad_data[6] = ~known_data[3];
+    bad_data[11] = 32'hffff_ffff;
+    bad_data[14] = ~known_data[1];
+    bad_data[15] = ~known_command;
+    bad_data[16] = ~known_data[0];
+
+    // each size and address cause, cleared before it, read right after it,
+    // and kept by a STATUS write with bit 4 clear
+    note($sformatf("error_seen: %0d transfers of another size or to an unlisted address", cases));
+    for (int k = 0; k < cases; k++) begin
+      string what = $sformatf("%s of 0x%03h size %0d", direction(bad_write[k]), bad_addr[k], bad_size[k]);
+      batch.delete();
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h10);
+      batch_add(HTRANS_NONSEQ, 1'b1, bad_write[k], bad_addr[k], bad_size[k], bad_data[k]);
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'hffff_ffef);
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      batch_wait();
+      batch_expect(0, "STATUS write before an ERROR", RESP_OKAY, 0);
+      batch_expect(1, what, RESP_ERROR, 1);
+      batch_expect_status(2, {"STATUS read right after the ", what}, 32'h10);
+      batch_expect_status(4, {"STATUS write with bit 4 clear after the ", what}, 32'h10);
+      check_register_file(what, 32'h10);
+    end
+
+    // A STATUS write right after the response clears the bit in the next
+    // cycle. It cannot share a cycle with the response, since the bus carries
+    // one data phase at a time.
+    note("error_seen: STATUS writes right after an ERROR response");
+    batch.delete();
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, 12'h018, 3'd2, 32'd0);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h10);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd0, 32'h10);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'hffff_ffef);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h0);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_wait();
+    batch_expect(0, "read of 0x018", RESP_ERROR, 1);
+    batch_expect_status(2, "STATUS write of 0x10 right after an ERROR", 32'd0);
+    batch_expect(3, "byte write of 0x10 to STATUS", RESP_ERROR, 1);
+    batch_expect_status(5, "STATUS write of 0xffffffef right after an ERROR", 32'h10);
+    batch_expect_status(7, "STATUS write of 0", 32'h10);
+
+    // writes of the other registers with bit 4 set leave it
+    note("error_seen: DATA writes with bit 4 set, and transfers that must not set it");
+    for (int n = 0; n < 4; n++)
+      known_data[n] = 32'(random_word()) | 32'h10;
+    batch.delete();
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_DATA0, 3'd2, known_data[0]);
+    batch_add(HTRANS_SEQ, 1'b1, 1'b1, ADDR_DATA1, 3'd2, known_data[1]);
+    batch_add(HTRANS_SEQ, 1'b1, 1'b1, ADDR_DATA2, 3'd2, known_data[2]);
+    batch_add(HTRANS_SEQ, 1'b1, 1'b1, ADDR_DATA3, 3'd2, known_data[3]);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_wait();
+    batch_expect_status(4, "DATA writes with bit 4 set", 32'h10);
+    check_register_file("DATA writes with bit 4 set", 32'h10);
+
+    // IDLE, BUSY and unselected transfers end OKAY whatever their address and size
+    batch.delete();
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h10);
+    batch_add(HTRANS_IDLE, 1'b1, 1'b1, 12'h018, 3'd0, 32'h10);
+    batch_add(HTRANS_NONSEQ, 1'b0, 1'b0, 12'h034, 3'd1, 32'd0);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_DATA0, 3'd2, known_data[0]);
+    batch_add(HTRANS_BUSY, 1'b1, 1'b1, 12'h01c, 3'd0, 32'h10);
+    batch_add(HTRANS_SEQ, 1'b1, 1'b1, ADDR_DATA1, 3'd2, known_data[1]);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_wait();
+    batch_expect(1, "IDLE transfer to 0x018", RESP_OKAY, 0);
+    batch_expect(2, "unselected read of 0x034", RESP_OKAY, 0);
+    batch_expect(4, "BUSY transfer to 0x01c", RESP_OKAY, 0);
+    batch_expect_status(6, "IDLE, BUSY and unselected transfers", 32'd0);
+    check_register_file("IDLE, BUSY and unselected transfers", 32'd0);
+
+    // COMMAND while BUSY: stream 0 reads its root array in every cycle, so
+    // the root write to its copy waits and the engine stays busy.
+    note("error_seen: COMMAND while BUSY");
+    stream_mode[0] = MODE_FULL;
+    run_cycles(LATENCY);
+    write_word(3'(TARGET_ROOT), 11'(root), 4'b0001, data, 1'b0);
+    for (int n = 0; n < 4; n++)
+      known_data[n] = data[32 * n +: 32];
+    batch.delete();
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h10);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_COMMAND, 3'd2, known_command);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_wait();
+    batch_expect(1, "COMMAND while BUSY", RESP_ERROR, 1);
+    batch_expect_status(2, "STATUS read right after a COMMAND refused while BUSY", 32'h11);
+    check_register_file("COMMAND while BUSY", 32'h11);
+    stream_mode[0] = MODE_RULE;
+    wait_idle(status);
+    check_register_file("the end of the write", 32'h10);
+
+    // COMMAND while IN_RESET, in a long lookup-domain reset that starts with the bit set
+    note("error_seen: COMMAND while IN_RESET");
+    @(negedge clk);
+    rst_from = cycle + 2;
+    rst_until = rst_from + 120;
+    do
+      read_register(ADDR_STATUS, status);
+    while (!status[STATUS_IN_RESET] && cycle < rst_from + 40);
+    if (!status[STATUS_IN_RESET] || !status[STATUS_ERROR_SEEN])
+      fail($sformatf("STATUS reads 0x%08h 40 cycles into a lookup-domain reset, expected IN_RESET and ERROR_SEEN", status));
+    batch.delete();
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h10);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_COMMAND, 3'd2, known_command);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_wait();
+    batch_expect(1, "COMMAND while IN_RESET", RESP_ERROR, 1);
+    batch_expect_status(2, "STATUS read right after a COMMAND refused while IN_RESET", 32'h1a);
+    check_register_file("COMMAND while IN_RESET", 32'h1a);
+    if (cycle >= rst_until)
+      fail("the reset ended before the refused command could be checked");
+    while (cycle < rst_until + 2)
+      @(negedge clk);
+    wait_idle(status);
+    check_register_file("the end of a lookup-domain reset", 32'h12);
+
+    // rst_n alone at its minimum length keeps the bit
+    note("error_seen: rst_n for 16 cycles while the bit is set");
+    write_register(ADDR_STATUS, 32'h2);
+    lookup_reset(16);
+    wait_idle(status);
+    check_register_file("rst_n for 16 cycles", 32'h12);
+
+    // COMMAND during which the lookup domain enters reset, from a reset that
+    // starts later at every try until the slave holds the command first
+    note("error_seen: COMMAND during which the lookup domain enters reset");
+    for (int delay = 0; delay < 24 && !found; delay++) begin
+      int resp;
+      int waits;
+      bit seen;
+      batch.delete();
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h12);
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      batch_wait();
+      batch_expect_status(1, "STATUS write of 0x12", 32'd0);
+      @(negedge clk);
+      rst_from = cycle + 2 + delay;
+      rst_until = rst_from + 16;
+      batch.delete();
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_COMMAND, 3'd2, known_command);
+      batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      batch_wait();
+      resp = xfer_resp[batch[0] % SLOTS];
+      waits = xfer_waits[batch[0] % SLOTS];
+      seen = xfer_rdata[batch[1] % SLOTS][STATUS_ERROR_SEEN];
+      if (resp == RESP_RESET || seen != (resp == RESP_ERROR))
+        fail($sformatf("COMMAND with rst_n %0d cycles later: response %0d after %0d wait states, then ERROR_SEEN %0d",
+                       delay, resp, waits, seen));
+      found = resp == RESP_ERROR && waits >= 2;
+      if (found)
+        note($sformatf("error_seen: COMMAND held for %0d cycles and ended with ERROR, rst_n %0d cycles after it was queued",
+                       waits - 1, delay));
+      while (cycle < rst_until + 2)
+        @(negedge clk);
+      wait_idle(status);
+      if (status[STATUS_ERROR_SEEN] != (resp == RESP_ERROR))
+        fail($sformatf("STATUS reads 0x%08h after a COMMAND that ended with response %0d", status, resp));
+    end
+    if (!found)
+      fail("no COMMAND was held and then ended with ERROR by a lookup-domain reset");
+    check_register_file("COMMAND during which the lookup domain enters reset", 32'h12);
+
+    // hresetn clears the bit, and the first access after it sees that
+    note("error_seen: hresetn while the bit is set");
+    batch.delete();
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b1, ADDR_STATUS, 3'd2, 32'h2);
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_wait();
+    batch_expect_status(1, "STATUS write of 0x2 before hresetn", 32'h10);
+    @(posedge hclk);
+    hreset_from = hcycle + 2;
+    hreset_until = hreset_from + 8;
+    while (hcycle < hreset_from)
+      @(posedge hclk);
+    batch.delete();
+    batch_add(HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    batch_wait();
+    if (xfer_accept_hcycle[batch[0] % SLOTS] != hreset_until + 1)
+      fail($sformatf("first access after hresetn taken in hclk cycle %0d, release in %0d",
+                     xfer_accept_hcycle[batch[0] % SLOTS], hreset_until));
+    batch_expect_status(0, "STATUS read in the first cycle after hresetn", 32'h2);
+    check_register_file("hresetn", 32'h2);
+    write_register(ADDR_STATUS, 32'h2);
+    check_register_file("the end of the run", 32'd0);
+    set_traffic(MODE_IDLE);
   endtask
 
   task automatic test_random();
@@ -2629,6 +2987,7 @@ module lpm_tb;
       "sparse": test_sparse();
       "lookup_reset": test_lookup_reset();
       "ahb_reset": test_ahb_reset();
+      "error_seen": test_error_seen();
       "random": test_random();
       default: fail_stop($sformatf("unknown test %s", test_name));
     endcase

@@ -4,7 +4,7 @@ BENCH := $(BUILD)/sim
 BENCH_LIST := tb/bench.f
 BENCH_FILES = $(shell cat $(BENCH_LIST))
 BENCH_RUNS := workload idle updates guard same_copy one_stream timeout withdraw sparse \
-  lookup_reset ahb_reset random
+  lookup_reset ahb_reset error_seen random
 BENCH_ARGS_random := +seed=1
 CLOCK_PERIOD_NS := 0.833
 
