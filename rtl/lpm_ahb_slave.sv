@@ -62,6 +62,8 @@ module lpm_ahb_slave (
   logic        reset_sticky;
   logic        timeout_sticky;
   logic        status_write;
+  logic        error_response_end;
+  logic        error_seen;
   logic [31:0] status_word;
 
   // Synchronize the engine state and the lookup-domain reset flag
@@ -181,8 +183,21 @@ module lpm_ahb_slave (
     end
   end
 
+  // Record every ERROR response
+  // The bit is set in the response's second cycle, the only one with both
+  // hresp and hreadyout high, and a clear in that cycle loses to it.
+  assign error_response_end = ahb_hresp && ahb_hreadyout;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      error_seen <= 1'b0;
+    end else begin
+      error_seen <= error_response_end || (error_seen && !(status_write && ahb_hwdata[4]));
+    end
+  end
+
   // Return read data
-  assign status_word = {28'd0, in_reset, timeout_sticky, reset_sticky, busy_seen};
+  assign status_word = {27'd0, error_seen, in_reset, timeout_sticky, reset_sticky, busy_seen};
 
   always_comb begin
     case (access_index)
