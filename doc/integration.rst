@@ -654,10 +654,18 @@ on the fix's nets, and put its output on the net that it drives. A spare
 flop already has its clock from the tree and needs only its ``D`` and ``QN``
 wired, and its ``SI`` and ``SE`` if the fix puts it on a scan chain. The
 cell keeps its place and name, so the change is in the metal layers alone.
-Add its name to ``spare_used`` in the level's settings, so that the project's
-spare count (own checks, ``spare-cells``) stops holding its pins to the ties.
-A tie net must reach the spares of its own cluster alone, so a fix that needs
-a constant takes a tie cell of its own.
+Write the change as a file in ``eco/`` (``eco/error_seen.eco`` is the first):
+one ``cell`` line for each spare that it takes, with what the gate does, and
+one ``pin`` line for each pin that it moves to another net. The layout's
+metal change stage applies the file to the routed layout, and the project's
+spare count (own checks, ``spare-cells``) reads the same file, so that it
+stops holding the used spares' pins to the ties.
+
+A fix that needs a constant takes it from the tie net of the cluster that
+holds the used spare (``spare_<cluster>_high`` or ``spare_<cluster>_low``).
+A new tie cell would add a cell to the base layers. The tie net must still
+reach no cell outside its cluster, so a constant for a gate of another
+cluster comes from that cluster's own tie net.
 
 Power and drop
 ~~~~~~~~~~~~~~
