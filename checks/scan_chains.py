@@ -120,9 +120,12 @@ def main():
     scan_flops = {name for name, (_, pins) in top.instances.items() if "SI" in pins}
     trie_scan = {name for name, (_, pins) in trie.instances.items() if "SI" in pins}
     scan_flops.update(f"{copy}/{name}" for copy in copies for name in trie_scan)
+    # Spare flops stay off the chains until a fix puts one on
     spares = {name for name in scan_flops if name.split("/")[-1].startswith(SPARE_PREFIX)}
-    scan_flops -= spares
-    print(f"scan-shift: {len(spares)} spare flops stay off the chains")
+    used = spares & on_chain
+    scan_flops -= spares - used
+    print(f"scan-shift: {len(spares) - len(used)} spare flops stay off the chains, "
+          f"{len(used)} on them: {', '.join(sorted(used)) or 'none'}")
     off_chain = sorted(scan_flops - on_chain)
     print(f"scan-shift: {len(on_chain)} of {len(scan_flops)} scan flops on the chains")
     if off_chain:
