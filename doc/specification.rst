@@ -509,6 +509,31 @@ constant would leave a register that the timer reports as unclocked, which
 the constraint checks of continuous integration and sign-off refuse. With
 its clock from the tree a spare flop also needs no new clock wire in a fix.
 
+Release 1.2 builds ``STATUS.ERROR_SEEN`` from seven spares of the ``ahb``
+cluster and its two tie nets, with no cell added, moved or resized
+(``eco/error_seen.eco``):
+
+=====================  ===============================================================
+spare                  use
+=====================  ===============================================================
+``spare_ahb_flop_0``   the ``ERROR_SEEN`` register, last flop of scan chain 10
+``spare_ahb_aoi22_0``  hold term, the value and no clear (``B2`` on ``spare_ahb_high``)
+``spare_ahb_ao22_0``   next state, the response's second cycle or the hold term under
+                       ``hresetn``
+``spare_ahb_oai22_0``  STATUS read select from the three index bits (``B2`` on
+                       ``spare_ahb_low``)
+``spare_ahb_nor2_0``   read term, the value where STATUS is read
+``spare_ahb_nor2_1``   read data bit 4, the old bit or the read term, inverted
+``spare_ahb_inv_0``    drives the ``ahb_hrdata[4]`` port
+=====================  ===============================================================
+
+The ``ahb`` cluster keeps one flop, two ``NAND2x1``, one ``INVx2`` and two
+``BUFx2`` for a second fix. That is a register bit with an enable or a
+two-input term, but no sum of products: a second fix of that kind takes the
+gates of the ``engine`` cluster, 11 um to the east, which keeps all 13 of its
+spares and whose flops are on ``clk``, so an ``hclk`` register comes from the
+``ahb`` cluster's last flop.
+
 Partition floorplan
 -------------------
 
