@@ -70,7 +70,7 @@ $(TOP)/resynth/lpm_top.v: $(TOP)/resynth/inputs.sha256
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TOP)/resynth/synth.log
 
 # Floorplan: outline, block places and pins from the netlist, then taps and grid
-$(TOP)/floorplan/inputs.sha256: $(TOP)/synth/lpm_top.v $(TOP_TRIE_LEF) FORCE
+$(TOP)/floorplan/inputs.sha256: $(TOP)/synth/lpm_top.v $(TOP_TRIE_LEF) $(TOP_TRIE_LIB) $(TOP_TRIE_FAST_LIB) FORCE
 	@$(STAMP) $@ $< flow/top/floorplan.py flow/flowdata.py flow/top/floorplan.tcl flow/top/power_grid.tcl \
 	  $(TOP_SETUP)
 
