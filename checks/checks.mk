@@ -150,7 +150,7 @@ SPARE_TOP_DEF ?= $(TOP_FINAL_DEF)
 spare-cells:
 	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF))
 	@$(PYTHON) checks/spare_cells.py --level lpm_trie flow/trie/settings.tcl $(SPARE_TRIE_DEF) \
-	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --lef $(CELL_LEFS)
+	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --patch $(ECO_PATCH) --lef $(CELL_LEFS)
 
 
 # Netlist simulation models

@@ -87,7 +87,20 @@ def read_layout(path):
     return components, pin_nets, net_pins
 
 
-def check_level(name, settings_path, def_path, pins):
+def read_patch(path):
+    # Spares that a change takes, from its 'cell NAME MASTER ...' lines
+    cells = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words or words[0] != "cell":
+            continue
+        if len(words) < 3:
+            sys.exit(f"spare-cells: {path}:{number}: a cell line needs a name and a master")
+        cells[words[1]] = words[2]
+    return cells
+
+
+def check_level(name, settings_path, def_path, patch_paths, pins):
     mix, ties, clusters, used = read_settings(settings_path)
     components, pin_nets, net_pins = read_layout(def_path)
     print(f"spare-cells: {name}: {len(clusters)} clusters of {sum(entry[2] for entry in mix)} spares and 2 ties "
@@ -123,8 +136,22 @@ def check_level(name, settings_path, def_path, pins):
     for instance in sorted(used - set(expected)):
         misses.append(f"{instance} is listed as used but is no spare of the settings")
 
+    # Spares taken by each patch of this level
+    spares = {instance for instance, item in expected.items() if item[3] is not None}
+    for path in patch_paths:
+        taken = read_patch(path)
+        print(f"spare-cells: {name}: {len(taken)} spares taken by {path}")
+        for instance, master in sorted(taken.items()):
+            if instance not in spares:
+                misses.append(f"{instance} in {path} is no spare of {name}")
+            elif instance in components and components[instance][0] != master:
+                misses.append(f"{instance} is {master} in {path} but {components[instance][0]} in the layout")
+        used |= set(taken) & spares
+
     # Fixed places, tied inputs and open outputs. A spare that a fix has
-    # taken keeps its place and name, and its pins are the fix's own.
+    # taken keeps its place and name, and its pins are the fix's own, but it
+    # may take a constant from its own cluster's tie net alone.
+    tie_nets = {f"{PREFIX}{cluster}_{level}": cluster for cluster in clusters for level in ("high", "low")}
     for instance, (cluster, label, master, tie) in sorted(expected.items()):
         if instance not in components:
             continue
@@ -132,6 +159,9 @@ def check_level(name, settings_path, def_path, pins):
         if status != "FIXED":
             misses.append(f"{instance} is {status}, not FIXED")
         if instance in used:
+            for (owner, pin), net in sorted(pin_nets.items()):
+                if owner == instance and net in tie_nets and tie_nets[net] != cluster:
+                    misses.append(f"{instance}/{pin}, used by a fix, is on {net} of cluster {tie_nets[net]}")
             continue
         if cell not in pins:
             misses.append(f"{instance}: no LEF for {cell}")
@@ -162,7 +192,7 @@ def check_level(name, settings_path, def_path, pins):
             if drivers != [f"{PREFIX}{cluster}_{label}"]:
                 misses.append(f"net {net} is driven by {', '.join(drivers) or 'nothing'}")
             strangers = sorted({instance for instance, _ in net_pins.get(net, [])
-                                if not instance.startswith(f"{PREFIX}{cluster}_")})
+                                if not instance.startswith(f"{PREFIX}{cluster}_") and instance not in used})
             if strangers:
                 misses.append(f"net {net} reaches {', '.join(strangers[:3])}, outside its cluster")
 
@@ -170,35 +200,69 @@ def check_level(name, settings_path, def_path, pins):
         print(f"spare-cells: {name}: {miss}")
     if len(misses) > 20:
         print(f"spare-cells: {name}: {len(misses) - 20} more misses")
-    spares = sum(1 for item in expected.values() if item[3] is not None)
-    print(f"spare-cells: {name}: {spares} spares ({len(used)} used by fixes) and {2 * len(clusters)} ties, "
+    print(f"spare-cells: {name}: {len(spares)} spares ({len(used)} used by fixes) and {2 * len(clusters)} ties, "
           f"{len(misses)} misses: {'FAIL' if misses else 'PASS'}")
-    return expected, components, not misses
+    return expected, components, used, not misses
+
+
+class PatchAction(argparse.Action):
+    # Give each --patch to the --level before it
+    def __call__(self, parser, namespace, value, option=None):
+        if not namespace.level:
+            parser.error("--patch must follow the --level that it changes")
+        namespace.patches.setdefault(namespace.level[-1][0], []).append(value)
+
+
+def cell_text(counts):
+    return f"{counts[0]}/{counts[1]}/{counts[2]}"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "SETTINGS", "DEF"))
+    parser.add_argument("--patch", action=PatchAction, default={}, dest="patches", metavar="FILE",
+                        help="a change on the level named before it, whose 'cell' lines name the spares it takes")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     pins = read_pins(args.lef)
     passed = True
-    totals = {}
+    counts = {}
+    labels = []
+    rows = []
     for name, settings_path, def_path in args.level:
         print(f"spare-cells: reading {def_path}")
-        expected, components, level_passed = check_level(name, settings_path, def_path, pins)
+        expected, components, used, level_passed = check_level(name, settings_path, def_path,
+                                                               args.patches.get(name, []), pins)
         passed &= level_passed
-        for instance, (cluster, label, master, tie) in expected.items():
-            if components.get(instance, ("", ""))[0] == master:
-                totals.setdefault(label, {}).setdefault(name, 0)
-                totals[label][name] += 1
 
-    # Count by type and level
-    names = [level[0] for level in args.level]
-    print("spare-cells: " + f"{'type':8s}" + "".join(f"{name:>10s}" for name in names))
-    for label, counts in totals.items():
-        print("spare-cells: " + f"{label:8s}" + "".join(f"{counts.get(name, 0):>10d}" for name in names))
+        # Placed, used and left by cluster and type
+        for instance, (cluster, label, master, tie) in expected.items():
+            if tie is None:
+                continue
+            if label not in labels:
+                labels.append(label)
+            if (name, cluster) not in rows:
+                rows.append((name, cluster))
+            placed = components.get(instance, ("", ""))[0] == master
+            taken = placed and instance in used
+            for key in ((name, cluster, label), (name, "total", label), ("all", "total", label)):
+                entry = counts.setdefault(key, [0, 0, 0])
+                entry[0] += placed
+                entry[1] += taken
+                entry[2] += placed and not taken
+        rows.append((name, "total"))
+
+    # Table of spares placed, used and left
+    rows.append(("all", "total"))
+    print("spare-cells: spares placed/used/left by level, cluster and type")
+    print("spare-cells: " + f"{'level':10s}{'cluster':10s}" + "".join(f"{label:>9s}" for label in labels)
+          + f"{'all':>12s}")
+    for level, cluster in rows:
+        row = [counts[(level, cluster, label)] for label in labels]
+        whole = [sum(entry[index] for entry in row) for index in range(3)]
+        print("spare-cells: " + f"{level:10s}{cluster:10s}" + "".join(f"{cell_text(entry):>9s}" for entry in row)
+              + f"{cell_text(whole):>12s}")
     print(f"spare-cells: {'PASS' if passed else 'FAIL'}")
     sys.exit(0 if passed else 1)
 
