@@ -1,0 +1,16 @@
+# Checks of the metal change of release 1.2
+
+.PHONY: mask-changes
+
+# Masks changed between the layout of release 1.1 and the changed top. M8
+# and M9 carry the supply grid, which the change must leave as it is.
+MASK_START_GDS ?= $(TOP)/base/lpm_top.gds
+MASK_FINAL_GDS ?= $(TOP)/final/lpm_top.gds
+MASK_REPORT ?= runs/mask_changes.txt
+MASK_FIXED_LAYERS ?= M8 V8 M9
+
+mask-changes:
+	$(call need,$(MASK_START_GDS) $(MASK_FINAL_GDS))
+	$(KLAYOUT_PYTHON) checks/mask_changes.py --start $(MASK_START_GDS) --final $(MASK_FINAL_GDS) --top lpm_top \
+	  --layer-names $(KIT_LAYERS) $(KIT)/KLayout/asap7.lyp --fixed $(MASK_FIXED_LAYERS) \
+	  --threads $(CHECK_THREADS) --report $(MASK_REPORT)
