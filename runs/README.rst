@@ -224,6 +224,8 @@ Records
 * ``lpm_trie_ir.rst``: the partition's drop with its own bench, and the strap
   pairs beside the macro columns.
 * ``eco_stage.rst``: the ECO stage, on the routed layouts and on injected faults.
+* ``eco_checks.rst``: the spare, mask and digest checks of the metal change of
+  release 1.2 on its trial, with their failing inputs.
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
