@@ -321,6 +321,7 @@ include tests/tests.mk
 # Own sign-off checks
 
 include checks/checks.mk
+include checks/eco_checks.mk
 include flow/handoff.mk
 
 # Early sign-off of both levels on their placed layouts
@@ -350,9 +351,28 @@ signoff:
 	$(MAKE) --no-print-directory pending-figures || status=1; \
 	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt over-partition-report || status=1; \
+	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt over-partition-report eco-paths || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
+
+# Further draws of sign-off's sampled DRC for a release review, each into a
+# folder of its own, and the windows and verdicts of every draw with the
+# whole runs' own
+DRC_TRIE_SEEDS := 1 2 3
+DRC_TOP_SEEDS := 1
+DRC_DRAWS := runs/drc_draws.txt
+DRC_DRAW_RUNS := $(DRC_TRIE_SEEDS:%=lpm_trie.drc%) $(DRC_TOP_SEEDS:%=lpm_top.drc%)
+
+.PHONY: drc-draws $(DRC_DRAW_RUNS)
+$(DRC_DRAW_RUNS):
+	$(SIGNOFF) run signoff/$(word 1,$(subst ., ,$@)).toml --only drc --seed $(subst drc,,$(word 2,$(subst ., ,$@))) \
+	  -j $(OTHER_THREADS) --out $(BUILD)/signoff/$@ | tail -n 4
+
+drc-draws: $(DRC_DRAW_RUNS)
+	$(KLAYOUT_PYTHON) checks/drc_draws.py --run lpm_trie:default:$(BUILD)/signoff/lpm_trie \
+	  $(foreach seed,$(DRC_TRIE_SEEDS),--run lpm_trie:$(seed):$(BUILD)/signoff/lpm_trie.drc$(seed)) \
+	  --run lpm_top:default:$(BUILD)/signoff/lpm_top \
+	  $(foreach seed,$(DRC_TOP_SEEDS),--run lpm_top:$(seed):$(BUILD)/signoff/lpm_top.drc$(seed)) --out $(DRC_DRAWS)
 
 # Hold the pending reasons to the figures of the last whole run of each level,
 # so that a release run never quotes an older layout
@@ -360,7 +380,13 @@ signoff:
 pending-figures:
 	$(PYTHON) checks/pending_figures.py --pending signoff/pending --runs $(BUILD)/signoff
 
-# Scale the routed top's picture down for the README
-.PHONY: doc-picture
+# Scale the routed top's picture down for the README, and the congestion map
+# and routed pictures of both levels for runs/
+.PHONY: doc-picture run-pictures
 doc-picture: $(TOP)/final/lpm_top.png
 	convert $< -resize 600x doc/images/lpm_top.png
+
+run-pictures: $(TOP)/groute/congestion.png $(TOP)/final/lpm_top.png $(TRIE)/final/lpm_trie.png
+	convert $(TOP)/groute/congestion.png -resize 1000x runs/images/lpm_top_congestion.png
+	convert $(TOP)/final/lpm_top.png -resize 1000x runs/images/lpm_top_routed.png
+	convert $(TRIE)/final/lpm_trie.png -resize 600x runs/images/lpm_trie_routed.png

@@ -25,7 +25,8 @@ CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHEC
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
-OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir
+OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir \
+  release-1.1-digests mask-changes
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
