@@ -184,9 +184,9 @@ module lpm_ahb_slave (
   end
 
   // Record every ERROR response
-  // The bit is set in the response's second cycle, the only one with both
-  // hresp and hreadyout high, and a clear in that cycle loses to it.
-  assign error_response_end = ahb_hresp && ahb_hreadyout;
+  // Every ERROR response ends in ERROR_LAST, its second cycle, which sets the
+  // bit. A clear in that cycle loses to it.
+  assign error_response_end = phase == ERROR_LAST;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
