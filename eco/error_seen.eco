@@ -7,18 +7,18 @@
 # nets that lose a pin are routed again, and no other net.
 #
 # The logic, with q the register's value and qn its only output:
-#   next     = hresp & hreadyout | hresetn & q & !(status_write & hwdata[4])
+#   next     = hresetn & (phase == ERROR_LAST | q & !(status_write & hwdata[4]))
 #   rdata[4] = old rdata[4] | (access_index >= 5) & q
 #
 # Existing nets that the change reads. Each is wired on M4 and below but
 # net45, the one net that carries hwdata[4] near the cluster, whose M6 trunk
-# passes over it. The ERROR response is taken at the ports, whose strong
-# buffers carry the new branch with less delay than the gates ahead of them.
-#   ahb_hresp      the port, after its output buffer (hresetn already in it)
-#   ahb_hreadyout  the port, after its output buffer
+# passes over it. The response's second cycle and hresetn are taken off the
+# critical paths of the hresp and hreadyout ports, which a branch to the
+# cluster on the ports themselves slowed by 15 ps.
+#   _02961_        phase == ERROR_LAST, ahead of the hresp gate
+#   net1172        hresetn, a buffered copy away from the port paths
 #   _06437_        status_write, the STATUS write in its data phase
 #   net45          hwdata[4] after its input buffer
-#   net52          hresetn after its input buffer
 #   _02760_        access_index[1]
 #   _02761_        access_index[0]
 #   _02764_        access_index[2]
@@ -40,12 +40,12 @@ pin spare_ahb_aoi22_0 B1 error_seen_n
 pin spare_ahb_aoi22_0 B2 spare_ahb_high
 pin spare_ahb_aoi22_0 Y error_seen_hold
 
-# Next state: set by the ERROR response's second cycle, else hold under hresetn
-cell spare_ahb_ao22_0 AO22x1_ASAP7_75t_R gives hresp & hreadyout | hresetn & hold
-pin spare_ahb_ao22_0 A1 ahb_hresp
-pin spare_ahb_ao22_0 A2 ahb_hreadyout
+# Next state: set by the ERROR response's second cycle, else hold, under hresetn
+cell spare_ahb_ao22_0 AO22x1_ASAP7_75t_R gives hresetn & (phase == ERROR_LAST | hold)
+pin spare_ahb_ao22_0 A1 _02961_
+pin spare_ahb_ao22_0 A2 net1172
 pin spare_ahb_ao22_0 B1 error_seen_hold
-pin spare_ahb_ao22_0 B2 net52
+pin spare_ahb_ao22_0 B2 net1172
 pin spare_ahb_ao22_0 Y error_seen_next
 
 # Read term: q where STATUS is read, the select from the index bits
