@@ -94,19 +94,27 @@ proc pin_clock {name} {
 
 # Count the scan flops, which are the cells with a scan input. The spare
 # flops (spare_*) keep their scan pins tied until a fix takes them, so they
-# stay off the chains and are counted apart.
+# stay off the chains and are counted apart. A spare whose scan input a fix
+# has moved off its tie net must be on a chain like any other flop.
 set scan_flops {}
 set spare_flops 0
+set spares_on_chains {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL"} {
+    continue
+  }
+  set tied [expr {[$scan_in getNet] ne "NULL" && [string match spare_*_low [[$scan_in getNet] getName]]}]
+  if {[string match spare_* [$inst getName]] && $tied} {
+    incr spare_flops
+  } else {
+    dict set scan_flops [timer_name $inst] 0
     if {[string match spare_* [$inst getName]]} {
-      incr spare_flops
-    } else {
-      dict set scan_flops [timer_name $inst] 0
+      lappend spares_on_chains [timer_name $inst]
     }
   }
 }
-puts "chains: $spare_flops spare flops stay off the chains"
+puts "chains: $spare_flops spare flops stay off the chains, [llength $spares_on_chains] are on them: $spares_on_chains"
 
 # Trace every chain from its scan input port
 set used {}
@@ -198,6 +206,9 @@ puts $handle "# Traced by flow/handoff/scan_chains.tcl (make handoff) from $::en
 puts $handle "# Each flop shifts in on SI from the previous flop's QN, so every flop inverts. Flops are"
 puts $handle "# named as in the constraints, and those of a partition below its instance."
 puts $handle "# The level's $spare_flops spare flops (spare_*) are on no chain."
+if {[llength $spares_on_chains]} {
+  puts $handle "# Spare flops on a chain by a fix: [join $spares_on_chains {, }]."
+}
 puts $handle ""
 puts $handle [format "%-6s %-12s %-12s %-7s %-6s %s" chain scan_in scan_out length clock inverts]
 foreach row $rows {
