@@ -12,6 +12,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model.gen_cases import CASES, build_cases, check_move, make_r5, make_walk, mismatches, probe_keys
 from model.lpm_compiler import CompileError, compile_tables, parse_prefix
 from model.lpm_model import blank_tables, field, leading_zeros, lookup, reference_table, reference_lookup, replay
+from model.lpm_registers import (BUSY, COMMAND, DATA0, DATA1, DATA2, DATA3, NONSEQ, STATUS, STATUS_ERROR_SEEN,
+                                 STATUS_IN_RESET, STATUS_RESET_SEEN, RegisterSlave)
 
 MASK64 = (1 << 64) - 1
 
@@ -378,3 +380,262 @@ def test_case_files_are_current():
     for name, lines in build_cases().items():
         path = CASES / name
         assert path.read_text().split() == lines, f'{name} is stale, run python3 -m model.gen_cases'
+
+
+# Answer the slave's request as its synchronizers show the engine
+class Engine:
+    def __init__(self, capture=3, release=2):
+        self.capture = capture
+        self.release = release
+        self.busy = 0
+        self.in_reset = 0
+        self.timeout = 0
+        self.acknowledge = 0
+        self.count = 0
+        self.requested = False
+
+    def inputs(self):
+        return {'busy': self.busy, 'in_reset': self.in_reset, 'timeout': self.timeout, 'acknowledge': self.acknowledge}
+
+    def follow(self, request):
+        self.requested = self.requested or bool(request)
+        if self.in_reset:
+            self.acknowledge = 0
+            self.count = 0
+        elif bool(request) != bool(self.acknowledge):
+            self.count += 1
+            if self.count >= (self.capture if request else self.release):
+                self.acknowledge = int(bool(request))
+                self.count = 0
+
+
+def bus_write(address, data, size=2):
+    return {'address': address, 'write': 1, 'data': data, 'size': size, 'responses': []}
+
+
+def bus_read(address, size=2):
+    return {'address': address, 'write': 0, 'data': 0, 'size': size, 'responses': []}
+
+
+# Drive transfers back to back as the only manager on the bus
+def run(slave, transfers, engine, events=None, limit=200):
+    events = events or {}
+    queue = list(transfers)
+    current = None
+    for cycle in range(limit):
+        for name, value in events.get(cycle, {}).items():
+            setattr(engine, name, value)
+        ahead = queue[0] if queue else None
+        inputs = engine.inputs()
+        if ahead is not None:
+            inputs.update(hsel=1, haddr=ahead['address'], htrans=NONSEQ, hwrite=ahead['write'], hsize=ahead['size'])
+        if current is not None:
+            inputs['hwdata'] = current['data']
+        response = slave.step(**inputs)
+        engine.follow(slave.request)
+        if current is not None:
+            current['responses'].append((cycle, response))
+        if response.hreadyout:
+            current = queue.pop(0) if ahead is not None else None
+            if current is not None:
+                current['sampled'] = cycle
+        if current is None and not queue:
+            return cycle
+    raise AssertionError(f'transfers still open after {limit} cycles')
+
+
+def idle(slave, engine, cycles):
+    for _ in range(cycles):
+        assert slave.step(**engine.inputs())[:2] == (1, 0)
+        engine.follow(slave.request)
+
+
+def reset_slave(slave, engine, cycles=8):
+    for _ in range(cycles):
+        response = slave.step(hresetn=0, **engine.inputs())
+        assert (response.hreadyout, response.hresp) == (1, 0)
+        engine.follow(slave.request)
+
+
+def handshake(transfer):
+    return [(response.hreadyout, response.hresp) for _, response in transfer['responses']]
+
+
+def read_value(transfer):
+    (_, response), = transfer['responses']
+    assert (response.hreadyout, response.hresp) == (1, 0)
+    return response
+
+
+def assert_error(transfer, waits=0):
+    assert handshake(transfer) == [(0, 0)] * waits + [(0, 1), (1, 1)]
+
+
+def fresh_slave(engine):
+    slave = RegisterSlave()
+    reset_slave(slave, engine)
+    return slave
+
+
+def make_error(slave, engine):
+    error = bus_write(0x018, 0)
+    run(slave, [error], engine)
+    assert_error(error)
+
+
+def status_after(slave, engine, transfers=(), events=None):
+    status = bus_read(STATUS)
+    run(slave, list(transfers) + [status], engine, events)
+    return read_value(status)
+
+
+# Write every register and read it back
+def test_registers_read_back():
+    rng = random.Random(21)
+    engine = Engine()
+    slave = fresh_slave(engine)
+    words = [rng.getrandbits(32) for _ in range(5)]
+    writes = [bus_write(address, word) for address, word in zip((DATA0, DATA1, DATA2, DATA3, COMMAND), words)]
+    reads = [bus_read(address) for address in (DATA0, DATA1, DATA2, DATA3, COMMAND)]
+    run(slave, writes[:4], engine)
+    run(slave, writes[4:] + reads, engine)
+    assert all(handshake(write) == [(1, 0)] for write in writes[:4])
+
+    # the COMMAND write waits for the capture and then ends OKAY
+    command = handshake(writes[4])
+    print(f'COMMAND write: {len(command) - 1} wait states, {len(reads)} reads at no wait')
+    assert command == [(0, 0)] * (len(command) - 1) + [(1, 0)] and len(command) > 1
+    for read, word in zip(reads, words):
+        assert read_value(read).reads(word), f'register {read["address"]:#05x}'
+
+    # IDLE and BUSY transfers end OKAY at once
+    for htrans in (0, BUSY):
+        slave.step(hsel=1, haddr=0x7FC, htrans=htrans, hsize=0)
+        assert slave.step()[:2] == (1, 0)
+
+
+# Hold a write while the last acknowledge is high, and serve reads at once
+def test_write_held_while_acknowledge_high():
+    engine = Engine(capture=3, release=4)
+    slave = fresh_slave(engine)
+    transfers = [bus_write(COMMAND, 0x1F07), bus_read(COMMAND), bus_write(DATA1, 0x55AA)]
+    run(slave, transfers, engine)
+    command, read, write = transfers
+    held = handshake(write)
+    print(f'DATA1 write after COMMAND: {len(held) - 1} wait states')
+    assert read_value(read).reads(0x1F07)
+    assert held == [(0, 0)] * (len(held) - 1) + [(1, 0)] and len(held) > 1
+    assert not engine.acknowledge and not slave.request
+
+
+# Set ERROR_SEEN from every cause of an ERROR response
+ERROR_CAUSES = {
+    'halfword write': (bus_write, (DATA0, 1, 1), {}, {}, 0),
+    'byte read': (bus_read, (STATUS, 0), {}, {}, 0),
+    'doubleword write': (bus_write, (DATA2, 7, 3), {}, {}, 0),
+    'unlisted address': (bus_write, (0x018, 1), {}, {}, 0),
+    'unaligned address': (bus_read, (0x006,), {}, {}, 0),
+    'address above map': (bus_read, (0x800,), {}, {}, 0),
+    'COMMAND while BUSY': (bus_write, (COMMAND, 0x107), {'busy': 1}, {}, 0),
+    'COMMAND while IN_RESET': (bus_write, (COMMAND, 0x107), {'in_reset': 1}, {}, 0),
+    'lookup reset during COMMAND': (bus_write, (COMMAND, 0x107), {'capture': 20}, {4: {'in_reset': 1}}, 3),
+}
+
+
+@pytest.mark.parametrize('cause', ERROR_CAUSES)
+def test_error_cause_sets_error_seen(cause):
+    make, arguments, settings, events, waits = ERROR_CAUSES[cause]
+    engine = Engine()
+    slave = fresh_slave(engine)
+    assert not status_after(slave, engine).hrdata & STATUS_ERROR_SEEN
+    for name, value in settings.items():
+        setattr(engine, name, value)
+
+    transfer = make(*arguments)
+    status = status_after(slave, engine, [transfer], events)
+    print(f'{cause}: {handshake(transfer)}, then STATUS {status.hrdata:#x}')
+    assert_error(transfer, waits)
+    assert status.hrdata & STATUS_ERROR_SEEN
+    if 'BUSY' in cause or 'IN_RESET' in cause:
+        assert not engine.requested, 'a refused COMMAND must issue nothing'
+
+
+# Read STATUS in the data phase right after the ERROR response
+def test_error_seen_read_right_after_response():
+    engine = Engine()
+    slave = fresh_slave(engine)
+    error = bus_write(0x01C, 3)
+    status = bus_read(STATUS)
+    run(slave, [error, status], engine)
+    second_cycle = error['responses'][-1][0]
+    print(f'ERROR cycles {[cycle for cycle, _ in error["responses"]]}, STATUS sampled at {status["sampled"]}')
+    assert status['sampled'] == second_cycle
+    response = read_value(status)
+    assert response.known & STATUS_ERROR_SEEN and response.hrdata & STATUS_ERROR_SEEN
+
+
+# Clear ERROR_SEEN only by a STATUS write with bit 4 set
+def test_status_write_bit4_clears_error_seen():
+    engine = Engine()
+    slave = fresh_slave(engine)
+    make_error(slave, engine)
+    kept = status_after(slave, engine, [bus_write(STATUS, 0xFFFFFFEF)])
+    assert kept.hrdata & STATUS_ERROR_SEEN and not kept.hrdata & STATUS_RESET_SEEN
+
+    # a clear right behind the ERROR response
+    error = bus_read(0x020)
+    cleared = status_after(slave, engine, [error, bus_write(STATUS, STATUS_ERROR_SEEN)])
+    assert_error(error)
+    print(f'STATUS after a write of 0xffffffef: {kept.hrdata:#x}, after a write of 0x10: {cleared.hrdata:#x}')
+    assert cleared.known & STATUS_ERROR_SEEN and not cleared.hrdata & STATUS_ERROR_SEEN
+
+
+# Clear ERROR_SEEN by hresetn and set RESET_SEEN
+def test_hresetn_clears_error_seen():
+    engine = Engine()
+    slave = fresh_slave(engine)
+    run(slave, [bus_write(DATA3, 0xCAFE), bus_write(STATUS, STATUS_RESET_SEEN)], engine)
+    make_error(slave, engine)
+    before = status_after(slave, engine)
+    assert before.hrdata & STATUS_ERROR_SEEN and not before.hrdata & STATUS_RESET_SEEN
+
+    # transfers in the first cycle after release are served
+    reset_slave(slave, engine)
+    status = bus_read(STATUS)
+    data = bus_read(DATA3)
+    run(slave, [status, data], engine)
+    print(f'STATUS before hresetn {before.hrdata:#x}, after {read_value(status).hrdata:#x}')
+    assert status['sampled'] == 0
+    assert read_value(status).reads(STATUS_RESET_SEEN)
+    assert read_value(data).reads(0xCAFE)
+
+
+# Keep ERROR_SEEN through a lookup-domain reset
+def test_lookup_reset_keeps_error_seen():
+    engine = Engine()
+    slave = fresh_slave(engine)
+    run(slave, [bus_write(STATUS, STATUS_RESET_SEEN)], engine)
+    make_error(slave, engine)
+
+    engine.in_reset = 1
+    idle(slave, engine, 16)
+    during = status_after(slave, engine)
+    engine.in_reset = 0
+    idle(slave, engine, 2)
+    after = status_after(slave, engine)
+    print(f'STATUS in the lookup reset {during.hrdata:#x}, after it {after.hrdata:#x}')
+    assert during.reads(STATUS_ERROR_SEEN | STATUS_RESET_SEEN | STATUS_IN_RESET)
+    assert after.reads(STATUS_ERROR_SEEN | STATUS_RESET_SEEN)
+
+
+# Read 0 in STATUS bits 31:5 with every low bit set
+def test_status_upper_bits_read_zero():
+    engine = Engine()
+    slave = fresh_slave(engine)
+    make_error(slave, engine)
+    engine.busy = 1
+    engine.in_reset = 1
+    engine.timeout = 1
+    status = status_after(slave, engine, [bus_write(STATUS, 0xFFFFFFEF)])
+    print(f'STATUS with every cause present: {status.hrdata:#x}, judged bits {status.known:#x}')
+    assert status.known == 0xFFFFFFFF and status.hrdata == 0x1F
