@@ -121,7 +121,12 @@ Write and read transfers are zero-wait except:
 * a write of COMMAND during which the lookup domain enters reset, which ends with
   ERROR;
 * any write while the acknowledge of the previous command is still high, which is
-  held until it falls (a few cycles).
+  held until it falls (a few cycles). A held COMMAND write is judged against
+  BUSY and IN_RESET only once it is released.
+
+A COMMAND write that is waiting for the engine ends with ERROR if IN_RESET is
+set in the cycle in which the acknowledge is seen. Any address that the map
+does not list, an unaligned one among them, ends with ERROR.
 
 Partition ports
 ---------------
@@ -246,7 +251,9 @@ has been seen low after the command.
    * - two commands in a row
      - Applied in issue order. The second is accepted only once BUSY is low,
        which is 27 cycles after the last copy of the first word was written. A
-       COMMAND write while BUSY is set ends with ERROR and changes nothing.
+       COMMAND write while BUSY is set ends with ERROR, issues nothing and
+       changes no table. COMMAND still reads back the value written, as after
+       any write.
    * - a root write, then reuse of the level-1 words that it unlinked
      - Every lookup that read the old root entry has finished its last read
        before the next command can write anything, so it sees the old subtree

@@ -67,16 +67,17 @@ class RegisterSlave:
             hrdata, known = self.read(busy, in_reset, timeout)
         elif current == 'write' and acknowledge:
             # Hold COMMAND too until the acknowledge falls, and judge BUSY and
-            # IN_RESET only then. The guide does not order the two rules.
+            # IN_RESET only then
             ready = 0
         elif current == 'write' and self.address == COMMAND:
-            # A refused write leaves COMMAND as it was, since it changes nothing.
+            # A refused write issues nothing, but COMMAND still reads back the
+            # last value written
             ready = 0
+            self.command = hwdata
             if busy or in_reset:
                 error = 1
                 waiting = 'error_last'
             else:
-                self.command = hwdata
                 self.request = 1
                 waiting = 'capture'
         elif current == 'write' and self.address == STATUS:

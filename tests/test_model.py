@@ -560,6 +560,19 @@ def test_error_cause_sets_error_seen(cause):
         assert not engine.requested, 'a refused COMMAND must issue nothing'
 
 
+# Read COMMAND back after a refused write, which issues nothing
+def test_refused_command_reads_back():
+    engine = Engine()
+    slave = fresh_slave(engine)
+    engine.busy = 1
+    refused = bus_write(COMMAND, 0x2F06)
+    readback = bus_read(COMMAND)
+    run(slave, [refused, readback], engine)
+    assert_error(refused)
+    assert read_value(readback).reads(0x2F06)
+    assert not engine.requested
+
+
 # Read STATUS in the data phase right after the ERROR response
 def test_error_seen_read_right_after_response():
     engine = Engine()
