@@ -333,9 +333,10 @@ early-top: $(TOP)/dplace/lpm_top.def $(TRIE_VIEWS)
 ci-early: early-trie early-top
 
 # Whole sign-off: both levels from the sources to GDS and their hand-off
-# views, the command on each level in turn, the project's own checks, and the
-# H-tree, flat timing and drop reports under runs/. Every step runs, and the
-# target fails at the end if any failed.
+# views, the synthesis of the present top RTL that sign-off compares the
+# changed top with, the command on each level in turn, the project's own
+# checks, and the H-tree, flat timing and drop reports under runs/. Every step
+# runs, and the target fails at the end if any failed.
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
 # moves the figures.
@@ -344,7 +345,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top || status=1; \
+	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top synth-top || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
