@@ -184,6 +184,51 @@ and the fix.
      - 0
      - 0
      - 1,506.8
+   * - lpm_top
+     - metal change trials on the 1.1 layout, six taps and layer ranges (``eco_error_seen.rst``)
+     - metal change, router check 0
+     - +51.1 to +78.1 (flow report)
+     - 0
+     - +9.4 to +9.6
+     - --
+     - 0
+     - 1,506.8
+   * - lpm_top
+     - first release build, fresh checkout of ``32c977d``
+     - GDS, SIGNOFF FAIL (size, equiv, gatesim: no netlist of the new RTL)
+     - +86.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,506.8
+   * - lpm_trie
+     - clean ``make signoff`` of ``d155e8e``, fresh checkout (release 1.2)
+     - GDS, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,383.5
+   * - lpm_top
+     - clean ``make signoff`` of ``d155e8e``, the metal change (release 1.2)
+     - GDS, SIGNOFF OPEN (ir, a fault of the command)
+     - +86.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,506.8
+   * - both
+     - flat timing, clean run of ``d155e8e``, own check
+     - --
+     - +42.5
+     - 0
+     - +9.8
+     - --
+     - --
+     - --
    * - both
      - flat timing, clean run of ``556a926``, own check
      - --
@@ -229,7 +274,13 @@ Records
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
-* ``release.rst``: releases 1.0 and 1.1 and the verdict of each level.
+* ``release.rst``: releases 1.0, 1.1 and 1.2 and the verdict of each level.
+* ``eco_error_seen.rst``: the metal change of release 1.2, its trials, masks,
+  changed paths and the spares that it leaves, with
+  ``eco_error_seen_paths.txt`` (``make eco-paths``) and ``mask_changes.txt``
+  (``make mask-changes``).
+* ``drc_draws.txt``: the windows and verdicts of sign-off's DRC draws at the
+  release of 1.2 (``make drc-draws``).
 * ``slew_margin.rst``: the 90% margin on routed slew and load at both levels.
 * ``over_partition.txt`` and ``over_partition_1.0.txt``: the top's wire over
   the partitions on the release layout and on that of release 1.0.

@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of commit ``d155e8e``, and its records landed in
+the commit that adds this section. The commits between them change only
+records and documents, none of which is an input of a flow stage or of a
+sign-off check. Release 1.2 is release 1.1 with ``STATUS.ERROR_SEEN`` added
+in the top's metal layers (``runs/eco_error_seen.rst``). The partition is 1.1's, and the top's
+start is 1.1's layout, rebuilt from the 1.1 netlist that
+``eco/lpm_top_1.1.v`` keeps.
+
+A first release build, of commit ``32c977d``, ended with the top's whole run
+at SIGNOFF FAIL on three checks::
+
+  ERROR size         0 of 1 items passed, 0 s
+          error run: files.synth: there is no file build/lpm_top/resynth/lpm_top.v
+  ERROR equiv        0 of 1 items passed, 100 s
+  ERROR gatesim      12 of 13 items passed, 497 s
+
+The top's layout no longer comes from synthesis, so ``make signoff`` built
+no netlist of the present RTL, which those checks compare with. The working
+build had it from ``make synth-top``, which ``make signoff`` did not call.
+Commit ``d155e8e`` makes it in ``make signoff``. Every other step of that build passed, the 27 other checks
+of the top, the partition's SIGNOFF PASS and every own check among them.
+
+The release was then made in a fresh checkout of ``d155e8e`` with an empty
+``build/``, on 8 layout threads. Steps 2 to 4 began once both whole sign-off
+runs of step 1 had ended, while its own checks still ran:
+
+#. ``make signoff SIGNOFF_FLAGS=--record``: the partition from its sources
+   and the top from the 1.1 netlist to GDS, the top's metal change, the
+   synthesis of the present top RTL, ``make handoff``, the whole sign-off run
+   of each level, the pending figures, equivalence of both final netlists,
+   the own checks (the 1.1 digests and the mask comparison among them) and
+   the reports. All its steps passed after 5,533 s. Its own checks shared the
+   machine with the later steps and took longer for it (the power ratio
+   1,446 s against about 1,000 s alone), which changed no result.
+#. ``make handoff`` once more, which found every view up to date.
+#. ``signoff run signoff/lpm_trie.toml -j 8 --release`` and
+   ``signoff run signoff/lpm_top.toml -j 8 --release`` on the same build.
+#. The four draws of ``make drc-draws`` (``make lpm_trie.drc1``,
+   ``lpm_trie.drc2``, ``lpm_trie.drc3`` and ``lpm_top.drc1``) beside the
+   release runs, each into its own folder, and then its summary,
+   ``runs/drc_draws.txt``.
+
+=========  ============================  ==================================================
+level      release run                   verdict
+=========  ============================  ==================================================
+lpm_trie   SIGNOFF PASS, 30 checks pass  released, signed off
+lpm_top    SIGNOFF FAIL, 31 checks pass  released OPEN: ir alone fails, a fault of the
+           and ir fails                  command's block model
+=========  ============================  ==================================================
+
+The top's whole run ended SIGNOFF OPEN with 30 checks passed, the frozen
+check of the metal change among them, and ir open as the pending row says.
+The release run of the top reads::
+
+  PASS  frozen       9 of 9 items passed, 186 s
+  fail drop/VDD: 6.3063 % (at most 2), 44.1 mV at u_trie3 (237.716, 287.682)
+  fail drop/VSS: 6.541 % (at most 2), 45.8 mV at u_trie3 (237.908, 287.675)
+  SIGNOFF FAIL lpm_top (not signed off): 31 passed; failed: ir; not applicable: antenna, faults
+
+The command's ir figures equal 1.1's, since the change adds seven small
+gates to a top whose drop is set by the partitions' currents. ``make
+spread-ir`` in the same clean run reads 1.272% (VDD) and 1.295% (VSS) at the
+top against 2.0%, and 1.649% and 1.633% with the partition added against
+2.5% (``runs/ir/drop_report.txt``). Every drop figure rests on the fakeram
+models and is an estimate.
+
+Against release 1.1:
+
+====================================  ===================  ===================
+figure                                1.1                  1.2
+====================================  ===================  ===================
+setup, partition / top / flat (ps)    +48.9 / +86.3 /      +48.9 / +86.3 /
+                                      +42.5                +42.5
+hold, partition / top / flat (ps)     +8.7 / +7.9 / +9.7   +8.7 / +8.1 / +9.8
+top output ``ahb_hreadyout``, SS      +91.2 ps             +91.0 ps
+insertion delay / skew, SS            363.4 / 37.6 ps      363.4 / 37.6 ps
+scan chain 10                         174 flops            175 flops, inverting
+spare cells used, top                 0 of 130             7 of 130
+top power (sign-off)                  354.38 mW            354.37 mW
+idle over full load                   9.18%                9.17%
+spread-ir, both levels                1.650% / 1.633%      1.649% / 1.633%
+masks changed against 1.1             --                   M2 to M5, V1 to V5
+====================================  ===================  ===================
+
+The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the whole
+runs of ``make signoff``), ``runs/signoff/lpm_trie_release.txt`` and
+``lpm_top_release.txt`` (the release runs), ``runs/signoff.csv`` (recorded by
+the first), ``runs/drc_draws.txt``, ``runs/mask_changes.txt``,
+``runs/eco_error_seen_paths.txt``, ``views/MANIFEST`` (the hand-off views of
+that build), the layout picture (``doc/images/lpm_top.png``), the top's
+congestion map and routed pictures (``runs/images/``) and the drop maps
+(``runs/ir/``). Release 1.1's records moved to ``runs/signoff/1.1/``.
+
 Release 1.1
 -----------
 
@@ -74,12 +170,13 @@ straps. The skew rose by 9.9 ps, against the 100 ps limit, because the top's
 earliest flops (request registers of ``u_root1``) now arrive at 325.8 ps,
 while the partitions' latest registers moved by 1.2 ps.
 
-The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the whole
-runs of ``make signoff``), ``runs/signoff/lpm_trie_release.txt`` and
-``lpm_top_release.txt`` (the release runs), ``runs/signoff.csv`` (recorded by
-the first), ``views/MANIFEST`` (the hand-off views of that build), the
-layout picture (``doc/images/lpm_top.png``), the top's congestion map and
-routed pictures (``runs/images/``) and the drop maps (``runs/ir/``).
+The records are ``runs/signoff/1.1/lpm_trie.txt`` and ``lpm_top.txt`` (the
+whole runs of ``make signoff``), ``runs/signoff/1.1/lpm_trie_release.txt`` and
+``lpm_top_release.txt`` (the release runs), ``runs/signoff.csv`` at commit
+``23d4972`` (recorded by the first), ``views/MANIFEST`` at that commit (the
+hand-off views of that build), and the layout picture
+(``doc/images/lpm_top.png``), the top's congestion map and routed pictures
+(``runs/images/``) and the drop maps (``runs/ir/``) at that commit.
 
 Release 1.0
 -----------

@@ -1,23 +1,23 @@
 name,figure,value
 lpm_top,bench_idle_end_ns,114043
 lpm_top,bench_idle_start_ns,111544
-lpm_top,bench_longest_write_wait_cycles,70
+lpm_top,bench_longest_write_wait_cycles,71
 lpm_top,bench_lookups_per_cycle,4
-lpm_top,bench_workload_end_ns,116153
-lpm_top,bench_workload_start_ns,113677
+lpm_top,bench_workload_end_ns,116303
+lpm_top,bench_workload_start_ns,113827
 lpm_top,cell_area_um2,1506.76
 lpm_top,core_area_um2,110882
 lpm_top,die_area_um2,110882
 lpm_top,excepted_endpoints,640
 lpm_top,exceptions,15
-lpm_top,hold_slack_ns,0.007881
+lpm_top,hold_slack_ns,0.008108
 lpm_top,max_delays_ns,0.833
 lpm_top,period_ns,0.833
-lpm_top,power_mw,354.383
+lpm_top,power_mw,354.368
 lpm_top,setup_slack_ns,0.086347
-lpm_top,synth_cells,6017
-lpm_top,timed_endpoints,13072
-lpm_top,wire_length_um,165616
+lpm_top,synth_cells,6039
+lpm_top,timed_endpoints,13077
+lpm_top,wire_length_um,165853
 lpm_trie,bench_lookups_per_cycle,1
 lpm_trie,bench_workload_end_ns,8871.45
 lpm_trie,bench_workload_start_ns,6372.45
