@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 is the layout of commit ``d155e8e``, and its records landed in
-the commit that adds this section. The commits between them change only
+commit ``365f524``. The commits between them change only
 records and documents, none of which is an input of a flow stage or of a
 sign-off check. Release 1.2 is release 1.1 with ``STATUS.ERROR_SEEN`` added
 in the top's metal layers (``runs/eco_error_seen.rst``). The partition is 1.1's, and the top's
