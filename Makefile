@@ -321,7 +321,6 @@ include tests/tests.mk
 # Own sign-off checks
 
 include checks/checks.mk
-include checks/eco_checks.mk
 include flow/handoff.mk
 
 # Early sign-off of both levels on their placed layouts
@@ -333,8 +332,7 @@ early-top: $(TOP)/dplace/lpm_top.def $(TRIE_VIEWS)
 ci-early: early-trie early-top
 
 # Whole sign-off: both levels from the sources to GDS and their hand-off
-# views, the synthesis of the present top RTL that sign-off compares the
-# changed top with, the command on each level in turn, the project's own
+# views, the command on each level in turn, the project's own
 # checks, and the H-tree, flat timing and drop reports under runs/. Every step
 # runs, and the target fails at the end if any failed.
 
@@ -345,14 +343,14 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top synth-top || status=1; \
+	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pending-figures || status=1; \
 	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt over-partition-report eco-paths || status=1; \
+	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt over-partition-report || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
 

@@ -25,8 +25,7 @@ CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHEC
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
-OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir \
-  release-1.1-digests mask-changes
+OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -151,7 +150,7 @@ SPARE_TOP_DEF ?= $(TOP_FINAL_DEF)
 spare-cells:
 	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF))
 	@$(PYTHON) checks/spare_cells.py --level lpm_trie flow/trie/settings.tcl $(SPARE_TRIE_DEF) \
-	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --patch $(ECO_PATCH) --lef $(CELL_LEFS)
+	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --lef $(CELL_LEFS)
 
 
 # Netlist simulation models

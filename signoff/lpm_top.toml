@@ -4,16 +4,9 @@ design = "designs/lpm_top.json"
 patience = 3
 
 [files]
-synth = "build/lpm_top/resynth/lpm_top.v"
+synth = "build/lpm_top/synth/lpm_top.v"
 def = "build/lpm_top/final/lpm_top.def"
 gds = "build/lpm_top/final/lpm_top.gds"
-
-# release 1.2 is release 1.1's layout changed in metal alone
-[frozen]
-start = "build/lpm_top/base/lpm_top.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9"]
-reason = "STATUS.ERROR_SEEN is built from the ahb cluster's spare cells and its tie net, and only wires and vias below M8 change"
 
 [[mode]]
 name = "func"

@@ -39,35 +39,24 @@ TOP_LATE_ENV = $(TOP_ENV) FAST_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS="$(TOP_FAST_M
 TOP_LATE_SETUP = $(TOP_SETUP) flow/top/clock_arrival.tcl flow/top/report_clocks.tcl $(FAST_LIBS) $(TOP_FAST_MACRO_LIBS) \
   $(PNR_HOOKS)
 
-.PHONY: synth-top start-netlist-top floorplan-top place-top check-floorplan-top
-synth-top: $(TOP)/resynth/lpm_top.v
-start-netlist-top: $(TOP)/synth/lpm_top.v
+.PHONY: synth-top floorplan-top place-top check-floorplan-top
+synth-top: $(TOP)/synth/lpm_top.v
 floorplan-top: $(TOP)/floorplan/lpm_top.odb $(TOP)/floorplan/power_sources.toml
 place-top: $(TOP)/dplace/lpm_top.odb $(TOP)/dplace/lpm_top.png
 
-# The top's layout is release 1.1's, changed in metal alone, so it starts
-# from the netlist that 1.1 was built from, kept in eco/. The copy leaves out
-# the netlist's own header, which no stage reads.
-TOP_START_NETLIST := eco/lpm_top_1.1.v
-
-$(TOP)/synth/lpm_top.v: $(TOP_START_NETLIST)
-	@mkdir -p $(dir $@)
-	grep -v '^//' $< > $@
-
-# Synthesis of the present RTL at the slow corner, the partition kept as a
-# block. Its netlist is the reference of the changed layout's equivalence.
-$(TOP)/resynth/inputs.sha256: $(TOP_TRIE_LIB) $(TOP_TRIE_FAST_LIB) $(TOP_TRIE_LEF) FORCE
+# Synthesis at the slow corner, the partition kept as a block
+$(TOP)/synth/inputs.sha256: $(TOP_TRIE_LIB) $(TOP_TRIE_FAST_LIB) $(TOP_TRIE_LEF) FORCE
 	@$(STAMP) $@ $(TOP_DESIGN) $(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
 	  $(SLOW_LIBS) $(TOP_MACRO_LIBS) "dont_use=$(SYNTH_DONT_USE)"
 
-$(TOP)/resynth/lpm_top.v: $(TOP)/resynth/inputs.sha256
-	@rm -rf $(TOP)/resynth/stages
-	$(call stage,top synthesis,$(TOP)/resynth/synth.log,env SYNTH_TOP=lpm_top SYNTH_OUT=$@ \
-	  SYNTH_REPORTS=$(TOP)/resynth SYNTH_STAGES=$(TOP)/resynth/stages SYNTH_THREADS=$(OTHER_THREADS) \
+$(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha256
+	@rm -rf $(TOP)/synth/stages
+	$(call stage,top synthesis,$(TOP)/synth/synth.log,env SYNTH_TOP=lpm_top SYNTH_OUT=$@ \
+	  SYNTH_REPORTS=$(TOP)/synth SYNTH_STAGES=$(TOP)/synth/stages SYNTH_THREADS=$(OTHER_THREADS) \
 	  SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff $(SYNTH_RUN))
-	$(call no_match,$(SYNTH_NO_MATCH),$(TOP)/resynth/synth.log)
-	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TOP)/resynth/synth.log
+	$(call no_match,$(SYNTH_NO_MATCH),$(TOP)/synth/synth.log)
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TOP)/synth/synth.log
 
 # Floorplan: outline, block places and pins from the netlist, then taps and grid
 $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/lpm_top.v $(TOP_TRIE_LEF) $(TOP_TRIE_LIB) $(TOP_TRIE_FAST_LIB) FORCE
@@ -161,28 +150,9 @@ $(TOP)/eco/lpm_top.odb: $(TOP)/eco/inputs.sha256
 
 $(TOP)/eco/lpm_top.def: $(TOP)/eco/lpm_top.odb ;
 
-# Fill and the layout of release 1.1, the start of the metal change
-$(eval $(call top_late_stage,base,eco,flow/top/finish.tcl,$(OTHER_THREADS),flow/top/report_timing.tcl))
+# Fill, the final netlist and the final report
+$(eval $(call top_late_stage,final,eco,flow/top/finish.tcl,$(OTHER_THREADS),flow/top/report_timing.tcl))
 
-$(TOP)/base/lpm_top.v: $(TOP)/base/lpm_top.odb ;
-
-# Metal change on the 1.1 layout: the spares and pins that eco/ names, and
-# the changed nets routed again on the layers below
-ECO_PATCH := eco/error_seen.eco
-ECO_LAYERS := M2-M4
-TOP_FINAL_ENV = ECO_PATCH=$(ECO_PATCH) ECO_LAYERS=$(ECO_LAYERS)
-
-$(TOP)/final/inputs.sha256: $(TOP)/base/lpm_top.odb FORCE
-	@$(STAMP) $@ $< flow/top/metal_eco.tcl flow/top/report_timing.tcl $(ECO_PATCH) "eco_layers=$(ECO_LAYERS)" \
-	  $(TOP_LATE_SETUP)
-
-$(TOP)/final/lpm_top.odb: $(TOP)/final/inputs.sha256
-	$(call stage,top metal change,$(TOP)/final/final.log,env $(TOP_LATE_ENV) $(TOP_FINAL_ENV) \
-	  STAGE_IN=$(TOP)/base/lpm_top.odb STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) REPORTS=$(TOP)/final \
-	  $(call PNR_RUN,$(OTHER_THREADS)) flow/top/metal_eco.tcl)
-	$(call no_match,$(PNR_NO_MATCH),$(TOP)/final/final.log)
-
-$(TOP)/final/lpm_top.def: $(TOP)/final/lpm_top.odb ;
 $(TOP)/final/lpm_top.v: $(TOP)/final/lpm_top.odb ;
 $(TOP)/groute/lpm_top.guide: $(TOP)/groute/lpm_top.odb ;
 
@@ -212,9 +182,6 @@ $(TOP)/$(1)/lpm_top.gds: $(TOP)/$(1)/gds.sha256
 	@cat $(TOP)/$(1)/gds.log
 endef
 
-# The GDS of release 1.1's layout, for the mask comparison, and of the
-# changed one
-$(eval $(call top_gds,base))
 $(eval $(call top_gds,final))
 
 # Picture of the finished top
@@ -231,7 +198,7 @@ $(TOP)/final/lpm_top.png: $(TOP)/final/picture.sha256
 htree-top: $(TOP)/htree/lpm_top.odb
 cts-top: $(TOP)/cts/lpm_top.odb
 route-top: $(TOP)/droute/lpm_top.odb $(TOP)/groute/congestion.png
-finish-top: $(TOP)/final/lpm_top.odb $(TOP)/final/lpm_top.gds $(TOP)/final/lpm_top.png $(TOP)/base/lpm_top.gds
+finish-top: $(TOP)/final/lpm_top.odb $(TOP)/final/lpm_top.gds $(TOP)/final/lpm_top.png
 
 # Placement picture
 $(TOP)/dplace/picture.sha256: $(TOP)/dplace/lpm_top.def FORCE
@@ -325,25 +292,3 @@ drop-report:
 	  cp $(TRIE_SPREAD_IR)/$$rail.png $(DROP_REPORT)/lpm_trie_$$rail.png; done
 
 
-# Timing through the metal change's nets on the start and the changed
-# layout, each corner and mode in a session of its own, as sign-off times them
-ECO_PATHS := $(TOP)/eco_paths
-ECO_PATHS_REPORT := runs/eco_error_seen_paths.txt
-ECO_PATH_RUNS := $(foreach stage,base final,$(foreach corner,slow fast,$(foreach mode,func shift,$(stage)_$(corner)_$(mode))))
-
-# eco_paths STAGE, CORNER, MODE
-define eco_paths
-$(ECO_PATHS)/$(1)_$(2)_$(3).tsv: $(TOP)/final/lpm_top.odb flow/top/eco_paths.tcl flow/top/eco_patch.tcl
-	$$(call stage,eco paths $(1) $(2) $(3),$(ECO_PATHS)/$(1)_$(2)_$(3).log,env $$(TOP_ENV) \
-	  $(if $(filter fast,$(2)),SLOW_LIBS="$$(FAST_LIBS)" MACRO_LIBS="$$(TOP_FAST_MACRO_LIBS)") \
-	  FUNC_SDC=constraints/lpm_top_$(3).sdc STAGE_IN=$(TOP)/$(1)/lpm_top.odb SPEF=$(TOP)/$(1)/lpm_top.spef \
-	  ECO_PATCH=$$(ECO_PATCH) PATHS_OUT=$$@ $$(call PNR_RUN,$$(OTHER_THREADS)) flow/top/eco_paths.tcl)
-endef
-
-$(foreach stage,base final,$(foreach corner,slow fast,$(foreach mode,func shift,\
-  $(eval $(call eco_paths,$(stage),$(corner),$(mode))))))
-
-.PHONY: eco-paths
-eco-paths: $(ECO_PATH_RUNS:%=$(ECO_PATHS)/%.tsv) flow/top/eco_paths.py
-	$(PYTHON) flow/top/eco_paths.py --runs $(ECO_PATHS) --out $(ECO_PATHS_REPORT)
-	@cat $(ECO_PATHS_REPORT)
