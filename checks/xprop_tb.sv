@@ -3,7 +3,7 @@
 
 module xprop_tb;
 
-  localparam real CLOCK_NS = 0.833;
+  localparam real CLOCK_NS = 0.740;
   localparam real BUS_CLOCK_NS = 2.0;
   localparam int LOOKUP_RESET_CYCLES = 16;
   localparam int BUS_RESET_CYCLES = 8;

@@ -1,7 +1,7 @@
 # Top level, functional mode
 
 # Lookup and AHB clocks
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 740 [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -74,9 +74,9 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[10]}]
 # have no phase relation, so the first stage has no hold check.
 set request_first [get_cells {u_engine.u_request_sync.stage1*}]
 set status_first [get_cells {u_ahb.u_acknowledge_sync.stage1* u_ahb.u_busy_sync.stage1* u_ahb.u_timeout_sync.stage1* u_ahb.u_reset_sync.stage1*}]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to $request_first
+set_max_delay 740 -ignore_clock_latency -from [get_clocks hclk] -to $request_first
 set_false_path -hold -from [get_clocks hclk] -to $request_first
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to $status_first
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to $status_first
 set_false_path -hold -from [get_clocks clk] -to $status_first
 
 # The command payload is written at the edge that raises the request and held
@@ -84,7 +84,7 @@ set_false_path -hold -from [get_clocks clk] -to $status_first
 # the request's first stage, so a bound of one clk period leaves a full period
 # to spare, and no hold relation exists.
 set payload [get_cells {u_ahb.data_word* u_ahb.command_word*}]
-set_max_delay 833 -ignore_clock_latency -from $payload -to [get_clocks clk]
+set_max_delay 740 -ignore_clock_latency -from $payload -to [get_clocks clk]
 set_false_path -hold -from $payload -to [get_clocks clk]
 
 # Write chain between the partitions

@@ -62,16 +62,16 @@ set_output_delay {*}$bus -min 0 $bus_outputs
 # check.
 set request_first [get_cells {u_engine.u_request_sync.stage1*}]
 set status_first [get_cells {u_ahb.u_acknowledge_sync.stage1* u_ahb.u_busy_sync.stage1* u_ahb.u_timeout_sync.stage1* u_ahb.u_reset_sync.stage1*}]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to $request_first
+set_max_delay 740 -ignore_clock_latency -from [get_clocks hclk] -to $request_first
 set_false_path -hold -from [get_clocks hclk] -to $request_first
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to $status_first
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to $status_first
 set_false_path -hold -from [get_clocks clk] -to $status_first
 
 # The command payload registers are on chain 10 and load their scan inputs in
 # shift, so their paths into the engine carry nothing. They keep the same bound
 # and no hold check, as in functional mode.
 set payload [get_cells {u_ahb.data_word* u_ahb.command_word*}]
-set_max_delay 833 -ignore_clock_latency -from $payload -to [get_clocks clk]
+set_max_delay 740 -ignore_clock_latency -from $payload -to [get_clocks clk]
 set_false_path -hold -from $payload -to [get_clocks clk]
 
 # Write chain between the partitions
