@@ -6,7 +6,9 @@ BENCH_FILES = $(shell cat $(BENCH_LIST))
 BENCH_RUNS := workload idle updates guard same_copy one_stream timeout withdraw sparse \
   lookup_reset ahb_reset error_seen random
 BENCH_ARGS_random := +seed=1
-CLOCK_PERIOD_NS := 0.833
+
+# Bench clock, the period of clk in the top's design file
+CLOCK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("designs/lpm_top.json"))["clocks"] if c["port"] == "clk"))')
 
 # Runs whose logs must show the partition clock check of tb/lpm_gate_check.sv
 GATE_RUNS := idle one_stream
