@@ -1,8 +1,8 @@
 Witherite-LPM specification
 ===========================
 
-Witherite-LPM answers four longest-prefix-match lookups per cycle at 1.2 GHz in
-ASAP7. Each of the four request streams has its own copy of the tables. A lookup
+Witherite-LPM answers four longest-prefix-match lookups per cycle at 1.35 GHz in
+ASAP7 (release 2.0; release 1.2 is the same function at 1.2 GHz). Each of the four request streams has its own copy of the tables. A lookup
 reads its stream's root array in the top, walks four trie levels in its own
 partition, verifies the candidate leaf, and backtracks at most twice to a shorter
 stored prefix. Every lookup takes exactly 27 cycles, so results leave in request
@@ -23,7 +23,7 @@ top           ``lpm_top``                 one
 partition     ``lpm_trie``                ``u_trie0`` to ``u_trie3``, one per stream
 ============  ==========================  ===================================
 
-Clocks are ``clk`` (lookup, 833 ps) and ``hclk`` (AHB, 2 ns, asynchronous to
+Clocks are ``clk`` (lookup, 740 ps) and ``hclk`` (AHB, 2 ns, asynchronous to
 ``clk``). Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry
 the 100 MHz shift clock and ``scan_en`` is 1.
 
@@ -320,7 +320,7 @@ Clocks
 ========  ========  ===========  ===================================================
 clock     period    source       sinks
 ========  ========  ===========  ===================================================
-clk       833 ps    west edge    input registers, reset tree, in-flight tracking,
+clk       740 ps    west edge    input registers, reset tree, in-flight tracking,
                                  gate enables, update engine, and through the gates
                                  all other lookup logic, root arrays and partitions
 hclk      2 ns      west edge    AHB-Lite slave and its synchronizers
@@ -621,7 +621,7 @@ Partition port budgets
 
 Every partition port is registered at its pin. Its partner register stands in
 the top station beside the partition, or for the write chain in the next
-partition along the chain. The budgets split the 833 ps cycle between the two
+partition along the chain. The budgets split the 740 ps cycle between the two
 sides and count from the mean clock arrival at the partition's registers, so
 the partition's own insertion delay does not move them.
 
@@ -636,10 +636,13 @@ Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, and
 every output drives 4 fF. On an input the top's share is the offset of the
 station clock from the partition's mean arrival (50 ps, the tap spread and the
 derate on unshared branches), the station flop's clock to output (97 ps) and a
-repeater with 100 um of M4 (80 ps), 227 ps in all. A maximum of 450 ps leaves
-the top 223 ps for longer wires and leaves the partition
-833 - 450 - 25 - 42 = 316 ps from the pin to its input flop. On an output the
-partition keeps 833 - 450 - 25 = 358 ps from its clock to the pin. The longest
+repeater with 100 um of M4 (80 ps), 227 ps in all. None of it shrinks with the
+period. A maximum of 450 ps leaves the top 223 ps for longer wires and leaves
+the partition 740 - 450 - 25 - 37 = 228 ps from the pin to its input flop. On
+an output the partition keeps 740 - 450 - 25 = 265 ps from its clock to the
+pin. At 833 ps (release 1.2) the same budgets left the partition 316 and
+358 ps. In the trial of ``runs/grade_740.rst`` the partition kept +91.2 ps on
+its worst input and +56.0 ps on its worst output at SS. The longest
 hop outside is the write chain from ``u_trie1`` to ``u_trie2`` across the
 spine, about 250 um with two repeaters (180 ps), within its 450 ps. The minimum
 of 30 ps is the station flop's clock to output at the fast corner with the
@@ -651,6 +654,60 @@ the shift mode at the shift clock. Its tree reaches every flop and clock gate,
 which takes over 400 ps at the slow corner and could not meet the functional
 cycle. The tester therefore changes ``scan_en`` only with the clocks stopped or
 in shift.
+
+Speed grade 2.0
+---------------
+
+Release 2.0 runs ``clk`` at 740 ps, for the 1.35 GHz forwarding pipelines
+(1.19 G lookups per second and one in eight with a third lookup, 1.339 G).
+Everything else keeps release 1.2's figures in its own units: the function
+and the 27 cycles, ``hclk`` and the shift clock, the uncertainty and derates,
+the chip port budgets (requests 375 ps, results 415 ps, AHB 900 ps), every
+target of the requirements, the outlines, the pins and the bump map.
+
+Release 1.2's RTL was laid out at 740 ps before any change was planned
+(``runs/grade_740.rst``). No path group failed at placement, where the
+partition's child index path had +4.6 ps with ideal clocks and before any
+repair, and the top's worst lookup path +69.0 ps. After the clock trees and
+the repair of the layout stages, the sign-off command read +30.0 ps in the
+partition and +48.7 ps in the top, and flat timing +25.8 ps, with 5.23% SLVT
+cells. The grade is therefore closed as follows.
+
+* RTL. No stage moves work across a register, and the RTL stays that of
+  release 1.2. The partition's worst path is the level stage's child index
+  (skip shift, stride shift and the add to the child pointer), not the guard
+  compare that the plan first named, and it closes after repair with more
+  than the 7 ps that flat timing needs. If the final partition keeps less
+  than 7 ps, the skip shift of the key window moves ahead of the node
+  register, into the read cycle, where the node record's own path has about
+  80 ps to spare at placement.
+* Thresholds and sizes. The layout's repair takes the faster Vt before a
+  stronger cell (``ECO_VT_ORDER`` and the repair steps), within the 32% SLVT
+  limit. The top's station, return and chain-origin flops keep release 1.2's
+  cells and Vt (``flow/top/boundary_flops.tsv``), because the partition's
+  30 ps minimum input delay is their clock to output at the fast corner. The
+  flow sets those cells after the scan swap and holds them from the clock
+  tree on, and ``make boundary-flops`` compares them with release 1.2's.
+* Budgets. The partition's port budgets stay 450 ps in and out, counted
+  from the mean clock arrival at the partition's registers (see
+  `Partition port budgets`_). The top's share of an input does not shrink
+  with the period, since it is the station flop and its wires, so the
+  partition takes the whole 93 ps. The partition's own share of an input
+  falls from 316 to 228 ps and that of an output from 358 to 265 ps. The
+  minimum input delay stays 30 ps, since the station flops keep their cells.
+* Floorplan. The partition's outline (110.16 x 183.87 um), the top's die
+  (292.086 x 379.62 um), both levels' pins and the bump map are settings
+  equal to release 1.2's, not derived from the netlist, so the chip
+  floorplan does not change. The partition's cells and taps are budgeted at
+  about 1,720 um2, which holds 53% plus or minus one in that outline.
+* Power. The SRAM powers scale with the clock to 6.75, 2.25 and 9.0 mW. The
+  sign-off command keeps the 1.2 GHz figures of the limits, and the
+  project's own power ratio and spread drop use the scaled ones.
+
+The layout also serves a 1.2 GHz chip. Every path is single-cycle within
+``clk`` or bounded by one ``clk`` period, so setup at 833 ps follows from
+740 ps, and hold, the clock targets and the drop do not get worse at the
+slower clock.
 
 Top floorplan
 -------------

@@ -1,0 +1,74 @@
+Speed grade 2.0 at 740 ps
+=========================
+
+Trial of release 1.2's RTL
+--------------------------
+
+Release 1.2's RTL (unchanged from commit ``d155e8e``) was synthesized and
+laid out at 740 ps with the flow of commit ``9a1ba7c``: ``clk`` at 740 ps in
+both functional SDCs and design files, every other constraint as in 1.2, and
+the outlines still derived from the netlist. The partition came out 0.054 um
+wider than release 1.2's (110.214 um), which the fixed outline of 2.0 removes.
+Both levels ran to GDS (``make finish-trie views-trie finish-top``, 8 layout
+threads), then the sign-off command's timing checks on each level
+(``signoff run --only timing``) and the project's ``flat-timing``,
+``clock-targets`` and ``layout-targets``.
+
+Synthesis gave 6,829 partition cells (6,702 at 833 ps) and 6,038 top cells
+(6,047 at 833 ps).
+
+Placement is timed with ideal clocks before any timing repair, with the scan
+flops, the clock gates, 5% OCV and 25 ps of uncertainty. No path group fails.
+
+=========  =====  ======================================================  ======
+level      group  worst endpoint at placement                             slack
+=========  =====  ======================================================  ======
+lpm_trie   clk    ``u_level1.out_index[8]`` from ``node_record[25]``      +4.6
+lpm_top    clk    ``u_root0.lookup_index[5]``                             +69.0
+lpm_top    hclk   ``ahb_hresp`` from ``hresetn``                          +97.0
+=========  =====  ======================================================  ======
+
+The partition's worst path is the level stage's child index: the node
+register's skip field shifts the key window, the stride field shifts it
+again, and the extract is added to the child pointer (``rtl/lpm_trie_level.sv``).
+The guard compare, which the plan expected to bind, reads +22 ps more. After
+the clock tree and the repair at global route, the layout stages read:
+
+=========  ============  ============  ============  ===============
+level      clock tree    global route  final         final hold (FF)
+=========  ============  ============  ============  ===============
+lpm_trie   +34.1         +25.3         +27.2         +8.9
+lpm_top    +30.0         +59.8         +61.6         +7.5
+=========  ============  ============  ============  ===============
+
+Sign-off timing and flat timing of the same layouts, in ps:
+
+==================================  ======  =========  ==========
+run                                 setup   hold FF    hold SS
+==================================  ======  =========  ==========
+lpm_trie sign-off, func             +30.0   +8.2       +8.7
+lpm_top sign-off, func              +48.7   +6.9       +22.5
+lpm_top sign-off, shift             +309.2  +4.7       +14.8
+flat timing, func                   +25.8   +6.8       +22.5
+flat timing, shift                  +304.2  +2.6       +17.5
+==================================  ======  =========  ==========
+
+The partition's worst sign-off path moved to level 3 (``node_window`` to
+``out_index[8]``), the same child index path. The top's worst are the request
+inputs (``req3_valid`` to ``u_enable3.flight_count``, +48.7 ps), within their
+375 ps budget. The partition alone keeps 30.0 ps, against the 7 ps that flat
+timing needs (4.2 ps were lost flat in this run, 6.3 ps in release 1.2).
+
+At the partition's pins, timed on the routed partition at SS with the 450 ps
+budgets of release 1.2: the worst input (``chain_in[73]``) keeps +91.2 ps and
+the worst output (``chain_out[73]``) +56.0 ps.
+
+The other targets held: SLVT 5.23% of cells, hold buffers 1.36% of cell area,
+93.60% of flops behind clock gates, partition utilization 52.81%, insertion
+delay 393.0 ps and skew 49.5 ps at SS, tap spread 2.9 ps. Of the top's 521
+station and chain-origin flops and 104 return flops, 34 came out with a
+different cell from release 1.2's: 27 stronger or on a faster Vt, 7 weaker
+(the repair of both runs resized them). Finding S4 of the grade's review
+bars that for the flops that launch into a partition.
+
+Not run in the trial: DRC, LVS, power, drop and the benches on the netlists.
