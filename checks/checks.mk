@@ -21,11 +21,13 @@ CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
 CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
 
-.PHONY: own-checks flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio
+.PHONY: own-checks flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio \
+  boundary-flops
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
-OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir
+OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir \
+  boundary-flops
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -141,6 +143,12 @@ layout-targets:
 	  --utilization-tolerance $(PARTITION_UTILIZATION_TOLERANCE_PCT) --max-channel-um $(MAX_CHANNEL_UM) \
 	  --max-slvt-pct $(MAX_SLVT_PCT) --max-hold-area-pct $(MAX_HOLD_AREA_PCT) \
 	  --hold-buffer-names '$(HOLD_BUFFER_NAMES)' --min-gated-pct $(MIN_GATED_FLOPS_PCT)
+
+
+# Top flops at the partition boundary against the cells of release 1.2
+boundary-flops:
+	$(call need,$(TOP_FINAL_NETLIST))
+	@$(PYTHON) checks/boundary_flops.py --netlist $(TOP_FINAL_NETLIST) --table flow/top/boundary_flops.tsv
 
 
 # Spare cells of both routed levels against each level's settings

@@ -264,6 +264,11 @@ dict for {stream registers} $groups {
   }
 }
 puts "cts: $delays buffers delay the centre tap, and $added more balance the registers that talk to the partitions"
+
+# Hold the boundary flops at their cells from here on. The tree builder
+# cannot take a dont_touch flop as a sink, so the hold comes only now.
+source flow/top/boundary_cells.tcl
+set_boundary_cells $boundary_flops 1
 detailed_placement
 
 # Repair setup, then hold at both corners

@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped, $kept synchronizer first stages kept"
 
+# Give the flops that launch into a partition or capture from one the cells
+# of release 1.2. The partition's 30 ps minimum input delay is the launching
+# flop's clock to output at the fast corner.
+source flow/top/boundary_cells.tcl
+set_boundary_cells $boundary_flops 0
+
 # Join the new supply pins and save the stage
 global_connect
 write_db $::env(STAGE_ODB)

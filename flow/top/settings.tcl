@@ -69,6 +69,9 @@ set bus_chain 10
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
+# Flops at the partition boundary and the cells they keep
+set boundary_flops flow/top/boundary_flops.tsv
+
 # Placement
 set place_density 0.60
 set max_fanout 24

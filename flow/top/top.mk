@@ -23,6 +23,7 @@ TOP_TRIE_FAST_LIB = $(TRIE_VIEW_FAST_LIB)
 TOP_MACRO_LEFS = $(TOP_MACRO_LEFS_KIT) $(TOP_TRIE_LEF)
 TOP_MACRO_LIBS = $(TOP_MACRO_LIBS_KIT) $(TOP_TRIE_LIB)
 TOP_SETUP = flow/top/settings.tcl flow/top/libraries.tcl flow/top/constraints.tcl flow/top/open.tcl $(TOP_FUNC_SDC) tools/tools.mk \
+  flow/top/boundary_cells.tcl flow/top/boundary_flops.tsv \
   $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(SLOW_LIBS) $(TOP_MACRO_LIBS) "dont_use=$(DONT_USE)"
 
 # Environment of every layout stage
