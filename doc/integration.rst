@@ -3,7 +3,7 @@ Witherite-LPM integration notes
 
 Witherite-LPM is handed to chip integration as one hardened subsystem,
 ``lpm_top``, of 292.086 x 379.62 um in ASAP7. It answers four longest-prefix
-lookups per cycle on a 1.2 GHz lookup clock and takes table updates over a
+lookups per cycle on a 1.35 GHz lookup clock (740 ps) and takes table updates over a
 32-bit AHB-Lite slave on a 500 MHz clock. It contains four copies of the
 hardened partition ``lpm_trie`` (``u_trie0`` to ``u_trie3``, one per stream)
 in its corners and four root arrays in a vertical spine between them. The
@@ -309,10 +309,10 @@ these:
      - 227 ps
    * - left to the parent for longer wires
      - 223 ps
-   * - left to the partition, pin to input flop (833 - 450 - 25 - 42)
-     - 316 ps
-   * - left to the partition, clock to output pin (833 - 450 - 25)
-     - 358 ps
+   * - left to the partition, pin to input flop (740 - 450 - 25 - 37)
+     - 228 ps
+   * - left to the partition, clock to output pin (740 - 450 - 25)
+     - 265 ps
    * - longest hop outside, the chain from ``u_trie1`` to ``u_trie2`` across
        the spine (about 250 um, two repeaters)
      - 180 ps
@@ -467,7 +467,7 @@ arrays). Places are along the edge, in um from the die's south-west corner.
    * - ``clk``, ``hclk``
      - west, M4, y 189.804 and 190.764
      - --
-     - 833 ps and 2 ns, asynchronous
+     - 740 ps and 2 ns, asynchronous
      - both 10 ns
 
 In functional mode the scan ports carry only the ends of the chains, which the
@@ -572,7 +572,7 @@ rules:
   or IN_RESET is set ends with ERROR and changes nothing.
 * While BUSY is set, each stream must leave at least one cycle in every 128
   without a valid request, because a memory is written only in a cycle in
-  which it is not read. At 1.2 GHz this still carries 1.19 G lookups per
+  which it is not read. At 1.35 GHz this still carries 1.3395 G lookups per
   second per stream. A copy still pending 256 cycles after the capture sets
   ``STATUS.TIMEOUT``, and the write lands at the first free cycle.
 * Build a subtree before you write the pointer to it, and unlink a subtree

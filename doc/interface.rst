@@ -41,7 +41,7 @@ Clocks, resets and test, on the west edge:
 ====================  =====  ====  ==================================================
 port                  dir    bits  meaning
 ====================  =====  ====  ==================================================
-``clk``               in     1     lookup clock, 1.2 GHz, at mid height
+``clk``               in     1     lookup clock, 1.35 GHz, at mid height
 ``rst_n``             in     1     lookup-domain reset, synchronous to ``clk``, low
 ``hclk``              in     1     AHB clock, 500 MHz, asynchronous to ``clk``
 ``hresetn``           in     1     AHB reset, synchronous to ``hclk``, low

@@ -275,8 +275,8 @@ Idle-cycle rule and timeout
 
 A memory is written only in a cycle in which it is not read, and the request
 port has no ready. While a write waits, each stream must therefore leave at
-least one cycle in every 128 without a valid request. At 1.2 GHz that still
-carries 1.19 G lookups per second per stream. Under that rule every pending bit
+least one cycle in every 128 without a valid request. At 1.35 GHz that still
+carries 1.3395 G lookups per second per stream, against the 1.339 G needed. Under that rule every pending bit
 clears within 141 cycles of the capture. If any pending bit is still set 256
 cycles after the capture, the engine raises its timeout, which sets
 ``STATUS.TIMEOUT``. The engine still waits and the write still lands once the
