@@ -274,13 +274,16 @@ Records
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
-* ``release.rst``: releases 1.0, 1.1 and 1.2 and the verdict of each level.
+* ``release.rst``: releases 1.0 to 2.0 and the verdict of each level.
 * ``eco_error_seen.rst``: the metal change of release 1.2, its trials, masks,
   changed paths and the spares that it leaves, with
-  ``eco_error_seen_paths.txt`` (``make eco-paths``) and ``mask_changes.txt``
-  (``make mask-changes``).
+  ``signoff/1.2/eco_error_seen_paths.txt`` and ``signoff/1.2/mask_changes.txt``,
+  written by release 1.2's ``make eco-paths`` and ``make mask-changes``,
+  which stay in that release's commit.
 * ``drc_draws.txt``: the windows and verdicts of sign-off's DRC draws at the
-  release of 1.2 (``make drc-draws``).
+  latest release (``make drc-draws``), 1.2's in ``signoff/1.2/``.
+* ``grade_740.rst``: the 740 ps speed grade, from the trial of release 1.2's
+  RTL to the closed layouts.
 * ``slew_margin.rst``: the 90% margin on routed slew and load at both levels.
 * ``over_partition.txt`` and ``over_partition_1.0.txt``: the top's wire over
   the partitions on the release layout and on that of release 1.0.

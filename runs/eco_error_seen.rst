@@ -100,7 +100,7 @@ Masks
 -----
 
 ``make mask-changes`` compares the 1.1 GDS, streamed from the base stage, with
-the changed one, layer by layer and flat (``runs/mask_changes.txt``, from the
+the changed one, layer by layer and flat (``runs/signoff/1.2/mask_changes.txt``, from the
 release build). Parts are the merged shapes that one side has and the other
 lacks, and areas are in um2:
 
@@ -135,7 +135,7 @@ Timing of the changed paths
 
 ``make eco-paths`` times every path through the changed nets on the start
 and on the changed layout, one session per corner and mode, on each layout's
-own extraction (``runs/eco_error_seen_paths.txt``). In the functional mode:
+own extraction (``runs/signoff/1.2/eco_error_seen_paths.txt``). In the functional mode:
 
 ===================  ============  ===========  ===========  ==========
 net                  setup before  setup after  hold before  hold after

@@ -5,7 +5,7 @@ The drop of both levels is judged by ``make spread-ir`` (``checks/README.rst``).
 Sign-off's own ir check stays open as a fault of the command, because it feeds
 a hardened partition's whole current in at the middle of each of its supply
 straps. On the layout of release 1.1, the whole sign-off run of the top in
-the release's ``make signoff`` (``runs/release.rst``, ``runs/signoff/lpm_top.txt``)
+the release's ``make signoff`` (``runs/release.rst``, ``runs/signoff/1.2/lpm_top.txt``)
 reads::
 
   fail drop/VDD: 6.3063 % (at most 2), 44.1 mV at u_trie3 (237.716, 287.682)
@@ -261,6 +261,6 @@ Not run
 -------
 
 The release run ran the top's whole sign-off, DRC and LVS included, on the
-final layout (``runs/signoff/lpm_top.txt``), and its ir check reads 6.31% and
+final layout (``runs/signoff/1.2/lpm_top.txt``), and its ir check reads 6.31% and
 6.54%. The analysis assumes each fakeram's current even along its supply
 pins.

@@ -44,7 +44,7 @@ runs of step 1 had ended, while its own checks still ran:
 #. The four draws of ``make drc-draws`` (``make lpm_trie.drc1``,
    ``lpm_trie.drc2``, ``lpm_trie.drc3`` and ``lpm_top.drc1``) beside the
    release runs, each into its own folder, and then its summary,
-   ``runs/drc_draws.txt``.
+   ``runs/drc_draws.txt`` (now ``runs/signoff/1.2/drc_draws.txt``).
 
 =========  ============================  ==================================================
 level      release run                   verdict
@@ -88,11 +88,12 @@ spread-ir, both levels                1.650% / 1.633%      1.649% / 1.633%
 masks changed against 1.1             --                   M2 to M5, V1 to V5
 ====================================  ===================  ===================
 
-The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the whole
-runs of ``make signoff``), ``runs/signoff/lpm_trie_release.txt`` and
-``lpm_top_release.txt`` (the release runs), ``runs/signoff.csv`` (recorded by
-the first), ``runs/drc_draws.txt``, ``runs/mask_changes.txt``,
-``runs/eco_error_seen_paths.txt``, ``views/MANIFEST`` (the hand-off views of
+The records are ``runs/signoff/1.2/lpm_trie.txt`` and ``lpm_top.txt`` (the
+whole runs of ``make signoff``), ``lpm_trie_release.txt`` and
+``lpm_top_release.txt`` (the release runs), ``drc_draws.txt``,
+``mask_changes.txt`` and ``eco_error_seen_paths.txt`` in the same folder,
+which they moved to when release 2.0 was made, ``runs/signoff.csv`` (recorded
+by the first), ``views/MANIFEST`` (the hand-off views of
 that build), the layout picture (``doc/images/lpm_top.png``), the top's
 congestion map and routed pictures (``runs/images/``) and the drop maps
 (``runs/ir/``). Release 1.1's records moved to ``runs/signoff/1.1/``.
