@@ -34,3 +34,8 @@ set_input_delay {*}$outside -min 30 $budget_inputs
 set budget_outputs [get_ports {lk_out_* chain_out[*] wr_pending scan_out[*]}]
 set_output_delay {*}$outside -max 450 $budget_outputs
 set_output_delay {*}$outside -min 0 $budget_outputs
+
+# The write chain's next hop is the next partition's chain_in, whose minimum
+# input delay is 30 ps. A chain_out pin must therefore change no sooner than
+# 30 ps after the mean clock arrival, the 8 ps of hold uncertainty included.
+set_output_delay {*}$outside -min -22 [get_ports {chain_out[*]}]

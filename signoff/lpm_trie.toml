@@ -34,8 +34,13 @@ name = ["lk_in_*", "srst_n", "chain_in*", "scan_en", "scan_in*"]
 input_ns = [0.03, 0.45]
 
 [[timing.port]]
-name = ["lk_out_*", "chain_out*", "wr_pending", "scan_out*"]
+name = ["lk_out_*", "wr_pending", "scan_out*"]
 output_ns = [0.0, 0.45]
+
+# the write chain's next hop is the next partition's chain_in, whose minimum input delay is 30 ps
+[[timing.port]]
+name = ["chain_out*"]
+output_ns = [-0.022, 0.45]
 
 [[timing.port]]
 name = ["*"]
