@@ -135,3 +135,92 @@ Rows R12 and R13 came from a second reading of the plan and the requirements.
        in reset ends with ERROR at once and raises no request, so a command
        write is held only for the capture itself.
      - ``timeout`` run
+
+Review of the speed grade plan
+------------------------------
+
+The plan of the 1.35 GHz grade (the specification's section "Speed grade
+2.0") was read against the requirements twice: once as first written, which
+gave S1 to S4, and once after the trial of release 1.2's RTL at 740 ps
+(``runs/grade_740.rst``) had been written into it, which gave G1 to G3.
+Each reading hunted faults at the limits, at mode changes and in the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan moved the key window extract into the read cycle, which
+       release 1.2 already does. The path it aimed at (``node_window`` to
+       ``out_mismatch``, +48.8 ps at 833 ps) was estimated at -44 ps at
+       740 ps and -50 ps flat, and depends on the node throughout.
+     - high
+     - Time release 1.2's RTL at 740 ps before any RTL moves, and close the
+       partition alone with at least 7 ps for flat timing. The trial failed
+       no group at placement and signed off +30.0 ps in the partition, so no
+       work moves across a register.
+     - trial timing in ``runs/grade_740.rst``, the partition's sign-off and
+       ``flat-timing`` at release
+   * - S2
+     - The design files claimed 833 ps, so an SDC left slower after a failed
+       attempt would still give SIGNOFF PASS and a 2.0 in the README.
+     - medium
+     - ``period_ns`` and ``target_ns`` of ``clk`` are 0.740 in both design
+       files, and the benches take their period from the top's.
+     - the command's ``period_ns`` figure in both levels' release records
+   * - S3
+     - The floorplan scripts sized the partition from the netlist, so growth
+       for 740 ps would widen it and move the spine and every pin. The trial
+       partition came out 0.054 um wider.
+     - medium
+     - Outlines, pins and bump map are settings equal to release 1.2's, and
+       the partition's cells and taps are budgeted at about 1,720 um2.
+     - ``floorplan-compare``, seen failing on a moved pin, and the
+       utilization of ``layout-targets``
+   * - S4
+     - The partition's 30 ps minimum input delay is the station flop's clock
+       to output at FF. The trial's repair resized 34 of the 625 top flops at
+       the partition boundary.
+     - medium
+     - The scan stage gives those flops release 1.2's cells and the clock
+       tree stage holds them there.
+     - ``boundary-flops`` against release 1.2's table, and the hand-off
+       comparison of the views with flat hold at FF
+   * - G1
+     - The plan's own drop figures were to use the SRAM powers scaled to
+       1.35 GHz, but ``make spread-ir`` took the locked 1.2 GHz figures for
+       the partitions' currents and the root arrays, 24 mW short of 216 mW.
+     - medium
+     - ``make spread-ir`` takes the scaled powers from a setting of the
+       project, for the partition's own run and for the partition currents
+       that the top spreads, and its report names the powers it used.
+     - ``spread-ir`` and ``runs/ir/drop_report.txt`` at release
+   * - G2
+     - ``chain_in`` of ``u_trie1`` to ``u_trie3`` is launched by the previous
+       partition's own ``beat`` register, whose output had a minimum delay of
+       0. An SDFHx1 on LVT or SLVT has 25.5 or 21.8 ps from clock to output
+       at FF with the early derate, under the 30 ps that the next partition
+       assumes, and the chain pins face each other across the 12 um middle
+       channel.
+     - medium
+     - ``chain_out`` gets a minimum output delay of -22 ps, so that with the
+       8 ps hold uncertainty the partition holds each pin 30 ps after its
+       clock, whatever Vt its repair chooses.
+     - the partition's hold at FF on ``chain_out`` in its sign-off, and the
+       write-chain hops of ``runs/flat_timing_report.txt``
+   * - G3
+     - The plan's fallback moved the skip shift into the node read cycle,
+       counting on about 80 ps there that no record gave. The figure is
+       +79.3 ps at placement on the SRAM model's typical view. An SS read 20%
+       slower than typical takes about 44 ps of it, which leaves too little
+       for a shift by up to 15 places.
+     - medium
+     - The trial's node read slack is recorded as an estimate, and the plan
+       drops that fallback. A partition short of 7 ps takes a faster Vt on
+       the child index path instead.
+     - ``runs/grade_740.rst``

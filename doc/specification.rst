@@ -677,10 +677,11 @@ cells. The grade is therefore closed as follows.
   release 1.2. The partition's worst path is the level stage's child index
   (skip shift, stride shift and the add to the child pointer), not the guard
   compare that the plan first named, and it closes after repair with more
-  than the 7 ps that flat timing needs. If the final partition keeps less
-  than 7 ps, the skip shift of the key window moves ahead of the node
-  register, into the read cycle, where the node record's own path has about
-  80 ps to spare at placement.
+  than the 7 ps that flat timing needs. No register move is held in
+  reserve. The node read cycle has +79.3 ps at placement on the SRAM
+  model's typical view, an estimate, and a real read 20% slower at SS would
+  take about 44 ps of it, which leaves too little for the skip shift. A
+  partition short of 7 ps takes a faster Vt on the child index path.
 * Thresholds and sizes. The layout's repair takes the faster Vt before a
   stronger cell (``ECO_VT_ORDER`` and the repair steps), within the 32% SLVT
   limit. The top's station, return and chain-origin flops keep release 1.2's

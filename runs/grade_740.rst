@@ -28,6 +28,11 @@ lpm_top    clk    ``u_root0.lookup_index[5]``                             +69.0
 lpm_top    hclk   ``ahb_hresp`` from ``hresetn``                          +97.0
 =========  =====  ======================================================  ======
 
+The node read cycle, from the node SRAM's clock through the record select
+into ``node_record``, had +79.3 ps at placement (``u_level2`` bit 18). That
+figure rests on the fakeram model's typical view with the 10% derate, so it
+is an estimate, and an SS read slower than typical would take from it.
+
 The partition's worst path is the level stage's child index: the node
 register's skip field shifts the key window, the stride field shifts it
 again, and the extract is added to the child pointer (``rtl/lpm_trie_level.sv``).
