@@ -256,6 +256,51 @@ and the fix.
      - --
      - --
      - --
+   * - lpm_trie
+     - release 1.2's RTL at 740 ps, trial (``grade_740.rst``)
+     - placed, ideal clock
+     - +4.6
+     - 0
+     - +26.3 (SS, ideal clock)
+     - --
+     - --
+     - 6,829 synthesized
+   * - lpm_top
+     - release 1.2's RTL at 740 ps, trial (``grade_740.rst``)
+     - placed, ideal clock
+     - +69.0
+     - 0
+     - +19.4 (SS, ideal clock)
+     - --
+     - --
+     - 6,038 synthesized
+   * - lpm_trie
+     - the same trial, sign-off timing alone
+     - GDS
+     - +30.0
+     - 0
+     - +8.2
+     - 0
+     - --
+     - --
+   * - lpm_top
+     - the same trial, sign-off timing alone
+     - GDS
+     - +48.7
+     - 0
+     - +4.7 (shift)
+     - 0
+     - --
+     - --
+   * - both
+     - the same trial, flat timing, own check
+     - --
+     - +25.8
+     - 0
+     - +2.6 (shift)
+     - --
+     - --
+     - --
 
 Records
 -------
