@@ -108,10 +108,11 @@ $(TRIE)/synth/lpm_trie.v: $(TRIE)/synth/inputs.sha256
 	$(call no_match,$(SYNTH_NO_MATCH),$(TRIE)/synth/synth.log)
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TRIE)/synth/synth.log
 
-# Floorplan: outline and macro and pin places from the netlist, then taps and grid
+# Floorplan: the fixed outline, macro places from it and pins from the pin
+# table, then taps and grid
 $(TRIE)/floorplan/inputs.sha256: $(TRIE)/synth/lpm_trie.v FORCE
-	@$(STAMP) $@ $< flow/floorplan.py flow/flowdata.py flow/trie/floorplan.tcl flow/trie/power_grid.tcl \
-	  $(TRIE_SETUP)
+	@$(STAMP) $@ $< flow/floorplan.py flow/flowdata.py flow/trie/pins.txt flow/trie/floorplan.tcl \
+	  flow/trie/power_grid.tcl $(TRIE_SETUP)
 
 $(TRIE)/floorplan/lpm_trie.odb: $(TRIE)/floorplan/inputs.sha256
 	$(call stage,trie floorplan plan,$(TRIE)/floorplan/plan.log,$(PYTHON) flow/floorplan.py \

@@ -69,7 +69,7 @@ def main():
     core = plan["core"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.figure("die", f"{width:.2f} x {height:.2f} um", all(abs(a - b) < 0.01 for a, b in zip(die, plan["die"])),
-                 "as planned from the synthesized area")
+                 "as planned from the fixed outline")
     outside = [r for r in rows if r[0] < core[0] - 0.001 or r[2] > core[2] + 0.001 or r[1] < core[1] - 0.001
                or r[1] + float(settings["row_height"]) > core[3] + 0.001]
     check.figure("rows outside the core", len(outside), not outside, "none")

@@ -7,8 +7,8 @@ import math
 import re
 import sys
 
-from flowdata import (parse_lef_sizes, parse_netlist, parse_settings, port_bits,
-                      natural_key)
+from flowdata import (edge_point, natural_key, parse_lef_sizes, parse_netlist, parse_settings,
+                      port_bits, read_pin_table)
 
 
 # Orientation of each slot, chosen so that the macro's pin edge faces its
@@ -117,52 +117,50 @@ def main():
           f"macros {macro_area:.1f} um2")
     print(f"floorplan: scan adds {scan_delta:.1f} um2, expected standard cells after layout {final_std:.1f} um2")
 
-    # Stack two macro rows and the corridor for the core height
+    # Take the fixed outline. Its core must hold whole rows and sites.
     row_height = float(settings["row_height"])
     site_width = float(settings["site_width"])
     corridor = float(settings["row_corridor"])
+    margin = float(settings["core_margin"])
+    die_w, die_h = (float(value) for value in settings["die_size"].split())
+    core_w = round(die_w - 2 * margin, 4)
+    core_h = round(die_h - 2 * margin, 4)
+    rows = round(core_h / row_height)
+    if abs(rows * row_height - core_h) > 1e-6 or abs(round(core_w / site_width) * site_width - core_w) > 1e-6:
+        sys.exit(f"floorplan: a core of {core_w} x {core_h} um is not whole rows and sites")
+    cx0 = cy0 = margin
+
+    # Stack two macro rows with the corridor between them
     node_w, node_h = sizes[NODE_MACRO]
     bt_w, bt_h = sizes[BACKTRACK_MACRO]
-    rows = math.ceil((2 * node_h + corridor) / row_height)
-    while snap_down(rows * row_height - node_h, row_height) - node_h < corridor:
-        rows += 1
-    core_h = rows * row_height
     north_y = snap_down(core_h - node_h, row_height)
-
-    # Find the core width for the target utilization, taps included
-    target = float(settings["target_utilization"]) / 100
-    tap_w, tap_h = sizes[settings["tap_cell"]]
-    halo = float(settings["macro_halo"])
+    if north_y - node_h < corridor:
+        sys.exit(f"floorplan: the outline leaves a corridor of {north_y - node_h:.2f} um, under {corridor} um")
 
     # The middle and east columns stand back to back. Their M4 obstructions are wide metal, so
     # the gap between them must be at least the wide-metal spacing, or the router flags it.
+    halo = float(settings["macro_halo"])
     gap = float(settings["macro_spacing"])
-
-    def columns(width):
-        channel = (width - 3 * node_w - bt_w - gap) / 2
-        middle = snap_up(node_w + channel, site_width)
-        return 0.0, middle, snap_up(middle + node_w + gap, site_width), snap_down(width - bt_w, site_width)
-
-    core_w = (final_std + macro_area) / target / core_h
-    for _ in range(5):
-        core_w = snap_up(core_w, site_width)
-        west_x, middle_x, east_x, bt_x = columns(core_w)
-        spans = [(x - halo, y - halo, x + w + halo, y + h + halo) for x, y, w, h in [
-            (west_x, 0, node_w, node_h), (west_x, north_y, node_w, node_h),
-            (middle_x, 0, 2 * node_w, node_h), (middle_x, north_y, 2 * node_w, node_h),
-            (bt_x, 0, bt_w, snap_up(bt_h, row_height) + bt_h)]]
-        tap_count, tap_area = estimate_taps(core_w, rows, row_height, spans,
-                                            float(settings["tap_distance"]), tap_w * tap_h)
-        core_w = (final_std + tap_area + macro_area) / target / core_h
-
-    core_w = snap_up(core_w, site_width)
-    west_x, middle_x, east_x, bt_x = columns(core_w)
+    channel = (core_w - 3 * node_w - bt_w - gap) / 2
+    west_x = 0.0
+    middle_x = snap_up(node_w + channel, site_width)
+    east_x = snap_up(middle_x + node_w + gap, site_width)
+    bt_x = snap_down(core_w - bt_w, site_width)
     channel_west = middle_x - (west_x + node_w)
     channel_east = bt_x - (east_x + node_w)
     minimum = float(settings["logic_channel_min"])
     if min(channel_west, channel_east) - 2 * halo < minimum:
         sys.exit(f"floorplan: logic channels {channel_west:.2f} and {channel_east:.2f} um leave "
                  f"under {minimum} um of rows")
+
+    # Estimate the taps and the utilization at that outline
+    tap_w, tap_h = sizes[settings["tap_cell"]]
+    spans = [(x - halo, y - halo, x + w + halo, y + h + halo) for x, y, w, h in [
+        (west_x, 0, node_w, node_h), (west_x, north_y, node_w, node_h),
+        (middle_x, 0, 2 * node_w, node_h), (middle_x, north_y, 2 * node_w, node_h),
+        (bt_x, 0, bt_w, snap_up(bt_h, row_height) + bt_h)]]
+    tap_count, tap_area = estimate_taps(core_w, rows, row_height, spans,
+                                        float(settings["tap_distance"]), tap_w * tap_h)
     print(f"floorplan: {tap_count} taps, {tap_area:.1f} um2")
     print(f"floorplan: core {core_w:.3f} x {core_h:.3f} um ({rows} rows), aspect {core_h / core_w:.2f}, "
           f"channels {channel_west:.2f} and {channel_east:.2f} um, corridor {north_y - node_h:.2f} um")
@@ -170,12 +168,10 @@ def main():
     placed_util = 100 * ((std_area + scan_delta) + tap_area + macro_area) / (core_w * core_h)
     print(f"floorplan: utilization {placed_util:.1f}% as synthesized with scan, "
           f"{expected_util:.1f}% expected after layout")
-
-    # Put the core inside the die margin
-    margin = float(settings["core_margin"])
-    die_w = core_w + 2 * margin
-    die_h = core_h + 2 * margin
-    cx0 = cy0 = margin
+    target = float(settings["target_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    if abs(expected_util - target) > tolerance:
+        print(f"floorplan: expected utilization is outside {target:g} +- {tolerance:g}% at the fixed outline")
 
     # Place the macro columns
     slots = classify(macros, settings["leaf_unit_pattern"])
@@ -193,50 +189,25 @@ def main():
                         "y": round(cy0 + y, 4), "width": w, "height": h,
                         "orientation": SLOT_ORIENT[slot]}
 
-    # Place the pins by interface and edge, on the kit's M4 and M5 tracks
-    east_pitch, east_offset = 0.048, 0.012
-    south_pitch, south_offset = 0.048, 0.012
-    keepout = float(settings["pin_corner_keepout"])
-    middle = die_h / 2
+    # Take the pins from the pin table, each where its rectangle meets the outline
     bits = port_bits(ports)
-
-    def spread(names, low, high, pitch, offset):
-        step = (high - low) / max(len(names), 1)
-        if step < 2 * pitch:
-            sys.exit(f"floorplan: {len(names)} pins do not fit between {low:.2f} and {high:.2f} um")
-        return {n: round(track(low + (i + 0.5) * step, pitch, offset), 4) for i, n in enumerate(names)}
-
+    try:
+        table = read_pin_table(settings["pin_table"])
+    except (OSError, ValueError) as error:
+        sys.exit(f"floorplan: {error}")
+    unlisted = [b for b in bits if b not in table]
+    extra = sorted(set(table) - set(bits), key=natural_key)
+    if unlisted or extra:
+        sys.exit(f"floorplan: ports missing from {settings['pin_table']}: {unlisted[:20]}, "
+                 f"pins of the table without a port: {extra[:20]}")
     pins = {}
-    lookup_in = [b for b in bits if b.startswith("lk_in_")]
-    lookup_out = [b for b in bits if b.startswith("lk_out_")]
-    for name, y in spread(lookup_in, middle + 1.5, die_h - keepout, east_pitch, east_offset).items():
-        pins[name] = {"edge": "east", "interface": "lookup_in", "pos": y}
-    bt_top = cy0 + bt_step + bt_h
-    for name, y in spread(lookup_out, bt_top + halo, middle - 1.5, east_pitch, east_offset).items():
-        pins[name] = {"edge": "east", "interface": "lookup_out", "pos": y}
-    pins["clk"] = {"edge": "east", "interface": "clock", "pos": round(track(middle, east_pitch, east_offset), 4)}
-    pins["srst_n"] = {"edge": "east", "interface": "reset",
-                      "pos": round(track(middle - 0.75, east_pitch, east_offset), 4)}
-
-    chain = []
-    for index in range(ports["chain_in"][1]):
-        chain += [f"chain_in[{index}]", f"chain_out[{index}]"]
-    west_group = ["scan_in[0]", "scan_out[0]", "scan_en"] + chain + ["wr_pending"]
-    low = cx0 + west_x + node_w + halo
-    high = cx0 + middle_x - halo
-    for name, x in spread(west_group, low, high, south_pitch, south_offset).items():
-        kind = "chain" if name.startswith("chain") or name == "wr_pending" else "test"
-        pins[name] = {"edge": "south", "interface": kind, "pos": x}
-    east_group = ["scan_in[1]", "scan_out[1]"]
-    low = cx0 + east_x + node_w + halo
-    high = cx0 + bt_x - halo
-    for name, x in spread(east_group, low, low + 2.0, south_pitch, south_offset).items():
-        pins[name] = {"edge": "south", "interface": "test", "pos": x}
-
-    unplaced = sorted(set(bits) - set(pins))
-    extra = sorted(set(pins) - set(bits))
-    if unplaced or extra:
-        sys.exit(f"floorplan: ports without a pin place {unplaced}, places without a port {extra}")
+    for name in bits:
+        point = edge_point(table[name], die_w, die_h)
+        if point is None:
+            sys.exit(f"floorplan: pin {name} of {settings['pin_table']} does not meet the "
+                     f"{die_w} x {die_h} um outline")
+        pins[name] = {"layer": table[name][0], "x": round(point[0], 4), "y": round(point[1], 4)}
+    print(f"floorplan: {len(pins)} pins from {settings['pin_table']}")
 
     # Write the outline, then the macros and pins
     with open(args.outline, "w") as handle:
@@ -252,14 +223,8 @@ def main():
     lines.append("")
     for name in bits:
         pin = pins[name]
-        if pin["edge"] == "east":
-            layer = settings["pin_layer_east"]
-            location = f"{die_w:.3f} {pin['pos']:.3f}"
-        else:
-            layer = settings["pin_layer_south"]
-            location = f"{pin['pos']:.3f} 0"
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location}}} "
-                     f"-force_to_die_boundary")
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {pin['layer']} "
+                     f"-location {{{pin['x']:.3f} {pin['y']:.3f}}} -force_to_die_boundary")
     with open(args.placement, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -50,6 +50,40 @@ def parse_lef_pins(path, macro):
     return pins
 
 
+def read_pin_table(path):
+    """Pins of a committed pin table, as {pin: (layer, x0, y0, x1, y1)}."""
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            if fields[0] in pins:
+                raise ValueError(f"{path}:{number}: {fields[0]} is listed twice")
+            try:
+                if len(fields) != 6:
+                    raise ValueError
+                pins[fields[0]] = (fields[1],) + tuple(float(v) for v in fields[2:])
+            except ValueError:
+                raise ValueError(f"{path}:{number}: not a pin line: {line}")
+    return pins
+
+
+def edge_point(rect, width, height):
+    """Point on the outline where a pin rectangle meets it: the place that place_pin takes."""
+    _, x0, y0, x1, y1 = rect
+    if abs(x0) < 1e-6:
+        return 0.0, (y0 + y1) / 2
+    if abs(x1 - width) < 1e-6:
+        return width, (y0 + y1) / 2
+    if abs(y0) < 1e-6:
+        return (x0 + x1) / 2, 0.0
+    if abs(y1 - height) < 1e-6:
+        return (x0 + x1) / 2, height
+    return None
+
+
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 

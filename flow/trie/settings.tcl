@@ -6,7 +6,9 @@ set row_height 0.27
 set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 
-# Outline
+# Outline. It is fixed at release 1.2's, so that the chip floorplan stays as
+# it is, and the utilization target is met by the netlist, not by the width.
+set die_size {110.16 183.87}
 set target_utilization 53.0
 set utilization_tolerance 1.0
 set layout_growth 0.15
@@ -21,10 +23,10 @@ set strip_clearance 0.024
 set logic_channel_min 16.0
 set leaf_unit_pattern leaf
 
-# Pins
+# Pins, placed from release 1.2's table
+set pin_table flow/trie/pins.txt
 set pin_layer_east M4
 set pin_layer_south M5
-set pin_corner_keepout 3.0
 
 # Power grid
 set rail_width 0.018
