@@ -9,7 +9,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-from flowdata import parse_lef_pins, parse_lef_sizes, parse_netlist, parse_settings, port_bits  # noqa: E402
+from flowdata import (edge_point, natural_key, parse_lef_pins, parse_lef_sizes, parse_netlist,  # noqa: E402
+                      parse_settings, port_bits, read_pin_table)
 
 
 TRACKS = {"M4": (0.048, 0.012), "M5": (0.048, 0.012)}
@@ -62,36 +63,6 @@ def on_track(x, y, size, orientation, pins, x_side=0, y_side=0):
             x += shift(x + px, "M5", x_side)
             break
     return round(x, 3), round(y, 3)
-
-
-def strap_spans(settings, die_w):
-    """x ranges of the core grid's M5 straps, both nets, with their clearance."""
-    width = float(settings["strap_width"])
-    spacing = float(settings["strap_spacing"])
-    pitch = float(settings["strap_pitch"])
-    clearance = float(settings["pin_strap_clearance"]) + 0.012
-    spans = []
-    x = pitch / 2
-    while x < die_w:
-        spans.append((x - clearance, x + 2 * width + spacing + clearance))
-        x += pitch
-    return spans
-
-
-def spread_vertical(names, low, high, layer, blocked):
-    """Even places on free tracks of a vertical pin layer between low and high."""
-    pitch, offset = TRACKS[layer]
-    free = []
-    x = track(low, layer)
-    while x <= high:
-        if x >= low and not any(a < x < b for a, b in blocked):
-            free.append(x)
-        x = round(x + pitch, 4)
-    if len(free) < 2 * len(names):
-        sys.exit(f"floorplan: {len(names)} pins need {2 * len(names)} free {layer} tracks between "
-                 f"{low:.2f} and {high:.2f} um, found {len(free)}")
-    step = len(free) / len(names)
-    return {name: free[int((index + 0.5) * step)] for index, name in enumerate(names)}
 
 
 def main():
@@ -197,6 +168,22 @@ def main():
             "kind": "root", "stream": stream, "quadrant": place, "master": root,
             "x": x, "y": y, "width": root_w, "height": root_h, "orientation": orientation}
 
+    # Hold the die and the block places to release 1.2's, which the chip floorplan keeps
+    fixed_w, fixed_h = (float(value) for value in settings["die_size"].split())
+    if abs(die_w - fixed_w) > 1e-6 or abs(die_h - fixed_h) > 1e-6:
+        sys.exit(f"floorplan: the blocks give a die of {die_w} x {die_h} um, not the fixed {fixed_w} x {fixed_h} um")
+    for kind in ("partition", "root"):
+        fixed = {int(stream): place.split() for stream, place in
+                 re.findall(r"(\d+)\s+\{([^}]*)\}", settings[f"{kind}_places"])}
+        for name, b in blocks.items():
+            if b["kind"] != kind:
+                continue
+            x, y, orientation = fixed.get(b["stream"], (None, None, None))
+            if x is None or abs(b["x"] - float(x)) > 1e-6 or abs(b["y"] - float(y)) > 1e-6 \
+                    or b["orientation"] != orientation:
+                sys.exit(f"floorplan: {name} would go to ({b['x']}, {b['y']}) {b['orientation']}, "
+                         f"not to its fixed place {fixed.get(b['stream'])}")
+
     # Measure the channels that the blocks leave
     def box(name):
         b = blocks[name]
@@ -220,41 +207,25 @@ def main():
     if wide:
         sys.exit(f"floorplan: channels over {settings['channel_max']} um: {wide}")
 
-    # Plan the pins: requests north and results south over the spine, the rest west
+    # Take the pins from the pin table, each where its rectangle meets the outline
     bits = port_bits(ports)
-    low = max(part_box["NW"][2], part_box["SW"][2]) + float(settings["macro_halo"])
-    high = min(part_box["NE"][0], part_box["SE"][0]) - float(settings["macro_halo"])
-    blocked = strap_spans(settings, die_w)
+    try:
+        table = read_pin_table(settings["pin_table"])
+    except (OSError, ValueError) as error:
+        sys.exit(f"floorplan: {error}")
+    unlisted = [b for b in bits if b not in table]
+    extra = sorted(set(table) - set(bits), key=natural_key)
+    if unlisted or extra:
+        sys.exit(f"floorplan: ports missing from {settings['pin_table']}: {unlisted[:20]}, "
+                 f"pins of the table without a port: {extra[:20]}")
     pins = {}
-    for edge, prefix in (("north", "req"), ("south", "res")):
-        names = []
-        for stream in sorted(quadrant):
-            group = [b for b in bits if b.startswith(f"{prefix}{stream}_")]
-            if not group:
-                sys.exit(f"floorplan: no {prefix}{stream}_ ports in the netlist")
-            names += group
-        layer = settings[f"pin_layer_{edge}"]
-        y = die_h if edge == "north" else 0.0
-        for name, x in spread_vertical(names, low, high, layer, blocked).items():
-            pins[name] = {"edge": edge, "layer": layer, "x": x, "y": y}
-    west_layer = settings["pin_layer_west"]
-    pitch = float(settings["pin_pitch_west"])
-    mid = track(centre_y, west_layer)
-    above = ["hclk", "hresetn"] + [b for b in bits if b.startswith("ahb_")]
-    below = ["rst_n", "scan_en"] + [b for b in bits if b.startswith("scan_in")] + \
-        [b for b in bits if b.startswith("scan_out")]
-    pins["clk"] = {"edge": "west", "layer": west_layer, "x": 0.0, "y": mid}
-    for index, name in enumerate(above):
-        pins[name] = {"edge": "west", "layer": west_layer, "x": 0.0,
-                      "y": track(mid + (index + 2) * pitch, west_layer)}
-    for index, name in enumerate(below):
-        pins[name] = {"edge": "west", "layer": west_layer, "x": 0.0,
-                      "y": track(mid - (index + 2) * pitch, west_layer)}
-    unplaced = sorted(set(bits) - set(pins))
-    extra = sorted(set(pins) - set(bits))
-    if unplaced or extra:
-        sys.exit(f"floorplan: ports without a pin place {unplaced[:20]}, places without a port {extra}")
-    print(f"floorplan: {len(pins)} pins, north and south between {low:.2f} and {high:.2f} um")
+    for name in bits:
+        point = edge_point(table[name], die_w, die_h)
+        if point is None:
+            sys.exit(f"floorplan: pin {name} of {settings['pin_table']} does not meet the "
+                     f"{die_w} x {die_h} um outline")
+        pins[name] = {"layer": table[name][0], "x": round(point[0], 4), "y": round(point[1], 4)}
+    print(f"floorplan: {len(pins)} pins from {settings['pin_table']}")
 
     # Offset the M9 pairs by a quarter pitch. The grid lays the M8 pairs by the
     # partition rows itself.

@@ -14,7 +14,12 @@ set root_master fakeram7_2048x39
 set root_stream {u_root(\d)}
 set stream_quadrant {0 NW 1 SW 2 SE 3 NE}
 
-# Outline
+# Outline. The die and the block places are fixed at release 1.2's, so that
+# the chip floorplan stays as it is. The floorplan still derives them from the
+# partition's abstract, and stops where that gives anything else.
+set die_size {292.086 379.62}
+set partition_places {0 {9.072 195.744 R0} 1 {9.072 0.042 MX} 2 {181.896 0.042 R180} 3 {181.896 195.744 MY}}
+set root_places {0 {125.232 195.776 R180} 1 {125.232 17.232 MY} 2 {155.562 17.232 R0} 3 {155.562 195.776 MX}}
 set west_strip 8.0
 set partition_channel 6.0
 set root_channel 10.0
@@ -25,12 +30,8 @@ set channel_max 12.0
 set aspect_max 1.3
 set macro_halo 0.54
 
-# Pins
-set pin_layer_north M5
-set pin_layer_south M5
-set pin_layer_west M4
-set pin_pitch_west 0.48
-set pin_strap_clearance 0.1
+# Pins, placed from release 1.2's table
+set pin_table flow/top/pins.txt
 
 # Power grid
 set rail_width 0.018

@@ -59,10 +59,11 @@ $(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha256
 	$(call no_match,$(SYNTH_NO_MATCH),$(TOP)/synth/synth.log)
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TOP)/synth/synth.log
 
-# Floorplan: outline, block places and pins from the netlist, then taps and grid
+# Floorplan: outline and block places from the partition's abstract, held to
+# the fixed ones, and pins from the pin table, then taps and grid
 $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/lpm_top.v $(TOP_TRIE_LEF) $(TOP_TRIE_LIB) $(TOP_TRIE_FAST_LIB) FORCE
-	@$(STAMP) $@ $< flow/top/floorplan.py flow/flowdata.py flow/top/floorplan.tcl flow/top/power_grid.tcl \
-	  $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/top/floorplan.py flow/flowdata.py flow/top/pins.txt flow/top/floorplan.tcl \
+	  flow/top/power_grid.tcl $(TOP_SETUP)
 
 $(TOP)/floorplan/lpm_top.odb: $(TOP)/floorplan/inputs.sha256
 	$(call stage,top floorplan plan,$(TOP)/floorplan/plan.log,$(PYTHON) flow/top/floorplan.py \
