@@ -22,12 +22,12 @@ CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
 
 .PHONY: own-checks flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio \
-  boundary-flops
+  boundary-flops floorplan-compare
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
 OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir \
-  boundary-flops
+  boundary-flops floorplan-compare
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -149,6 +149,21 @@ layout-targets:
 boundary-flops:
 	$(call need,$(TOP_FINAL_NETLIST))
 	@$(PYTHON) checks/boundary_flops.py --netlist $(TOP_FINAL_NETLIST) --table flow/top/boundary_flops.tsv
+
+
+# Outlines, pins and bump points against release 1.2's. The partition is read
+# in the abstract that the top was built with and in the hand-off's, the top in
+# the hand-off's (make handoff).
+FLOORPLAN_REFERENCES := checks/release12
+FLOORPLAN_TRIE_LEFS ?= $(TRIE_ABSTRACT) $(HANDOFF)/lpm_trie/lpm_trie.lef
+FLOORPLAN_TOP_LEFS ?= $(HANDOFF)/lpm_top/lpm_top.lef
+FLOORPLAN_BUMPS ?= $(TOP_POWER_SOURCES)
+
+floorplan-compare:
+	@$(PYTHON) checks/floorplan_compare.py \
+	  $(foreach lef,$(FLOORPLAN_TRIE_LEFS),--abstract $(FLOORPLAN_REFERENCES)/lpm_trie.txt $(lef)) \
+	  $(foreach lef,$(FLOORPLAN_TOP_LEFS),--abstract $(FLOORPLAN_REFERENCES)/lpm_top.txt $(lef)) \
+	  $(foreach file,$(FLOORPLAN_BUMPS),--bumps $(FLOORPLAN_REFERENCES)/lpm_top_bumps.txt $(file))
 
 
 # Spare cells of both routed levels against each level's settings
