@@ -541,15 +541,25 @@ The partition is a stack of two macro rows with a corridor between them. The
 six ``fakeram_256x128`` macros stand in three columns, the four node levels and
 the two leaf banks, and the two ``fakeram7_256x32`` backtrack macros stand one
 above the other against the east edge, which faces the spine in the top.
-``flow/floorplan.py`` derives the outline from the synthesized netlist and
-places every macro and pin by query, and ``flow/check_floorplan.py`` holds the
-placed partition to the result. It counts the spare flops apart from the
-chains and holds their ``SI`` and ``SE`` on a spare tie net. A placed DEF with
+
+In release 2.0 the outline and the pins are fixed settings, equal to those of
+release 1.2, because the chip floorplan does not change and the partition is
+placed 32 times in it. The die is 110.16 x 183.87 um with the core 0.27 um
+inside it (``die_size`` in ``flow/trie/settings.tcl``). The pins come from
+``flow/trie/pins.txt``, which ``flow/pin_table.py`` wrote from release 1.2's
+abstract and which gives each pin's layer and rectangle. ``flow/floorplan.py``
+places the macros by query from that outline, as before, and each pin where
+its rectangle meets the outline. It stops if the netlist has a port that the
+table lacks, or the table a pin that the netlist lacks. A larger netlist
+therefore raises the utilization and cannot move a pin.
+``flow/check_floorplan.py`` holds the placed partition to the result. It
+counts the spare flops apart from the chains and holds their ``SI`` and
+``SE`` on a spare tie net. A placed DEF with
 the ``SE`` of ``spare_level1_flop_0`` taken off its tie net fails it.
 
 The height is fixed by the macros, two rows of 84 um and a corridor of at least
-15 um. The width follows from the utilization target of 53% on the routed
-partition, counted as standard cells, taps and macros over the core:
+15 um. Release 1.2 sized the width for the utilization target of 53% on the
+routed partition, counted as standard cells, taps and macros over the core:
 
 ==========================================================  ==============
 item                                                        area
@@ -564,7 +574,10 @@ total                                                       10,646.4 um2
 
 The core is therefore about 20,090 um2, or 109.6 um wide. The macros take 45%
 of the core, so an error of half in the growth figure moves the routed
-utilization by less than one point.
+utilization by less than one point. At the fixed outline of release 2.0 the
+same target is met by the netlist instead. The 53% plus or minus one point
+of ``layout-targets`` holds the routed partition's cells and taps to about
+1,720 um2 at most, which is 54% of the core.
 
 Every macro pin lies on one long edge, so each column turns its pins to a
 logic channel. Each macro is flipped so that its clock, address and enable
@@ -718,9 +731,20 @@ four root arrays in a vertical spine between them. Every channel follows from
 the data flow. Requests enter the north end of the spine and results leave its
 south end, each partition's lookup pins face the spine, and its write chain and
 scan pins face the middle channel that runs between the north and south
-partitions. ``flow/top/floorplan.py`` derives every place below from the sizes
-in the partition's abstract and the root array's LEF, so a new abstract moves
-the whole plan. Coordinates are in um from the die's south-west corner.
+partitions. Coordinates are in um from the die's south-west corner.
+
+In release 2.0 the die, the block places, the top's pins and the bump map are
+fixed, equal to those of release 1.2, because the chip floorplan does not
+change. ``flow/top/floorplan.py`` still derives the die and every block place
+below from the sizes in the partition's abstract and the root array's LEF, and
+stops unless they equal ``die_size``, ``partition_places`` and
+``root_places`` of ``flow/top/settings.tcl``. The pins come from
+``flow/top/pins.txt``, written by ``flow/pin_table.py`` from release 1.2's
+abstract, with the same stop on a port that the table lacks or a pin that the
+netlist lacks. The bump points follow from the die and the M9 mesh, so they
+come out as in release 1.2. ``make floorplan-compare`` compares both
+abstracts and ``signoff/lpm_top.power.toml`` with release 1.2's (see the
+project checks).
 
 The figures below were derived for a partition of 120 x 183 um. With the
 routed partition of 110.16 x 183.87 um the same script gives a die of
@@ -819,9 +843,10 @@ rst_n, scan        west     M4      177.80 to 188.84, 0.48 apart
 
 The request and result pins stand between the inner edges of the partitions,
 over the spine ends, so that the input and output registers sit right below
-them. Each stream has a quarter of that span (about 15 um). Pins take only M5
-tracks that are at least 0.1 um clear of the top's M5 straps, at about 0.19 um
-(four tracks) apart. No signal pin lies above M7.
+them. Each stream has a quarter of that span (about 15 um). Release 1.2 put
+the pins only on M5 tracks at least 0.1 um clear of the top's M5 straps, at
+about 0.19 um (four tracks) apart, and the pin table keeps those places. No
+signal pin lies above M7.
 
 Power grid
 ~~~~~~~~~~
