@@ -21,13 +21,13 @@ CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
 CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
 
-.PHONY: own-checks flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio \
-  boundary-flops floorplan-compare
+.PHONY: own-checks flat-timing clock-targets layout-targets limit-margin spare-cells spare-reach scan-shift xprop \
+  power-ratio boundary-flops floorplan-compare
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
-OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells scan-shift xprop power-ratio spread-ir \
-  boundary-flops floorplan-compare
+OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells spare-reach scan-shift xprop power-ratio \
+  spread-ir boundary-flops floorplan-compare
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -174,6 +174,15 @@ spare-cells:
 	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF))
 	@$(PYTHON) checks/spare_cells.py --level lpm_trie flow/trie/settings.tcl $(SPARE_TRIE_DEF) \
 	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --lef $(CELL_LEFS)
+
+# Signals that a fix in each cluster reads, on the lower layers within reach
+SPARE_REACH_REPORT ?= runs/spare_reach.txt
+
+spare-reach:
+	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF) $(TRIE_ABSTRACT))
+	@$(PYTHON) checks/spare_reach.py --level lpm_trie flow/trie/settings.tcl $(SPARE_TRIE_DEF) \
+	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --lef $(CELL_LEFS) $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT) \
+	  --out $(SPARE_REACH_REPORT)
 
 
 # Netlist simulation models

@@ -106,6 +106,25 @@ set spare_search_rows 40
 # Spares that a fix has taken, by name
 set spare_used {}
 
+# Signals that a fix in each cluster reads, by RTL net or register name. Each
+# must have wire or a pin on M4 or below within spare_reach of the cluster, so
+# that the fix needs the lower masks alone.
+set spare_reads {
+  engine  {u_engine.phase* u_engine.busy u_engine.acknowledge u_engine.u_request_sync.stage2
+           u_engine.root_pending* u_engine.copy_pending*}
+  ahb     {ahb_hwdata* u_ahb.access_index* u_ahb.access_write u_ahb.phase*}
+  root0   {u_root0.read_valid u_root0.entry_valid u_root0.lookup_valid u_root0.lookup_state*}
+  root1   {u_root1.read_valid u_root1.entry_valid u_root1.lookup_valid u_root1.lookup_state*}
+  root2   {u_root2.read_valid u_root2.entry_valid u_root2.lookup_valid u_root2.lookup_state*}
+  root3   {u_root3.read_valid u_root3.entry_valid u_root3.lookup_valid u_root3.lookup_state*}
+  return0 {u_return0.station_valid u_return0.station_hit u_return0.res_valid}
+  return1 {u_return1.station_valid u_return1.station_hit u_return1.res_valid}
+  return2 {u_return2.station_valid u_return2.station_hit u_return2.res_valid}
+  return3 {u_return3.station_valid u_return3.station_hit u_return3.res_valid}
+}
+set spare_reach 10.8
+set spare_reach_layer M4
+
 # H-tree, found by the gates' wrapper names and the blocks' masters
 set tap_gate {u_trie_gate(\d)}
 set stream_gate {u_stream_gate(\d)}

@@ -80,6 +80,20 @@ set spare_search_rows 40
 # Spares that a fix has taken, by name
 set spare_used {}
 
+# Signals that a fix in each cluster reads, kept within reach on M4 and below
+set spare_reads {
+  level1 {u_level1.node_valid u_level1.node_state* u_level1.g_walk.node_position*}
+  level2 {u_level2.node_valid u_level2.node_state* u_level2.g_walk.node_position*}
+  level3 {u_level3.node_valid u_level3.node_state* u_level3.g_walk.node_position*}
+  level4 {u_level4.node_valid u_level4.node_state* u_level4.g_last.node_kind*}
+  leaf   {u_leaf.entry_valid u_leaf.entry_leaf u_leaf.entry_backtrack_valid u_leaf.entry_mismatch*}
+  write  {u_write.beat_valid u_write.staged u_write.wr_pending u_write.level_pending*}
+  input  {stage_valid* stage_state*}
+  output {u_backtrack2.out_valid u_backtrack2.out_hit}
+}
+set spare_reach 10.8
+set spare_reach_layer M4
+
 # Scan
 set scan_chains 2
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
