@@ -141,7 +141,8 @@ $(TRIE)/$(1)/lpm_trie.def: $(TRIE)/$(1)/lpm_trie.odb ;
 endef
 
 $(eval $(call trie_stage,scan,floorplan,flow/trie/scan_swap.tcl,$(OTHER_THREADS),))
-$(eval $(call trie_stage,gplace,scan,flow/trie/global_place.tcl,$(LAYOUT_THREADS),flow/trie/scan_stitch.tcl))
+$(eval $(call trie_stage,gplace,scan,flow/trie/global_place.tcl,$(LAYOUT_THREADS),flow/trie/scan_stitch.tcl \
+  flow/spare_cells.tcl))
 $(eval $(call trie_stage,dplace,gplace,flow/trie/detail_place.tcl,$(LAYOUT_THREADS),flow/trie/report_timing.tcl))
 
 # Placement picture and timing summary

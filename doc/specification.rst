@@ -500,6 +500,42 @@ that the cluster serves, found by the instance names in the level's settings,
 and fixes the cells there. The logic spares, the ties and the tie nets are
 marked dont_touch, so no repair step changes them.
 
+A fix must also find the signals that it reads on the lower layers beside the
+cluster, or it needs the upper masks as well. Each cluster therefore has a
+list of such signals in ``spare_reads`` of the level's settings, and the spare
+step moves the cluster's anchor from the median place to the pin of those
+signals that brings the most of them within 10.8 um (``spare_reach``, the 40
+rows within which the step places the cells), counting the outputs of the
+buffers and inverters that they drive. ``make spare-reach`` then requires
+wire or a pin of every listed signal on M4 or below within that distance of
+the cluster's box. A branch of that length on M2 to M4 adds about 2 fF, a
+picosecond or two on the paths that the spares serve.
+
+=============  ==============================================================  ===================================
+cluster        signals                                                         why
+=============  ==============================================================  ===================================
+``ahb``        ``ahb_hwdata``, ``access_index``, ``access_write``, ``phase``   write data, address decode and
+                                                                               response phase of a register change
+``engine``     ``phase``, ``busy``, ``acknowledge``, the synchronized          the engine's state and its
+               request, ``root_pending``, ``copy_pending``                     handshake
+``root<s>``    ``read_valid``, ``entry_valid``, ``lookup_valid``,              valids and state of the root read
+               ``lookup_state``                                                and the outgoing station
+``return<s>``  ``station_valid``, ``station_hit``, ``res_valid``               valid and hit of the return station
+``level<n>``   ``node_valid``, ``node_state``, ``node_position`` (level 4:     the node stage that feeds bit
+               ``node_kind``)                                                  extract and child-base add
+``leaf``       ``entry_valid``, ``entry_leaf``, ``entry_backtrack_valid``,     terms of the leaf compare
+               ``entry_mismatch``
+``write``      ``beat_valid``, ``staged``, ``wr_pending``, ``level_pending``   the write port's handshake
+``input``      ``stage_valid``, ``stage_state``                                the input port registers
+``output``     ``out_valid``, ``out_hit`` of backtrack stage 2                 the output port registers
+=============  ==============================================================  ===================================
+
+Release 1.2's ``ERROR_SEEN`` change needed nine masks because the only nets
+that carry ``hwdata[4]`` near the ``ahb`` cluster ran on M5 and above (run
+record "Spare clusters within reach"). Signals of one cluster that are placed
+farther apart than twice the reach cannot all be met from one place, and the
+report lists them.
+
 The spare flops are scan flops, so that a fix can put a new register on a
 chain in metal. Their ``D``, ``SI`` and ``SE`` are tied low, and they stay
 off the scan chains, which the scan checks know by their names. Their clock

@@ -75,6 +75,69 @@ proc free_spans {row obstacles} {
   return $spans
 }
 
+# Pin places of the signals that a fix reads, by signal. A pattern names a
+# net or a register, and buffers and inverters pass a signal on to the nets
+# that they drive.
+proc reach_points {block patterns} {
+  set points {}
+  foreach pattern $patterns {
+    set roots {}
+    foreach net [$block getNets] {
+      set name [string map {\\ {}} [$net getName]]
+      if {[string match $pattern $name]} {
+        dict lappend roots $name $net
+      }
+    }
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match spare_* $name] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set register [lindex [split $name $] 0]
+      if {![string match $pattern $register]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict lappend roots $register [$iterm getNet]
+        }
+      }
+    }
+    if {![dict size $roots]} {
+      error "spare cells: no net or register matches $pattern"
+    }
+    dict for {signal nets} $roots {
+      set seen {}
+      set places {}
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[lsearch -exact $seen $net] >= 0} {
+          continue
+        }
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set box [$iterm getBBox]
+          lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+              }
+            }
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      dict set points $signal $places
+    }
+  }
+  return $points
+}
+
 foreach {cluster patterns} $spare_clusters {
 
   # Find the median place of the cells that the cluster serves, and the clock
@@ -109,6 +172,40 @@ foreach {cluster patterns} $spare_clusters {
   set anchor_x [lindex [lsort -integer $xs] [expr {$served / 2}]]
   set anchor_y [lindex [lsort -integer $ys] [expr {$served / 2}]]
   set clock_net [lindex [lsort -integer -decreasing -stride 2 -index 1 $clock_nets] 0]
+
+  # Move the anchor to the pin that brings the most signals of spare_reads
+  # within reach, so that their routes pass the cluster on the lower layers
+  if {[info exists spare_reads] && [dict exists $spare_reads $cluster]} {
+    set reads [reach_points $block [dict get $spare_reads $cluster]]
+    set reach [expr {round($spare_reach * $dbu)}]
+    set best {}
+    foreach {signal points} $reads {
+      foreach candidate $points {
+        lassign $candidate x y
+        set within 0
+        set total 0
+        foreach {other others} $reads {
+          set nearest {}
+          foreach point $others {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+              set nearest $distance
+            }
+          }
+          if {$nearest <= $reach} {
+            incr within
+          }
+          incr total $nearest
+        }
+        if {![llength $best] || $within > [lindex $best 0] || ($within == [lindex $best 0] && $total < [lindex $best 1])} {
+          set best [list $within $total $x $y]
+        }
+      }
+    }
+    lassign $best within total anchor_x anchor_y
+    puts [format "spare cells: cluster %s anchored where %d of %d signals that a fix reads have a pin within %.2f um" \
+      $cluster $within [expr {[llength $reads] / 2}] $spare_reach]
+  }
 
   # Take the rows within reach and their fixed shapes
   set near_rows {}

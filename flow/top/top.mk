@@ -116,7 +116,8 @@ $(TOP)/$(1)/lpm_top.def: $(TOP)/$(1)/lpm_top.odb ;
 endef
 
 $(eval $(call top_stage,scan,floorplan,flow/top/scan_swap.tcl,$(OTHER_THREADS),))
-$(eval $(call top_stage,gplace,scan,flow/top/global_place.tcl,$(LAYOUT_THREADS),flow/top/scan_stitch.tcl))
+$(eval $(call top_stage,gplace,scan,flow/top/global_place.tcl,$(LAYOUT_THREADS),flow/top/scan_stitch.tcl \
+  flow/spare_cells.tcl))
 $(eval $(call top_stage,dplace,gplace,flow/top/detail_place.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
 
 # Clock and routing stages, with both corners loaded
