@@ -253,6 +253,7 @@ MAX_IDLE_POWER_PCT := 15
 LEAST_ANNOTATED_PCT := 95
 POWER_LIBS := $(TYPICAL_LIBS)
 POWER_SCOPE := lpm_tb/dut
+POWER_CLOCK := clk
 
 $(CHECKS)/power/bench.sha256: $(CHECKS)/power/cells.v FORCE
 	@$(STAMP) $@ $< $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BENCH_LIST) $(BENCH_FILES)
@@ -286,14 +287,15 @@ $(CHECKS)/power/%.saif: $(CHECKS)/power/%.log
 
 $(CHECKS)/power/session.sha256: $(TOP_FINAL_SPEF) FORCE
 	@$(STAMP) $@ $(TOP_FINAL_SPEF) $(TOP_FUNC_SDC) $(SDC_HELPER) checks/power.tcl checks/flat_design.tcl $(POWER_LIBS) \
-	  $(CHECK_MACRO_LIBS) scope=$(POWER_SCOPE)
+	  $(CHECK_MACRO_LIBS) scope=$(POWER_SCOPE) clock=$(POWER_CLOCK)
 
 $(CHECKS)/power/%/power.json: $(CHECKS)/power/%.saif $(TRIE_SPEF) $(CHECKS)/power/session.sha256
 	@rm -f $@
 	$(call stage,power of $*,$(CHECKS)/power/$*/power.log,env $(CHECK_LEF_ENV) CELL_LIBS="$(POWER_LIBS)" \
 	  MACRO_LIBS="$(CHECK_MACRO_LIBS)" TOP=lpm_top PARTITION=lpm_trie PARTITION_COUNT=$(PARTITION_COPIES) \
 	  TRIE_NETLIST=$(TRIE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
-	  TRIE_SPEF=$(TRIE_SPEF) SDC=$(TOP_FUNC_SDC) SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) RESULTS=$(CHECKS)/power/$* \
+	  TRIE_SPEF=$(TRIE_SPEF) SDC=$(TOP_FUNC_SDC) SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) POWER_CLOCK=$(POWER_CLOCK) \
+	  RESULTS=$(CHECKS)/power/$* \
 	  $(call PNR_RUN,$(CHECK_THREADS)) checks/power.tcl)
 	$(call no_match,$(PNR_NO_MATCH),$(CHECKS)/power/$*/power.log)
 	@test -s $@ || { echo "-- the power session of $* wrote no report"; exit 1; }
@@ -302,7 +304,8 @@ $(CHECKS)/power/%/power.json: $(CHECKS)/power/%.saif $(TRIE_SPEF) $(CHECKS)/powe
 
 power-ratio: $(POWER_WINDOWS:%=$(CHECKS)/power/%/power.json)
 	$(PYTHON) checks/power_ratio.py --workload $(CHECKS)/power/workload --idle $(CHECKS)/power/idle \
-	  --max-ratio-pct $(MAX_IDLE_POWER_PCT) --least-annotated-pct $(LEAST_ANNOTATED_PCT)
+	  --max-ratio-pct $(MAX_IDLE_POWER_PCT) --least-annotated-pct $(LEAST_ANNOTATED_PCT) \
+	  --clock $(POWER_CLOCK) --period-ns $(CLOCK_PERIOD_NS) --scope $(POWER_SCOPE)
 
 
 # Worst paths of each level's last whole sign-off run, for runs/signoff/
