@@ -61,7 +61,7 @@ def strap_draw(folder, layer, units):
 def inputs(args):
     # Stop where an input is missing
     needed = [args.instances, args.limits, args.settings, args.def_path, args.rc, args.liberty]
-    needed += [str(Path(item.split("=", 1)[1]) / "report.json") for item in args.block]
+    needed += [str(Path(item.split("=", 1)[1]) / "power.json") for item in args.block]
     needed += [args.sources] if args.sources else []
     missing = [path for path in needed if not Path(path).is_file()]
     if missing:
@@ -70,16 +70,32 @@ def inputs(args):
     out.mkdir(parents=True, exist_ok=True)
     limits = tomllib.loads(Path(args.limits).read_text())
     limit = limits["limits"]["ir_drop_pct"]
-    macro_mw = limits.get("power", {}).get("macro_mw", {})
     volts = supply_volts(args.liberty)
     settings = parse_settings(args.settings)
 
+    # Take the macro powers given here, and stop where a macro of the level's
+    # limits has none
+    command_mw = limits.get("power", {}).get("macro_mw", {})
+    macro_mw = {}
+    for item in args.macro_mw:
+        master, _, power = item.partition("=")
+        try:
+            macro_mw[master] = float(power)
+        except ValueError:
+            sys.exit(f"spread-ir: cannot read the macro power {item}")
+    missing = sorted(set(command_mw) - set(macro_mw))
+    if missing:
+        sys.exit(f"spread-ir: no macro power given for {', '.join(missing)}")
+    for master in sorted(command_mw):
+        print(f"spread-ir: {master} at {macro_mw[master]:g} mW, the sign-off command's {command_mw[master]:g} mW")
+
     # Take every instance at the power of the level's sign-off run and add the
-    # stated macro power. A hardened block takes the power of its own run.
+    # macro power given here. A hardened block takes the total of its own
+    # spread analysis.
     block_mw = {}
     for item in args.block:
         master, folder = item.split("=", 1)
-        block_mw[master] = json.loads((Path(folder) / "report.json").read_text())["figures"]["power_mw"]
+        block_mw[master] = json.loads((Path(folder) / "power.json").read_text())["total_mw"]
     watts = {}
     blocks = 0
     with open(args.instances) as handle:
@@ -94,6 +110,10 @@ def inputs(args):
         sys.exit(f"spread-ir: {args.instances} has none of {', '.join(block_mw)}")
     print(f"spread-ir: {len(watts)} instances with power, {sum(watts.values()) * 1000:.2f} mW in all, "
           f"{blocks} hardened blocks")
+    used = {master: macro_mw[master] for master in command_mw}
+    (out / "power.json").write_text(json.dumps({
+        "total_mw": round(sum(watts.values()) * 1000, 6), "macro_mw": used, "command_macro_mw": command_mw,
+        "block_mw": block_mw}, indent=2) + "\n")
 
     resistance = re.findall(r"^set_layer_rc -(?:layer|via) (\S+) -resistance (\S+)", Path(args.rc).read_text(), re.M)
     if not resistance:
@@ -277,6 +297,22 @@ def commit_of():
 def report(args):
     """Drop report of both levels for the hand-off."""
     levels = [("top", Path(args.top), "lpm_top"), ("partition", Path(args.partition), "lpm_trie")]
+
+    # Read the macro powers of each level, and stop where the top spread
+    # another partition current than the partition's own analysis gives
+    powers = {}
+    for name, folder, level in levels:
+        path = folder / "power.json"
+        if not path.is_file():
+            sys.exit(f"spread-ir: {path} is missing, so the {name}'s inputs were not written")
+        powers[name] = json.loads(path.read_text())
+    taken = powers["top"]["block_mw"].get("lpm_trie")
+    if taken is None or abs(taken - powers["partition"]["total_mw"]) > 1e-3:
+        sys.exit(f"spread-ir: the top took {taken} mW for each partition, its own analysis gives "
+                 f"{powers['partition']['total_mw']} mW")
+    used = {**powers["partition"]["macro_mw"], **powers["top"]["macro_mw"]}
+    command = {**powers["partition"]["command_macro_mw"], **powers["top"]["command_macro_mw"]}
+
     figures = {}
     for name, folder, level in levels:
         limit, volts = (float(word) for word in (folder / "limit.txt").read_text().split())
@@ -298,6 +334,15 @@ def report(args):
         f"top run    {args.top}",
         f"partition  {args.partition}",
         f"bumps      {args.sources}",
+        "",
+        "macro              used_mW  command_mW  ratio",
+        *[f"{master:17}  {used[master]:7.3f}  {command[master]:10.3f}  {used[master] / command[master]:5.3f}"
+          for master in sorted(used)],
+        f"{'lpm_trie':17}  {taken:7.3f}  (each partition at the top, from the partition's own analysis)",
+        "",
+        "Every macro instance draws its used power (SPREAD_MACRO_MW in flow/top/top.mk). The sign-off",
+        "command's own power and ir figures rest on the locked limits' 1.2 GHz powers (command_mW),",
+        "since it takes no others.",
         "",
         "rail  level      worst_mV  worst_pct  limit_pct  verdict  block      layer  x_um      y_um",
     ]
@@ -346,7 +391,8 @@ def main():
     command.add_argument("--rc", required=True, help="the kit's setRC.tcl")
     command.add_argument("--liberty", required=True, help="a Liberty file of the sign-off corner")
     command.add_argument("--sources", help="bump points; without them each rail is fed at its pins")
-    command.add_argument("--block", nargs="*", default=[], help="MASTER=FOLDER of a hardened block's sign-off run")
+    command.add_argument("--macro-mw", nargs="*", default=[], help="MASTER=MW, the power of each instance of a macro")
+    command.add_argument("--block", nargs="*", default=[], help="MASTER=FOLDER of a hardened block's spread analysis")
     command.add_argument("--draw", nargs="*", default=[], help="MASTER=FOLDER of a block's own spread analysis")
     command.add_argument("--draw-settings", help="the block's layout settings, which name its strap layer")
     command.add_argument("--out", required=True)

@@ -234,8 +234,9 @@ signoff-top-layout: $(TOP)/final/lpm_top.def $(TOP)/final/lpm_top.gds check-powe
 # supply pins. Sign-off gives a block its power at one node, tied to the
 # middle of each pin shape, which reads several times the drop of the grid
 # itself. The partition is solved first, with its macros spread, and the top
-# then takes each partition's current where the partition draws it. Powers
-# are those of the last sign-off runs, and the layouts are read as they stand.
+# then takes each partition's total and current from that analysis. Cell
+# powers are those of the last sign-off runs, and the layouts are read as they
+# stand.
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_top
 TRIE_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_trie
 TRIE_SPREAD_IR ?= $(TRIE)/spread_ir
@@ -249,6 +250,11 @@ TOTAL_IR_DROP_PCT := 2.5
 TRIE_IR_DROP_PCT := 0.5
 TOP_IR_DROP_PCT := 2.0
 
+# Macro powers in mW at 1.35 GHz, the specification's 1.2 GHz figures (6, 2
+# and 8 mW) times 1.35/1.2. The locked limits keep the 1.2 GHz figures, and
+# the sign-off command's power and ir checks take those alone.
+SPREAD_MACRO_MW := fakeram_256x128=6.75 fakeram7_256x32=2.25 fakeram7_2048x39=9.0
+
 .PHONY: spread-ir spread-ir-trie spread-ir-top
 spread-ir: spread-ir-trie spread-ir-top
 
@@ -256,7 +262,7 @@ spread-ir-trie:
 	@rm -f $(TRIE_SPREAD_IR)/*.csv
 	$(PYTHON) flow/top/spread_ir.py inputs --instances $(TRIE_SIGNOFF_RUN)/power/instances.tsv \
 	  --limits signoff/lpm_trie.limits.toml --settings flow/trie/settings.tcl --def $(TRIE)/final/lpm_trie.def \
-	  --rc $(KIT)/setRC.tcl --liberty $(SPREAD_IR_LIBERTY) --out $(TRIE_SPREAD_IR)
+	  --rc $(KIT)/setRC.tcl --liberty $(SPREAD_IR_LIBERTY) --macro-mw $(SPREAD_MACRO_MW) --out $(TRIE_SPREAD_IR)
 	$(call stage,partition spread drop,$(TRIE_SPREAD_IR)/spread_ir.log,env TECH_LEF=$(TECH_LEF) \
 	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TRIE_MACRO_LEFS)" DEF=$(TRIE)/final/lpm_trie.def \
 	  RESULTS=$(TRIE_SPREAD_IR) $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/spread_ir.tcl)
@@ -268,8 +274,8 @@ spread-ir-top:
 	@rm -f $(TOP_SPREAD_IR)/*.csv
 	$(PYTHON) flow/top/spread_ir.py inputs --instances $(TOP_SIGNOFF_RUN)/power/instances.tsv \
 	  --limits signoff/lpm_top.limits.toml --settings flow/top/settings.tcl --def $(TOP_SPREAD_DEF) \
-	  --rc $(KIT)/setRC.tcl --liberty $(SPREAD_IR_LIBERTY) --sources $(TOP_POWER_SOURCES) \
-	  --block lpm_trie=$(TRIE_SIGNOFF_RUN) --draw lpm_trie=$(TRIE_SPREAD_IR) --draw-settings flow/trie/settings.tcl \
+	  --rc $(KIT)/setRC.tcl --liberty $(SPREAD_IR_LIBERTY) --sources $(TOP_POWER_SOURCES) --macro-mw $(SPREAD_MACRO_MW) \
+	  --block lpm_trie=$(TRIE_SPREAD_IR) --draw lpm_trie=$(TRIE_SPREAD_IR) --draw-settings flow/trie/settings.tcl \
 	  --out $(TOP_SPREAD_IR)
 	$(call stage,top spread drop,$(TOP_SPREAD_IR)/spread_ir.log,env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP_SPREAD_DEF) \
