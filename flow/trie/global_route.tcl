@@ -46,59 +46,84 @@ puts [format "corridor: y %.2f to %.2f um, macro block x %.2f to %.2f um" [expr 
         [expr {double($upper_bottom) / $dbu}] $block_west $block_east]
 
 # Put a repeater in the middle of the corridor on each net between the two logic
-# channels whose loads see more than the repair's share of the slew limit. Such a
-# net runs round through the corridor, but repair_design buffers it along the
-# straight line over the macros, which legalizes to the net's two ends.
+# channels whose loads see more than a share of the slew limit. Such a net runs
+# round through the corridor, but repair_design buffers it along the straight
+# line over the macros, which legalizes to the net's two ends.
 set slowest [lindex $corners 0]
-with_output_to_variable slew_report {
-  report_check_types -max_slew -max_count [llength [get_pins -hierarchical *]] -digits 2 -scenes $slowest
-}
-set far_loads {}
-set checked 0
-foreach line [split $slew_report \n] {
-  if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\((MET|VIOLATED)\)$} $line -> name limit slew]} {
-    continue
-  }
-  incr checked
-  if {$slew <= (100 - $slew_margin) / 100.0 * $limit} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [sta::is_clock [lindex $driver 0]]} {
-    continue
-  }
-  lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
-  lassign [[$block findITerm $name] getAvgXY] found load_x load_y
-  set driver_x [expr {double($driver_x) / $dbu}]
-  set load_x [expr {double($load_x) / $dbu}]
-  if {min($driver_x, $load_x) < $block_west && max($driver_x, $load_x) > $block_east} {
-    dict lappend far_loads [get_full_name $net] $pin
-  }
-}
-if {!$checked} {
-  error "groute: no slew check read at $slowest"
-}
 set corridor_x [expr {($block_west + $block_east) / 2.0}]
-global_route -start_incremental
-dict for {net pins} $far_loads {
-  set buffer [insert_buffer -buffer_cell $corridor_buffer -load_pins $pins -location [list $corridor_x $corridor_y] \
-                -buffer_name corridor -net_name corridor]
-  puts "corridor: [get_full_name $buffer] on $net before [llength $pins] loads"
+proc corridor_repeaters {share} {
+  global block dbu slowest block_west block_east corridor_x corridor_y corridor_buffer
+  with_output_to_variable slew_report {
+    report_check_types -max_slew -max_count [llength [get_pins -hierarchical *]] -digits 2 -scenes $slowest
+  }
+  set far_loads {}
+  set checked 0
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\((MET|VIOLATED)\)$} $line -> name limit slew]} {
+      continue
+    }
+    incr checked
+    if {$slew <= $share * $limit} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [sta::is_clock [lindex $driver 0]]} {
+      continue
+    }
+    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+    lassign [[$block findITerm $name] getAvgXY] found load_x load_y
+    set driver_x [expr {double($driver_x) / $dbu}]
+    set load_x [expr {double($load_x) / $dbu}]
+    if {min($driver_x, $load_x) < $block_west && max($driver_x, $load_x) > $block_east} {
+      dict lappend far_loads [get_full_name $net] $pin
+    }
+  }
+  if {!$checked} {
+    error "groute: no slew check read at $slowest"
+  }
+  global_route -start_incremental
+  dict for {net pins} $far_loads {
+    set buffer [insert_buffer -buffer_cell $corridor_buffer -load_pins $pins -location [list $corridor_x $corridor_y] \
+                  -buffer_name corridor -net_name corridor]
+    puts "corridor: [get_full_name $buffer] on $net before [llength $pins] loads"
+  }
+  puts "corridor: [dict size $far_loads] repeaters, $checked pins checked"
+  detailed_placement
+  global_route -end_incremental
+  return [dict size $far_loads]
 }
-puts "corridor: [dict size $far_loads] repeaters, $checked pins checked"
-detailed_placement
-global_route -end_incremental
+corridor_repeaters [expr {(100 - $slew_margin) / 100.0}]
 
 # Repair slew, load and timing on the routed wires at both corners, and route
 # what moved
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
+
+# Repeat the corridor repeaters on the nets that the repair left across the
+# macro block with its buffers at the two ends, and repair those again
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  if {![corridor_repeaters [expr {(100 - $slew_margin) / 100.0}]]} {
+    break
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  detailed_placement
+  global_route -end_incremental
+}
+
+# Repair timing on the routed wires at both corners, and route what moved
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
