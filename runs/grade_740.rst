@@ -77,3 +77,50 @@ different cell from release 1.2's: 27 stronger or on a faster Vt, 7 weaker
 bars that for the flops that launch into a partition.
 
 Not run in the trial: DRC, LVS, power, drop and the benches on the netlists.
+
+Changes before the 2.0 layouts
+------------------------------
+
+The plan in the specification's section "Speed grade 2.0" and the review of
+it (S1 to S4, G1 to G3 in the design review) led to these changes, none of
+them in the RTL:
+
+* The outlines, both levels' pins and the bump map are settings equal to
+  release 1.2's (``make floorplan-compare``).
+* The scan stage gives the top's 625 boundary flops release 1.2's cells and
+  the clock tree stage holds them there (``make boundary-flops``).
+* ``chain_out`` has a minimum output delay of -22 ps, so the partition holds
+  each chain pin 30 ps after its clock.
+* The spare clusters stand where the signals that a fix reads have pins
+  (``runs/spare_reach.rst``).
+* The partition's global route puts corridor repeaters on the nets across
+  the macro block again after each slew repair.
+* The project's drop estimate takes the SRAM powers at 1.35 GHz, and the
+  power check holds its runs to the 740 ps clock.
+
+The first build with all of them stopped in the partition's ECO stage. Its
+global route had left five slew misses (up to 432 ps against 320 ps) on
+nets whose repair buffers stood at the two ends of the macro block, along
+the south and north rows, and the ECO's resized flop
+(``u_write.write_address[5]``, to ``SDFHx4``) found no legal site beside its
+locked neighbours (DPL-0033). With the corridor step run again after the
+slew repair the partition built through, although that second pass found no
+net to buffer, so the change of the run's path may have cleared the miss as
+much as the step itself. The ECO stage then mended the one routed slew miss
+by a stronger buffer.
+
+Layout stages of the 2.0 build, 8 layout threads, in ps (setup at SS, hold
+at FF, the stage's own extraction):
+
+=========  =========  ==========  ============  =============  =================
+level      placement  clock tree  global route  final          final hold (FF)
+=========  =========  ==========  ============  =============  =================
+lpm_trie   -13.9      +24.7       +30.2         +32.8          +8.2
+lpm_top    +64.8      +27.7       +43.9         +52.6          +6.4
+=========  =========  ==========  ============  =============  =================
+
+The partition's placement reads -13.9 ps with ideal clocks and before any
+repair, within the 37 ps (5% of the period) that the plan allows before
+routing. Synthesis gave 6,829 partition cells and 6,085 top cells (the top
+netlist follows the partition's timing views). The partition's utilization
+is 52.90% in the fixed outline.
