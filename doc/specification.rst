@@ -436,7 +436,8 @@ level          cells planned   synthesized   flops       standard-cell area
 With four partitions the subsystem has about 32,700 cells after synthesis and
 about 39,000 placed, with taps and end caps on top, against the 92,000 first
 estimated. The figures are from the first synthesis at the slow corner and
-move with the RTL until it is frozen.
+move with the RTL until it is frozen. Synthesis at 740 ps (release 2.0) gives
+6,829 cells per partition and 6,085 in the top, from the same RTL.
 
 Spare cells
 -----------
