@@ -124,3 +124,32 @@ repair, within the 37 ps (5% of the period) that the plan allows before
 routing. Synthesis gave 6,829 partition cells and 6,085 top cells (the top
 netlist follows the partition's timing views). The partition's utilization
 is 52.90% in the fixed outline.
+
+Sign-off of the 2.0 layouts
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the working build of the layouts
+above (inputs of commit ``c07b5b3``) ran the whole sign-off command on each
+level, the own checks and the reports. The release build of the same commit
+in a fresh checkout repeats them (``runs/release.rst``).
+
+==================================  ========  =========  ==========
+run                                 setup     hold FF    ``period_ns``
+==================================  ========  =========  ==========
+lpm_trie sign-off, SIGNOFF PASS     +36.4     +8.1       0.74
+lpm_top sign-off, SIGNOFF OPEN (ir) +57.0     +3.2       0.74
+flat timing, func                   +31.4     +5.6       --
+flat timing, shift                  +290.5    +5.6       --
+==================================  ========  =========  ==========
+
+The partition keeps 36.4 ps alone, and flat timing 31.4 ps, so 5.0 ps were
+lost flat, within the 7 ps that the plan reserves. Every own check passed
+except ``spare-reach`` (31 misses, ``runs/spare_reach.rst``):
+``boundary-flops`` found the 625 boundary flops at release 1.2's cells,
+``floorplan-compare`` both abstracts and the bump file equal to 1.2's,
+``power-ratio`` 8.74% at 740 ps, ``spread-ir`` 1.415% and 1.441% at the top
+and 1.784% and 1.866% with the partition added at the 1.35 GHz SRAM powers,
+SLVT 5.29% and hold buffers 1.20%. The top's ir check reads 6.68% and 6.93%,
+the fault of the command that ``signoff/pending`` gives. The first run of
+``make pending-figures`` failed on it, since the pending reason still quoted
+release 1.2's figures; the reason now quotes these.
