@@ -9,16 +9,17 @@ hardened partition ``lpm_trie`` (``u_trie0`` to ``u_trie3``, one per stream)
 in its corners and four root arrays in a vertical spine between them. The
 chip carries eight subsystems, so it holds 32 copies of the partition.
 
-The partition is signed off (SIGNOFF PASS). The subsystem is not signed off,
-because its sign-off run ends SIGNOFF OPEN. There, 29 checks pass and the
-command's own drop check stays open as a fault of the command, which gives each
-partition its whole current at one node. The project's own drop analysis,
-which stands in for it, keeps both rails within their shares, and every
-project check passes (see `Power and drop`_). Both levels were rebuilt from a
-fresh checkout for these figures, each with an ECO stage after detailed
-routing. Each figure below names the run that it comes from (see `Runs
-quoted`_). Every figure that rests on the fakeram SRAM models, which have a
-typical view only, is an estimate, and `Estimates`_ lists them.
+The partition is signed off (SIGNOFF PASS, 29 checks passed). The subsystem
+is not signed off, because its sign-off run ends SIGNOFF OPEN. There, 29 checks
+pass and the command's own drop check stays open as a fault of the command,
+which gives each partition its whole current at one node. The project's own
+drop analysis, which stands in for it, keeps both rails within their shares
+(see `Power and drop`_). Every project check passes except ``spare-reach``,
+which is new in release 2.0 (see `Spare cells`_). Both levels were rebuilt at
+740 ps from a fresh checkout for these figures, each with an ECO stage after
+detailed routing. Each figure below names the run that it comes from (see
+`Runs quoted`_). Every figure that rests on the fakeram SRAM models, which
+have a typical view only, is an estimate, and `Estimates`_ lists them.
 
 You get the same views of ``lpm_trie`` and ``lpm_top``: the GDS, the gate
 netlist with its scan chain table, SPEF for the slow, typical and fast
@@ -143,17 +144,17 @@ and what has been checked.
      - supply via stacks onto the straps, each pad within its strap's
        0.12 um (this top has 1,564 pads a layer, 0.22% of the outline on
        M6 and 0.13% on M7)
-     - no change in setup slack, slew or capacitance, 1.5 fF added over
-       208 nets
+     - no change in setup slack, slew or capacitance, 1.8 fF added over
+       230 nets
    * - M6, M7
      - no signal or clock wire
      - none in this top
    * - M8, M9
      - supply straps (this top covers 59% of the outline on M8 and about
        40% on M9)
-     - setup slack 0.3 ps lower, up to 2.1 fF added on a net (428 fF
-       over 5,727 nets), and the slew nearest its limit 5.8 ps higher, at
-       275.9 of 320 ps
+     - setup slack 0.2 ps lower, up to 2.4 fF added on a net (430 fF
+       over 5,857 nets), and the slew nearest its limit 8.8 ps higher, at
+       244.1 of 320 ps
 
 ``make over-partition-report`` measures the top's wire over each copy from
 the routed DEF (``runs/over_partition.txt``), extracts the partition again
@@ -194,13 +195,14 @@ to M8 stack at every crossing, held to seven rows of cuts because of M6's
 width rule.
 
 The partition's own testbench fills every table and then sends a lookup in
-every cycle. At this workload's power of 76.74 mW (partition sign-off,
-estimate) each copy draws 109.62 mA per rail through its 23 straps (own
-checks, ``spread-ir``), or 4.8 mA a strap on average. The draw is uneven,
-because the six 256x128 macros carry 56 of the 77 mW and each macro's
-current enters the three or four straps over it, up to 12.4 mA on one
-strap. The added straps carry 0.2 mA (x 20.6) and 2.4 mA (x 79.7) on each
-rail (per-strap sums of the partition's spread analysis in the own checks).
+every cycle. At this workload's power of 86.08 mW with the SRAMs at 1.35 GHz
+(own checks, ``spread-ir``, estimate) each copy draws 122.97 mA per rail
+through its 23 straps, or 5.3 mA a strap on average. The sign-off command
+counts 81.08 mW for the same run (partition sign-off, estimate), because it
+takes the SRAM powers at 1.2 GHz. The draw is uneven, because the macros
+carry most of it (70.3 of the 81.1 mW in the partition sign-off) and each
+macro's current enters the three or four straps over it. The release run
+does not report the current of each strap.
 
 Drop share
 ~~~~~~~~~~
@@ -208,38 +210,39 @@ Drop share
 Of the 2.5% per rail that the chip allows the subsystem, the partition keeps
 0.5% (3.5 mV at 0.7 V) and the parent 2.0% (14 mV). The partition's share is
 measured with its straps as ideal supplies, so the parent's drop down to the
-straps adds to it. The partition reads 0.373% on VDD and 0.350% on VSS
-(partition sign-off, estimate).
+straps adds to it. The partition reads 0.370% on VDD and 0.424% on VSS
+(partition sign-off, estimate), and the project's own analysis reads the same
+with the SRAMs at 1.35 GHz (own checks, ``spread-ir``).
 
 Clock pin
 ~~~~~~~~~
 
 ``clk`` is the gated lookup clock from the parent's tap. The partition was
 signed off with ``clk`` driven by a ``BUFx4_ASAP7_75t_L`` and its timing views
-hold for a slew of 0 to 319.5 ps at the pin (the Liberty ``max_transition``).
+hold for a slew of 0 to 319.2 ps at the pin (the lowest Liberty
+``max_transition`` of the three views).
 The pin loads 2.4 fF at the slow corner. A root buffer beside the pin feeds
 two tap buffers and a tree in each logic channel, and each SRAM clock pin is
 fed about 20 to 46 ps ahead of the registers (specification, Partition clock
 tree).
 
 The views give the delay from ``clk`` to the partition's sinks, rising edge,
-at slews of 0 and 319.5 ps (partition views):
+at slews of 0 and about 319 ps, the ends of each table (partition views):
 
 =========  ==============================  =================================
 view       shortest (to SRAM clock pins)   longest (to registers)
 =========  ==============================  =================================
-slow       130 to 176 ps                   186 to 232 ps
-typical    99 to 133 ps                    143 to 177 ps
-fast       82 to 106 ps                    119 to 144 ps
+slow       130 to 176 ps                   198 to 244 ps
+typical    100 to 133 ps                   152 to 186 ps
+fast       82 to 107 ps                    127 to 152 ps
 =========  ==============================  =================================
 
-With its ideal driver the mean register arrival is 170.3 ps at the slow
-corner, 130.4 ps at typical and 108.3 ps at fast. The skew is 11.1 ps over all
-registers, and no register lies more than 5.8 ps from the mean (partition
-sign-off). In this top the view puts about 193 ps behind the pin at the slew
-that the tap delivers (reports, H-tree), and the four copies' registers
-arrive at a mean of 352.0 to 353.3 ps at the slow corner (own checks, arrival
-list of ``flat-timing``).
+With its ideal driver the mean register arrival is 186.1 ps at the slow
+corner, 142.8 ps at typical and 118.6 ps at fast. The skew is 25.6 ps over all
+registers at the slow corner, and no register lies more than 15.6 ps from the
+mean (partition sign-off). In this top the view puts about 205 ps behind the
+pin at the slew that the tap delivers, from the tap to the latest register
+(reports, H-tree).
 
 The port budgets count from the partition's mean register arrival, so its own
 insertion delay does not move them. Your station flops must instead keep to a
@@ -251,17 +254,28 @@ window around that mean, which follows from the budgets below:
   the fast corner. It is clocked no more than 50 ps after it, which is the
   offset that the 450 ps maximum assumes.
 * A flop that captures from the partition (return station, ``wr_pending``
-  register, the next copy on the chain) sees the outputs change from the
-  partition's mean arrival on (0 ps minimum). Any lateness of its clock must
-  be covered by its wire delay less its hold time.
+  register) sees the outputs change from the partition's mean arrival on
+  (0 ps minimum). Any lateness of its clock must be covered by its wire delay
+  less its hold time.
+* The next copy on the chain sees ``chain_out`` change no earlier than 30 ps
+  after that mean, because the partition holds its chain pins for the 30 ps
+  minimum that the next copy's ``chain_in`` assumes (see `Port budgets`_).
 
-In this top the launching flops run from 17.9 ps before to 14.9 ps after
-their copy's mean, and the capturing flops from 16.9 ps before to 9.2 ps
-after it, over both corners (own checks, late arrivals in the arrival list of
-``flat-timing``). The early launching flops fall outside the window. They are
-the chain origin, the ``srst_n`` registers and some lookup station flops, and
-the hold margin covers them, which flat timing reads as +21.4 ps at the fast
-corner on the worst path into a partition (reports, flat timing).
+The 30 ps minimum is the clock to output of this top's station and
+chain-origin flops at the fast corner. The top therefore keeps its 625
+station, return and chain-origin flops at release 1.2's cells and threshold
+voltages, which its flow sets after the scan swap and holds from the clock
+tree on (own checks, ``boundary-flops``, 0 of 625 differ). If your parent
+launches into the partition from a faster flop, derive a new minimum from that
+flop and close the partition's inputs against it again.
+
+The release run's reports do not list each station flop's offset from its
+copy's mean arrival. Flat timing, which times every boundary path with the
+clock arrivals of both levels, reads +16.9 ps of hold at the fast corner on
+the worst path into a partition (the chain origin ``u_engine.beat[66]`` into
+``u_trie0``) and +47.3 ps on the worst path out of one (reports, flat
+timing), so any flop of this top that is clocked outside the window is
+covered by its hold margin.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -282,10 +296,22 @@ input is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 4 fF.
      - 450 ps
      - 30 ps
      - in
-   * - ``lk_out_*``, ``chain_out*``, ``wr_pending``, ``scan_out*``
+   * - ``lk_out_*``, ``wr_pending``, ``scan_out*``
      - 450 ps
      - 0 ps
      - out
+   * - ``chain_out*``
+     - 450 ps
+     - -22 ps
+     - out
+
+With a minimum output delay of -22 ps on ``chain_out``, each chain pin
+changes no earlier than 30 ps after the partition's mean clock arrival, the
+8 ps of hold uncertainty included. Three of the four ``chain_in`` ports are
+driven by the previous copy's own chain register and not by a station flop of
+the top, so the partition itself keeps the 30 ps that the next copy's inputs
+assume. It meets that minimum with +36.6 ps at the fast corner (partition
+sign-off).
 
 In functional mode ``scan_en`` is held at 0 by case analysis, and it is timed
 in the shift mode at the 100 MHz shift clock. The specification's section on
@@ -320,16 +346,17 @@ these:
        with the early derate
      - 30 ps
 
-Against these budgets the partition closes with +48.9 ps of setup at the slow
-corner and +8.7 ps of hold at the fast corner (partition sign-off). The top
-closes its side with +86.3 ps and +7.9 ps against the partition's views (top
-sign-off), and the flat design across both levels with +42.5 ps and +9.7 ps
+Against these budgets the partition closes with +36.4 ps of setup at the slow
+corner and +8.1 ps of hold at the fast corner (partition sign-off). The top
+closes its side with +57.0 ps and +3.2 ps against the partition's views (top
+sign-off), and the flat design across both levels with +31.4 ps and +5.6 ps
 (own checks, ``flat-timing``). The partition's repair at global routing keeps
-a 20% margin on slew and load and buffers the long nets along the corridor,
-and both ECO stages hold every routed slew and load within 90% of its limit.
-On the release layout they found nothing to mend. The partition's worst
-routed slew at the slow corner is 276.3 ps of the 320 ps limit (86.3%, in
-shift mode) and the top's 93.8 ps (own checks, ``limit-margin``).
+a 20% margin on slew and load and buffers the long nets along the corridor
+again after each slew repair, and both ECO stages hold every routed slew and
+load within 90% of its limit. On the 2.0 layout the partition's ECO stage
+mended one routed slew miss with a stronger buffer. The partition's worst
+routed slew at the slow corner is 274.6 ps of the 320 ps limit (85.8%, in
+shift mode) and the top's 89.1 ps (own checks, ``limit-margin``).
 
 Scan, reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,16 +412,16 @@ Check these in your parent, because the partition's own sign-off cannot
 cover them:
 
 * The drop of your grid down to the straps, added per rail to the
-  partition's 0.373% (VDD) and 0.350% (VSS), against 2.5%.
+  partition's 0.370% (VDD) and 0.424% (VSS), against 2.5%.
 * Hold across taps, with the station flops' clocks against the window above
   and the chain hops between copies whose taps differ. This top's taps
-  spread by 1.4 ps at the slow corner (own checks, ``clock-targets``).
+  spread by 2.1 ps at the slow corner (own checks, ``clock-targets``).
 * Antennas on your long nets (chain hops, the clock tree, scan). The kit has
   no antenna rules, so neither level has checked them.
 * Your metal over the block. Keep signal and clock wires off M6 and M7 over
   it, and time the partition with your supply straps above it, because its
   own sign-off has none (see `Blockages and routing over the block`_).
-* The slew at ``clk``, which must stay within the views' 0 to 319.5 ps.
+* The slew at ``clk``, which must stay within the views' 0 to 319.2 ps.
 * DRC and LVS inside the SRAMs. The fakeram models ship no layout, so the
   partition's GDS holds them as empty cells and LVS takes them as black
   boxes. The real macros must be merged in and checked before tape-out.
@@ -489,18 +516,18 @@ The port budgets count from the mean arrival at the top's registers:
 =======  ========  ======================  ==============================
 clock    corner    mean at top registers   latest flop, both levels
 =======  ========  ======================  ==============================
-clk      slow      331.1 ps                362.2 ps (skew 27.7 ps)
-clk      typical   254.3 ps                --
-clk      fast      211.5 ps                229.3 ps (skew 29.8 ps)
-hclk     slow      66.3 ps                 74.5 ps (skew 2.6 ps)
-hclk     typical   48.5 ps                 --
-hclk     fast      38.3 ps                 42.9 ps (skew 2.4 ps)
+clk      slow      337.6 ps                384.2 ps (skew 42.4 ps)
+clk      typical   258.4 ps                --
+clk      fast      214.4 ps                241.8 ps (skew 37.2 ps)
+hclk     slow      65.6 ps                 74.2 ps (skew 3.0 ps)
+hclk     typical   47.9 ps                 --
+hclk     fast      37.8 ps                 43.3 ps (skew 3.1 ps)
 =======  ========  ======================  ==============================
 
 The mean arrivals come from the top sign-off and the latest arrivals from the
 own checks (``clock-targets``), which time both levels flat. The four
-partition taps arrive at 165.0 to 166.4 ps at the slow corner and 95.5 to
-96.5 ps at the fast corner (``clock-targets``). Balance the chip's request and
+partition taps arrive at 166.1 to 168.2 ps at the slow corner and 97.6 to
+99.1 ps at the fast corner (``clock-targets``). Balance the chip's request and
 result flops to the mean arrival of the subsystem's ``clk``, or take the
 difference out of the budgets above.
 
@@ -597,7 +624,7 @@ chain          flops                         clock   length   inverting
 1, 3, 5, 7     chain 1 of u_trie0 to 3       clk     1,249    yes
 8              top, north half               clk     992      no
 9              top, south half               clk     992      no
-10             top, AHB side                 hclk    174      no
+10             top, AHB side                 hclk    175      yes
 =============  ============================  ======  =======  ==========
 
 The first stage of each synchronizer is on no chain.
@@ -626,7 +653,10 @@ flop     ``SDFHx1_ASAP7_75t_R``   2                   ``D``, ``SI``, ``SE`` tied
 =======  =======================  ==================  =================================
 
 That makes 104 spares and 16 ties in each partition copy, 416 and 64 in the
-four copies, and 130 spares and 20 ties in the top. The spare flops are on
+four copies, and 130 spares and 20 ties in the top. Every spare is free in
+release 2.0 (own checks, ``spare-cells``, 0 used at either level). Its top was
+laid out anew from RTL that already holds ``STATUS.ERROR_SEEN``, so release
+1.2's metal fix in the ``ahb`` cluster is not in it. The spare flops are on
 no scan chain, and their clock pins are sinks of the clock trees.
 
 =========  =====================================================  ==========================
@@ -649,17 +679,30 @@ timer or by the prefix in the netlist and DEF, and a cluster by its name
 (``get_cells spare_write_*``). The specification's section on spare cells
 lists the logic that each cluster stands beside.
 
+Each cluster is placed at the pin of a signal that a fix there is likely to
+read, chosen to bring the most such signals close. Of the 141 listed signals,
+110 have a wire or pin on M4 or below within 10.8 um of their cluster, so a
+fix that reads them needs only the lower masks. The other 31 are out of that
+reach (own checks, ``spare-reach``, which fails on them). They are valid and
+state bits of the top's root and return stations, whose flops stand far apart
+along the spine, the AHB slave's ``access_index``, the engine's
+``root_pending`` bits and some stage controls of the partition. A fix that
+reads one of them needs a longer branch or the upper masks.
+``runs/spare_reach.txt`` lists every signal with its distance.
+
 To use a spare in a fix, you take its input pins off the tie net and put them
 on the fix's nets, and put its output on the net that it drives. A spare
 flop already has its clock from the tree and needs only its ``D`` and ``QN``
 wired, and its ``SI`` and ``SE`` if the fix puts it on a scan chain. The
 cell keeps its place and name, so the change is in the metal layers alone.
-Write the change as a file in ``eco/`` (``eco/error_seen.eco`` is the first):
-one ``cell`` line for each spare that it takes, with what the gate does, and
-one ``pin`` line for each pin that it moves to another net. The layout's
-metal change stage applies the file to the routed layout, and the project's
-spare count (own checks, ``spare-cells``) reads the same file, so that it
-stops holding the used spares' pins to the ties.
+Write the change as a file of one ``cell`` line for each spare that it takes,
+with what the gate does, and one ``pin`` line for each pin that it moves to
+another net. Release 1.2's ``eco/error_seen.eco`` is the example, and that
+release's commit keeps the metal change stage that applies such a file to the
+routed layout. Release 2.0 has no metal change, so its flow has no such
+stage. The project's spare count (own checks, ``spare-cells``) takes the same
+file (``--patch``), so that it stops holding the used spares' pins to the
+ties.
 
 A fix that needs a constant takes it from the tie net of the cluster that
 holds the used spare (``spare_<cluster>_high`` or ``spare_<cluster>_low``).
@@ -670,13 +713,21 @@ cluster comes from that cluster's own tie net.
 Power and drop
 ~~~~~~~~~~~~~~
 
-At the workload's activity the subsystem takes 355.2 mW (top sign-off,
-estimate), that is 0.51 A per rail at 0.7 V and about 4.1 A per rail for
-eight subsystems. The top counts each partition copy at the 76.74 mW of the
-partition's own workload (109.62 mA per rail), and the root arrays and the
-top's own cells take the remaining 48.2 mW. In the idle run the standard
-cells take 3.61 mW against 40.77 mW at full load, or 8.9% (own checks,
-``power-ratio``, estimate).
+Two sets of SRAM powers are in use. The project's own power and drop
+analysis takes them at 1.35 GHz, 6.75, 2.25 and 9.0 mW for each 256x128,
+256x32 and 2048x39 macro. The sign-off command takes no powers other than
+the locked 1.2 GHz ones, 6, 2 and 8 mW, so its power and drop figures are
+lower. Use the 1.35 GHz figures for the chip's supply.
+
+At the workload's activity and with the SRAMs at 1.35 GHz, the subsystem
+takes 397.7 mW (own checks, ``spread-ir``, estimate), that is 0.57 A per rail
+at 0.7 V and about 4.5 A per rail for eight subsystems. Each partition copy
+counts with the 86.08 mW of the partition's own workload (122.97 mA per
+rail), and the root arrays and the top's own cells take the remaining
+53.4 mW. With the SRAMs at 1.2 GHz the sign-off command reads 373.7 mW for
+the subsystem and 81.08 mW for each copy (top and partition sign-off,
+estimates). In the idle run the standard cells take 4.02 mW against
+45.98 mW at full load, or 8.74% (own checks, ``power-ratio``, estimate).
 
 The drop analysis assumes bumps of 16 um in rows 50 um apart. Along a row the
 two rails alternate every 25 um, and the rows are staggered, so each rail
@@ -699,19 +750,21 @@ straps (1.6 um at 8.0 um pitch) are the subsystem's supply pins.
 ===========================  ========  ===============  ===============
 level                        share     VDD              VSS
 ===========================  ========  ===============  ===============
-partition                    0.5%      0.377%           0.338%
-top, down to the straps      2.0%      1.272%           1.295%
-both added                   2.5%      1.650%           1.633%
+partition                    0.5%      0.370%           0.424%
+top, down to the straps      2.0%      1.415%           1.441%
+both added                   2.5%      1.784%           1.866%
 ===========================  ========  ===============  ===============
 
-The partition's figures come from the partition sign-off and the top's from
-the own checks (``spread-ir``), all of them estimates, and the drop report
-of the release run gives the worst nodes of each level. The worst top nodes lie
-at the inner ends of the partition straps nearest the spine, beside the
-middle channel (VDD at 112.434, 183.381 um in ``u_trie1``). The sign-off
-command's own drop check reads 6.31% on VDD and 6.54% on VSS (top sign-off),
-because it gives each partition's whole current to the middle of every
-strap. It is listed as a fault of the command in the pending list. The run
+Every figure of the table comes from the own checks (``spread-ir``) with the
+SRAMs at 1.35 GHz, and all of them are estimates. The partition sign-off reads
+the same partition figures with the SRAMs at 1.2 GHz. The drop report of the
+release run gives the worst nodes of each level. The worst top nodes lie at
+the inner ends of the partition straps nearest the spine, beside the middle
+channel (VDD at 112.434, 183.381 um in ``u_trie1`` and VSS at 112.242,
+196.274 um in ``u_trie0``). The sign-off command's own drop check reads
+6.68% on VDD and 6.93% on VSS (top sign-off, SRAMs at 1.2 GHz), because it
+gives each partition's whole current to the middle of every strap. It is
+listed as a fault of the command in the pending list. The run
 records on the top's static drop and on the partition's drop with its own
 bench give the analysis and the grid trials.
 
@@ -733,19 +786,22 @@ and are estimates:
 * every timing figure on a path into or out of an SRAM, at both levels, where
   the SRAMs carry a 10% derate instead of 5%
 * the SRAM hold of 50 ps and the SRAM clock lead that covers it
-* every power and current figure, which adds 6, 2 and 8 mW for each 256x128,
-  256x32 and 2048x39 macro to its Liberty power
+* every power and current figure, which adds 6.75, 2.25 and 9.0 mW (the
+  project's own figures, 1.35 GHz) or 6, 2 and 8 mW (the sign-off command's,
+  1.2 GHz) for each 256x128, 256x32 and 2048x39 macro to its Liberty power
 * every static drop figure, at both levels and added
 * the idle power ratio
 
 Runs quoted
 -----------
 
-Every figure above comes from one run, the release run of 1.1
+Every figure above comes from one run, the release run of 2.0
 (``runs/release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
-checkout of commit ``556a926``. It rebuilt both levels from RTL to
-GDS with their ECO stages and hand-off views, and ran the sign-off command on
-both levels, the own checks and the reports.
+checkout of commit ``c07b5b3`` with an empty ``build/``. It rebuilt both
+levels from RTL to GDS at 740 ps with their ECO stages and hand-off views, and
+ran the sign-off command on both levels, the own checks and the reports.
+Release 1.2's figures at 833 ps stand in its own records
+(``runs/signoff/1.2/``).
 
 .. list-table::
    :header-rows: 1
@@ -766,8 +822,12 @@ both levels, the own checks and the reports.
        verdicts are in ``runs/signoff/lpm_top.txt``.
    * - own checks
      - ``make own-checks`` on the final layouts of both levels, in which
-       every check passes.
+       every check passes except ``spare-reach`` (31 of 141 signals out of
+       reach).
    * - reports
      - ``runs/flat_timing_report.txt`` (flat timing), ``runs/htree_report.txt``
-       (H-tree) and ``runs/ir/drop_report.txt`` (drop report), written from
-       the run's own sessions.
+       (H-tree), ``runs/ir/drop_report.txt`` (drop report),
+       ``runs/over_partition.txt``, ``runs/spare_reach.txt`` and the path
+       excerpts ``runs/signoff/lpm_trie_paths.txt`` and
+       ``runs/signoff/lpm_top_paths.txt``, written from the run's own
+       sessions.
