@@ -579,16 +579,16 @@ Register map and update rules
 The slave takes word accesses only. Any other size or address ends with an
 ERROR response.
 
-========  =========  ======  ===============================================
+========  =========  ======  =============================================================
 address   register   access  content
-========  =========  ======  ===============================================
+========  =========  ======  =============================================================
 0x000     DATA0      RW      word bits 31:0
 0x004     DATA1      RW      word bits 63:32
 0x008     DATA2      RW      word bits 95:64
 0x00C     DATA3      RW      word bits 127:96
 0x010     COMMAND    RW      2:0 target, 7:4 copy mask, 18:8 address
-0x014     STATUS     RW      0 BUSY, 1 RESET_SEEN, 2 TIMEOUT, 3 IN_RESET
-========  =========  ======  ===============================================
+0x014     STATUS     RW      0 BUSY, 1 RESET_SEEN, 2 TIMEOUT, 3 IN_RESET, 4 ERROR_SEEN
+========  =========  ======  =============================================================
 
 Bit ``s`` of the copy mask selects stream ``s``. The interface guide's
 register map gives the access rules and wait states, and the specification's
