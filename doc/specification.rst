@@ -1093,12 +1093,15 @@ instead of needing hold buffers. Their inputs have over 200 ps of setup slack
 to pay for it.
 
 =============================  ===============  ===============
-after the clock tree            slow corner      fast corner
+after the clock tree (2.0)      slow corner      fast corner
 =============================  ===============  ===============
-register insertion delay        185 to 203 ps    120 to 131 ps
-register spread                 18.1 ps          10.9 ps
-SRAM clock lead                 20 to 46 ps      13 to 30 ps
+register insertion delay        184 to 208 ps    120 to 134 ps
+register spread                 24.0 ps          13.4 ps
+SRAM clock lead                 35 to 52 ps      19 to 35 ps
 =============================  ===============  ===============
+
+The figures are those of the clock tree stage of the release 2.0 build
+(``build/lpm_trie/cts/cts.log``), timed on the stage's own estimate.
 
 On the routed partition of release 1.1, the partition sign-off reads a mean
 port register arrival of 172.7 ps at the slow corner, with every port
