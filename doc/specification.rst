@@ -1095,9 +1095,9 @@ to pay for it.
 =============================  ===============  ===============
 after the clock tree (2.0)      slow corner      fast corner
 =============================  ===============  ===============
-register insertion delay        184 to 208 ps    120 to 134 ps
+register insertion delay        183.6 to 207.7   120.0 to 133.5
 register spread                 24.0 ps          13.4 ps
-SRAM clock lead                 35 to 52 ps      19 to 35 ps
+SRAM clock lead                 34.5 to 52.5 ps  18.5 to 34.9 ps
 =============================  ===============  ===============
 
 The figures are those of the clock tree stage of the release 2.0 build
