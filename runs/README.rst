@@ -301,6 +301,33 @@ and the fix.
      - --
      - --
      - --
+   * - lpm_trie
+     - clean ``make signoff`` of ``c07b5b3``, fresh checkout (release 2.0, 740 ps)
+     - GDS, SIGNOFF PASS
+     - +36.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,412.4
+   * - lpm_top
+     - clean ``make signoff`` of ``c07b5b3``, fresh checkout (release 2.0, 740 ps)
+     - GDS, SIGNOFF OPEN (ir, a fault of the command)
+     - +57.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 1,520.5
+   * - both
+     - flat timing, clean run of ``c07b5b3``, own check (740 ps)
+     - --
+     - +31.4
+     - 0
+     - +5.6
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -329,6 +356,9 @@ Records
   latest release (``make drc-draws``), 1.2's in ``signoff/1.2/``.
 * ``grade_740.rst``: the 740 ps speed grade, from the trial of release 1.2's
   RTL to the closed layouts.
+* ``spare_reach.rst`` and ``spare_reach.txt``: the signals that a fix at each
+  spare cluster reads, within reach on the lower layers, before and after
+  the clusters were anchored at their pins.
 * ``slew_margin.rst``: the 90% margin on routed slew and load at both levels.
 * ``over_partition.txt`` and ``over_partition_1.0.txt``: the top's wire over
   the partitions on the release layout and on that of release 1.0.

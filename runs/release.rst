@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the layout of commit ``c07b5b3``, and its records landed in
+commit RELEASE_COMMIT. The commits between them change only records and
+documents, none of which is an input of a flow stage or of a sign-off
+check. Release 2.0 is release 1.2's RTL laid out anew at 740 ps
+(``runs/grade_740.rst``), with release 1.2's outlines, pins and bump map.
+
+The release was made in a fresh checkout of ``c07b5b3`` with an empty
+``build/``, on 8 layout threads:
+
+#. ``make signoff SIGNOFF_FLAGS=--record``: both levels from their sources
+   to GDS, ``make handoff``, the whole sign-off run of each level, the pending
+   figures, equivalence of both final netlists, the own checks and the
+   reports. It ended "some step failed" on one own check, ``spare-reach``
+   (31 misses, listed in the README); every other step passed, the
+   partition's SIGNOFF PASS and the top's SIGNOFF OPEN on ir among them.
+   The layouts, their hand-off views and every figure of the own checks
+   equal those of the working build of the same inputs.
+#. ``make handoff`` once more, which found every view up to date.
+#. The release runs. A first pair, started on the same build while the own
+   checks of step 1 still ran, wrote into the whole runs' folders
+   (``build/signoff/lpm_trie`` and ``lpm_top``) and emptied them. Both were
+   stopped within a minute, and the whole runs were made again into their
+   own folders with ``--record`` (SIGNOFF PASS and SIGNOFF OPEN on ir, with
+   figures equal to step 1's), before the spread drop and the reports of
+   step 1 read them. ``make timing-excerpt drop-report`` was then run again
+   on them, and wrote the same reports. The release runs were then made
+   into folders of their own: ``signoff run signoff/lpm_trie.toml -j 8
+   --release --out build/signoff/lpm_trie.release``, and the same for the
+   top.
+#. ``make drc-draws`` beside the release runs (three more seeds of the
+   partition's DRC and one of the top's, each into its own folder) and its
+   summary, ``runs/drc_draws.txt``.
+
+=========  ============================  ==================================================
+level      release run                   verdict
+=========  ============================  ==================================================
+lpm_trie   SIGNOFF PASS, 30 checks pass  released, signed off
+lpm_top    SIGNOFF FAIL, 30 checks pass  released OPEN: ir alone fails, a fault of the
+           and ir fails                  command's block model
+=========  ============================  ==================================================
+
+The release run of the top reads::
+
+  FAIL  ir           0 of 2 items passed, 591 s
+          fail drop/VDD: 6.6844 % (at most 2), 46.8 mV at u_trie3 (237.716, 287.682)
+          fail drop/VSS: 6.9333 % (at most 2), 48.5 mV at u_trie3 (237.908, 287.675)
+  SIGNOFF FAIL lpm_top (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, faults
+
+The command's ``period_ns`` figure reads 0.74 at both levels. Its power and
+ir checks rest on the locked limits' 1.2 GHz SRAM powers, and ``make
+spread-ir`` in the same run, at the 1.35 GHz powers, reads 1.415% (VDD) and
+1.441% (VSS) at the top against 2.0%, and 1.784% and 1.866% with the
+partition added against 2.5% (``runs/ir/drop_report.txt``). Every drop
+figure rests on the fakeram models and is an estimate.
+
+Against release 1.2:
+
+====================================  ===================  ===================
+figure                                1.2 (833 ps)         2.0 (740 ps)
+====================================  ===================  ===================
+setup, partition / top / flat (ps)    +48.9 / +86.3 /      +36.4 / +57.0 /
+                                      +42.5                +31.4
+hold, partition / top / flat (ps)     +8.7 / +8.1 / +9.8   +8.1 / +3.2 / +5.6
+insertion delay / skew, SS            363.4 / 37.6 ps      384.2 / 42.4 ps
+SLVT share / hold buffers             2.23% / 1.50%        5.29% / 1.20%
+partition utilization                 52.73%               52.87%
+spare cells used, top                 7 of 130             0 of 130
+command's power, partition / top      76.49 / 354.37 mW    81.08 / 373.73 mW
+idle over full load                   9.17%                8.74%
+spread-ir, both levels                1.649% / 1.633%      1.784% / 1.866%
+                                      (1.2 GHz SRAMs)      (1.35 GHz SRAMs)
+====================================  ===================  ===================
+
+The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the whole
+runs of ``make signoff``), ``runs/signoff/lpm_trie_release.txt`` and
+``lpm_top_release.txt`` (the release runs), ``runs/signoff.csv`` (recorded by
+the whole runs), ``runs/drc_draws.txt``, ``runs/spare_reach.txt``,
+``views/MANIFEST`` (the hand-off views of that build, whose text views equal
+those committed before the release build), the layout picture
+(``doc/images/lpm_top.png``), the congestion map and routed pictures
+(``runs/images/``) and the drop maps (``runs/ir/``). Release 1.2's records
+moved to ``runs/signoff/1.2/``.
+
 Release 1.2
 -----------
 

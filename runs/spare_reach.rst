@@ -39,31 +39,32 @@ Results
 -------
 
 Signals within reach, by cluster. The 2.0 columns are ``make spare-reach`` on
-the trial layout before and after the fix (``runs/spare_reach.txt``), and
-1.2 is its start layout of the top and its own partition.
+the trial layout before and after the fix, 1.2 is its start layout of the top
+and its own partition, and the last column is the release 2.0 layout
+(``runs/spare_reach.txt``, 110 of 141 within reach).
 
-=========  ===========  ========  ==========  =========
-level      cluster      1.2       2.0 before  2.0 after
-=========  ===========  ========  ==========  =========
-partition  ``level1``   8 of 10   9 of 10     8 of 10
-partition  ``level2``   3 of 10   10 of 10    10 of 10
-partition  ``level3``   3 of 10   3 of 10     7 of 10
-partition  ``level4``   5 of 5    5 of 5      5 of 5
-partition  ``leaf``     10 of 10  9 of 10     10 of 10
-partition  ``write``    0 of 7    1 of 7      5 of 7
-partition  ``input``    0 of 3    0 of 3      3 of 3
-partition  ``output``   0 of 2    2 of 2      2 of 2
-top        ``engine``   3 of 13   3 of 13     9 of 13
-top        ``ahb``      23 of 39  31 of 39    36 of 39
-top        ``root0``    2 of 5    2 of 5      2 of 5
-top        ``root1``    0 of 5    1 of 5      2 of 5
-top        ``root2``    0 of 5    1 of 5      2 of 5
-top        ``root3``    2 of 5    2 of 5      2 of 5
-top        ``return0``  1 of 3    1 of 3      2 of 3
-top        ``return1``  2 of 3    2 of 3      2 of 3
-top        ``return2``  2 of 3    3 of 3      1 of 3
-top        ``return3``  0 of 3    1 of 3      2 of 3
-=========  ===========  ========  ==========  =========
+=========  ===========  ========  ==========  =========  ========
+level      cluster      1.2       2.0 before  2.0 after  release
+=========  ===========  ========  ==========  =========  ========
+partition  ``level1``   8 of 10   9 of 10     8 of 10    7 of 10
+partition  ``level2``   3 of 10   10 of 10    10 of 10   10 of 10
+partition  ``level3``   3 of 10   3 of 10     7 of 10    7 of 10
+partition  ``level4``   5 of 5    5 of 5      5 of 5     5 of 5
+partition  ``leaf``     10 of 10  9 of 10     10 of 10   10 of 10
+partition  ``write``    0 of 7    1 of 7      5 of 7     4 of 7
+partition  ``input``    0 of 3    0 of 3      3 of 3     3 of 3
+partition  ``output``   0 of 2    2 of 2      2 of 2     2 of 2
+top        ``engine``   3 of 13   3 of 13     9 of 13    9 of 13
+top        ``ahb``      23 of 39  31 of 39    36 of 39   36 of 39
+top        ``root0``    2 of 5    2 of 5      2 of 5     3 of 5
+top        ``root1``    0 of 5    1 of 5      2 of 5     2 of 5
+top        ``root2``    0 of 5    1 of 5      2 of 5     2 of 5
+top        ``root3``    2 of 5    2 of 5      2 of 5     2 of 5
+top        ``return0``  1 of 3    1 of 3      2 of 3     2 of 3
+top        ``return1``  2 of 3    2 of 3      2 of 3     2 of 3
+top        ``return2``  2 of 3    3 of 3      1 of 3     2 of 3
+top        ``return3``  0 of 3    1 of 3      2 of 3     2 of 3
+=========  ===========  ========  ==========  =========  ========
 
 ``hwdata[4]`` is within reach of the ``ahb`` cluster on the 2.0 layout both
 before (M4 at 4.46 um) and after (M4 at 2.17 um). The check still fails with
