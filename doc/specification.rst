@@ -546,9 +546,10 @@ constant would leave a register that the timer reports as unclocked, which
 the constraint checks of continuous integration and sign-off refuse. With
 its clock from the tree a spare flop also needs no new clock wire in a fix.
 
-Release 1.2 builds ``STATUS.ERROR_SEEN`` from seven spares of the ``ahb``
+Release 1.2 built ``STATUS.ERROR_SEEN`` from seven spares of the ``ahb``
 cluster and its two tie nets, with no cell added, moved or resized
-(``eco/error_seen.eco``):
+(``eco/error_seen.eco`` in that release's commit). Release 2.0 synthesizes
+the register from the RTL, and all its spares are free:
 
 =====================  ===============================================================
 spare                  use
