@@ -549,7 +549,8 @@ its clock from the tree a spare flop also needs no new clock wire in a fix.
 Release 1.2 built ``STATUS.ERROR_SEEN`` from seven spares of the ``ahb``
 cluster and its two tie nets, with no cell added, moved or resized
 (``eco/error_seen.eco`` in that release's commit). Release 2.0 synthesizes
-the register from the RTL, and all its spares are free:
+that register from the RTL and leaves every spare free. Release 1.2 used
+them as follows:
 
 =====================  ===============================================================
 spare                  use
