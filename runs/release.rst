@@ -35,7 +35,9 @@ The release was made in a fresh checkout of ``c07b5b3`` with an empty
    top.
 #. ``make drc-draws`` beside the release runs (three more seeds of the
    partition's DRC and one of the top's, each into its own folder) and its
-   summary, ``runs/drc_draws.txt``.
+   summary, ``runs/drc_draws.txt``. Every draw passed with no violation: the
+   partition's four draws read 99 of its 228 windows between them (46
+   each), the top's two 350 of 1,140 (228 each).
 
 =========  ============================  ==================================================
 level      release run                   verdict
