@@ -1094,13 +1094,13 @@ that drive their inputs, and their 50 ps of hold falls within that lead
 instead of needing hold buffers. Their inputs have over 200 ps of setup slack
 to pay for it.
 
-=============================  ===============  ===============
+==============================  ===============  ===============
 after the clock tree (2.0), ps  slow corner      fast corner
-=============================  ===============  ===============
+==============================  ===============  ===============
 register insertion delay        183.6 to 207.7   120.0 to 133.5
 register spread                 24.0             13.4
 SRAM clock lead                 34.5 to 52.5     18.5 to 34.9
-=============================  ===============  ===============
+==============================  ===============  ===============
 
 The figures are those of the clock tree stage of the release 2.0 build
 (``build/lpm_trie/cts/cts.log``), timed on the stage's own estimate.

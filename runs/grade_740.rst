@@ -133,14 +133,14 @@ above (inputs of commit ``c07b5b3``) ran the whole sign-off command on each
 level, the own checks and the reports. The release build of the same commit
 in a fresh checkout repeats them (``runs/release.rst``).
 
-==================================  ========  =========  ==========
-run                                 setup     hold FF    ``period_ns``
-==================================  ========  =========  ==========
-lpm_trie sign-off, SIGNOFF PASS     +36.4     +8.1       0.74
-lpm_top sign-off, SIGNOFF OPEN (ir) +57.0     +3.2       0.74
-flat timing, func                   +31.4     +5.6       --
-flat timing, shift                  +290.5    +5.6       --
-==================================  ========  =========  ==========
+====================================  ========  =========  =============
+run                                   setup     hold FF    ``period_ns``
+====================================  ========  =========  =============
+lpm_trie sign-off, SIGNOFF PASS       +36.4     +8.1       0.74
+lpm_top sign-off, SIGNOFF OPEN (ir)   +57.0     +3.2       0.74
+flat timing, func                     +31.4     +5.6       --
+flat timing, shift                    +290.5    +5.6       --
+====================================  ========  =========  =============
 
 The partition keeps 36.4 ps alone, and flat timing 31.4 ps, so 5.0 ps were
 lost flat, within the 7 ps that the plan reserves. Every own check passed

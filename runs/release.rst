@@ -5,9 +5,9 @@ Release 2.0
 -----------
 
 Release 2.0 is the layout of commit ``c07b5b3``, and its records landed in
-commit RELEASE_COMMIT. The commits between them change only records and
-documents, none of which is an input of a flow stage or of a sign-off
-check. Release 2.0 is release 1.2's RTL laid out anew at 740 ps
+commit ``860c30c`` (the run records first in ``609e55f``). The commits
+between them change only records and documents, none of which is an input
+of a flow stage or of a sign-off check. Release 2.0 is release 1.2's RTL laid out anew at 740 ps
 (``runs/grade_740.rst``), with release 1.2's outlines, pins and bump map.
 
 The release was made in a fresh checkout of ``c07b5b3`` with an empty
