@@ -324,6 +324,7 @@ include tests/tests.mk
 
 include checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Early sign-off of both levels on their placed layouts
 
