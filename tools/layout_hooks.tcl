@@ -19,8 +19,3 @@ proc hold_net_layers {layers nets match_nets match} {
   set_net_routing -layers $layers $nets
   set_net_routing -layers $layers -match_length $match $match_nets
 }
-
-# Hold a metal change's nets to a range of layers in routing
-proc hold_eco_layers {layers nets} {
-  set_net_routing -layers $layers $nets
-}
