@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/eco.mk
 
 BUILD := build
 PYTHON := python3
