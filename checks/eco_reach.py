@@ -142,7 +142,7 @@ def main():
             continue
         old = layout.pin_net.get((owner, pin))
         if old is not None and old != net:
-            roles.setdefault(old, "tie" if old.startswith(f"{PREFIX}{args.cluster}_") else "cut")
+            roles[old] = "tie" if old.startswith(f"{PREFIX}{args.cluster}_") else "cut"
         if net in layout.nets:
             roles.setdefault(net, "read")
         else:
@@ -176,7 +176,8 @@ def main():
     # Read data chains of the field's bits, for this change and later ones
     high, low = (int(value) for value in args.bits.split(":"))
     lines += ["", f"Read data chains of {args.bus}[{high}:{low}], from the port back to the logic. The first",
-              "net is the port's, the last the logic gate's output; a later change cuts one of them.", ""]
+              "net is the port's, the last the logic gate's output; a later change cuts one of them, and a",
+              "port net that is cut must be driven by a buffer again.", ""]
     for bit in range(high, low - 1, -1):
         port = f"{args.bus}[{bit}]"
         if ("PIN", port) not in layout.pin_net:
@@ -194,7 +195,8 @@ def main():
                     low_cut = (net, figures["low"])
             lines.append(f"       {describe(net, figures)}")
         if low_cut:
-            lines.append(f"       nearest net on M4 and below: {low_cut[0]} at {low_cut[1]:.2f} um")
+            port_note = ", the port's own net, so a spare buffer must drive the port" if low_cut[0] == chain[0] else ""
+            lines.append(f"       nearest net on M4 and below: {low_cut[0]} at {low_cut[1]:.2f} um{port_note}")
         else:
             lines.append("       every net of the chain has wire above M4: a cut here changes an upper mask")
         say(f"bit {bit}: {len(chain) - 1} nets, nearest on M4 and below "

@@ -176,7 +176,7 @@ eco1-paths: $(ECO1_PATH_RUNS:%=$(ECO1_PATHS)/%.tsv) flow/top/eco_paths.py
 
 # Picture of the ahb cluster: the changed nets' new wires in red and their
 # removed 2.0 wires in blue, over the 2.0 wiring of every other net
-ECO1_NETS := _02768_ ahb_hrdata[16] net387 revision_rdata16_old revision_rdata16_old_n revision_rdata29 \
+ECO1_NETS := _02768_ ahb_hrdata[16] net387 revision_rdata16 revision_rdata16_old revision_rdata16_old_n revision_rdata29 \
   revision_rdata29_old_n spare_ahb_low
 ECO1_PICTURE ?= runs/images/lpm_top_eco1_ahb_cluster.png
 

@@ -23,13 +23,19 @@ pin spare_ahb_nand2_0 B _02768_
 pin spare_ahb_nand2_0 Y revision_rdata29
 pin rebuffer2495 A revision_rdata29
 
-# Bit 16: cut at the port, after the last port buffer
+# Bit 16: cut at the port, after the last port buffer. Every net of the bit's
+# chain ahead of that buffer runs on M5, so the cut is at the port, and a
+# spare buffer drives the port as the port buffer did.
 pin load_slew3812 Y revision_rdata16_old
 cell spare_ahb_inv_1 INVx2_ASAP7_75t_R inverts the old bit 16
 pin spare_ahb_inv_1 A revision_rdata16_old
 pin spare_ahb_inv_1 Y revision_rdata16_old_n
 
-cell spare_ahb_nand2_1 NAND2x1_ASAP7_75t_R gives old bit 16 or the STATUS read select, and drives the port
+cell spare_ahb_nand2_1 NAND2x1_ASAP7_75t_R gives old bit 16 or the STATUS read select
 pin spare_ahb_nand2_1 A revision_rdata16_old_n
 pin spare_ahb_nand2_1 B _02768_
-pin spare_ahb_nand2_1 Y ahb_hrdata[16]
+pin spare_ahb_nand2_1 Y revision_rdata16
+
+cell spare_ahb_buf_0 BUFx2_ASAP7_75t_R drives the ahb_hrdata[16] port
+pin spare_ahb_buf_0 A revision_rdata16
+pin spare_ahb_buf_0 Y ahb_hrdata[16]
