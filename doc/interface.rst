@@ -88,13 +88,16 @@ address   name         access  content
                                the last value written.
 0x014     STATUS       RW      0 BUSY (read only), 1 RESET_SEEN (write 1 to clear),
                                2 TIMEOUT (write 1 to clear), 3 IN_RESET (read only),
-                               4 ERROR_SEEN (write 1 to clear). Bits 31:5 read 0.
+                               4 ERROR_SEEN (write 1 to clear), 23:16 METAL_REVISION
+                               (read only), 31:24 BASE_RELEASE (read only).
+                               Bits 15:5 read 0.
 ========  ===========  ======  =========================================================
 
 DATA and COMMAND have no reset. STATUS resets to ``RESET_SEEN`` = 1,
-``ERROR_SEEN`` = 0 and the other bits as the engine shows them. BUSY and
-IN_RESET are the engine's busy flag and the lookup domain's reset flag, as seen
-through two-flop synchronizers. RESET_SEEN is set by ``hresetn`` and by every
+``ERROR_SEEN`` = 0 and the other bits of 4:0 as the engine shows them. The
+revision field in bits 31:16 has no reset (see `Release identification`_).
+BUSY and IN_RESET are the engine's busy flag and the lookup domain's reset
+flag, as seen through two-flop synchronizers. RESET_SEEN is set by ``hresetn`` and by every
 lookup-domain reset, and TIMEOUT by the engine's timeout. Writing 1 to either
 bit clears it unless its cause is still present. The targets and the data bits
 that each uses are in the specification's section on table updates. Address
@@ -127,6 +130,31 @@ Write and read transfers are zero-wait except:
 A COMMAND write that is waiting for the engine ends with ERROR if IN_RESET is
 set in the cycle in which the acknowledge is seen. Any address that the map
 does not list, an unaligned one among them, ends with ERROR.
+
+Release identification
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds a revision field to STATUS. Both of its parts are constants
+of the layout, so they have no reset value of their own and read the same
+during and after ``hresetn`` and ``rst_n``. A STATUS write leaves bits 31:16
+unchanged, whatever data it carries.
+
+=======  ==================  ===============  ==========================================
+bits     field               release 2.1      meaning
+=======  ==================  ===============  ==========================================
+31:24    ``BASE_RELEASE``    0x20             base release as two BCD digits (2.0)
+23:16    ``METAL_REVISION``  0x01             metal revision of that base release
+=======  ==================  ===============  ==========================================
+
+Releases 1.0 to 2.0 read 0 in bits 31:16. To find out which part you run on,
+read STATUS at 0x014: a nonzero ``BASE_RELEASE`` marks release 2.1 or
+later, and 0 marks a part without the field. The register map keeps every
+address, so a read of 0x018 still ends with ERROR on every release.
+
+The read data of an ERROR response carry no meaning on AHB. This slave
+returns the register that ``ahb_haddr[4:2]`` selects, which is STATUS when
+those bits are 5 to 7 (0x018, for example), so such data carry the field as
+well. Do not take the release from an ERROR response.
 
 Partition ports
 ---------------
