@@ -2,12 +2,15 @@ Witherite-LPM specification
 ===========================
 
 Witherite-LPM answers four longest-prefix-match lookups per cycle at 1.35 GHz in
-ASAP7 (release 2.0; release 1.2 is the same function at 1.2 GHz). Each of the four request streams has its own copy of the tables. A lookup
-reads its stream's root array in the top, walks four trie levels in its own
-partition, verifies the candidate leaf, and backtracks at most twice to a shorter
-stored prefix. Every lookup takes exactly 27 cycles, so results leave in request
-order. An AHB-Lite slave on a 500 MHz clock feeds an update engine that writes
-every table copy. Partition copies are written over an 81-bit registered chain.
+ASAP7. The current release, 2.1, is release 2.0 with a revision field in
+STATUS, made in the metal layers of the top (see `Metal revision 2.1`_).
+Release 1.2 is the same function at 1.2 GHz. Each of the four request
+streams has its own copy of the tables. A lookup reads its stream's root
+array in the top, walks four trie levels in its own partition, verifies the
+candidate leaf, and backtracks at most twice to a shorter stored prefix.
+Every lookup takes exactly 27 cycles, so results leave in request order. An
+AHB-Lite slave on a 500 MHz clock feeds an update engine that writes every
+table copy. Partition copies are written over an 81-bit registered chain.
 
 The port tables and the register map are in the interface guide
 (``doc/interface.rst``). This document gives the function, the table formats,
@@ -22,6 +25,9 @@ level         module                      instances
 top           ``lpm_top``                 one
 partition     ``lpm_trie``                ``u_trie0`` to ``u_trie3``, one per stream
 ============  ==========================  ===================================
+
+In release 2.1 the top is ``lpm_top_eco1``, a metal revision of the 2.0
+layout of ``lpm_top``, and the partition is release 2.0's.
 
 Clocks are ``clk`` (lookup, 740 ps) and ``hclk`` (AHB, 2 ns, asynchronous to
 ``clk``). Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry
@@ -573,6 +579,9 @@ gates of the ``engine`` cluster, 11 um to the east, which keeps all 13 of its
 spares and whose flops are on ``clk``, so an ``hclk`` register comes from the
 ``ahb`` cluster's last flop.
 
+Release 2.1 takes two inverters and two NAND2 gates of the ``ahb`` cluster
+for its revision field (see `Metal revision 2.1`_).
+
 Partition floorplan
 -------------------
 
@@ -761,6 +770,153 @@ The layout also serves a 1.2 GHz chip. Every path is single-cycle within
 ``clk`` or bounded by one ``clk`` period, so setup at 833 ps follows from
 740 ps, and hold, the clock targets and the drop do not get worse at the
 slower clock.
+
+Metal revision 2.1
+------------------
+
+Release 2.1 is metal revision 1 of the release 2.0 top. It gives STATUS a
+read-only revision field, so that software and production test can read the
+release that they run on. Bits 31:24 give the base release as two BCD digits
+(0x20) and bits 23:16 the metal revision (0x01). Bits 15:5 still read 0 and
+bits 4:0 do not change. The field is a constant of the layout, without a
+flop or a reset, and a STATUS write leaves it as it is. Releases 1.0 to 2.0
+read 0 in bits 31:16. The interface guide's register map gives the field as
+software sees it.
+
+The revision is a field of STATUS and not a register of its own at 0x018.
+A register there would need a decode of index 6, a new ``legal`` term and
+changes to six read-data bits, about nine to eleven gates against the nine
+logic spares of the ``ahb`` cluster. A read of 0x018 on an older part also
+ends with ERROR, while bits that are reserved today read 0 on every part.
+The register map therefore keeps every address, and 0x018 and the other
+unlisted addresses still end with ERROR.
+
+Build
+~~~~~
+
+The change is an ECO on the frozen release 2.0. The RTL, the benches and
+the scripts of release 2.0 stay as they are, so that ``make`` rebuilds both
+2.0 levels, and ``make release-2.0-digests`` shows the rebuilt layouts,
+netlists and abstracts equal to release 2.0's
+(``eco/release_2.0.digests``). The changes of the RTL, the bench and the
+register model are patches in ``eco/revision_field/``, which ``make
+eco1-sources`` applies to copies in ``build/lpm_top_eco1/src/``. The patched
+RTL is synthesized as the reference for the equivalence check. A scripted
+stage then makes the change on the routed 2.0 top from the ``ahb`` cluster's
+spare cells and its two tie nets. It adds, removes, moves or resizes no cell,
+fill and taps included.
+
+Release 2.1 is therefore the 2.0 partition and the top ``lpm_top_eco1``. The
+change has its own sign-off configuration, ``signoff/lpm_top_eco1.toml``,
+whose locked limits (``signoff/lpm_top_eco1.limits.toml``) are those of the
+top. Its ``[frozen]`` table holds the following to the rebuilt 2.0 top: the
+placement, the base layers, the ports, pins, pin order and outline, the
+clock tree, and M5 to M9 with V4 to V8.
+``signoff/lpm_top.toml`` still judges the 2.0 top. The 2.1 top has its own
+hand-off views under ``views/lpm_top_eco1``, and ``views/lpm_top`` stays
+2.0's. At the 2.1 commit ``make signoff`` rebuilds both 2.0 levels, makes the
+change and runs all three configurations.
+
+The ECO stage times its changes on the sign-off extraction of the routed
+DEF. Every changed path must close at the slow and fast corners in both
+modes, and the top's hold must stay at least at the +3.2 ps of release
+2.0's sign-off. The patched bench expects the field in every STATUS read,
+writes STATUS with bits 31:16 set and reads them unchanged, and reads the
+field through each reset. The ECO configuration runs the bench, the mutants
+and coverage on the patched copies, and the mutants of the new terms must be
+caught. The model tests run on the patched register model.
+
+Gates and cuts
+~~~~~~~~~~~~~~
+
+The gates were counted on the 2.0 netlist before the ECO stage was written.
+Read-data bits 29 and 16 each come from an ``AO221x1`` (``_06737_`` for
+bit 29, ``_06646_`` for bit 16) through port buffers. The STATUS read select
+already exists as net ``_02768_``, the output of the ``AO21x1`` ``_06537_``.
+It is low exactly when ``access_index`` is 5 to 7, the default read arm, and
+a buffered copy of it feeds the read terms of bits 0 to 4. Each changed bit
+reads 1 where STATUS is read and the old bit elsewhere, built as
+``NAND2(NOT old, _02768_)``. That takes one ``INVx2`` and one ``NAND2x1``
+for each bit and no flop, decode or gate of the ``engine`` cluster.
+
+=====================  ======================================  ===========================================
+spare                  inputs                                  output
+=====================  ======================================  ===========================================
+``spare_ahb_inv_0``    output of ``_06737_``                   ``spare_ahb_nand2_0``
+``spare_ahb_nand2_0``  ``spare_ahb_inv_0``, ``_02768_``        input of bit 29's first port buffer
+``spare_ahb_inv_1``    output of bit 16's last port buffer     ``spare_ahb_nand2_1``
+``spare_ahb_nand2_1``  ``spare_ahb_inv_1``, ``_02768_``        port ``ahb_hrdata[16]``
+=====================  ======================================  ===========================================
+
+Bit 29 is cut between its ``AO221x1`` and its first port buffer, and the
+buffer's input moves to the NAND2 output. Bit 16 is cut at the port: the
+output of its last port buffer moves to the inverter, and the NAND2 drives
+``ahb_hrdata[16]``. The change takes four of the cluster's nine logic
+spares:
+
+=========  ===========  ==============  ======
+type       in cluster   used in 2.1     left
+=========  ===========  ==============  ======
+inv        2            2               0
+nand2      2            2               0
+nor2       2            0               2
+aoi22      1            0               1
+oai22      1            0               1
+ao22       1            0               1
+buf        2            0               2
+flop       2            0               2
+=========  ===========  ==============  ======
+
+The tie cells and their nets stay as they are.
+
+The changed wires must stay on M1 to M4, so that no mask above M4 and V3
+changes. The base's own list of signals beside the ``ahb`` cluster does not
+hold the nets that this change cuts or reads, and it stays as it is, since
+it places the clusters. The ECO's reach report therefore measures every such
+net on the 2.0 DEF, with its layers and its distance to the cluster, before
+the masks are fixed. The nets are the one from ``_06737_`` to bit 29's first
+port buffer, the port net ``ahb_hrdata[16]``, and ``_02768_`` with its
+buffered copy. An upper mask that the change still needs is listed in that
+report with the net that needs it.
+
+Later changes of the field
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later metal revision changes the field beside its own fix. With the spares
+that release 2.1 leaves in the ``ahb`` cluster, you can change the field
+bits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - change
+     - gates
+     - spares and wiring
+   * - clear bit 29 or 16
+     - none
+     - Move the ``_02768_`` input of that bit's NAND2 to ``spare_ahb_high``,
+       so that it passes the old bit.
+   * - set a first other bit of 31:16
+     - two
+     - ``spare_ahb_nor2_0`` inverts the old bit, with its other input on
+       ``spare_ahb_low``. ``spare_ahb_aoi22_0`` takes the inverted bit and
+       ``_02768_`` as its A pair, with its B pair on ``spare_ahb_low``.
+   * - set a second other bit
+     - two
+     - ``spare_ahb_nor2_1`` inverts the old bit as above.
+       ``spare_ahb_oai22_0`` takes the inverted bit on ``A1`` and
+       ``_02768_`` on ``B1``, with ``A2`` and ``B2`` on ``spare_ahb_low``.
+   * - set a third other bit
+     - two
+     - ``spare_ahb_ao22_0`` takes the old bit and ``_02768_`` inverted, each
+       paired with ``spare_ahb_high``. That inverter is an ``INVx2`` of the
+       ``engine`` cluster, and its reach must be measured.
+
+A set bit reads 1 where STATUS is read and the old bit elsewhere, as in
+release 2.1. Clearing a bit needs only the lower masks. The masks for
+setting a bit depend on the layers that its read-data nets use near the
+cluster, which the reach report lists for each bit of 31:16.
 
 Top floorplan
 -------------
