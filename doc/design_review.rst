@@ -224,3 +224,95 @@ Each reading hunted faults at the limits, at mode changes and in the budgets.
        drops that fallback. A partition short of 7 ps takes a faster Vt on
        the child index path instead.
      - ``runs/grade_740.rst``
+
+Review of the metal revision plan
+---------------------------------
+
+The first plan of metal revision 2.1 put a read-only REVISION register at
+0x018. It was read against the requirements and the sources and records of
+release 2.0, with faults sought in operation, at the limits and mode
+changes, and against the budgets and the ECO rules. The register became a
+field of STATUS, and the specification's section "Metal revision 2.1" holds
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A register at 0x018 that reads 0x00002001 takes the place of the
+       default read arm, which returned STATUS there. Read-data bits 0 to 4
+       and 13 change, and the slave needs a decode of index 6 from three
+       flops and a ``legal`` term on ``ahb_haddr[2]``. That is about nine to
+       eleven gates against the nine logic spares of the ``ahb`` cluster, of
+       which only the AO22 does not invert and none has three inputs. A later
+       revision value would need new gates and cut nets, not jumpers.
+     - high
+     - The revision goes into STATUS bits 31:16, which read 0 before. Two
+       read-data bits take the STATUS read select, and neither the decode
+       nor ``legal`` changes. The gates are counted on the 2.0 netlist before
+       the ECO stage is written, and a gate beyond the cluster comes from the
+       ``engine`` cluster with its reach measured. The plan gives the gates
+       and masks of a later change of the field.
+     - the ECO stage's report of the spares used, and the plan's count on
+       the 2.0 netlist
+   * - E2
+     - The 2.0 bench reads 0x018 as its unlisted address in three places
+       (the register check, the ``ERROR_SEEN`` run and the STATUS write
+       right after an ERROR), the model tests read it too, and the register
+       model had no such register. A patch whose ``legal`` term let index 6
+       through for any size, alignment or alias (a byte read of 0x018, or a
+       read of 0x01A or 0x418) would pass the bench and the plan's three
+       checks. Equivalence cannot catch it, because its reference is the
+       patched RTL.
+     - medium
+     - With the field in STATUS, 0x018 stays an ERROR address and those
+       cases stand. The bench and the register model are patched in
+       ``eco/``. Every STATUS read expects the field, and a STATUS write
+       with bits 31:16 set leaves them.
+     - the ECO configuration's bench, mutants and coverage on the patched
+       copies, with the new terms' mutants caught, and the model tests on
+       the patched model
+   * - E3
+     - The frozen hand-off builds ``views/lpm_top`` from the 2.0 top, and
+       ``lpm_top.toml`` holds those views to that build within 0.5 ps. The
+       change drives read-data ports anew (release 1.2's fix took 128.7 ps
+       of setup slack from ``ahb_hrdata[4]``), so release 2.1 would ship the
+       Liberty and netlist of 2.0, or the rebuilt check of the 2.0
+       configuration would fail.
+     - medium
+     - The 2.1 top has its own views and ``[[rebuilt]]`` entries under
+       ``lpm_top_eco1``, and the manifest lists both tops. ``views/lpm_top``
+       stays 2.0's.
+     - ``make handoff``, and the rebuilt check of both top configurations
+       in ``make signoff``
+   * - E4
+     - The ``ahb`` cluster's list of signals that a fix reads holds the
+       write data, ``access_index``, ``access_write`` and ``phase``, but
+       neither the read-data drivers that this fix cuts nor the read select.
+       A cut net loses its wires on every layer that it uses (release 1.2's
+       trial changed V4 to M7 by removal alone), and the 2.0 cluster has
+       write-data wire on M5 at 0 um. A frozen list of the layers above M4
+       may leave V4 out.
+     - medium
+     - The ECO's own reach report measures the cut and read nets with their
+       layers on the 2.0 DEF before the masks are fixed. The base's list
+       stays as it is, since it places the clusters. The frozen layers name
+       M5 to M9 and V4 to V8.
+     - the ECO's reach report on the 2.0 DEF, the mask report of the 2.1
+       GDS against 2.0's, and the command's frozen check
+   * - E5
+     - The plan had software tell an older part by the ERROR of a read of
+       0x018 and by ``ERROR_SEEN``, which releases 1.0 and 1.1 lack. The
+       data of that ERROR read are STATUS, so a 1.1 part would read as base
+       release 0x00, metal revision 2.
+     - low
+     - With the field in STATUS, every older part reads 0 in bits 31:16,
+       and a nonzero BCD base release marks release 2.1 and later.
+     - the interface guide's register map, and the STATUS checks of the
+       patched bench
