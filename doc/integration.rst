@@ -32,6 +32,15 @@ read in a plain timer without the sign-off command, where they give exactly
 the worst slack of the project's own constraints. One set of RC rules serves
 every corner, so the three SPEF files of a level are the same.
 
+Release 2.1 changes the top in its metal layers alone, to add a revision
+field to STATUS. Its views stand under ``views/lpm_top_eco1``, and
+``views/lpm_top`` stays release 2.0's. The 2.1 top keeps the outline, pins,
+pin order and port budgets of the 2.0 top, so the chip floorplan does not
+change. Its netlist and timing views differ from 2.0's
+because two read-data ports are driven anew. The partition's views are
+release 2.0's. The figures in these notes are those of release 2.0 (see
+`Runs quoted`_).
+
 The partition, accepted for reuse
 ---------------------------------
 
@@ -587,8 +596,15 @@ address   register   access  content
 0x008     DATA2      RW      word bits 95:64
 0x00C     DATA3      RW      word bits 127:96
 0x010     COMMAND    RW      2:0 target, 7:4 copy mask, 18:8 address
-0x014     STATUS     RW      0 BUSY, 1 RESET_SEEN, 2 TIMEOUT, 3 IN_RESET, 4 ERROR_SEEN
+0x014     STATUS     RW      0 BUSY, 1 RESET_SEEN, 2 TIMEOUT, 3 IN_RESET, 4 ERROR_SEEN,
+                             23:16 METAL_REVISION, 31:24 BASE_RELEASE (release 2.1)
 ========  =========  ======  =============================================================
+
+Software can tell the part by STATUS. Release 2.1 reads 0x20 in bits 31:24
+(the base release 2.0 in BCD) and 0x01 in bits 23:16 (the metal revision),
+and every earlier release reads 0 there. Both fields are read only and have
+no reset. Take them from a STATUS read that ends OKAY, since the data of an
+ERROR response may hold them too.
 
 Bit ``s`` of the copy mask selects stream ``s``. The interface guide's
 register map gives the access rules and wait states, and the specification's
