@@ -184,23 +184,21 @@ def main():
             problems.append(f"port {port} has no net")
             continue
         chain = read_chain(layout, port)
-        low_cut = None
+        options = []
         lines.append(f"bit {bit}: {chain[-1] if chain[-1].startswith('driver') else 'no logic driver found'}")
         for net in chain:
             if net.startswith("driver"):
                 continue
             figures = measure(layout, net, box)
             if not figures["upper"] and figures["low"] is not None:
-                if low_cut is None or figures["low"] < low_cut[1]:
-                    low_cut = (net, figures["low"])
+                where = "port net, a spare buffer must drive the port" if net == chain[0] else "no buffer needed"
+                options.append(f"{net} at {figures['low']:.2f} um ({where})")
             lines.append(f"       {describe(net, figures)}")
-        if low_cut:
-            port_note = ", the port's own net, so a spare buffer must drive the port" if low_cut[0] == chain[0] else ""
-            lines.append(f"       nearest net on M4 and below: {low_cut[0]} at {low_cut[1]:.2f} um{port_note}")
+        if options:
+            lines.append(f"       cuts on M4 and below: {'; '.join(options)}")
         else:
             lines.append("       every net of the chain has wire above M4: a cut here changes an upper mask")
-        say(f"bit {bit}: {len(chain) - 1} nets, nearest on M4 and below "
-            f"{low_cut[0] + f' at {low_cut[1]:.2f} um' if low_cut else 'none'}")
+        say(f"bit {bit}: {len(chain) - 1} nets, cuts on M4 and below: {'; '.join(options) or 'none'}")
 
     verdict = "FAIL" if problems else "PASS"
     lines += ["", f"{len(problems)} problems: {verdict}"] + [f"  {problem}" for problem in problems]

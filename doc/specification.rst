@@ -837,7 +837,8 @@ It is low exactly when ``access_index`` is 5 to 7, the default read arm, and
 a buffered copy of it feeds the read terms of bits 0 to 4. Each changed bit
 reads 1 where STATUS is read and the old bit elsewhere, built as
 ``NAND2(NOT old, _02768_)``. That takes one ``INVx2`` and one ``NAND2x1``
-for each bit and no flop, decode or gate of the ``engine`` cluster.
+for each bit, one ``BUFx2`` to drive the port of bit 16, and no flop, decode
+or gate of the ``engine`` cluster.
 
 =====================  ======================================  ===========================================
 spare                  inputs                                  output
@@ -845,14 +846,17 @@ spare                  inputs                                  output
 ``spare_ahb_inv_0``    output of ``_06737_``                   ``spare_ahb_nand2_0``
 ``spare_ahb_nand2_0``  ``spare_ahb_inv_0``, ``_02768_``        input of bit 29's first port buffer
 ``spare_ahb_inv_1``    output of bit 16's last port buffer     ``spare_ahb_nand2_1``
-``spare_ahb_nand2_1``  ``spare_ahb_inv_1``, ``_02768_``        port ``ahb_hrdata[16]``
+``spare_ahb_nand2_1``  ``spare_ahb_inv_1``, ``_02768_``        ``spare_ahb_buf_0``
+``spare_ahb_buf_0``    ``spare_ahb_nand2_1``                   port ``ahb_hrdata[16]``
 =====================  ======================================  ===========================================
 
 Bit 29 is cut between its ``AO221x1`` and its first port buffer, and the
-buffer's input moves to the NAND2 output. Bit 16 is cut at the port: the
-output of its last port buffer moves to the inverter, and the NAND2 drives
-``ahb_hrdata[16]``. The change takes four of the cluster's nine logic
-spares:
+buffer's input moves to the NAND2 output. Every net of bit 16 between its
+``AO221x1`` and the port either runs on M5 or lies 50 um from the cluster,
+so bit 16 is cut at the port: the output of its last port buffer moves to
+the inverter, and a spare buffer drives ``ahb_hrdata[16]``, since every
+output port must be driven through a buffer. The change takes four of the
+cluster's nine logic spares and one of its two buffers:
 
 =========  ===========  ==============  ======
 type       in cluster   used in 2.1     left
@@ -863,7 +867,7 @@ nor2       2            0               2
 aoi22      1            0               1
 oai22      1            0               1
 ao22       1            0               1
-buf        2            0               2
+buf        2            1               1
 flop       2            0               2
 =========  ===========  ==============  ======
 
@@ -914,9 +918,26 @@ bits as follows:
        ``engine`` cluster, and its reach must be measured.
 
 A set bit reads 1 where STATUS is read and the old bit elsewhere, as in
-release 2.1. Clearing a bit needs only the lower masks. The masks for
-setting a bit depend on the layers that its read-data nets use near the
-cluster, which the reach report lists for each bit of 31:16.
+release 2.1. Clearing a bit needs only the lower masks. Setting a bit cuts
+one of its read-data nets, and ``make eco1-reach`` lists, for each bit of
+31:16, the nets that run on M4 and below, with their distance to the
+cluster (``runs/eco1_reach.txt``, measured on the 2.0 DEF):
+
+=========  ===================================================  =======================
+bits       cut on M4 and below                                  masks
+=========  ===================================================  =======================
+31 to 19   the net between the ``AO221x1`` and the first port   M1 to M4, V1 to V3
+           buffer, or between two buffers (5 to 30 um away)
+18         the same net 52 um away, or the port net with         M1 to M4, V1 to V3
+           ``spare_ahb_buf_1`` to drive the port (19 um)
+17         the port net alone, with ``spare_ahb_buf_1`` to       M1 to M4, V1 to V3
+           drive the port (18 um); its other nets run on M5
+           to M7
+=========  ===================================================  =======================
+
+Only one buffer is left, so bits 17 and 18 cannot both be set at their ports
+by the ``ahb`` cluster alone: the second needs a buffer of the ``engine``
+cluster, with its reach measured, or a cut that changes an upper mask.
 
 Top floorplan
 -------------
