@@ -96,5 +96,13 @@ equivalence-top-final:
 	@$(MAKE) --no-print-directory $(TOP)/final/lpm_top.v
 	$(call equiv_check,top_final,lpm_top,$(TOP)/final/lpm_top.v,$(EQUIV_TOP_RTL),$(EQUIV_TOP_LIBS),--blackbox lpm_trie,clk hclk,off,,$(EQUIV_WALL))
 
+# Metal revision 1 of the top, against the patched copy of the RTL
+EQUIV_ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lpm_top_eco1.json"))["files"]))')
+
+.PHONY: equivalence-eco1-final
+equivalence-eco1-final:
+	@$(MAKE) --no-print-directory eco1-sources $(ECO1_FINAL)/lpm_top.v
+	$(call equiv_check,eco1_final,lpm_top,$(ECO1_FINAL)/lpm_top.v,$(EQUIV_ECO1_RTL),$(EQUIV_TOP_LIBS),--blackbox lpm_trie,clk hclk,off,,$(EQUIV_WALL))
+
 # Leave the default goal to the Makefile's first target
 .DEFAULT_GOAL := $(EQUIV_GOAL_BEFORE)
