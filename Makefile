@@ -335,8 +335,9 @@ early-top: $(TOP)/dplace/lpm_top.def $(TRIE_VIEWS)
 
 ci-early: early-trie early-top
 
-# Whole sign-off: both levels from the sources to GDS and their hand-off
-# views, the command on each level in turn, the project's own
+# Whole sign-off: both 2.0 levels from the sources to GDS, metal revision 1
+# of the top on the 2.0 top, the hand-off views of all three, the command on
+# each configuration in turn, the revision's own reports, the project's own
 # checks, and the H-tree, flat timing and drop reports under runs/. Every step
 # runs, and the target fails at the end if any failed.
 
@@ -348,11 +349,16 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top || status=1; \
+	$(MAKE) --no-print-directory eco1-sources synth-eco1 finish-eco1 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) -k --no-print-directory release-2.0-digests check-power-sources-eco1 eco1-reach eco1-nets eco1-masks \
+	  eco1-picture || status=1; \
 	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/lpm_top_eco1.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pending-figures || status=1; \
-	$(MAKE) --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
+	$(MAKE) -k --no-print-directory equivalence-trie-final equivalence-top-final equivalence-eco1-final || status=1; \
+	$(MAKE) --no-print-directory eco1-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt over-partition-report || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
@@ -363,8 +369,9 @@ signoff:
 # whole runs' own
 DRC_TRIE_SEEDS := 1 2 3
 DRC_TOP_SEEDS := 1
+DRC_TOP := lpm_top_eco1
 DRC_DRAWS := runs/drc_draws.txt
-DRC_DRAW_RUNS := $(DRC_TRIE_SEEDS:%=lpm_trie.drc%) $(DRC_TOP_SEEDS:%=lpm_top.drc%)
+DRC_DRAW_RUNS := $(DRC_TRIE_SEEDS:%=lpm_trie.drc%) $(DRC_TOP_SEEDS:%=$(DRC_TOP).drc%)
 
 .PHONY: drc-draws $(DRC_DRAW_RUNS)
 $(DRC_DRAW_RUNS):
@@ -374,8 +381,8 @@ $(DRC_DRAW_RUNS):
 drc-draws: $(DRC_DRAW_RUNS)
 	$(KLAYOUT_PYTHON) checks/drc_draws.py --run lpm_trie:default:$(BUILD)/signoff/lpm_trie \
 	  $(foreach seed,$(DRC_TRIE_SEEDS),--run lpm_trie:$(seed):$(BUILD)/signoff/lpm_trie.drc$(seed)) \
-	  --run lpm_top:default:$(BUILD)/signoff/lpm_top \
-	  $(foreach seed,$(DRC_TOP_SEEDS),--run lpm_top:$(seed):$(BUILD)/signoff/lpm_top.drc$(seed)) --out $(DRC_DRAWS)
+	  --run $(DRC_TOP):default:$(BUILD)/signoff/$(DRC_TOP) \
+	  $(foreach seed,$(DRC_TOP_SEEDS),--run $(DRC_TOP):$(seed):$(BUILD)/signoff/$(DRC_TOP).drc$(seed)) --out $(DRC_DRAWS)
 
 # Hold the pending reasons to the figures of the last whole run of each level,
 # so that a release run never quotes an older layout

@@ -32,6 +32,12 @@ max = 0.0
 figure = "cells_resized"
 max = 0.0
 
+# only the nets that the change names, and those that its pins leave, are
+# routed again: nine in eco/revision_field/metal.eco
+[[goal]]
+figure = "nets_rerouted"
+max = 9.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_top_func.sdc"]

@@ -46,12 +46,12 @@ def main():
         before_fast = read_run(args.runs / f"base_fast_{mode}.tsv")
         after_fast = read_run(args.runs / f"final_fast_{mode}.tsv")
         lines.append(f"mode {mode}")
-        lines.append(f"{'net':<18} {'setup before':>12} {'setup after':>12} {'hold before':>12} {'hold after':>12}  "
+        lines.append(f"{'net':<24} {'setup before':>12} {'setup after':>12} {'hold before':>12} {'hold after':>12}  "
                      "endpoint after (setup)")
         for net in sorted(after_slow):
             cells = [before_slow.get(net, ["-"] * 4)[0], after_slow[net][0],
                      before_fast.get(net, ["-"] * 4)[2], after_fast.get(net, ["-"] * 4)[2]]
-            lines.append(f"{net:<18} {cells[0]:>12} {cells[1]:>12} {cells[2]:>12} {cells[3]:>12}  {after_slow[net][1]}")
+            lines.append(f"{net:<24} {cells[0]:>12} {cells[1]:>12} {cells[2]:>12} {cells[3]:>12}  {after_slow[net][1]}")
             for value in (cells[1], cells[3]):
                 if value != "-" and (worst is None or float(value) < worst):
                     worst = float(value)
