@@ -326,6 +326,7 @@ include tests/tests.mk
 include checks/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include tests/eco1.mk
 
 # Early sign-off of both levels on their placed layouts
 
