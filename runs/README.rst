@@ -347,6 +347,8 @@ Records
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
 * ``release.rst``: releases 1.0 to 2.0 and the verdict of each level.
+* ``eco1_bench.rst``: the bench and model checks of release 2.1's revision
+  field, on the patched RTL and on trial copies with a wrong field.
 * ``eco_error_seen.rst``: the metal change of release 1.2, its trials, masks,
   changed paths and the spares that it leaves, with
   ``signoff/1.2/eco_error_seen_paths.txt`` and ``signoff/1.2/mask_changes.txt``,
