@@ -136,6 +136,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# mutants of the revision's new terms, planted in the RTL patch: each field
+# bit and a reserved bit inverted
+[[fault]]
+patch = "tests/faults/eco1_revision_bit16.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_release_bit29.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_release_bit24.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_reserved_bit5.patch"
+build = "make eco1-sources"
+fails = "bench"
+
 # hand-off views of the changed top, which make handoff builds and make
 # handoff-views copies into views/
 [[rebuilt]]
