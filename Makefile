@@ -321,11 +321,14 @@ include flow/top/top.mk
 
 include tests/tests.mk
 
+# Metal revisions of the top. The checks and the hand-off read their folders.
+
+include eco/eco.mk
+
 # Own sign-off checks
 
 include checks/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 include tests/eco1.mk
 
 # Early sign-off of both levels on their placed layouts

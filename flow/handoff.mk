@@ -7,7 +7,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoffwork
 HANDOFF_COMMITTED := views
-HANDOFF_LEVELS := lpm_trie lpm_top
+HANDOFF_LEVELS := lpm_trie lpm_top lpm_top_eco1
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := $(OTHER_THREADS)
@@ -50,17 +50,27 @@ HANDOFF_VIEW_FAULT ?=
 $(HANDOFF_WORK)/faults.sha256: FORCE
 	@$(STAMP) $@ "sdc_fault=$(HANDOFF_SDC_FAULT)" "view_fault=$(HANDOFF_VIEW_FAULT)"
 
-# Levels: finished database, GDS, final report and title
+# Levels: design, finished database, GDS, final report and title. The top
+# of release 2.1 (lpm_top_eco1) is metal revision 1 of release 2.0's top, and
+# its views keep the design's name, lpm_top, in their files under its own.
+HANDOFF_DESIGN_lpm_trie := lpm_trie
+HANDOFF_DESIGN_lpm_top := lpm_top
+HANDOFF_DESIGN_lpm_top_eco1 := lpm_top
 HANDOFF_DATABASE_lpm_trie := $(TRIE)/final/lpm_trie.odb
 HANDOFF_DATABASE_lpm_top := $(TOP)/final/lpm_top.odb
+HANDOFF_DATABASE_lpm_top_eco1 := $(ECO1)/final/lpm_top.odb
 HANDOFF_DEF_lpm_trie := $(TRIE)/final/lpm_trie.def
 HANDOFF_DEF_lpm_top := $(TOP)/final/lpm_top.def
+HANDOFF_DEF_lpm_top_eco1 := $(ECO1)/final/lpm_top.def
 HANDOFF_GDS_lpm_trie := $(TRIE)/final/lpm_trie.gds
 HANDOFF_GDS_lpm_top := $(TOP)/final/lpm_top.gds
+HANDOFF_GDS_lpm_top_eco1 := $(ECO1)/final/lpm_top.gds
 HANDOFF_REPORT_lpm_trie := $(TRIE)/final/final.log
 HANDOFF_REPORT_lpm_top := $(TOP)/final/final.log
+HANDOFF_REPORT_lpm_top_eco1 := $(ECO1)/final/final.log
 HANDOFF_TITLE_lpm_trie := Witherite-LPM trie partition
 HANDOFF_TITLE_lpm_top := Witherite-LPM top level
+HANDOFF_TITLE_lpm_top_eco1 := Witherite-LPM top level of release 2.1 (metal revision 1)
 
 # The top reads the partition through its hand-off abstract, timing models
 # and chain table
@@ -74,6 +84,11 @@ HANDOFF_MACRO_LEFS_lpm_trie := $(TRIE_MACRO_LEFS)
 HANDOFF_MACRO_LEFS_lpm_top := $(TOP_MACRO_LEFS_KIT) $(HANDOFF)/lpm_trie/lpm_trie.lef
 HANDOFF_MACRO_LIBS_lpm_trie = $(TRIE_MACRO_LIBS)
 HANDOFF_MACRO_LIBS_lpm_top = $(TOP_MACRO_LIBS_KIT) $(HANDOFF)/lpm_trie/lpm_trie_$(1).lib
+HANDOFF_BLOCK_VIEWS_lpm_top_eco1 := $(HANDOFF_BLOCK_VIEWS_lpm_top)
+HANDOFF_BLOCK_CHAINS_lpm_top_eco1 := $(HANDOFF_BLOCK_CHAINS_lpm_top)
+HANDOFF_PARTITION_CHAINS_lpm_top_eco1 := $(HANDOFF_PARTITION_CHAINS_lpm_top)
+HANDOFF_MACRO_LEFS_lpm_top_eco1 := $(HANDOFF_MACRO_LEFS_lpm_top)
+HANDOFF_MACRO_LIBS_lpm_top_eco1 = $(call HANDOFF_MACRO_LIBS_lpm_top,$(1))
 HANDOFF_CELL_LIBS_slow := $(SLOW_LIBS)
 HANDOFF_CELL_LIBS_typical := $(TYPICAL_LIBS)
 HANDOFF_CELL_LIBS_fast := $(FAST_LIBS)
@@ -150,7 +165,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/abstract.sha256
 # Timing models drop set_driving_cell, which would count the clock port's
 # driver into every arc, and the case analysis, so that the models keep the
 # scan arcs that the shift mode times
-$(HANDOFF_WORK)/$(1)/models.sdc: constraints/$(1)_func.sdc
+$(HANDOFF_WORK)/$(1)/models.sdc: constraints/$(HANDOFF_DESIGN_$(1))_func.sdc
 	@mkdir -p $$(dir $$@)
 	grep -v -E '^[[:space:]]*set_(driving_cell|case_analysis)' $$< > $$@
 
@@ -169,13 +184,13 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/netlist.sha256
 
 # Scan chains, traced through the final database
 $(HANDOFF_WORK)/$(1)/chains.sha256: $(HANDOFF_BLOCK_VIEWS_$(1)) $(HANDOFF_BLOCK_CHAINS_$(1)) FORCE
-	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(call handoff_libs,$(1),slow) constraints/$(1)_func.sdc \
+	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(call handoff_libs,$(1),slow) constraints/$(HANDOFF_DESIGN_$(1))_func.sdc \
 	  $$(SDC_HELPER) $(HANDOFF_BLOCK_CHAINS_$(1)) flow/handoff/scan_chains.tcl
 
 $(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/chains.sha256
 	@mkdir -p $$(dir $$@)
 	$$(call stage,$(1) scan chains,$(HANDOFF_WORK)/$(1)/chains.log,env $$(call handoff_env,$(1)) \
-	  CORNERS=slow SDC=constraints/$(1)_func.sdc PARTITION_CHAINS="$(HANDOFF_PARTITION_CHAINS_$(1))" \
+	  CORNERS=slow SDC=constraints/$(HANDOFF_DESIGN_$(1))_func.sdc PARTITION_CHAINS="$(HANDOFF_PARTITION_CHAINS_$(1))" \
 	  TITLE="$(HANDOFF_TITLE_$(1)) scan chains" VIEW=$$@ $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/scan_chains.tcl)
 	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/chains.log)
 	@grep -E '^chains: ' $(HANDOFF_WORK)/$(1)/chains.log
@@ -210,7 +225,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)/model_$(2).sha256
 $(HANDOFF_WORK)/$(1)/views_$(2).ok: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_$(2).lib flow/handoff/check_views.tcl
 	@rm -f $$@
 	$$(call stage,$(1) $(2) view check,$(HANDOFF_WORK)/$(1)/views_$(2).log,env TECH_LEF=$$(TECH_LEF) \
-	  VIEW_LEF=$(HANDOFF)/$(1)/$(1).lef DESIGN=$(1) CORNER=$(2) LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib \
+	  VIEW_LEF=$(HANDOFF)/$(1)/$(1).lef DESIGN=$(HANDOFF_DESIGN_$(1)) CORNER=$(2) LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib \
 	  WRAPPER=$(HANDOFF_WORK)/$(1)/view_check_$(2).v $$(OPENROAD) -exit -no_splash -threads $$(HANDOFF_THREADS) \
 	  flow/handoff/check_views.tcl)
 	@grep -E '^views: ' $(HANDOFF_WORK)/$(1)/views_$(2).log
@@ -226,13 +241,13 @@ define handoff_mode
 $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256: $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) \
   $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
 	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
-	  $$(call handoff_libs,$(1),$$(corner)) $(HANDOFF)/$(1)/$(1)_$$(corner).spef) constraints/$(1)_$(2).sdc \
+	  $$(call handoff_libs,$(1),$$(corner)) $(HANDOFF)/$(1)/$(1)_$$(corner).spef) constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
 	  $$(SDC_HELPER) flow/handoff/constraints.tcl flow/handoff/label.py
 
 $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/slack_$(2).txt &: $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256
 	@mkdir -p $(HANDOFF_WORK)/$(1)/raw
 	$$(call stage,$(1) $(2) constraints,$(HANDOFF_WORK)/$(1)/constraints_$(2).log,env $$(call handoff_env,$(1)) \
-	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" SDC=constraints/$(1)_$(2).sdc \
+	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" SDC=constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
 	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
 	  SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt VIEW=$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc \
 	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/constraints.tcl)
@@ -240,17 +255,17 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/slack_$(2).txt &: $(HANDOFF_W
 	@grep -E '^constraints: ' $(HANDOFF_WORK)/$(1)/constraints_$(2).log
 	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc,hash,\
 	  $(HANDOFF_TITLE_$(1)) constraints in $(2) mode,\
-	  Written by write_sdc in flow/handoff/constraints.tcl (make handoff) from constraints/$(1)_$(2).sdc \
+	  Written by write_sdc in flow/handoff/constraints.tcl (make handoff) from constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
 	  on $(HANDOFF_DATABASE_$(1)))
 	@$$(call handoff_built,$(HANDOFF)/$(1)/$(1)_$(2).sdc)
 
-$(HANDOFF_WORK)/$(1)/reference_$(2).txt: $(HANDOFF)/$(1)/$(1).v constraints/$(1)_$(2).sdc $$(SDC_HELPER) \
+$(HANDOFF_WORK)/$(1)/reference_$(2).txt: $(HANDOFF)/$(1)/$(1).v constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc $$(SDC_HELPER) \
   $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) flow/handoff/check_timing.tcl
 	@rm -f $$@
-	$$(call stage,$(1) $(2) reference timing,$(HANDOFF_WORK)/$(1)/reference_$(2).log,env DESIGN=$(1) MODE=$(2) \
+	$$(call stage,$(1) $(2) reference timing,$(HANDOFF_WORK)/$(1)/reference_$(2).log,env DESIGN=$(HANDOFF_DESIGN_$(1)) MODE=$(2) \
 	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
 	  $$(call handoff_liberty,$$(corner))="$$(call handoff_libs,$(1),$$(corner))") \
-	  NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=constraints/$(1)_$(2).sdc \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
 	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" REFERENCE_OUT=$$@ TOLERANCE_PS=0 \
 	  RESULTS=$(HANDOFF_WORK)/$(1) $$(STA) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit \
 	  flow/handoff/check_timing.tcl)
@@ -266,7 +281,7 @@ $(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)
 	  FAULT_PORT='$(word 3,$(HANDOFF_SDC_FAULT))' FAULT_PS='$(word 4,$(HANDOFF_SDC_FAULT))' \
 	  $$(HANDOFF_SDC_INJECT) $(HANDOFF_WORK)/$(1)/fault_$(2).sdc && \
 	  echo "-- $(1) $(2) fault: -max delay on $(word 3,$(HANDOFF_SDC_FAULT)) changed by $(word 4,$(HANDOFF_SDC_FAULT)) ps")
-	$$(call stage,$(1) $(2) timing check,$(HANDOFF_WORK)/$(1)/timing_$(2).log,env DESIGN=$(1) MODE=$(2) \
+	$$(call stage,$(1) $(2) timing check,$(HANDOFF_WORK)/$(1)/timing_$(2).log,env DESIGN=$(HANDOFF_DESIGN_$(1)) MODE=$(2) \
 	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
 	  $$(call handoff_liberty,$$(corner))="$$(call handoff_libs,$(1),$$(corner))") \
 	  NETLIST=$(HANDOFF)/$(1)/$(1).v \
@@ -288,68 +303,73 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_model,$(level),$(corner)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
-# Partition views against flat timing. The routed top is timed in each mode
+# Partition views against flat timing. Each routed top is timed in each mode
 # at SS and FF twice, flat with the hand-off netlists and parasitics of both
 # levels, and with the partition taken by its hand-off views. Each partition
 # pin's clock-to-output, setup and hold must agree within the tolerance, or
 # differ on the safe side.
-HANDOFF_BOUNDARY := $(HANDOFF_WORK)/lpm_top/boundary
+HANDOFF_TOPS := lpm_top lpm_top_eco1
 HANDOFF_BOUNDARY_CORNERS := slow fast
 HANDOFF_BOUNDARY_TOLERANCE_PS := 3
-HANDOFF_BOUNDARY_TABLES := $(foreach kind,flat view,$(foreach mode,$(HANDOFF_MODES),\
-  $(HANDOFF_BOUNDARY_CORNERS:%=$(HANDOFF_BOUNDARY)/$(kind)_$(mode)_%.tsv)))
+handoff_boundary_tables = $(foreach kind,flat view,$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_BOUNDARY_CORNERS:%=$(HANDOFF_WORK)/$(1)/boundary/$(kind)_$(mode)_%.tsv)))
 handoff_boundary_model = $(if $(and $(HANDOFF_VIEW_FAULT),$(wildcard $(HANDOFF_VIEW_FAULT)/.)),\
   $(HANDOFF_VIEW_FAULT)/lpm_trie_$(1).lib,$(HANDOFF)/lpm_trie/lpm_trie_$(or $(HANDOFF_VIEW_FAULT),$(1)).lib)
 
-# Top constraints of the boundary sessions. The written file names the slow
-# corner's library in set_driving_cell, so the name is left out and each
-# session takes the cell from its own corner.
-$(HANDOFF_BOUNDARY)/lpm_top_%.sdc: $(HANDOFF)/lpm_top/lpm_top_%.sdc
-	@mkdir -p $(dir $@)
-	sed -E 's/ -library [^ ]+//' $< > $@
+# Environment of a boundary session: handoff_boundary_env TOP, MODE, CORNER
+handoff_boundary_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(HANDOFF_CELL_LIBS_$(3))" \
+  TOP=lpm_top TOP_NETLIST=$(HANDOFF)/$(1)/$(1).v TOP_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+  PARTITION=lpm_trie PARTITION_COUNT=$(PARTITION_COPIES) CLOCK_PIN=clk SDC=$(HANDOFF_WORK)/$(1)/boundary/lpm_top_$(2).sdc \
+  PARTITION_SDC=constraints/lpm_trie_$(2).sdc MODE=$(2) CORNER=$(3)
 
-# Environment of a boundary session: handoff_boundary_env MODE, CORNER
-handoff_boundary_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(HANDOFF_CELL_LIBS_$(2))" \
-  TOP=lpm_top TOP_NETLIST=$(HANDOFF)/lpm_top/lpm_top.v TOP_SPEF=$(HANDOFF)/lpm_top/lpm_top_$(2).spef \
-  PARTITION=lpm_trie PARTITION_COUNT=$(PARTITION_COPIES) CLOCK_PIN=clk SDC=$(HANDOFF_BOUNDARY)/lpm_top_$(1).sdc \
-  PARTITION_SDC=constraints/lpm_trie_$(1).sdc MODE=$(1) CORNER=$(2)
-
-# Flat and view sessions of one mode and corner: handoff_boundary MODE, CORNER
+# Flat and view sessions of one top, mode and corner: handoff_boundary TOP, MODE, CORNER
 define handoff_boundary
-$(HANDOFF_BOUNDARY)/flat_$(1)_$(2).tsv: $(HANDOFF)/lpm_trie/lpm_trie.v $(HANDOFF)/lpm_top/lpm_top.v \
-  $(HANDOFF)/lpm_trie/lpm_trie_$(2).spef $(HANDOFF)/lpm_top/lpm_top_$(2).spef $(HANDOFF_BOUNDARY)/lpm_top_$(1).sdc \
-  constraints/lpm_trie_$(1).sdc flow/handoff/boundary_timing.tcl checks/flat_design.tcl
+$(HANDOFF_WORK)/$(1)/boundary/flat_$(2)_$(3).tsv: $(HANDOFF)/lpm_trie/lpm_trie.v $(HANDOFF)/$(1)/$(1).v \
+  $(HANDOFF)/lpm_trie/lpm_trie_$(3).spef $(HANDOFF)/$(1)/$(1)_$(3).spef $(HANDOFF_WORK)/$(1)/boundary/lpm_top_$(2).sdc \
+  constraints/lpm_trie_$(2).sdc flow/handoff/boundary_timing.tcl checks/flat_design.tcl
 	@rm -f $$@
-	$$(call stage,boundary flat $(1) $(2),$(HANDOFF_BOUNDARY)/flat_$(1)_$(2).log,env $$(call handoff_boundary_env,$(1),$(2)) \
+	$$(call stage,$(1) boundary flat $(2) $(3),$(HANDOFF_WORK)/$(1)/boundary/flat_$(2)_$(3).log,\
+	  env $$(call handoff_boundary_env,$(1),$(2),$(3)) \
 	  KIND=flat MACRO_LEFS="$$(TRIE_MACRO_LEFS) $$(TOP_MACRO_LEFS_KIT)" MACRO_LIBS="$$(TRIE_MACRO_LIBS) $$(TOP_MACRO_LIBS_KIT)" \
-	  TRIE_NETLIST=$(HANDOFF)/lpm_trie/lpm_trie.v TRIE_SPEF=$(HANDOFF)/lpm_trie/lpm_trie_$(2).spef OUT=$$@ \
+	  TRIE_NETLIST=$(HANDOFF)/lpm_trie/lpm_trie.v TRIE_SPEF=$(HANDOFF)/lpm_trie/lpm_trie_$(3).spef OUT=$$@ \
 	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/boundary_timing.tcl)
-	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_BOUNDARY)/flat_$(1)_$(2).log)
-	@test -s $$@ || { echo "-- boundary flat $(1) $(2) wrote no table"; exit 1; }
+	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/boundary/flat_$(2)_$(3).log)
+	@test -s $$@ || { echo "-- $(1) boundary flat $(2) $(3) wrote no table"; exit 1; }
 
-$(HANDOFF_BOUNDARY)/view_$(1)_$(2).tsv: $(HANDOFF)/lpm_trie/lpm_trie.lef $$(call handoff_boundary_model,$(2)) \
-  $(HANDOFF)/lpm_top/lpm_top.v $(HANDOFF)/lpm_top/lpm_top_$(2).spef $(HANDOFF_BOUNDARY)/lpm_top_$(1).sdc \
+$(HANDOFF_WORK)/$(1)/boundary/view_$(2)_$(3).tsv: $(HANDOFF)/lpm_trie/lpm_trie.lef $$(call handoff_boundary_model,$(3)) \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef $(HANDOFF_WORK)/$(1)/boundary/lpm_top_$(2).sdc \
   flow/handoff/boundary_timing.tcl $(HANDOFF_WORK)/faults.sha256
 	@rm -f $$@
-	$$(call stage,boundary view $(1) $(2),$(HANDOFF_BOUNDARY)/view_$(1)_$(2).log,env $$(call handoff_boundary_env,$(1),$(2)) \
+	$$(call stage,$(1) boundary view $(2) $(3),$(HANDOFF_WORK)/$(1)/boundary/view_$(2)_$(3).log,\
+	  env $$(call handoff_boundary_env,$(1),$(2),$(3)) \
 	  KIND=view MACRO_LEFS="$$(TOP_MACRO_LEFS_KIT) $(HANDOFF)/lpm_trie/lpm_trie.lef" \
-	  MACRO_LIBS="$$(TOP_MACRO_LIBS_KIT) $$(call handoff_boundary_model,$(2))" OUT=$$@ \
+	  MACRO_LIBS="$$(TOP_MACRO_LIBS_KIT) $$(call handoff_boundary_model,$(3))" OUT=$$@ \
 	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/boundary_timing.tcl)
-	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_BOUNDARY)/view_$(1)_$(2).log)
-	@test -s $$@ || { echo "-- boundary view $(1) $(2) wrote no table"; exit 1; }
+	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/boundary/view_$(2)_$(3).log)
+	@test -s $$@ || { echo "-- $(1) boundary view $(2) $(3) wrote no table"; exit 1; }
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BOUNDARY_CORNERS),\
-  $(eval $(call handoff_boundary,$(mode),$(corner)))))
+# Comparison of one top's tables: handoff_boundary_top TOP. The top's written
+# constraints name the slow corner's library in set_driving_cell, so the name
+# is left out and each session takes the cell from its own corner.
+define handoff_boundary_top
+$(HANDOFF_WORK)/$(1)/boundary/lpm_top_%.sdc: $(HANDOFF)/$(1)/$(1)_%.sdc
+	@mkdir -p $$(dir $$@)
+	sed -E 's/ -library [^ ]+//' $$< > $$@
 
-$(HANDOFF_BOUNDARY)/boundary.ok: $(HANDOFF_BOUNDARY_TABLES) flow/handoff/compare_boundary.py
-	@rm -f $@
-	$(PYTHON) flow/handoff/compare_boundary.py --results $(HANDOFF_BOUNDARY) --modes $(HANDOFF_MODES) \
-	  --corners $(HANDOFF_BOUNDARY_CORNERS) --tolerance-ps $(HANDOFF_BOUNDARY_TOLERANCE_PS) \
-	  --out $(HANDOFF_BOUNDARY)/boundary.txt
-	@touch $@
+$(HANDOFF_WORK)/$(1)/boundary/boundary.ok: $(call handoff_boundary_tables,$(1)) flow/handoff/compare_boundary.py
+	@rm -f $$@
+	$$(PYTHON) flow/handoff/compare_boundary.py --results $(HANDOFF_WORK)/$(1)/boundary --modes $$(HANDOFF_MODES) \
+	  --corners $$(HANDOFF_BOUNDARY_CORNERS) --tolerance-ps $$(HANDOFF_BOUNDARY_TOLERANCE_PS) \
+	  --out $(HANDOFF_WORK)/$(1)/boundary/boundary.txt
+	@touch $$@
 
-HANDOFF_CHECKS += $(HANDOFF_BOUNDARY)/boundary.ok
+HANDOFF_CHECKS += $(HANDOFF_WORK)/$(1)/boundary/boundary.ok
+endef
+
+$(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BOUNDARY_CORNERS),\
+  $(eval $(call handoff_boundary,$(top),$(mode),$(corner))))))
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_boundary_top,$(top))))
 
 # The top must be built on the partition views that are handed off. Compare
 # them, below the writer's stamp, with those that the top's flow reads.
