@@ -12,25 +12,59 @@ CHECK_MODES := func shift
 PARTITION_NAMES := u_trie0 u_trie1 u_trie2 u_trie3
 PARTITION_COPIES := $(words $(PARTITION_NAMES))
 
+# Top that the checks read: the shipped top of release 2.1, which is metal
+# revision 1 of release 2.0's, or with CHECK_TOP=lpm_top release 2.0's own.
+# Both are the module lpm_top on the same partition and constraints. The 2.1
+# top's results go to a folder of their own, so that neither run stales the
+# other.
+CHECK_TOP ?= lpm_top_eco1
+CHECK_TOPS := lpm_top lpm_top_eco1
+ifeq ($(filter $(CHECK_TOP),$(CHECK_TOPS)),)
+$(error CHECK_TOP is '$(CHECK_TOP)', not one of $(CHECK_TOPS))
+endif
+
+# Final files, results, testbench and metal change of each top. CHECK_BENCH
+# is the folder of the testbench copy that the top's STATUS word needs, and
+# CHECK_BENCH_SOURCES the target that makes it.
+CHECK_TOP_FINAL_lpm_top := $(TOP)/final
+CHECK_TOP_FINAL_lpm_top_eco1 := $(ECO1)/final
+TOP_CHECKS_lpm_top := $(CHECKS)
+TOP_CHECKS_lpm_top_eco1 := $(CHECKS)/lpm_top_eco1
+CHECK_BENCH_lpm_top := tb
+CHECK_BENCH_lpm_top_eco1 := $(ECO1_SRC)/tb
+CHECK_BENCH_SOURCES_lpm_top :=
+CHECK_BENCH_SOURCES_lpm_top_eco1 := $(ECO1_SRC)/applied
+SPARE_TOP_PATCH_lpm_top :=
+SPARE_TOP_PATCH_lpm_top_eco1 := eco/revision_field/metal.eco
+
+# Give CHECK_TOP_FINAL or CHECK_BENCH to run the checks on damaged copies
+CHECK_TOP_FINAL ?= $(CHECK_TOP_FINAL_$(CHECK_TOP))
+CHECK_BENCH ?= $(CHECK_BENCH_$(CHECK_TOP))
+TOP_CHECKS := $(TOP_CHECKS_$(CHECK_TOP))
+
 TRIE_FINAL_DEF := $(TRIE)/final/lpm_trie.def
 TRIE_FINAL_NETLIST := $(TRIE)/final/lpm_trie.v
-TOP_FINAL_DEF := $(TOP)/final/lpm_top.def
-TOP_FINAL_NETLIST := $(TOP)/final/lpm_top.v
-TOP_FINAL_SPEF := $(BUILD)/checks/parasitics/lpm_top.spef
+TOP_FINAL_ODB := $(CHECK_TOP_FINAL)/lpm_top.odb
+TOP_FINAL_DEF := $(CHECK_TOP_FINAL)/lpm_top.def
+TOP_FINAL_NETLIST := $(CHECK_TOP_FINAL)/lpm_top.v
+TOP_FINAL_SPEF := $(TOP_CHECKS)/parasitics/lpm_top.spef
 CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
 CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
 
 .PHONY: own-checks flat-timing clock-targets layout-targets limit-margin spare-cells spare-reach scan-shift xprop \
-  power-ratio boundary-flops floorplan-compare
+  power-ratio boundary-flops floorplan-compare over-partition-wire
 
 # Run every check, and fail if any fails. Each runs in a make of its own
 # from the top-level makefile, so that one failure stops none of the others.
+# view-timing is the hand-off's comparison of the partition views with flat
+# timing (flow/handoff.mk).
 OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells spare-reach scan-shift xprop power-ratio \
-  spread-ir boundary-flops floorplan-compare
+  spread-ir boundary-flops floorplan-compare over-partition-wire view-timing
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
+	@echo "-- own checks of $(CHECK_TOP) in $(CHECK_TOP_FINAL), results in $(TOP_CHECKS)"
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
@@ -57,12 +91,12 @@ $(TRIE_SPEF): $(CHECKS)/parasitics/inputs.sha256
 # The top's flow writes its SPEF from the database read back after routing,
 # which has lost the router's patches, so the top is extracted here from its
 # routed DEF as well.
-$(CHECKS)/parasitics/top_inputs.sha256: FORCE
+$(TOP_CHECKS)/parasitics/top_inputs.sha256: FORCE
 	@$(STAMP) $@ $(TOP_FINAL_DEF) checks/extract.tcl $(KIT)/rcx_patterns.rules $(TECH_LEF) $(CELL_LEFS) \
 	  $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT)
 
-$(TOP_FINAL_SPEF): $(CHECKS)/parasitics/top_inputs.sha256
-	$(call stage,top extraction,$(CHECKS)/parasitics/extract_top.log,env TECH_LEF=$(TECH_LEF) \
+$(TOP_FINAL_SPEF): $(TOP_CHECKS)/parasitics/top_inputs.sha256
+	$(call stage,top extraction,$(TOP_CHECKS)/parasitics/extract_top.log,env TECH_LEF=$(TECH_LEF) \
 	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT)" DEF=$(TOP_FINAL_DEF) \
 	  RC_RULES=$(KIT)/rcx_patterns.rules SPEF=$@ $(call PNR_RUN,$(CHECK_THREADS)) checks/extract.tcl)
 
@@ -71,19 +105,19 @@ $(TOP_FINAL_SPEF): $(CHECKS)/parasitics/top_inputs.sha256
 
 # One session for each mode and corner: flat_session MODE, CORNER, CELL LIBRARIES
 define flat_session
-$(CHECKS)/flat/$(1)_$(2)/inputs.sha256: $(TRIE_SPEF) $(TOP_FINAL_SPEF) FORCE
+$(TOP_CHECKS)/flat/$(1)_$(2)/inputs.sha256: $(TRIE_SPEF) $(TOP_FINAL_SPEF) FORCE
 	@$$(STAMP) $$@ $(TRIE_SPEF) $$(TRIE_FINAL_NETLIST) $$(TOP_FINAL_NETLIST) $$(TOP_FINAL_SPEF) \
 	  $$(CHECK_TOP_SDC_$(1)) $$(CHECK_TRIE_SDC_$(1)) $$(SDC_HELPER) checks/flat_timing.tcl $(3) $$(CHECK_MACRO_LIBS)
 
-$(CHECKS)/flat/$(1)_$(2)/summary.txt: $(CHECKS)/flat/$(1)_$(2)/inputs.sha256
+$(TOP_CHECKS)/flat/$(1)_$(2)/summary.txt: $(TOP_CHECKS)/flat/$(1)_$(2)/inputs.sha256
 	@rm -f $$@
-	$$(call stage,flat timing $(1) $(2),$(CHECKS)/flat/$(1)_$(2)/session.log,env $$(CHECK_LEF_ENV) \
+	$$(call stage,flat timing $(1) $(2),$(TOP_CHECKS)/flat/$(1)_$(2)/session.log,env $$(CHECK_LEF_ENV) \
 	  CELL_LIBS="$(3)" MACRO_LIBS="$$(CHECK_MACRO_LIBS)" TOP=lpm_top PARTITION=lpm_trie \
 	  PARTITION_COUNT=$$(PARTITION_COPIES) TRIE_NETLIST=$$(TRIE_FINAL_NETLIST) TOP_NETLIST=$$(TOP_FINAL_NETLIST) \
 	  TOP_SPEF=$$(TOP_FINAL_SPEF) TRIE_SPEF=$(TRIE_SPEF) SDC=$$(CHECK_TOP_SDC_$(1)) \
-	  PARTITION_SDC=$$(CHECK_TRIE_SDC_$(1)) MODE=$(1) CORNER=$(2) RESULTS=$(CHECKS)/flat/$(1)_$(2) \
+	  PARTITION_SDC=$$(CHECK_TRIE_SDC_$(1)) MODE=$(1) CORNER=$(2) RESULTS=$(TOP_CHECKS)/flat/$(1)_$(2) \
 	  $$(call PNR_RUN,$$(CHECK_THREADS)) checks/flat_timing.tcl)
-	$$(call no_match,$$(PNR_NO_MATCH),$(CHECKS)/flat/$(1)_$(2)/session.log)
+	$$(call no_match,$$(PNR_NO_MATCH),$(TOP_CHECKS)/flat/$(1)_$(2)/session.log)
 	@test -s $$@ || { echo "-- flat timing $(1) $(2) wrote no summary"; exit 1; }
 endef
 
@@ -91,7 +125,7 @@ CHECK_TOP_SDC_func = $(TOP_FUNC_SDC)
 CHECK_TOP_SDC_shift = $(TOP_SHIFT_SDC)
 CHECK_TRIE_SDC_func = $(TRIE_FUNC_SDC)
 CHECK_TRIE_SDC_shift = $(TRIE_SHIFT_SDC)
-FLAT_RESULTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner)))
+FLAT_RESULTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(TOP_CHECKS)/flat/$(mode)_$(corner)))
 
 $(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(mode),slow,$(SLOW_LIBS))))
 $(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(mode),fast,$(FAST_LIBS))))
@@ -156,7 +190,7 @@ boundary-flops:
 # the hand-off's (make handoff).
 FLOORPLAN_REFERENCES := checks/release12
 FLOORPLAN_TRIE_LEFS ?= $(TRIE_ABSTRACT) $(HANDOFF)/lpm_trie/lpm_trie.lef
-FLOORPLAN_TOP_LEFS ?= $(HANDOFF)/lpm_top/lpm_top.lef
+FLOORPLAN_TOP_LEFS ?= $(HANDOFF)/$(CHECK_TOP)/$(CHECK_TOP).lef
 FLOORPLAN_BUMPS ?= $(TOP_POWER_SOURCES)
 
 floorplan-compare:
@@ -166,20 +200,28 @@ floorplan-compare:
 	  $(foreach file,$(FLOORPLAN_BUMPS),--bumps $(FLOORPLAN_REFERENCES)/lpm_top_bumps.txt $(file))
 
 
-# Spare cells of both routed levels against each level's settings
+# Spare cells of both routed levels against each level's settings. A metal
+# change of the top names the spares that it takes and the pins that it moves
+# in its own file, which the check reads beside the settings.
 SPARE_TRIE_DEF ?= $(TRIE_FINAL_DEF)
 SPARE_TOP_DEF ?= $(TOP_FINAL_DEF)
+SPARE_TOP_PATCH ?= $(SPARE_TOP_PATCH_$(CHECK_TOP))
 
 spare-cells:
-	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF))
+	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF) $(SPARE_TOP_PATCH))
 	@$(PYTHON) checks/spare_cells.py --level lpm_trie flow/trie/settings.tcl $(SPARE_TRIE_DEF) \
-	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --lef $(CELL_LEFS)
+	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) $(SPARE_TOP_PATCH:%=--patch %) --lef $(CELL_LEFS)
 
-# Signals that a fix in each cluster reads, on the lower layers within reach
-SPARE_REACH_REPORT ?= runs/spare_reach.txt
+# Signals that a fix in each cluster reads, on the lower layers within reach.
+# The report of release 2.0's top stands in runs/, and that of a metal
+# revision stays with its results.
+SPARE_REACH_REPORT_lpm_top := runs/spare_reach.txt
+SPARE_REACH_REPORT_lpm_top_eco1 := $(TOP_CHECKS)/spare_reach.txt
+SPARE_REACH_REPORT ?= $(SPARE_REACH_REPORT_$(CHECK_TOP))
 
 spare-reach:
 	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF) $(TRIE_ABSTRACT))
+	@mkdir -p $(dir $(SPARE_REACH_REPORT))
 	@$(PYTHON) checks/spare_reach.py --level lpm_trie flow/trie/settings.tcl $(SPARE_TRIE_DEF) \
 	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) --lef $(CELL_LEFS) $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT) \
 	  --out $(SPARE_REACH_REPORT)
@@ -198,10 +240,10 @@ SIM_CHECK_THREADS := 4
 
 # cell_models FOLDER, FURTHER OPTIONS
 define cell_models
-$(CHECKS)/$(1)/cells.sha256: FORCE
+$(TOP_CHECKS)/$(1)/cells.sha256: FORCE
 	@$$(STAMP) $$@ $$(TRIE_FINAL_NETLIST) $$(TOP_FINAL_NETLIST) checks/cell_models.py $$(TYPICAL_LIBS) $$(CELL_LEFS) $(2)
 
-$(CHECKS)/$(1)/cells.v: $(CHECKS)/$(1)/cells.sha256
+$(TOP_CHECKS)/$(1)/cells.v: $(TOP_CHECKS)/$(1)/cells.sha256
 	@$$(PYTHON) checks/cell_models.py --netlist $$(TOP_FINAL_NETLIST) $$(TRIE_FINAL_NETLIST) $(if $(2),--kit-verilog $(2)) \
 	  --liberty $$(TYPICAL_LIBS) --lef $$(CELL_LEFS) --modelled $$(SRAM_NAMES) --out $$@
 endef
@@ -215,34 +257,47 @@ $(eval $(call cell_models,power,))
 SCAN_CHAINS := 11
 SCAN_ARGS ?=
 
-$(CHECKS)/scan/chains.sha256: FORCE
+$(TOP_CHECKS)/scan/chains.sha256: FORCE
 	@$(STAMP) $@ $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(TRIE_ABSTRACT) checks/scan_chains.py checks/netlists.py
 
-$(CHECKS)/scan/chains.svh: $(CHECKS)/scan/chains.sha256
+$(TOP_CHECKS)/scan/chains.svh: $(TOP_CHECKS)/scan/chains.sha256
 	@$(PYTHON) checks/scan_chains.py --top-netlist $(TOP_FINAL_NETLIST) --trie-netlist $(TRIE_FINAL_NETLIST) \
 	  --lef $(CELL_LEFS) $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT) --chains $(SCAN_CHAINS) --include $@
 
-scan-shift: $(CHECKS)/scan/chains.svh $(CHECKS)/scan/cells.v
-	@printf '%s\n' +incdir+$(CHECKS)/scan $(CHECKS)/scan/cells.v $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) \
-	  $(TOP_FINAL_NETLIST) checks/scan_tb.sv > $(CHECKS)/scan/files.f
-	$(call stage,scan shift,$(CHECKS)/scan/shift.log,timeout 1800 $(call SIM_RUN,scan_tb,1,$(CHECKS)/scan/files.f) \
+scan-shift: $(TOP_CHECKS)/scan/chains.svh $(TOP_CHECKS)/scan/cells.v
+	@printf '%s\n' +incdir+$(TOP_CHECKS)/scan $(TOP_CHECKS)/scan/cells.v $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) \
+	  $(TOP_FINAL_NETLIST) checks/scan_tb.sv > $(TOP_CHECKS)/scan/files.f
+	$(call stage,scan shift,$(TOP_CHECKS)/scan/shift.log,timeout 1800 $(call SIM_RUN,scan_tb,1,$(TOP_CHECKS)/scan/files.f) \
 	  $(SIM_NETLIST) $(call SIM_THREADS,$(SIM_CHECK_THREADS)) $(SCAN_ARGS))
-	@grep -E '^scan-shift: ' $(CHECKS)/scan/shift.log
-	@grep -q '^scan-shift: differing bits 0 of [1-9][0-9]*, limit 0: PASS' $(CHECKS)/scan/shift.log
-	@grep -q '^scan-shift: scan_en changed 0 times with a clock running, limit 0: PASS' $(CHECKS)/scan/shift.log
+	@grep -E '^scan-shift: ' $(TOP_CHECKS)/scan/shift.log
+	@grep -q '^scan-shift: differing bits 0 of [1-9][0-9]*, limit 0: PASS' $(TOP_CHECKS)/scan/shift.log
+	@grep -q '^scan-shift: scan_en changed 0 times with a clock running, limit 0: PASS' $(TOP_CHECKS)/scan/shift.log
 	@echo "scan-shift: PASS"
 
 
-# Unknown control outputs of the RTL after reset, from an all-X start
+# Unknown control outputs after reset, from an all-X start, on the top's RTL
+# and on the final netlists of both levels. The RTL is that of the checked
+# top's testbench list, the patched copy for the 2.1 top.
 XPROP_ARGS ?=
+XPROP := $(TOP_CHECKS)/xprop
+CHECK_BENCH_LIST = $(CHECK_BENCH)/bench.f
 
-xprop:
-	@mkdir -p $(CHECKS)/xprop
-	@(grep -v -x 'tb/lpm_tb.sv' $(BENCH_LIST); echo checks/xprop_tb.sv) > $(CHECKS)/xprop/files.f
-	$(call stage,xprop,$(CHECKS)/xprop/xprop.log,timeout 600 $(call SIM_RUN,xprop_tb,1,$(CHECKS)/xprop/files.f) \
-	  $(call SIM_THREADS,$(SIM_CHECK_THREADS)) $(XPROP_ARGS))
-	@grep -E '^ *[0-9.]+ ns  xprop|^xprop: ' $(CHECKS)/xprop/xprop.log
-	@grep -q '^xprop: unknown control outputs 0 in [1-9][0-9]* samples, limit 0: PASS' $(CHECKS)/xprop/xprop.log
+# xprop_run NAME, FILE LIST, FURTHER OPTIONS
+define xprop_run
+$(call stage,xprop on the $(1),$(XPROP)/$(1).log,timeout 600 $(call SIM_RUN,xprop_tb,1,$(2)) $(3) \
+  $(call SIM_THREADS,$(SIM_CHECK_THREADS)) $(XPROP_ARGS))
+@grep -E '^ *[0-9.]+ ns  xprop|^xprop: ' $(XPROP)/$(1).log
+@grep -q '^xprop: unknown control outputs 0 in [1-9][0-9]* samples, limit 0: PASS' $(XPROP)/$(1).log
+endef
+
+xprop: $(CHECK_BENCH_SOURCES_$(CHECK_TOP)) $(TOP_CHECKS)/scan/cells.v
+	$(call need,$(CHECK_BENCH_LIST) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	@mkdir -p $(XPROP)
+	@(grep -v -x '$(CHECK_BENCH)/lpm_tb.sv' $(CHECK_BENCH_LIST); echo checks/xprop_tb.sv) > $(XPROP)/rtl.f
+	@printf '%s\n' $(TOP_CHECKS)/scan/cells.v $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+	  checks/xprop_tb.sv > $(XPROP)/netlist.f
+	$(call xprop_run,rtl,$(XPROP)/rtl.f,)
+	$(call xprop_run,netlist,$(XPROP)/netlist.f,$(SIM_NETLIST))
 	@echo "xprop: PASS"
 
 
@@ -255,55 +310,62 @@ POWER_LIBS := $(TYPICAL_LIBS)
 POWER_SCOPE := lpm_tb/dut
 POWER_CLOCK := clk
 
-$(CHECKS)/power/bench.sha256: $(CHECKS)/power/cells.v FORCE
-	@$(STAMP) $@ $< $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BENCH_LIST) $(BENCH_FILES)
+# The runs take the checked top's testbench, whose STATUS checks must expect
+# that top's field, and the SRAM models beside it
+CHECK_BENCH_FILES = $(shell cat $(CHECK_BENCH_LIST))
+CHECK_SRAM_MODELS = $(SRAM_NAMES:%=$(CHECK_BENCH)/models/%.sv)
 
-$(CHECKS)/power/files.f: $(CHECKS)/power/bench.sha256
-	@printf '%s\n' $(CHECKS)/power/cells.v $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
-	  $(filter tb/%.sv,$(filter-out $(SRAM_MODELS) tb/models/%,$(BENCH_FILES))) > $@
+$(TOP_CHECKS)/power/bench.sha256: $(TOP_CHECKS)/power/cells.v $(CHECK_BENCH_SOURCES_$(CHECK_TOP)) FORCE
+	$(call need,$(CHECK_BENCH_LIST))
+	@$(STAMP) $@ $< $(CHECK_SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(CHECK_BENCH_LIST) \
+	  $(CHECK_BENCH_FILES)
+
+$(TOP_CHECKS)/power/files.f: $(TOP_CHECKS)/power/bench.sha256
+	@printf '%s\n' $(TOP_CHECKS)/power/cells.v $(CHECK_SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+	  $(filter $(CHECK_BENCH)/%.sv,$(filter-out $(CHECK_BENCH)/models/%,$(CHECK_BENCH_FILES))) > $@
 
 # Run the whole test for its verdict and its window, then again to the end of
 # the window with the activity written from its start
-$(CHECKS)/power/%.log: $(CHECKS)/power/files.f
+$(TOP_CHECKS)/power/%.log: $(TOP_CHECKS)/power/files.f
 	$(call stage,netlist run $*,$@.run,timeout 1800 $(call SIM_RUN,lpm_tb,1,$<) $(SIM_NETLIST) \
 	  $(call SIM_THREADS,$(SIM_CHECK_THREADS)) +test=$* +period_ns=$(CLOCK_PERIOD_NS))
 	@$(PYTHON) checks/bench_window.py $@.run $* > /dev/null
 	@grep -E '^FIGURE $*_|^BENCH' $@.run
 	@mv $@.run $@
 
-$(CHECKS)/power/%.saif: $(CHECKS)/power/%.log
-	@rm -f $@ $@.run $(CHECKS)/power/$*.status
+$(TOP_CHECKS)/power/%.saif: $(TOP_CHECKS)/power/%.log
+	@rm -f $@ $@.run $(TOP_CHECKS)/power/$*.status
 	@window=$$($(PYTHON) checks/bench_window.py $< $*) || exit 1; set -- $$window; \
 	echo "-- activity of $* from $$1 to $$2 ps"; \
 	start=$$(date +%s); \
-	timeout 3600 $(call SIM_RUN,lpm_tb,1,$(CHECKS)/power/files.f) $(SIM_NETLIST) \
+	timeout 3600 $(call SIM_RUN,lpm_tb,1,$(TOP_CHECKS)/power/files.f) $(SIM_NETLIST) \
 	  $(call SIM_THREADS,$(SIM_CHECK_THREADS)) +test=$* +period_ns=$(CLOCK_PERIOD_NS) \
-	  $(call SIM_ACTIVITY,$@.run,lpm_tb.dut,$$1,$$2,$(CHECKS)/power/$*.status) > $(CHECKS)/power/$*_activity.log 2>&1 || :; \
-	if ! $(call SIM_STOPPED_AT,$(CHECKS)/power/$*.status,$$2) || grep -q 'BENCH FAIL' $(CHECKS)/power/$*_activity.log; then \
-	  tail -n 20 $(CHECKS)/power/$*_activity.log; echo "-- activity run of $* did not reach $$2 ps cleanly"; exit 1; fi; \
-	echo "-- activity of $* done in $$(( $$(date +%s) - start )) s, log $(CHECKS)/power/$*_activity.log"
+	  $(call SIM_ACTIVITY,$@.run,lpm_tb.dut,$$1,$$2,$(TOP_CHECKS)/power/$*.status) > $(TOP_CHECKS)/power/$*_activity.log 2>&1 || :; \
+	if ! $(call SIM_STOPPED_AT,$(TOP_CHECKS)/power/$*.status,$$2) || grep -q 'BENCH FAIL' $(TOP_CHECKS)/power/$*_activity.log; then \
+	  tail -n 20 $(TOP_CHECKS)/power/$*_activity.log; echo "-- activity run of $* did not reach $$2 ps cleanly"; exit 1; fi; \
+	echo "-- activity of $* done in $$(( $$(date +%s) - start )) s, log $(TOP_CHECKS)/power/$*_activity.log"
 	@test -s $@.run || { echo "-- the activity run of $* wrote no activity"; exit 1; }
 	@mv $@.run $@
 
-$(CHECKS)/power/session.sha256: $(TOP_FINAL_SPEF) FORCE
+$(TOP_CHECKS)/power/session.sha256: $(TOP_FINAL_SPEF) FORCE
 	@$(STAMP) $@ $(TOP_FINAL_SPEF) $(TOP_FUNC_SDC) $(SDC_HELPER) checks/power.tcl checks/flat_design.tcl $(POWER_LIBS) \
 	  $(CHECK_MACRO_LIBS) scope=$(POWER_SCOPE) clock=$(POWER_CLOCK)
 
-$(CHECKS)/power/%/power.json: $(CHECKS)/power/%.saif $(TRIE_SPEF) $(CHECKS)/power/session.sha256
+$(TOP_CHECKS)/power/%/power.json: $(TOP_CHECKS)/power/%.saif $(TRIE_SPEF) $(TOP_CHECKS)/power/session.sha256
 	@rm -f $@
-	$(call stage,power of $*,$(CHECKS)/power/$*/power.log,env $(CHECK_LEF_ENV) CELL_LIBS="$(POWER_LIBS)" \
+	$(call stage,power of $*,$(TOP_CHECKS)/power/$*/power.log,env $(CHECK_LEF_ENV) CELL_LIBS="$(POWER_LIBS)" \
 	  MACRO_LIBS="$(CHECK_MACRO_LIBS)" TOP=lpm_top PARTITION=lpm_trie PARTITION_COUNT=$(PARTITION_COPIES) \
 	  TRIE_NETLIST=$(TRIE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
 	  TRIE_SPEF=$(TRIE_SPEF) SDC=$(TOP_FUNC_SDC) SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) POWER_CLOCK=$(POWER_CLOCK) \
-	  RESULTS=$(CHECKS)/power/$* \
+	  RESULTS=$(TOP_CHECKS)/power/$* \
 	  $(call PNR_RUN,$(CHECK_THREADS)) checks/power.tcl)
-	$(call no_match,$(PNR_NO_MATCH),$(CHECKS)/power/$*/power.log)
+	$(call no_match,$(PNR_NO_MATCH),$(TOP_CHECKS)/power/$*/power.log)
 	@test -s $@ || { echo "-- the power session of $* wrote no report"; exit 1; }
 
-.PRECIOUS: $(CHECKS)/power/%.log $(CHECKS)/power/%.saif $(CHECKS)/power/%/power.json
+.PRECIOUS: $(TOP_CHECKS)/power/%.log $(TOP_CHECKS)/power/%.saif $(TOP_CHECKS)/power/%/power.json
 
-power-ratio: $(POWER_WINDOWS:%=$(CHECKS)/power/%/power.json)
-	$(PYTHON) checks/power_ratio.py --workload $(CHECKS)/power/workload --idle $(CHECKS)/power/idle \
+power-ratio: $(POWER_WINDOWS:%=$(TOP_CHECKS)/power/%/power.json)
+	$(PYTHON) checks/power_ratio.py --workload $(TOP_CHECKS)/power/workload --idle $(TOP_CHECKS)/power/idle \
 	  --max-ratio-pct $(MAX_IDLE_POWER_PCT) --least-annotated-pct $(LEAST_ANNOTATED_PCT) \
 	  --clock $(POWER_CLOCK) --period-ns $(CLOCK_PERIOD_NS) --scope $(POWER_SCOPE)
 
@@ -324,21 +386,22 @@ LIMIT_SHARE := 0.9
 
 # Measure one level in one mode: limit_run LEVEL, DATABASE, SPEF (empty: extract), SDC, MODE, ENVIRONMENT
 define limit_run
-$(call stage,limits $(1) $(5),$(CHECKS)/limits/$(1)_$(5).log,env $(6) SDC=$(4) LIMIT_LEVEL=flow/$(1) \
+$(call stage,limits $(1) $(5),$(TOP_CHECKS)/limits/$(1)_$(5).log,env $(6) SDC=$(4) LIMIT_LEVEL=flow/$(1) \
   STAGE_IN=$(2) LIMIT_SPEF=$(3) LIMIT_MODE=$(5) LIMIT_SHARE=$(LIMIT_SHARE) \
-  LIMIT_REPORT=$(CHECKS)/limits/$(1)_$(5).tsv $(call PNR_RUN,$(CHECK_THREADS)) flow/limit_report.tcl)
+  LIMIT_REPORT=$(TOP_CHECKS)/limits/$(1)_$(5).tsv $(call PNR_RUN,$(CHECK_THREADS)) flow/limit_report.tcl)
 endef
 
 limit-margin: $(TOP_FINAL_SPEF)
-	@rm -rf $(CHECKS)/limits
+	$(call need,$(TRIE)/final/lpm_trie.odb $(TOP_FINAL_ODB))
+	@rm -rf $(TOP_CHECKS)/limits
 	$(call limit_run,trie,$(TRIE)/final/lpm_trie.odb,,$(TRIE_FUNC_SDC),func,$(TRIE_ENV) $(TRIE_LATE_ENV))
 	$(call limit_run,trie,$(TRIE)/final/lpm_trie.odb,,$(TRIE_SHIFT_SDC),shift,$(TRIE_ENV) $(TRIE_LATE_ENV))
-	$(call limit_run,top,$(TOP)/final/lpm_top.odb,$(TOP_FINAL_SPEF),$(TOP_FUNC_SDC),func,$(TOP_LATE_ENV))
-	$(call limit_run,top,$(TOP)/final/lpm_top.odb,$(TOP_FINAL_SPEF),$(TOP_SHIFT_SDC),shift,$(TOP_LATE_ENV))
-	@lines=$$(cat $(CHECKS)/limits/*.log | grep -c '^limits: .* worst ' || true); \
+	$(call limit_run,top,$(TOP_FINAL_ODB),$(TOP_FINAL_SPEF),$(TOP_FUNC_SDC),func,$(TOP_LATE_ENV))
+	$(call limit_run,top,$(TOP_FINAL_ODB),$(TOP_FINAL_SPEF),$(TOP_SHIFT_SDC),shift,$(TOP_LATE_ENV))
+	@lines=$$(cat $(TOP_CHECKS)/limits/*.log | grep -c '^limits: .* worst ' || true); \
 	if [ "$$lines" -ne 16 ]; then echo "limit-margin: $$lines of 16 worst-pin lines read, FAIL"; exit 1; fi
-	@grep -h '^limits: .* worst ' $(CHECKS)/limits/*.log | sed 's/^limits:/limit-margin:/'
-	@if grep -h '^limits: .* worst ' $(CHECKS)/limits/*.log | grep -qv ' 0 pins over '; then \
+	@grep -h '^limits: .* worst ' $(TOP_CHECKS)/limits/*.log | sed 's/^limits:/limit-margin:/'
+	@if grep -h '^limits: .* worst ' $(TOP_CHECKS)/limits/*.log | grep -qv ' 0 pins over '; then \
 	  echo "limit-margin: pins above $(LIMIT_SHARE) of their limit, FAIL"; exit 1; fi
 	@echo "limit-margin: every slew and load within $(LIMIT_SHARE) of its limit, PASS"
 
@@ -349,7 +412,7 @@ limit-margin: $(TOP_FINAL_SPEF)
 # over it and once with all the top's supply metal over it (M6 to M9), in
 # each case those of all four copies together, and timed at the slow corner
 # on each set of parasitics.
-OVER := $(CHECKS)/over_partition
+OVER := $(TOP_CHECKS)/over_partition
 OVER_PARTITION_DEF ?= $(TOP_FINAL_DEF)
 OVER_PARTITION_RUN ?= $(realpath $(dir $(OVER_PARTITION_DEF)))
 OVER_PARTITION_REPORT ?= runs/over_partition.txt
@@ -386,3 +449,16 @@ over-partition-report: $(TRIE_SPEF)
 	$(PYTHON) checks/over_partition.py judge --wiring $(OVER)/wiring.txt --alone $(OVER)/alone $(TRIE_SPEF) \
 	  --context pads $(OVER)/pads $(OVER)/lpm_trie_pads.spef --context supply $(OVER)/supply $(OVER)/lpm_trie_supply.spef \
 	  --out $(OVER_PARTITION_REPORT)
+
+# The report's judgement of the top's own wire over the partitions, without
+# its extractions and timing. Only pin access may enter an outline.
+OVER_WIRE := $(TOP_CHECKS)/over_partition_wire
+
+over-partition-wire:
+	$(call need,$(OVER_PARTITION_DEF) $(TRIE_FINAL_DEF) $(TRIE_ABSTRACT))
+	@mkdir -p $(OVER_WIRE)
+	@$(PYTHON) checks/over_partition.py wiring --top-def $(OVER_PARTITION_DEF) --partition-def $(TRIE_FINAL_DEF) \
+	  --partition-lef $(TRIE_ABSTRACT) --run "$(OVER_PARTITION_RUN)" --out $(OVER_WIRE)/wiring.txt
+	@grep -E '^(Signal|Clock) nets over|^  \S+: u_trie' $(OVER_WIRE)/wiring.txt | head -n 20 | sed 's/^/over-partition-wire: /'
+	@if grep -q '^wiring: .*: PASS$$' $(OVER_WIRE)/wiring.txt; then echo "over-partition-wire: PASS"; \
+	else echo "over-partition-wire: FAIL, report $(OVER_WIRE)/wiring.txt"; exit 1; fi

@@ -236,12 +236,14 @@ signoff-top-layout: $(TOP)/final/lpm_top.def $(TOP)/final/lpm_top.gds check-powe
 # itself. The partition is solved first, with its macros spread, and the top
 # then takes each partition's total and current from that analysis. Cell
 # powers are those of the last sign-off runs, and the layouts are read as they
-# stand.
-TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_top
+# stand. The top is the one that the own checks read (CHECK_TOP in
+# checks/checks.mk), with the sign-off run and limits of its own configuration.
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/$(CHECK_TOP)
 TRIE_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_trie
 TRIE_SPREAD_IR ?= $(TRIE)/spread_ir
-TOP_SPREAD_IR ?= $(TOP)/spread_ir
-TOP_SPREAD_DEF ?= $(TOP)/final/lpm_top.def
+TOP_SPREAD_IR ?= $(dir $(CHECK_TOP_FINAL))spread_ir
+TOP_SPREAD_DEF ?= $(CHECK_TOP_FINAL)/lpm_top.def
+TOP_SPREAD_LIMITS ?= signoff/$(CHECK_TOP).limits.toml
 SPREAD_IR_LIBERTY := $(firstword $(TYPICAL_LIBS))
 
 # Shares of the requirements' 2.5% per rail: 0.5% in the partition and 2.0% at
@@ -273,7 +275,7 @@ spread-ir-trie:
 spread-ir-top:
 	@rm -f $(TOP_SPREAD_IR)/*.csv
 	$(PYTHON) flow/top/spread_ir.py inputs --instances $(TOP_SIGNOFF_RUN)/power/instances.tsv \
-	  --limits signoff/lpm_top.limits.toml --settings flow/top/settings.tcl --def $(TOP_SPREAD_DEF) \
+	  --limits $(TOP_SPREAD_LIMITS) --settings flow/top/settings.tcl --def $(TOP_SPREAD_DEF) \
 	  --rc $(KIT)/setRC.tcl --liberty $(SPREAD_IR_LIBERTY) --sources $(TOP_POWER_SOURCES) --macro-mw $(SPREAD_MACRO_MW) \
 	  --block lpm_trie=$(TRIE_SPREAD_IR) --draw lpm_trie=$(TRIE_SPREAD_IR) --draw-settings flow/trie/settings.tcl \
 	  --out $(TOP_SPREAD_IR)
