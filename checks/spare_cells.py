@@ -52,9 +52,14 @@ def read_pins(paths):
     return pins
 
 
-def read_layout(path):
+def plain(name):
+    # Name without DEF's escapes
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_layout(path, others=()):
     # Spare components with their masters and status, and every net that
-    # touches a spare pin
+    # touches a spare pin or a pin of the other instances named
     text = Path(path).read_text()
     components = {}
     start = text.find("\nCOMPONENTS ")
@@ -78,31 +83,41 @@ def read_layout(path):
         words = head.split()
         if len(words) < 2 or words[0] != "-":
             continue
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        if not any(instance.startswith(PREFIX) for instance, _ in pins):
+        pins = [(plain(instance), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        if not any(instance.startswith(PREFIX) or instance in others for instance, _ in pins):
             continue
-        net_pins[words[1]] = pins
+        net = plain(words[1])
+        net_pins[net] = pins
         for instance, pin in pins:
-            pin_nets[(instance, pin)] = words[1]
+            pin_nets[(instance, pin)] = net
     return components, pin_nets, net_pins
 
 
 def read_patch(path):
-    # Spares that a change takes, from its 'cell NAME MASTER ...' lines
+    # Spares that a change takes, from its 'cell NAME MASTER ...' lines, and
+    # the pins that it moves, from its 'pin CELL PIN NET' lines
     cells = {}
+    moves = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split("#")[0].split()
-        if not words or words[0] != "cell":
+        if not words or words[0] not in ("cell", "pin"):
             continue
-        if len(words) < 3:
-            sys.exit(f"spare-cells: {path}:{number}: a cell line needs a name and a master")
-        cells[words[1]] = words[2]
-    return cells
+        if words[0] == "cell":
+            if len(words) < 3:
+                sys.exit(f"spare-cells: {path}:{number}: a cell line needs a name and a master")
+            cells[words[1]] = words[2]
+        else:
+            if len(words) != 4:
+                sys.exit(f"spare-cells: {path}:{number}: a pin line needs a cell, a pin and a net")
+            moves.append((number, words[1], words[2], words[3]))
+    return cells, moves
 
 
 def check_level(name, settings_path, def_path, patch_paths, pins):
     mix, ties, clusters, used = read_settings(settings_path)
-    components, pin_nets, net_pins = read_layout(def_path)
+    patches = {path: read_patch(path) for path in patch_paths}
+    moved = {cell for _, moves in patches.values() for _, cell, _, _ in moves}
+    components, pin_nets, net_pins = read_layout(def_path, moved)
     print(f"spare-cells: {name}: {len(clusters)} clusters of {sum(entry[2] for entry in mix)} spares and 2 ties "
           f"in {settings_path}, {len(components)} spare cells in {def_path}")
     misses = []
@@ -136,17 +151,25 @@ def check_level(name, settings_path, def_path, patch_paths, pins):
     for instance in sorted(used - set(expected)):
         misses.append(f"{instance} is listed as used but is no spare of the settings")
 
-    # Spares taken by each patch of this level
+    # Spares taken by each patch of this level, and its pin moves, which the
+    # layout must hold
     spares = {instance for instance, item in expected.items() if item[3] is not None}
-    for path in patch_paths:
-        taken = read_patch(path)
-        print(f"spare-cells: {name}: {len(taken)} spares taken by {path}")
+    for path, (taken, moves) in patches.items():
         for instance, master in sorted(taken.items()):
             if instance not in spares:
                 misses.append(f"{instance} in {path} is no spare of {name}")
             elif instance in components and components[instance][0] != master:
                 misses.append(f"{instance} is {master} in {path} but {components[instance][0]} in the layout")
         used |= set(taken) & spares
+        held = 0
+        for number, cell, pin, net in moves:
+            found = pin_nets.get((cell, pin))
+            if found == plain(net):
+                held += 1
+            else:
+                misses.append(f"{cell}/{pin} is on {found or 'no net'}, not on {net} as {path}:{number} moves it")
+        print(f"spare-cells: {name}: {len(taken)} spares taken by {path}, {held} of its {len(moves)} pin moves "
+              f"in the layout")
 
     # Fixed places, tied inputs and open outputs. A spare that a fix has
     # taken keeps its place and name, and its pins are the fix's own, but it
