@@ -15,8 +15,8 @@ PARTITION_COPIES := $(words $(PARTITION_NAMES))
 # Top that the checks read: the shipped top of release 2.1, which is metal
 # revision 1 of release 2.0's, or with CHECK_TOP=lpm_top release 2.0's own.
 # Both are the module lpm_top on the same partition and constraints. The 2.1
-# top's results go to a folder of their own, so that neither run stales the
-# other.
+# top's results go to a folder of their own, so that a run on one top leaves
+# the other's results as they are.
 CHECK_TOP ?= lpm_top_eco1
 CHECK_TOPS := lpm_top lpm_top_eco1
 ifeq ($(filter $(CHECK_TOP),$(CHECK_TOPS)),)
