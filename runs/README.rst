@@ -328,6 +328,24 @@ and the fix.
      - --
      - --
      - --
+   * - lpm_top_eco1
+     - metal revision 1, trial 1: bit 16's NAND2 drives its port
+     - changed routing, sign-off timing FAIL (port_buffers)
+     - +57.0
+     - 0
+     - +3.2
+     - --
+     - 0 (router)
+     - no cell added
+   * - lpm_top_eco1
+     - metal revision 1, trial 2: a spare buffer drives bit 16's port
+     - changed routing, sign-off timing and logic PASS
+     - +57.0
+     - 0
+     - +3.2
+     - --
+     - 0 (router)
+     - no cell added
 
 Records
 -------
@@ -347,6 +365,11 @@ Records
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
 * ``release.rst``: releases 1.0 to 2.0 and the verdict of each level.
+* ``eco1_revision.rst``: metal revision 1 of the 2.0 top (release 2.1), its
+  count, reach, trials, masks and changed paths, with ``eco1_reach.txt``,
+  ``eco1_nets.txt``, ``eco1_masks.txt`` and ``eco1_paths.txt`` written by
+  ``make eco1-reach``, ``eco1-nets``, ``eco1-masks`` and ``eco1-paths``, and
+  the picture ``images/lpm_top_eco1_ahb_cluster.png`` (``make eco1-picture``).
 * ``eco1_bench.rst``: the bench and model checks of release 2.1's revision
   field, on the patched RTL and on trial copies with a wrong field.
 * ``eco_error_seen.rst``: the metal change of release 1.2, its trials, masks,
