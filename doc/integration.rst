@@ -672,7 +672,10 @@ That makes 104 spares and 16 ties in each partition copy, 416 and 64 in the
 four copies, and 130 spares and 20 ties in the top. Every spare is free in
 release 2.0 (own checks, ``spare-cells``, 0 used at either level). Its top was
 laid out anew from RTL that already holds ``STATUS.ERROR_SEEN``, so release
-1.2's metal fix in the ``ahb`` cluster is not in it. The spare flops are on
+1.2's metal fix in the ``ahb`` cluster is not in it. Release 2.1's revision
+field takes five spares of the ``ahb`` cluster (``spare_ahb_inv_0`` and
+``_1``, ``spare_ahb_nand2_0`` and ``_1``, ``spare_ahb_buf_0``), and 125 of
+the top's 130 stay free (``spare-cells`` on the 2.1 top). The spare flops are on
 no scan chain, and their clock pins are sinks of the clock trees.
 
 =========  =====================================================  ==========================
