@@ -375,6 +375,8 @@ power-ratio: $(POWER_WINDOWS:%=$(TOP_CHECKS)/power/%/power.json)
 timing-excerpt:
 	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_trie --level lpm_trie --out runs/signoff/lpm_trie_paths.txt
 	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_top --level lpm_top --out runs/signoff/lpm_top_paths.txt
+	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_top_eco1 --level lpm_top_eco1 \
+	  --out runs/signoff/lpm_top_eco1_paths.txt
 
 
 # Slew and load margin
