@@ -151,10 +151,11 @@ eco1-nets:
 # command extracted from each layout's DEF
 ECO1_PATHS := $(ECO1)/paths
 ECO1_PATHS_REPORT ?= runs/eco1_paths.txt
+ECO1_BASE_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_top
 ECO1_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_top_eco1
 ECO1_PATH_RUNS := $(foreach stage,base final,$(foreach corner,slow fast,$(foreach mode,func shift,$(stage)_$(corner)_$(mode))))
 eco1_odb = $(if $(filter base,$(1)),$(TOP)/final/lpm_top.odb,$(ECO1_FINAL)/lpm_top.odb)
-eco1_spef = $(if $(filter base,$(1)),$(TOP_SIGNOFF_RUN),$(ECO1_SIGNOFF_RUN))/parasitics/SS.spef
+eco1_spef = $(if $(filter base,$(1)),$(ECO1_BASE_SIGNOFF_RUN),$(ECO1_SIGNOFF_RUN))/parasitics/SS.spef
 
 # eco1_paths STAGE, CORNER, MODE
 define eco1_paths
