@@ -342,8 +342,9 @@ ci-early: early-trie early-top
 # Whole sign-off: both 2.0 levels from the sources to GDS, metal revision 1
 # of the top on the 2.0 top, the hand-off views of all three, the command on
 # each configuration in turn, the revision's own reports, the project's own
-# checks, and the H-tree, flat timing and drop reports under runs/. Every step
-# runs, and the target fails at the end if any failed.
+# checks, and the H-tree, flat timing and drop reports under runs/. The
+# H-tree report reads the 2.0 top, whose clock tree the 2.1 top keeps. Every
+# step runs, and the target fails at the end if any failed.
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
 # moves the figures.
@@ -364,7 +365,8 @@ signoff:
 	$(MAKE) -k --no-print-directory equivalence-trie-final equivalence-top-final equivalence-eco1-final || status=1; \
 	$(MAKE) --no-print-directory eco1-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory htree-report flat-report drop-report timing-excerpt over-partition-report || status=1; \
+	$(MAKE) --no-print-directory htree-report CHECK_TOP=lpm_top || status=1; \
+	$(MAKE) -k --no-print-directory flat-report drop-report timing-excerpt over-partition-report || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
 
