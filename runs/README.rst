@@ -346,6 +346,15 @@ and the fix.
      - --
      - 0 (router)
      - no cell added
+   * - lpm_top_eco1
+     - clean ``make signoff`` of ``8939b09``, fresh checkout (release 2.1)
+     - GDS, SIGNOFF OPEN (ir, a fault of the command)
+     - +57.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 1,520.5
 
 Records
 -------
@@ -364,7 +373,7 @@ Records
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
-* ``release.rst``: releases 1.0 to 2.0 and the verdict of each level.
+* ``release.rst``: releases 1.0 to 2.1 and the verdict of each level.
 * ``eco1_revision.rst``: metal revision 1 of the 2.0 top (release 2.1), its
   count, reach, trials, masks and changed paths, with ``eco1_reach.txt``,
   ``eco1_nets.txt``, ``eco1_masks.txt`` and ``eco1_paths.txt`` written by

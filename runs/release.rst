@@ -1,6 +1,93 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is the layout of commit ``8939b09``: the release 2.0 partition
+and ``lpm_top_eco1``, metal revision 1 of the 2.0 top with the revision field
+of STATUS (``runs/eco1_revision.rst``). The later commits up to the records
+commit change records and documents, and two make rules of reports
+(``8850279`` and ``f28383a``, below), none of which is an input of a flow
+stage or of a sign-off check.
+
+The release was made in a fresh checkout of ``8939b09`` with an empty
+``build/``, on 8 layout threads:
+
+#. ``make signoff SIGNOFF_FLAGS=--record``: both 2.0 levels from their
+   sources to GDS, the patched copies, the synthesis of the patched RTL, the
+   metal change, ``make handoff`` for the partition and both tops, then
+   ``make release-2.0-digests`` (all eight files equal release 2.0's record),
+   the revision's bump points, reach (no cut or read net above M4), nets
+   (nine, none on a frozen layer), masks (V1 to M4 change, none above M4 and
+   V3) and picture, the whole sign-off run of each configuration, the
+   pending figures, equivalence of the three final netlists (EQUIVALENT),
+   the own checks on the 2.1 top and the reports. It ended "some step
+   failed" on three steps. ``spare-reach`` failed with its 31 listed misses.
+   ``eco1-paths`` stopped with no rule for ``build/signoff//parasitics/SS.spef``,
+   since its base stage took a variable that now follows the own checks' top
+   and was not yet set where the revision's make file is read; commit
+   ``8850279`` gives the 2.0 top's run its own variable. The H-tree report
+   stopped with no rule for the 2.0 top's parasitics, which the own checks
+   make only for the top they check, and the reports after it did not run;
+   commit ``f28383a`` reports the H-tree on the 2.0 top, whose clock tree the
+   2.1 top keeps, and runs the other reports whatever one of them gives.
+   With both commits, ``make eco1-paths``, ``make htree-report
+   CHECK_TOP=lpm_top`` and the other reports ran on the release build
+   (worst changed path +89.1 ps).
+#. ``make handoff`` once more, which found every view up to date.
+#. The release runs, each into a folder of its own: ``signoff run
+   signoff/lpm_trie.toml -j 8 --release --out build/signoff/lpm_trie.release``
+   and the same for ``signoff/lpm_top_eco1.toml``.
+#. ``make drc-draws`` (three more seeds of the partition's DRC and one of
+   the 2.1 top's) and its summary, ``runs/drc_draws.txt``.
+
+=============  ============================  ==================================================
+level          release run                   verdict
+=============  ============================  ==================================================
+lpm_trie       SIGNOFF PASS, 30 checks pass  released, signed off
+lpm_top_eco1   SIGNOFF FAIL, 32 checks pass  released OPEN: ir alone fails, a fault of the
+               and ir fails                  command's block model
+=============  ============================  ==================================================
+
+The 2.0 top, judged again by ``signoff/lpm_top.toml`` in the whole run,
+ended SIGNOFF OPEN on ir alone with 29 checks passing, as in release 2.0.
+The release run of the 2.1 top reads::
+
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 6.6844 % (at most 2), 46.8 mV at u_trie3 (237.716, 287.682)
+          fail drop/VSS: 6.9333 % (at most 2), 48.5 mV at u_trie3 (237.908, 287.675)
+  SIGNOFF FAIL lpm_top_eco1 (not signed off): 32 passed; failed: ir; not applicable: antenna
+
+Against release 2.0:
+
+====================================  ===================  ===================
+figure                                2.0                  2.1
+====================================  ===================  ===================
+setup, partition / top / flat (ps)    +36.4 / +57.0 /      +36.4 / +57.0 /
+                                      +31.4                +31.4
+hold, partition / top / flat (ps)     +8.1 / +3.2 / +5.6   +8.1 / +3.2 / +5.6
+changed read-data paths, worst (ps)   --                   +89.1
+cells added, removed, moved, resized  --                   0, 0, 0, 0
+nets rerouted                         --                   9
+masks changed                         --                   V1, M2, V2, M3, V3,
+                                                           M4
+spare cells used, top                 0 of 130             5 of 130
+command's power, top                  373.73 mW            373.74 mW
+idle over full load                   8.74%                8.74%
+spread-ir, both levels                1.784% / 1.866%      1.784% / 1.866%
+====================================  ===================  ===================
+
+The records are ``runs/signoff/lpm_trie.txt``, ``lpm_top.txt`` and
+``lpm_top_eco1.txt`` (the whole runs of ``make signoff``),
+``runs/signoff/lpm_trie_release.txt`` and ``lpm_top_eco1_release.txt`` (the
+release runs), the worst paths of each whole run (``runs/signoff/*_paths.txt``),
+``runs/signoff.csv`` (recorded by the whole runs), the revision's reports
+(``runs/eco1_*.txt``) and picture, ``runs/drc_draws.txt``,
+``views/MANIFEST`` (both tops' hand-off views of that build) and the drop
+maps (``runs/ir/``). Release 2.0's release runs moved to
+``runs/signoff/2.0/``.
+
 Release 2.0
 -----------
 

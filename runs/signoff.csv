@@ -18,6 +18,25 @@ lpm_top,setup_slack_ns,0.056957
 lpm_top,synth_cells,6077
 lpm_top,timed_endpoints,13077
 lpm_top,wire_length_um,166148
+lpm_top_eco1,bench_idle_end_ns,108338
+lpm_top_eco1,bench_idle_start_ns,106118
+lpm_top_eco1,bench_longest_write_wait_cycles,64
+lpm_top_eco1,bench_lookups_per_cycle,4
+lpm_top_eco1,bench_workload_end_ns,110514
+lpm_top_eco1,bench_workload_start_ns,108315
+lpm_top_eco1,cell_area_um2,1520.5
+lpm_top_eco1,core_area_um2,110882
+lpm_top_eco1,die_area_um2,110882
+lpm_top_eco1,excepted_endpoints,640
+lpm_top_eco1,exceptions,15
+lpm_top_eco1,hold_slack_ns,0.003166
+lpm_top_eco1,max_delays_ns,0.74
+lpm_top_eco1,period_ns,0.74
+lpm_top_eco1,power_mw,373.736
+lpm_top_eco1,setup_slack_ns,0.056957
+lpm_top_eco1,synth_cells,6044
+lpm_top_eco1,timed_endpoints,13077
+lpm_top_eco1,wire_length_um,166248
 lpm_trie,bench_lookups_per_cycle,1
 lpm_trie,bench_workload_end_ns,7881
 lpm_trie,bench_workload_start_ns,5661
