@@ -39,8 +39,13 @@ The release was made in a fresh checkout of ``8939b09`` with an empty
 #. The release runs, each into a folder of its own: ``signoff run
    signoff/lpm_trie.toml -j 8 --release --out build/signoff/lpm_trie.release``
    and the same for ``signoff/lpm_top_eco1.toml``.
-#. ``make drc-draws`` (three more seeds of the partition's DRC and one of
-   the 2.1 top's) and its summary, ``runs/drc_draws.txt``.
+#. ``make drc-draws`` beside the release runs (three more seeds of the
+   partition's DRC and one of the 2.1 top's, each into its own folder) and
+   its summary, ``runs/drc_draws.txt``. Every draw passed with no violation:
+   the partition's four draws read 99 of its 228 windows between them, the
+   2.1 top's two 350 of 1,140. The whole run's draw of the 2.1 top holds the
+   windows at (4.5, 204.8), (5.6, 194.8), (5.4, 184.8) and (4.3, 224.8) um,
+   over the ``ahb`` cluster and the changed wires.
 
 =============  ============================  ==================================================
 level          release run                   verdict
