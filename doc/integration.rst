@@ -822,6 +822,14 @@ ran the sign-off command on both levels, the own checks and the reports.
 Release 1.2's figures at 833 ps stand in its own records
 (``runs/signoff/1.2/``).
 
+Release 2.1's release run, from a fresh checkout of ``8939b09``, rebuilt both
+2.0 levels equal to release 2.0's by digest and made the metal change. Its
+whole run of the 2.1 top, ``lpm_top_eco1``, ended SIGNOFF OPEN on the ir
+fault alone with 31 checks passed (``runs/signoff/lpm_top_eco1.txt``). Setup,
+hold, clock, power and drop figures of the 2.1 top equal the 2.0 figures
+quoted here, and the paths through the changed read-data nets keep +89.1 ps
+or more at both corners in both modes (``runs/eco1_paths.txt``).
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76

@@ -826,6 +826,11 @@ field through each reset. The ECO configuration runs the bench, the mutants
 and coverage on the patched copies, and the mutants of the new terms must be
 caught. The model tests run on the patched register model.
 
+In release 2.1's release run the frozen check found no cell added, removed,
+moved or resized and nine nets rerouted, the paths through the changed nets
+kept +89.1 ps or more at SS and FF in both modes on sign-off's extraction,
+and the top's hold stayed at release 2.0's +3.2 ps (``runs/release.rst``).
+
 Gates and cuts
 ~~~~~~~~~~~~~~
 

@@ -6,10 +6,11 @@ Release 2.1
 
 Release 2.1 is the layout of commit ``8939b09``: the release 2.0 partition
 and ``lpm_top_eco1``, metal revision 1 of the 2.0 top with the revision field
-of STATUS (``runs/eco1_revision.rst``). The later commits up to the records
-commit change records and documents, and two make rules of reports
-(``8850279`` and ``f28383a``, below), none of which is an input of a flow
-stage or of a sign-off check.
+of STATUS (``runs/eco1_revision.rst``). Its records landed in commits
+``bf81a63`` and ``e8ff2fd`` (DRC draws). The commits between change records
+and documents, and three make rules of reports (``28c63ec``, the 2.1 top's
+worst paths, and ``8850279`` and ``f28383a``, below), none of which is an
+input of a flow stage or of a sign-off check.
 
 The release was made in a fresh checkout of ``8939b09`` with an empty
 ``build/``, on 8 layout threads:
