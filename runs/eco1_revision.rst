@@ -117,3 +117,21 @@ net                   setup before  setup after  hold before  hold after
 
 Every changed path closes with 89 ps or more at both corners and in both
 modes.
+
+Checks seen failing
+-------------------
+
+Each of the revision's own checks was run once on a bad input:
+
+=================================  ===========================================  ==========================================
+check                              bad input                                    result
+=================================  ===========================================  ==========================================
+``release-2.0-digests``            the 2.1 top's GDS and DEF in place of 2.0's  FAIL on both files
+``eco1-reach``                     the change reading ``net3202``               FAIL, ``read net net3202 has M5 V4``
+``eco1-nets``                      the change without bit 16's buffer lines     FAIL, ``revision_rdata16`` changed but not
+                                                                                named
+``eco1-masks``                     M4 and V3 among the frozen layers            FAIL, 6 of 46 layers differ
+``eco1-paths``                     one hold slack after the change at -5.0 ps   exit 1, worst slack after -5.0 ps
+``check-power-sources-eco1``       one bump point moved by 1 nm                 exit 1, the bump points differ
+``equivalence-eco1-final``         the 2.0 RTL as the reference                 NOT-EQUIVALENT
+=================================  ===========================================  ==========================================
