@@ -76,7 +76,9 @@ violation. Sign-off's frozen check passed with no cell added, removed, moved
 or resized and nine nets rerouted, and setup and hold equal 2.0's at every
 corner (+57.0 ps setup, +3.2 ps hold at FF). The project's own equivalence
 of the changed netlist with the patched RTL gave EQUIVALENT, and with the 2.0
-RTL NOT-EQUIVALENT.
+RTL NOT-EQUIVALENT. With the patched bench in place, the whole run of
+``lpm_top_eco1`` in the release build ended SIGNOFF OPEN on the command's ir
+fault alone, with 31 checks passing (``runs/release.rst``).
 
 Masks
 -----
