@@ -15,6 +15,7 @@
     "rtl/lpm_root_stage.sv",
     "rtl/lpm_return_stage.sv",
     "rtl/lpm_update_engine.sv",
+    "rtl/lpm_revision_bit.sv",
     "rtl/lpm_ahb_slave.sv",
     "rtl/lpm_top.sv"
   ],

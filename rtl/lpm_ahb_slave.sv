@@ -36,6 +36,12 @@ module lpm_ahb_slave (
   localparam logic [2:0] INDEX_COMMAND = 3'd4;
   localparam logic [2:0] INDEX_STATUS = 3'd5;
 
+  // STATUS bits 31:16: base release 0x22 and metal revision 0x00. Each bit is
+  // a cell of its own, which a metal revision turns on M2 and below.
+  localparam logic [7:0] BASE_RELEASE = 8'h22;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
+  localparam logic [15:0] REVISION_FIELD = {BASE_RELEASE, METAL_REVISION};
+
   logic        acknowledge_seen;
   logic        busy_seen;
   logic        timeout_seen;
@@ -64,6 +70,7 @@ module lpm_ahb_slave (
   logic        status_write;
   logic        error_response_end;
   logic        error_seen;
+  logic [15:0] revision_field;
   logic [31:0] status_word;
 
   // Synchronize the engine state and the lookup-domain reset flag
@@ -196,8 +203,26 @@ module lpm_ahb_slave (
     end
   end
 
+  // Revision field, STATUS bit 16 to bit 31
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[0])) u_revision16 (.value(revision_field[0]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[1])) u_revision17 (.value(revision_field[1]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[2])) u_revision18 (.value(revision_field[2]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[3])) u_revision19 (.value(revision_field[3]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[4])) u_revision20 (.value(revision_field[4]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[5])) u_revision21 (.value(revision_field[5]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[6])) u_revision22 (.value(revision_field[6]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[7])) u_revision23 (.value(revision_field[7]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[8])) u_revision24 (.value(revision_field[8]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[9])) u_revision25 (.value(revision_field[9]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[10])) u_revision26 (.value(revision_field[10]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[11])) u_revision27 (.value(revision_field[11]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[12])) u_revision28 (.value(revision_field[12]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[13])) u_revision29 (.value(revision_field[13]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[14])) u_revision30 (.value(revision_field[14]));
+  lpm_revision_bit #(.VALUE(REVISION_FIELD[15])) u_revision31 (.value(revision_field[15]));
+
   // Return read data
-  assign status_word = {27'd0, error_seen, in_reset, timeout_sticky, reset_sticky, busy_seen};
+  assign status_word = {revision_field, 11'd0, error_seen, in_reset, timeout_sticky, reset_sticky, busy_seen};
 
   always_comb begin
     case (access_index)

@@ -1,0 +1,8 @@
+// Simulation model of TIEHIx1_ASAP7_75t_R
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
