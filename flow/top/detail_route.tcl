@@ -13,6 +13,11 @@ if {[info commands hold_net_layers] ne ""} {
   hold_net_layers $htree_layers $htree_nets $htree_spines $htree_match
 }
 
+# Hold the revision field's bit nets to M2 and below, so that a metal
+# revision turns a bit on the lower masks alone
+source $::env(ECO_HOOKS)
+hold_eco_layers $field_layers $field_nets
+
 # Route along the global route's guides
 read_guides $::env(GUIDES)
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1

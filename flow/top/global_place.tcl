@@ -32,6 +32,10 @@ source flow/top/scan_stitch.tcl
 # Add the spare cells beside the logic that they serve, off the chains
 source flow/spare_cells.tcl
 
+# Place the revision field's tie pairs beside the ahb cluster, and their
+# readers beside them
+source flow/top/revision_field.tcl
+
 # Save the stage
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

@@ -13,6 +13,11 @@ if {[info commands hold_net_layers] ne ""} {
   hold_net_layers $htree_layers $htree_nets $htree_spines $htree_match
 }
 
+# Hold the revision field's bit nets to M2 and below, so that a metal
+# revision turns a bit on the lower masks alone
+source $::env(ECO_HOOKS)
+hold_eco_layers $field_layers $field_nets
+
 # Close the upper layers over each partition to the top's own nets. The
 # partition is extracted alone, so a wire above its M5 wiring would add
 # coupling that neither level times. The blockages leave the supply nets out,

@@ -125,6 +125,19 @@ set spare_reads {
 set spare_reach 10.8
 set spare_reach_layer M4
 
+# Revision field: a tie pair for each STATUS bit from 16 to 31, by wrapper
+# instance name, placed beside the ahb spare cluster's cells
+set field_instance {u_ahb.u_revision%d}
+set field_first_bit 16
+set field_last_bit 31
+set field_cluster {spare_ahb_*}
+set field_search_rows 40
+set field_layers M2-M2
+set field_nets {}
+for {set bit $field_first_bit} {$bit <= $field_last_bit} {incr bit} {
+  lappend field_nets "[format $field_instance $bit].bit_net"
+}
+
 # H-tree, found by the gates' wrapper names and the blocks' masters
 set tap_gate {u_trie_gate(\d)}
 set stream_gate {u_stream_gate(\d)}

@@ -36,9 +36,9 @@ TOP_ENV = PLATFORM_DIR=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 FAST_LIBS := $(call corner_libs,FF)
 TOP_FAST_MACRO_LIBS = $(TOP_MACRO_LIBS_KIT) $(TOP_TRIE_FAST_LIB)
 TOP_LATE_ENV = $(TOP_ENV) FAST_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS="$(TOP_FAST_MACRO_LIBS)" \
-  LAYOUT_HOOKS=$(PNR_HOOKS) GUIDES=$(TOP)/groute/lpm_top.guide
+  LAYOUT_HOOKS=$(PNR_HOOKS) ECO_HOOKS=$(ECO_HOOKS) GUIDES=$(TOP)/groute/lpm_top.guide
 TOP_LATE_SETUP = $(TOP_SETUP) flow/top/clock_arrival.tcl flow/top/report_clocks.tcl $(FAST_LIBS) $(TOP_FAST_MACRO_LIBS) \
-  $(PNR_HOOKS)
+  $(PNR_HOOKS) $(ECO_HOOKS)
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top
 synth-top: $(TOP)/synth/lpm_top.v
@@ -117,7 +117,7 @@ endef
 
 $(eval $(call top_stage,scan,floorplan,flow/top/scan_swap.tcl,$(OTHER_THREADS),))
 $(eval $(call top_stage,gplace,scan,flow/top/global_place.tcl,$(LAYOUT_THREADS),flow/top/scan_stitch.tcl \
-  flow/spare_cells.tcl))
+  flow/spare_cells.tcl flow/top/revision_field.tcl))
 $(eval $(call top_stage,dplace,gplace,flow/top/detail_place.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
 
 # Clock and routing stages, with both corners loaded
