@@ -18,6 +18,11 @@ STATUS_TIMEOUT = 1 << 2
 STATUS_IN_RESET = 1 << 3
 STATUS_ERROR_SEEN = 1 << 4
 
+# STATUS bits 31:16, read only: base release 2.2 in BCD, metal revision 0
+BASE_RELEASE = 0x22
+METAL_REVISION = 0x00
+STATUS_REVISION = BASE_RELEASE << 24 | METAL_REVISION << 16
+
 
 # One data-phase cycle, hrdata judged only in the bits of known
 class Response(namedtuple('Response', 'hreadyout hresp hrdata known')):
@@ -129,8 +134,9 @@ class RegisterSlave:
         elif self.address != STATUS:
             value = self.data[self.address // 4]
         else:
-            value = (busy * STATUS_BUSY | self.reset_seen * STATUS_RESET_SEEN | self.timed_out * STATUS_TIMEOUT
-                     | in_reset * STATUS_IN_RESET | self.error_seen * STATUS_ERROR_SEEN)
+            value = (STATUS_REVISION | busy * STATUS_BUSY | self.reset_seen * STATUS_RESET_SEEN
+                     | self.timed_out * STATUS_TIMEOUT | in_reset * STATUS_IN_RESET
+                     | self.error_seen * STATUS_ERROR_SEEN)
             known = MASK32
 
             # A sticky bit whose cause is first seen in the read cycle may read either way.

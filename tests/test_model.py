@@ -17,6 +17,9 @@ from model.lpm_registers import (BUSY, COMMAND, DATA0, DATA1, DATA2, DATA3, NONS
 
 MASK64 = (1 << 64) - 1
 
+# STATUS bits 31:16 from release 2.1 on: base release 2.2 in BCD, metal revision 0
+REVISION_FIELD = 0x2200 << 16
+
 
 def clear_tail(value, length):
     return value & (MASK64 ^ ((1 << (64 - length)) - 1))
@@ -619,7 +622,7 @@ def test_hresetn_clears_error_seen():
     run(slave, [status, data], engine)
     print(f'STATUS before hresetn {before.hrdata:#x}, after {read_value(status).hrdata:#x}')
     assert status['sampled'] == 0
-    assert read_value(status).reads(STATUS_RESET_SEEN)
+    assert read_value(status).reads(REVISION_FIELD | STATUS_RESET_SEEN)
     assert read_value(data).reads(0xCAFE)
 
 
@@ -637,12 +640,12 @@ def test_lookup_reset_keeps_error_seen():
     idle(slave, engine, 2)
     after = status_after(slave, engine)
     print(f'STATUS in the lookup reset {during.hrdata:#x}, after it {after.hrdata:#x}')
-    assert during.reads(STATUS_ERROR_SEEN | STATUS_RESET_SEEN | STATUS_IN_RESET)
-    assert after.reads(STATUS_ERROR_SEEN | STATUS_RESET_SEEN)
+    assert during.reads(REVISION_FIELD | STATUS_ERROR_SEEN | STATUS_RESET_SEEN | STATUS_IN_RESET)
+    assert after.reads(REVISION_FIELD | STATUS_ERROR_SEEN | STATUS_RESET_SEEN)
 
 
-# Read 0 in STATUS bits 31:5 with every low bit set
-def test_status_upper_bits_read_zero():
+# Read the revision field in STATUS bits 31:16 and 0 in bits 15:5 with every low bit set
+def test_status_field_and_reserved_bits():
     engine = Engine()
     slave = fresh_slave(engine)
     make_error(slave, engine)
@@ -651,4 +654,49 @@ def test_status_upper_bits_read_zero():
     engine.timeout = 1
     status = status_after(slave, engine, [bus_write(STATUS, 0xFFFFFFEF)])
     print(f'STATUS with every cause present: {status.hrdata:#x}, judged bits {status.known:#x}')
-    assert status.known == 0xFFFFFFFF and status.hrdata == 0x1F
+    assert status.known == 0xFFFFFFFF and status.hrdata == REVISION_FIELD | 0x1F
+
+
+# Read the revision field right after hresetn and before, during and after a lookup-domain reset
+def test_status_field_through_resets():
+    engine = Engine()
+    slave = fresh_slave(engine)
+    first = bus_read(STATUS)
+    run(slave, [first], engine)
+    assert first['sampled'] == 0
+    before = status_after(slave, engine)
+    engine.in_reset = 1
+    idle(slave, engine, 16)
+    during = status_after(slave, engine)
+    engine.in_reset = 0
+    after = status_after(slave, engine)
+    reads = {'first cycle after hresetn': read_value(first), 'before rst_n': before, 'in rst_n': during,
+             'after rst_n': after}
+    for name, response in reads.items():
+        print(f'STATUS {name}: {response.hrdata:#010x}')
+        assert response.known >> 16 == 0xFFFF and response.hrdata >> 16 == REVISION_FIELD >> 16, name
+
+
+# Keep the revision field through STATUS writes with bits 31:16 set, whatever their low bits clear
+@pytest.mark.parametrize('word', [0xFFFF0000, 0xDDFF0000, 0xDDFF0016, 0xFFFFFFFF], ids=lambda word: f'{word:#010x}')
+def test_status_write_leaves_field(word):
+    engine = Engine()
+    slave = fresh_slave(engine)
+    make_error(slave, engine)
+    status = status_after(slave, engine, [bus_write(STATUS, word)])
+    kept = (STATUS_RESET_SEEN | STATUS_ERROR_SEEN) & ~word
+    print(f'STATUS write of {word:#010x}, then STATUS {status.hrdata:#010x}')
+    assert status.known == 0xFFFFFFFF and status.hrdata == REVISION_FIELD | kept
+
+
+# End every transfer to 0x018 with ERROR, since the field takes no address of its own
+@pytest.mark.parametrize('write', (0, 1))
+def test_0x018_ends_with_error(write):
+    engine = Engine()
+    slave = fresh_slave(engine)
+    run(slave, [bus_write(STATUS, STATUS_RESET_SEEN)], engine)
+    transfer = bus_write(0x018, 0x2200) if write else bus_read(0x018)
+    status = status_after(slave, engine, [transfer])
+    print(f'{"write" if write else "read"} of 0x018: {handshake(transfer)}, then STATUS {status.hrdata:#010x}')
+    assert_error(transfer)
+    assert status.hrdata & STATUS_ERROR_SEEN
