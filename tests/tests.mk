@@ -93,3 +93,14 @@ ci-signoff:
 	  --out $(BUILD)/signoff/lpm_trie.function
 	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants -j $(OTHER_THREADS) \
 	  --out $(BUILD)/signoff/lpm_top.function
+
+# Diff of the bench and model against release 2.1's patched copies, held to
+# its record
+FIELD_DIFF_RECORD := runs/field_diff.txt
+
+.PHONY: field-diff
+field-diff:
+	$(PYTHON) tests/field_diff.py --out $(BUILD)/field_diff.txt
+	@diff -u $(FIELD_DIFF_RECORD) $(BUILD)/field_diff.txt \
+	  || { echo "field-diff: $(FIELD_DIFF_RECORD) differs from the diff just made"; exit 1; }
+	@echo "field-diff: $(FIELD_DIFF_RECORD) matches"
