@@ -106,6 +106,75 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# revision field faults: each field bit inverted in its wrapper, and a reserved bit set
+[[fault]]
+patch = "tests/faults/field_bit16.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit17.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit18.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit19.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit20.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit21.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit22.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit23.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit24.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit25.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit26.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit27.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit28.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit29.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit30.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_bit31.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/field_reserved_bit15.patch"
+fails = "bench"
+
 # hand-off views, which make handoff builds and make handoff-views copies into views/
 [[rebuilt]]
 committed = "views/lpm_top/*.lef"
