@@ -11,3 +11,15 @@ PARTITION_2_0_FILES = lpm_trie/lpm_trie.gds=$(TRIE)/final/lpm_trie.gds lpm_trie/
 partition-2.0-digests:
 	@$(MAKE) --no-print-directory $(HANDOFF)/lpm_trie/lpm_trie.v $(HANDOFF)/lpm_trie/lpm_trie.lef
 	$(PYTHON) checks/release_digest.py --record $(PARTITION_2_0_RECORD) $(PARTITION_2_0_FILES)
+
+# Revision field on the routed top: each bit net on its own tie, M2 and
+# below, with the other tie beside it, and the value that the wiring gives
+FIELD_DEF ?= $(TOP)/final/lpm_top.def
+FIELD_EXPECT ?= 0x2200
+FIELD_REPORT ?= $(BUILD)/field/revision_field.txt
+
+.PHONY: field-check
+field-check:
+	$(call need,$(FIELD_DEF))
+	$(PYTHON) checks/revision_field.py --def $(FIELD_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --expect $(FIELD_EXPECT) \
+	  --first 16 --last 31 --top-layer M2 --report $(FIELD_REPORT)
