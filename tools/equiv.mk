@@ -24,8 +24,9 @@ EQUIV_FAULT ?=
 EQUIV_INJECT = perl -pi -e '$$count += s/^(\s*)\S+(\s+\Q$$ENV{FAULT_INSTANCE}\E\s)/$$1$$ENV{FAULT_CELL}$$2/; \
   END { if ($$count != 1) { print STDERR "no single instance $$ENV{FAULT_INSTANCE}\n"; $$? = 1 } }'
 
-# Prove a netlist equal to the RTL, in the check's own folder:
-# equiv_check NAME, TOP, NETLIST, RTL, LIBRARIES, REFERENCE OPTIONS, CLOCKS, CONTROL RULE, HINTS, WALL
+# Prove a netlist equal to the RTL, in the check's own folder, or with
+# NOT-EQUIVALENT as the last argument prove that the two differ:
+# equiv_check NAME, TOP, NETLIST, RTL, LIBRARIES, REFERENCE OPTIONS, CLOCKS, CONTROL RULE, HINTS, WALL[, VERDICT]
 define equiv_check
 @rm -rf $(EQUIV_DIR)/$(1)/in $(addprefix $(EQUIV_DIR)/$(1)/,job.yaml report.json eqcheck.log check.log)
 @mkdir -p $(EQUIV_DIR)/$(1)/in
@@ -48,8 +49,10 @@ sed -e 's|@TOP@|$(2)|' -e "s|@LIBRARIES@|$${libraries%, }|" -e "s|@CLOCKS@|$${cl
   -e 's|@WALL@|$(10)|' $(EQUIV_JOB) > $(EQUIV_DIR)/$(1)/job.yaml
 
 $(call stage,$(1) equivalence,$(EQUIV_DIR)/$(1)/check.log,(cd $$(realpath $(EQUIV_DIR)/$(1)) && \
-  timeout $$(( $(10) + 60 )) $(EQUIV) --config job.yaml))
-@grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQUIV_DIR)/$(1)/check.log || { echo "-- $(1) ended without an equivalent verdict"; exit 1; }
+  $(if $(filter NOT-EQUIVALENT,$(11)),{ timeout $$(( $(10) + 60 )) $(EQUIV) --config job.yaml; test $$? -eq 1; }, \
+  timeout $$(( $(10) + 60 )) $(EQUIV) --config job.yaml)))
+@grep -q 'Verdict: $(if $(filter NOT-EQUIVALENT,$(11)),NOT-EQUIVALENT (exit 1),EQUIVALENT (exit 0))' $(EQUIV_DIR)/$(1)/check.log || \
+  { echo "-- $(1) ended without the verdict $(or $(11),EQUIVALENT)"; exit 1; }
 @grep -h 'Verdict:' $(EQUIV_DIR)/$(1)/check.log | sed 's/.*Verdict: /-- $(1): /'
 endef
 
@@ -96,13 +99,15 @@ equivalence-top-final:
 	@$(MAKE) --no-print-directory $(TOP)/final/lpm_top.v
 	$(call equiv_check,top_final,lpm_top,$(TOP)/final/lpm_top.v,$(EQUIV_TOP_RTL),$(EQUIV_TOP_LIBS),--blackbox lpm_trie,clk hclk,off,,$(EQUIV_WALL))
 
-# Metal revision 1 of the top, against the patched copy of the RTL
-EQUIV_ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lpm_top_eco1.json"))["files"]))')
+# Trial flip of the top's field bit 16, against the trial's RTL copy at
+# 0x2201, and against the base RTL, which it must not equal
+EQUIV_TRIAL_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lpm_top_trial.json"))["files"]))')
 
-.PHONY: equivalence-eco1-final
-equivalence-eco1-final:
-	@$(MAKE) --no-print-directory eco1-sources $(ECO1_FINAL)/lpm_top.v
-	$(call equiv_check,eco1_final,lpm_top,$(ECO1_FINAL)/lpm_top.v,$(EQUIV_ECO1_RTL),$(EQUIV_TOP_LIBS),--blackbox lpm_trie,clk hclk,off,,$(EQUIV_WALL))
+.PHONY: equivalence-field-trial
+equivalence-field-trial:
+	@$(MAKE) --no-print-directory field-trial-sources $(TRIAL_FINAL)/lpm_top.v
+	$(call equiv_check,field_trial,lpm_top,$(TRIAL_FINAL)/lpm_top.v,$(EQUIV_TRIAL_RTL),$(EQUIV_TOP_LIBS),--blackbox lpm_trie,clk hclk,off,,$(EQUIV_WALL))
+	$(call equiv_check,field_trial_base,lpm_top,$(TRIAL_FINAL)/lpm_top.v,$(EQUIV_TOP_RTL),$(EQUIV_TOP_LIBS),--blackbox lpm_trie,clk hclk,off,,$(EQUIV_WALL),NOT-EQUIVALENT)
 
 # Leave the default goal to the Makefile's first target
 .DEFAULT_GOAL := $(EQUIV_GOAL_BEFORE)
