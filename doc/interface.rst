@@ -134,22 +134,32 @@ does not list, an unaligned one among them, ends with ERROR.
 Release identification
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 adds a revision field to STATUS. Both of its parts are constants
-of the layout, so they have no reset value of their own and read the same
-during and after ``hresetn`` and ``rst_n``. A STATUS write leaves bits 31:16
-unchanged, whatever data it carries.
+STATUS bits 31:16 tell you which part you run on. Bits 31:24 give the base
+release as two BCD digits and bits 23:16 the metal revision of that base
+release. Both are constants of the layout, so they have no reset value of
+their own and read the same during and after ``hresetn`` and ``rst_n``. A
+STATUS write leaves bits 31:16 unchanged, whatever data it carries.
 
-=======  ==================  ===============  ==========================================
-bits     field               release 2.1      meaning
-=======  ==================  ===============  ==========================================
-31:24    ``BASE_RELEASE``    0x20             base release as two BCD digits (2.0)
-23:16    ``METAL_REVISION``  0x01             metal revision of that base release
-=======  ==================  ===============  ==========================================
+=============  ============  ==================  ====================
+release        bits 31:16    ``BASE_RELEASE``    ``METAL_REVISION``
+=============  ============  ==================  ====================
+1.0 to 2.0     0x0000        0x00                0x00
+2.1            0x2001        0x20 (2.0)          0x01
+2.2            0x2200        0x22 (2.2)          0x00
+=============  ============  ==================  ====================
 
-Releases 1.0 to 2.0 read 0 in bits 31:16. To find out which part you run on,
-read STATUS at 0x014: a nonzero ``BASE_RELEASE`` marks release 2.1 or
-later, and 0 marks a part without the field. The register map keeps every
-address, so a read of 0x018 still ends with ERROR on every release.
+A part without the field reads 0 in bits 31:16, so a nonzero
+``BASE_RELEASE`` marks release 2.1 or later. Read STATUS at 0x014 to find
+the release. The register map keeps every address, so a read of 0x018 still
+ends with ERROR on every release.
+
+In release 2.2 every bit of the field reads a tie cell of its own in the
+AHB slave. The bit of instance ``u_ahb.u_revision<n>`` is STATUS bit ``n``,
+for ``n`` from 16 to 31, and 0x2200 sets bits 29 and 25 alone. A metal
+revision of release 2.2 keeps ``BASE_RELEASE`` at 0x22 and gives its own
+number in ``METAL_REVISION``, so the first one reads 0x2201. It sets that
+value by joining each bit that changes to the other tie of its pair, which
+takes only the V1 and M2 masks (the specification's section "Release 2.2").
 
 The read data of an ERROR response carry no meaning on AHB. This slave
 returns the register that ``ahb_haddr[4:2]`` selects, which is STATUS when
