@@ -4,7 +4,9 @@ Witherite-LPM specification
 Witherite-LPM answers four longest-prefix-match lookups per cycle at 1.35 GHz in
 ASAP7. The current release, 2.1, is release 2.0 with a revision field in
 STATUS, made in the metal layers of the top (see `Metal revision 2.1`_).
-Release 1.2 is the same function at 1.2 GHz. Each of the four request
+The sources are now the base of release 2.2, a new layout of both levels
+for lower power, whose revision field is part of the RTL (see
+`Release 2.2`_). Release 1.2 is the same function at 1.2 GHz. Each of the four request
 streams has its own copy of the tables. A lookup reads its stream's root
 array in the top, walks four trie levels in its own partition, verifies the
 candidate leaf, and backtracks at most twice to a shorter stored prefix.
@@ -27,7 +29,9 @@ partition     ``lpm_trie``                ``u_trie0`` to ``u_trie3``, one per st
 ============  ==========================  ===================================
 
 In release 2.1 the top is ``lpm_top_eco1``, a metal revision of the 2.0
-layout of ``lpm_top``, and the partition is release 2.0's.
+layout of ``lpm_top``, and the partition is release 2.0's. In the base of
+release 2.2 the top is ``lpm_top`` again, laid out from its RTL, and the
+partition's layout equals release 2.0's.
 
 Clocks are ``clk`` (lookup, 740 ps) and ``hclk`` (AHB, 2 ns, asynchronous to
 ``clk``). Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry
@@ -580,7 +584,9 @@ spares and whose flops are on ``clk``, so an ``hclk`` register comes from the
 ``ahb`` cluster's last flop.
 
 Release 2.1 takes two inverters and two NAND2 gates of the ``ahb`` cluster
-for its revision field (see `Metal revision 2.1`_).
+for its revision field (see `Metal revision 2.1`_). In the base of release
+2.2 the field has cells of its own beside the cluster, and every spare is
+free (see `Revision field cells`_).
 
 Partition floorplan
 -------------------
@@ -783,6 +789,10 @@ flop or a reset, and a STATUS write leaves it as it is. Releases 1.0 to 2.0
 read 0 in bits 31:16. The interface guide's register map gives the field as
 software sees it.
 
+This section describes release 2.1 as its commit builds it. The files and
+make targets that it names stand in that commit and not at the 2.2 commits
+(see `Releases 2.0 and 2.1 at their commit`_).
+
 The revision is a field of STATUS and not a register of its own at 0x018.
 A register there would need a decode of index 6, a new ``legal`` term and
 changes to six read-data bits, about nine to eleven gates against the nine
@@ -943,6 +953,215 @@ bits       cut on M4 and below                                  masks
 Only one buffer is left, so bits 17 and 18 cannot both be set at their ports
 by the ``ahb`` cluster alone: the second needs a buffer of the ``engine``
 cluster, with its reach measured, or a cut that changes an upper mask.
+
+Release 2.2
+-----------
+
+Release 2.2 recovers standard-cell power at the 1.35 GHz grade, leakage
+first, because the chip's next tape-out carries the subsystem eight times
+and sets its power budget at the typical corner. Release 2.0 was closed for
+speed, and its repair took LVT and SLVT cells and larger drives wherever a
+path was short. Release 2.2 is a new base layout of both levels, so every
+mask changes and the part needs a revision field of its own. The field is
+therefore in ``rtl/`` and no longer a patch.
+
+The function is that of release 2.1: the same ports, register map, 27
+cycles, four lookups per cycle and update protocol, with STATUS bits 31:16
+reading base release 0x22 and metal revision 0x00. Everything else keeps
+release 2.0's figures:
+
+* the clocks (``clk`` 740 ps, ``hclk`` 2 ns, shift 10 ns), the port budgets,
+  the uncertainty, the derates and both modes
+* the outlines, pins, pin order and bump map of both levels, equal to
+  release 1.2's (``make floorplan-compare``)
+* the cells and Vt of the 625 boundary flops (``make boundary-flops``)
+* the H-tree's plan, the spare clusters and every target of the
+  requirements
+
+SRAM power is out of scope, because the models state one figure per macro
+and no change could be measured there.
+
+The work is made in two stages on one commit line. The base stage folds the
+field into the RTL, the top bench and the register model, lays out the RTL
+with release 2.0's flow and the field's cells as its one flow change, signs
+it off and measures its power breakdown. The bench's and the model's change
+against release 2.1's patched copies is the field's value alone. The
+recovery stage then recovers power on that base with the benches locked, and
+its targets are fixed from the breakdown. The head of the project holds the
+base.
+
+The base is a stage of development and is never handed off. It has no
+release and no views in ``views/``, and its STATUS value belongs to the
+recovered layout, so no part reads 0x2200 with the base's masks.
+
+The partition's RTL and flow do not change, so at the 2.2 commits the
+rebuilt partition's GDS, DEF, netlist and abstract equal release 2.0's by
+digest. ``make signoff`` builds both levels of the base from their sources
+and runs the sign-off command on ``lpm_trie`` and ``lpm_top``.
+
+Revision field cells
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 16 field bits is a cell of its own that a later metal revision
+can turn from 0 to 1 or back on M2 and below. ``rtl/lpm_revision_bit.sv``
+holds one ``TIEHIx1_ASAP7_75t_R`` (``u_tie_high``) and one
+``TIELOx1_ASAP7_75t_R`` (``u_tie_low``) in its generate block ``g_tie``.
+The bit's net ``bit_net`` is joined to the tie of the parameter ``VALUE``,
+and the other tie drives ``open_net``, which has no load. The AHB slave
+holds 16 of them, ``u_revision16`` to ``u_revision31``, one per STATUS bit,
+with the values of ``REVISION_FIELD``, which is ``{BASE_RELEASE,
+METAL_REVISION}`` (8'h22 and 8'h00):
+
+=================================  =====  ====================  ====================
+bits                               value  ``bit_net`` on        ``open_net`` on
+=================================  =====  ====================  ====================
+29 and 25                          1      ``u_tie_high`` (H)    ``u_tie_low`` (L)
+31, 30, 28 to 26 and 24 to 16      0      ``u_tie_low`` (L)     ``u_tie_high`` (H)
+=================================  =====  ====================  ====================
+
+The STATUS word is ``{revision_field, 11'd0, error_seen, in_reset,
+timeout_sticky, reset_sticky, busy_seen}``, and the default read arm
+(``access_index`` 5 to 7) returns it. No flop, address decode or reset is
+added, so scan chains, the clock tree and the response logic are those of
+release 2.0. 0x018 and every other unlisted address still end with ERROR.
+The field is read only and reads the same through both resets.
+
+Synthesis keeps all 32 ties and the 16 bit nets through keep attributes on
+the wrapper's two nets. Without the open net, the unloaded tie of each bit
+was dropped, and a constant folded into the read terms as in release 2.0.
+Each bit net now goes to one gate of the read multiplexer, an AO221 or
+AO332 type that takes the STATUS read select. The bench simulates the ties
+with the models ``tb/models/TIEHIx1_ASAP7_75t_R.sv`` and
+``tb/models/TIELOx1_ASAP7_75t_R.sv``, beside its other cell models.
+
+``flow/top/revision_field.tcl`` places the cells in global placement, right
+after the spare cells. It finds the 16 pairs by query and places them beside
+the ``ahb`` spare cluster, whose anchor is the median place of the
+``spare_ahb_*`` cells. Each pair is placed tie-high first, with its tie-low
+abutting, and the bit's reader gate on the next sites. The ties, the
+readers, the bit nets and the open nets are all fixed (FIRM in the DEF) and
+dont_touch. The bit nets are held to M2 in global and detailed routing,
+since the router's signal layers start at M2 and the cell pins are on M1.
+The readers are fixed because in the first trial of this flow, with them
+left free, repair and legalization moved them rows away, and the bit nets
+went up to M6.
+
+Field check
+~~~~~~~~~~~
+
+``make field-check`` reads the routed DEF of the top. For each of the 16
+bits it finds the bit net joined to the pin of one tie of its pair with wire
+on M2 and below only, the other tie of the pair abutting it, and the open
+net on that other tie. It then reads the field's value from the wiring, one
+bit from the tie that each bit net reaches, and fails unless that value is
+the one that the RTL gives (0x2200 in the base).
+
+The check judges the wiring and the places of the cells in the DEF, not
+their names alone. It does not read the GDS, whose masks the trial flip's
+mask report judges, and it does not judge what the reader gate does with
+the bit, which equivalence and the bench cover. The check's run record
+shows it failing once on a DEF with changed wiring.
+
+For each bit the table gives the tie that the bit net reaches, the reader
+gate, the bit net's wire on the routed base, and the masks that a flip of
+that bit changes.
+
+(table from the field check's run)
+
+Metal revisions of 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal revision of release 2.2 changes the field beside its own fix. It
+keeps ``BASE_RELEASE`` at 0x22 and gives its number in ``METAL_REVISION``,
+so the first one reads 0x2201. Each bit whose value changes is flipped by
+swapping ``bit_net`` and ``open_net`` between the pair's two tie pins. The
+bit net then reaches the other tie, the reader keeps its pin, and no cell
+is added, removed, moved or resized. The tie pins are M1 shapes reached by
+V1, and the bit net runs on M2, so a flip changes V1 and M2. M1 changes only
+if a pin shape is touched.
+
+``make field-trial`` flips bit 16 on the routed base (0x2201), writes the
+mask report against the base's GDS, and runs the command's frozen check and
+equivalence against a copy of the RTL with bit 16 set. ``runs/field_trial.rst``
+records the trial.
+
+Power breakdown
+~~~~~~~~~~~~~~~
+
+``make power-breakdown`` gives standard-cell power at the typical corner on
+the extraction of the routed DEF, with the activity of the bench's sustained
+run (full load) and of its idle run. It reports the partition, the top's own
+cells, and the sum of the top and four partitions, and gives leakage and the
+idle ratio also at SS (0.63 V, 100 C) and FF. Each figure is split two ways:
+
+* by function: clock network (H-tree, clock tree buffers and clock gates),
+  sequential, combinational, hold buffers and repair buffers
+* by kind: leakage, internal and switching
+
+The cells are counted by Vt and drive. Every figure rests on the SRAM
+models' pin activity and the kit's typical view, and is an estimate.
+``runs/power_breakdown.rst`` records the base's breakdown.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The recovery's targets are fixed from the base's breakdown. The plan
+expects standard-cell leakage about a third lower and full-load
+standard-cell power about a tenth lower, at each level. Each lever is judged
+at global route, with its power and timing before routing, and again on the
+sign-off extraction of the routed DEF:
+
+* Vt recovery. A scripted stage swaps cells to a slower Vt (SLVT to LVT to
+  RVT, same footprint) while the cell's worst setup path at SS keeps a guard
+  of 10 ps in both modes, so that routing and sign-off extraction have room.
+* Downsizing and removal. Cells that the repair sized up beyond need are
+  downsized, and repair and hold buffers are removed, at the same setup
+  guard. Hold keeps the flow's 5 ps margin at FF and SS in both modes, on
+  the sign-off extraction of the routed DEF and not on the layout's own,
+  which reads hold a few ps kinder. Slew and load stay within 80% of their
+  limits at global route and 90% routed, in both modes.
+* Clock network. The clock tree is the largest clocked load at full load.
+  Buffer sizes and levels are set from the sink load and the insertion,
+  skew and spread targets, and the H-tree's drivers from their loads. The
+  SRAM clock lead at FF and the partition's 30 ps skew bound are fixed
+  targets of this lever, and a change is judged by hold at the SRAM inputs
+  and by the hold-buffer share.
+* Register enables. Registers that load every cycle while their value holds
+  (the write chain between table writes, the engine and the slave while
+  idle) are gated where the breakdown shows their clock power. Such an RTL
+  change names the breakdown figure that calls for it, puts the synchronous
+  reset into the gate's enable as the tap gates do, and is shown by the
+  locked benches, mutants and coverage.
+
+No lever touches the clock tree's cells other than the clock lever, nor the
+clock gates, the boundary flops, the field's cells, the spare cells, the
+hand-placed ``scan_hold_*`` buffers at the partitions' scan inputs, the
+partition's corridor repeaters or the ``scan_en`` tree. The ``scan_hold_*``
+buffers hold a per-corner budget that the repair cannot see, and the
+corridor repeaters and the ``scan_en`` tree exist for slew and load in
+shift, not for setup.
+
+The timing targets stay those of release 2.0: setup at least 0 at SS with
+25 ps uncertainty and 5% OCV, and hold at least 0 at FF and SS, in both
+modes and flat across both levels. The run records give the number of
+endpoints within 25 ps and 50 ps of zero before and after recovery, so that
+the margin that the recovery takes is visible. The idle ratio stays at most
+15%, which the full-load recovery raises, and it is reported at SS beside
+the typical corner.
+
+The recovery's record compares both layouts with the one breakdown script
+of the 2.2 commit. The base is rebuilt by a make target from its own commit
+and shown equal by digest to the base's recorded build, because no routed
+database is committed.
+
+Releases 2.0 and 2.1 at their commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.0 and 2.1 stay buildable from release 2.1's commit, ``b836933``,
+where ``make signoff`` rebuilds both 2.0 levels and metal revision 1. The
+2.1 top ``lpm_top_eco1``, the patches of ``eco/revision_field/``, the 2.1
+make targets, ``make release-2.0-digests`` and the hand-off views of both
+tops stand in that commit and not at the 2.2 commits.
 
 Top floorplan
 -------------
