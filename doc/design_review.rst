@@ -316,3 +316,103 @@ each fix.
        and a nonzero BCD base release marks release 2.1 and later.
      - the interface guide's register map, and the STATUS checks of the
        patched bench
+
+Review of the power recovery plan
+---------------------------------
+
+The plan of release 2.2 (the specification's section "Release 2.2"), with
+the revision field folded into the RTL, was read against the requirements,
+the earlier findings and the sources and records of release 2.1. Faults
+were sought in operation, at the limits and mode changes, and against the
+budgets. The plan holds each fix. The recovery stage has not run yet, so
+the reports that cover P1 to P3 and P5 are planned and not yet run. P4 is
+covered in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Hold buffers are removed while hold at FF stays met on the layout's
+       own extraction, in ``func`` alone. That extraction reads hold a few
+       ps kinder than sign-off (the 2.0 top read +6.4 ps at its last stage
+       and +3.2 ps at sign-off). The hand-placed ``scan_hold_*`` buffers at
+       the partitions' ``scan_in`` hold a per-corner budget that the repair
+       cannot see, and FF missed by 2 ps without them. Sign-off and flat
+       hold at FF go about 3 ps negative in both modes.
+     - high
+     - Every swap, downsizing and removal is judged on the sign-off
+       extraction of the routed DEF, in both modes at FF and SS, with the
+       flow's 5 ps hold margin. The ``scan_hold_*`` buffers are outside
+       every lever.
+     - the recovery stage's hold report before and after, per mode and
+       corner, on the sign-off extraction, flat hold and each level's
+       sign-off (planned, not yet run)
+   * - P2
+     - Repair buffers with wide setup slack are removed or downsized,
+       though they stand for slew and load. Without the partition's
+       corridor repeaters global route read 443.7 ps against the 320 ps
+       limit (37 misses), and the ``scan_en`` tree, which ``func`` timing
+       does not see, reached 297.6 to 343 ps on a BUFx2 with 31 loads.
+       Sign-off's electrical check and ``limit-margin`` fail in shift.
+     - high
+     - Every removal and downsizing keeps slew and load within 80% of
+       their limits at global route and 90% routed, in both modes. The
+       corridor repeaters and the ``scan_en`` tree are outside every lever.
+     - ``limit-margin`` on both levels after recovery, and sign-off's
+       electrical check in both modes (planned, not yet run)
+   * - P3
+     - The clock lever sizes the ``BUFx12`` buffers at the SRAM clock pins
+       from insertion, skew and spread alone and loses the SRAM clock lead
+       (34.5 to 52.5 ps at SS, 18.5 to 34.9 ps at FF) that the 912 SRAM
+       inputs of each partition rest on for their 50 ps hold (finding R9).
+       They miss hold at FF by 7 to 32 ps, and delay cells take 3 to 14%
+       of cell area against the 10% limit.
+     - high
+     - The SRAM clock lead at FF and the partition's 30 ps skew bound are
+       fixed targets of the clock lever, which is judged by hold at the
+       SRAM inputs and the hold-buffer share.
+     - the clock tree report of the lead per corner before and after,
+       the hold-buffer share of ``layout-targets``, and the partition's
+       sign-off hold (planned, not yet run)
+   * - P4
+     - Release 2.0's flow unchanged cannot build the field. Synthesis
+       keeps registers only, so the unloaded tie of each bit is dropped
+       and the constants fold into the read terms as in 2.0, and the ties
+       land wherever the placer puts them. The next metal revision again
+       needs gates and cuts up to M4 or M5 instead of an M2 change, and tie
+       cells in the RTL need a simulation model.
+     - medium
+     - Keeping, fixing and dont_touch marking of the 32 ties and 16 bit
+       nets, and their placement beside the ``ahb`` cluster, are the base's
+       one flow change, with the ties' models beside the bench's other
+       cell models. A check on the routed DEF finds each bit net joined to
+       its tie on M2 and below, with the other tie beside it.
+     - ``field-check`` on the routed base, seen failing once, and the
+       trial flip of bit 16 with its mask report (``field-trial``,
+       ``runs/field_trial.rst``)
+   * - P5
+     - The power targets were to be judged against the base in the same
+       run. At the 2.2 commits make builds only 2.2 and no routed database
+       is committed, so the comparison could not be repeated from the
+       release commit, and the base and the recovered layout would both
+       read 0x2200 with different masks.
+     - medium
+     - The base is a development stage, never handed off, with no release
+       and no views, and its STATUS value belongs to the recovered layout.
+       The recovery's record compares both layouts with the one breakdown
+       script of the 2.2 commit, with the base rebuilt by a make target
+       from its own commit and shown equal by digest to its recorded build.
+     - the recovery record's comparison from the release commit, with the
+       base's digests (planned, not yet run)
+
+A new clock gate for a register enable takes the synchronous reset into
+its enable, as the tap gates do, so that a reset clears a register whose
+gate would be closed. The idle ratio is reported at SS and 100 C, the
+requirements' corner, beside the typical corner at which the project has
+judged it.
