@@ -25,21 +25,31 @@ You get the same views of ``lpm_trie`` and ``lpm_top``: the GDS, the gate
 netlist with its scan chain table, SPEF for the slow, typical and fast
 corners, the abstract (LEF), slow, typical and fast timing views (Liberty),
 and functional and scan shift constraints (SDC). ``make handoff`` writes them
-under ``build/handoff/<level>/``. The text views are committed under
-``views/``, and ``views/MANIFEST`` gives the size and SHA-256 digest of every
-view. The constraints are written by ``write_sdc`` from the final layout and
+under ``build/handoff/<level>/``. The text views of a release are committed
+under ``views/``, and ``views/MANIFEST`` gives the size and SHA-256 digest of
+every view. The constraints are written by ``write_sdc`` from the final layout and
 read in a plain timer without the sign-off command, where they give exactly
 the worst slack of the project's own constraints. One set of RC rules serves
 every corner, so the three SPEF files of a level are the same.
 
 Release 2.1 changes the top in its metal layers alone, to add a revision
-field to STATUS. Its views stand under ``views/lpm_top_eco1``, and
-``views/lpm_top`` stays release 2.0's. The 2.1 top keeps the outline, pins,
-pin order and port budgets of the 2.0 top, so the chip floorplan does not
-change. Its netlist and timing views differ from 2.0's
-because two read-data ports are driven anew. The partition's views are
-release 2.0's. The figures in these notes are those of release 2.0 (see
-`Runs quoted`_).
+field to STATUS. The 2.1 top keeps the outline, pins, pin order and port
+budgets of the 2.0 top, so the chip floorplan does not change. Its netlist
+and timing views differ from 2.0's because two read-data ports are driven
+anew. The partition's views are release 2.0's. The views of both tops
+stand in release 2.1's commit, ``b836933``, under ``views/lpm_top`` (2.0)
+and ``views/lpm_top_eco1`` (2.1). The figures in these notes are those of
+release 2.0 (see `Runs quoted`_).
+
+The sources are now the base of release 2.2, a new layout of both levels
+that recovers standard-cell power at the same grade. The base is a stage
+of development. It is not handed off and has no views, so these notes
+still describe releases 2.0 and 2.1. For your floorplan, release 2.2 keeps
+what the 2.1 top has: the outline, pins, pin order and bump map of release
+1.2 (``make floorplan-compare``), the port budgets, the partition's outline
+and pins, and the cells of the 625 boundary flops (``make
+boundary-flops``). Every mask changes, and STATUS reads 0x2200 in bits
+31:16 (see `Register map and update rules`_).
 
 The partition, accepted for reuse
 ---------------------------------
@@ -597,14 +607,25 @@ address   register   access  content
 0x00C     DATA3      RW      word bits 127:96
 0x010     COMMAND    RW      2:0 target, 7:4 copy mask, 18:8 address
 0x014     STATUS     RW      0 BUSY, 1 RESET_SEEN, 2 TIMEOUT, 3 IN_RESET, 4 ERROR_SEEN,
-                             23:16 METAL_REVISION, 31:24 BASE_RELEASE (release 2.1)
+                             23:16 METAL_REVISION, 31:24 BASE_RELEASE (release 2.1 on)
 ========  =========  ======  =============================================================
 
-Software can tell the part by STATUS. Release 2.1 reads 0x20 in bits 31:24
-(the base release 2.0 in BCD) and 0x01 in bits 23:16 (the metal revision),
-and every earlier release reads 0 there. Both fields are read only and have
-no reset. Take them from a STATUS read that ends OKAY, since the data of an
-ERROR response may hold them too.
+Software can tell the part by STATUS bits 31:16, the base release in BCD
+and the metal revision of that base:
+
+=============  ============
+release        bits 31:16
+=============  ============
+1.0 to 2.0     0x0000
+2.1            0x2001
+2.2            0x2200
+=============  ============
+
+Both fields are read only and have no reset. Take them from a STATUS read
+that ends OKAY, since the data of an ERROR response may hold them too. A
+metal revision of release 2.2 keeps 0x22 in bits 31:24 and gives its number
+in bits 23:16, the first one 0x2201. The interface guide's section on
+release identification gives the rules.
 
 Bit ``s`` of the copy mask selects stream ``s``. The interface guide's
 register map gives the access rules and wait states, and the specification's
@@ -678,6 +699,17 @@ field takes five spares of the ``ahb`` cluster (``spare_ahb_inv_0`` and
 the top's 130 stay free (``spare-cells`` on the 2.1 top). The spare flops are on
 no scan chain, and their clock pins are sinks of the clock trees.
 
+In the base of release 2.2 the revision field has cells of its own, so
+every spare is free again. Each field bit ``n`` (16 to 31) is a tie pair,
+``u_ahb.u_revision<n>.g_tie.u_tie_high`` (``TIEHIx1_ASAP7_75t_R``) and
+``u_tie_low`` (``TIELOx1_ASAP7_75t_R``), placed beside the ``ahb`` cluster
+with the bit's reader gate on the next sites. The bit net
+``u_ahb.u_revision<n>.bit_net`` joins the tie of the bit's value on M2, and
+``open_net`` the other tie. The 32 ties, the 16 readers and both nets of
+each bit are fixed and dont_touch, and they are not spares. A metal
+revision of 2.2 sets a bit by swapping the two nets between the tie pins,
+which changes V1 and M2 alone (specification, "Metal revisions of 2.2").
+
 =========  =====================================================  ==========================
 level      clusters                                               clock of the spare flops
 =========  =====================================================  ==========================
@@ -718,8 +750,9 @@ Write the change as a file of one ``cell`` line for each spare that it takes,
 with what the gate does, and one ``pin`` line for each pin that it moves to
 another net. Release 1.2's ``eco/error_seen.eco`` is the example, and that
 release's commit keeps the metal change stage that applies such a file to the
-routed layout. Release 2.0 has no metal change, so its flow has no such
-stage. The project's spare count (own checks, ``spare-cells``) takes the same
+routed layout. Release 2.1's ``eco/revision_field/metal.eco`` is a later
+one, and release 2.1's commit keeps its stage, ``flow/top/metal_eco.tcl``.
+The project's spare count (own checks, ``spare-cells``) takes the same
 file (``--patch``), so that it stops holding the used spares' pins to the
 ties.
 
@@ -814,8 +847,9 @@ and are estimates:
 Runs quoted
 -----------
 
-Every figure above comes from one run, the release run of 2.0
-(``runs/release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+The base of release 2.2 has not been released, and no figure of these
+notes comes from it. Every figure above comes from one run, the release
+run of 2.0 (``runs/release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
 checkout of commit ``c07b5b3`` with an empty ``build/``. It rebuilt both
 levels from RTL to GDS at 740 ps with their ECO stages and hand-off views, and
 ran the sign-off command on both levels, the own checks and the reports.
