@@ -1040,19 +1040,22 @@ the ``ahb`` spare cluster, whose anchor is the median place of the
 ``spare_ahb_*`` cells. Each pair is placed tie-high first, with its tie-low
 abutting, and the bit's reader gate on the next sites. The ties, the
 readers, the bit nets and the open nets are all fixed (FIRM in the DEF) and
-dont_touch. The bit nets are held to M2 in global and detailed routing,
-since the router's signal layers start at M2 and the cell pins are on M1.
-The readers are fixed because in the first trial of this flow, with them
-left free, repair and legalization moved them rows away, and the bit nets
-went up to M6.
+dont_touch. The readers are fixed because, left free in the first trial,
+repair and legalization moved them up to three rows away from their ties,
+and the bit nets climbed to M3 and beyond, one of them to M6. With the
+readers fixed, two nets still took M3 and M4 where M2 was taken near the
+core edge, so global and detailed routing hold the 16 bit nets to M2. The
+router's signal layers start at M2, and the cell pins are on M1. The run
+record "Base of release 2.2" gives the trials.
 
 Field check
 ~~~~~~~~~~~
 
 ``make field-check`` reads the routed DEF of the top. For each of the 16
-bits it finds the bit net joined to the pin of one tie of its pair with wire
-on M2 and below only, the other tie of the pair abutting it, and the open
-net on that other tie. It then reads the field's value from the wiring, one
+bits it finds the bit net on one tie of its own pair and on its reader, with
+every wire and via on M2 and below and the wiring touching that tie's pin
+where the LEF places it. It also finds the other tie beside it in the row,
+with the open net alone on its pin. It then reads the field's value from the wiring, one
 bit from the tie that each bit net reaches, and fails unless that value is
 the one that the RTL gives (0x2200 in the base).
 
