@@ -1062,8 +1062,10 @@ the one that the RTL gives (0x2200 in the base).
 The check judges the wiring and the places of the cells in the DEF, not
 their names alone. It does not read the GDS, whose masks the trial flip's
 mask report judges, and it does not judge what the reader gate does with
-the bit, which equivalence and the bench cover. The check's run record
-shows it failing once on a DEF with changed wiring.
+the bit, which equivalence and the bench cover. The record of the trial
+flip (``runs/field_trial.rst``) shows it failing on four bad copies of the
+base's DEF, among them a bit net moved to the other tie and a bit net wire
+moved to M3.
 
 For each bit the table gives the tie that the bit net reaches, the reader
 gate, the bit net's wire on the routed base, and the masks that a flip of
@@ -1081,12 +1083,30 @@ swapping ``bit_net`` and ``open_net`` between the pair's two tie pins. The
 bit net then reaches the other tie, the reader keeps its pin, and no cell
 is added, removed, moved or resized. The tie pins are M1 shapes reached by
 V1, and the bit net runs on M2, so a flip changes V1 and M2. M1 changes only
-if a pin shape is touched.
+if a pin shape is touched. On the base the two tie pins of every pair are
+0.162 um apart and the M1 of every bit net is the pad of its V1 cuts,
+inside the pins, so a flip moves one V1 cut and shifts the bit net's M2 end
+by 0.162 um.
 
-``make field-trial`` flips bit 16 on the routed base (0x2201), writes the
-mask report against the base's GDS, and runs the command's frozen check and
-equivalence against a copy of the RTL with bit 16 set. ``runs/field_trial.rst``
-records the trial.
+``make field-trial`` flips bit 16 on the routed base (0x2201) with the
+metal-change stage and the change file ``eco/field_trial/flip_bit16.eco``,
+and merges its GDS as the base's. Its reports are separate targets:
+
+=============================  ==========================================================
+target                         what it judges
+=============================  ==========================================================
+``field-trial-masks``          masks against the base's GDS, with M3 to M9 and V2 to V8
+                               fixed
+``field-trial-frozen``         the command's frozen check against the base's DEF, with
+                               its own configuration ``signoff/lpm_top_trial.toml``
+``field-trial-check``          the field check on the trial's DEF, expecting 0x2201
+``equivalence-field-trial``    the trial's netlist against a copy of the RTL with
+                               ``METAL_REVISION`` 0x01, and against the base RTL, which
+                               must differ
+=============================  ==========================================================
+
+The trial is never released, so it has no views and stays out of ``make
+signoff``. ``runs/field_trial.rst`` records it.
 
 Power breakdown
 ~~~~~~~~~~~~~~~
