@@ -393,8 +393,8 @@ covered in the base.
        one flow change, with the ties' models beside the bench's other
        cell models. A check on the routed DEF finds each bit net joined to
        its tie on M2 and below, with the other tie beside it.
-     - ``field-check`` on the routed base, seen failing on four bad copies
-       of its DEF, and the trial flip of bit 16 with its mask report, frozen
+     - ``field-check`` on the routed base, seen failing on four bad
+       inputs, and the trial flip of bit 16 with its mask report, frozen
        check and equivalence (``field-trial``, ``runs/field_trial.rst``)
    * - P5
      - The power targets were to be judged against the base in the same

@@ -1055,17 +1055,18 @@ Field check
 bits it finds the bit net on one tie of its own pair and on its reader, with
 every wire and via on M2 and below and the wiring touching that tie's pin
 where the LEF places it. It also finds the other tie beside it in the row,
-with the open net alone on its pin. It then reads the field's value from the wiring, one
-bit from the tie that each bit net reaches, and fails unless that value is
-the one that the RTL gives (0x2200 in the base).
+with the open net alone on its pin. It then reads the field's value from
+the wiring, one bit from the tie that each bit net reaches, and fails
+unless that value is the one that the RTL gives (0x2200 in the base).
 
 The check judges the wiring and the places of the cells in the DEF, not
 their names alone. It does not read the GDS, whose masks the trial flip's
 mask report judges, and it does not judge what the reader gate does with
 the bit, which equivalence and the bench cover. The record of the trial
-flip (``runs/field_trial.rst``) shows it failing on four bad copies of the
-base's DEF, among them a bit net moved to the other tie and a bit net wire
-moved to M3.
+flip (``runs/field_trial.rst``) shows it failing on four bad inputs: copies
+of the base's DEF with a bit net moved to the other tie, a bit net wire
+moved to M3 and a net list that names the wrong tie, and the trial's DEF
+checked against 0x2200.
 
 For each bit the table gives the tie that the bit net reaches, the reader
 gate, the bit net's wire on the routed base, and the masks that a flip of
