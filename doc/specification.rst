@@ -1072,7 +1072,43 @@ For each bit the table gives the tie that the bit net reaches, the reader
 gate, the bit net's wire on the routed base, and the masks that a flip of
 that bit changes.
 
-(table from the field check's run)
+The figures come from ``make field-check`` on the routed base (development
+build of commit 45114a0). The trial flip measured bit 16's masks; the other
+rows follow from the same pin geometry, which the check gives for every bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 24 24
+
+   * - bits
+     - tie at 0x2200
+     - pin to pin
+     - bit net wiring
+     - masks of a flip
+   * - 16 to 18, 20 to 22, 24, 26 to 28, 30, 31
+     - tie-low
+     - 0.162 um
+     - V1 and M2, 0.486 um
+     - V1, M2
+   * - 19 (reader on two pins)
+     - tie-low
+     - 0.162 um
+     - V1 and M2, 0.432 um
+     - V1, M2
+   * - 23
+     - tie-low
+     - 0.162 um
+     - V1 and M2, 0.108 um
+     - V1, M2
+   * - 25, 29
+     - tie-high
+     - 0.162 um
+     - V1 and M2, 0.270 um
+     - V1, M2
+
+The M1 of each bit net is the pad of its V1 vias, inside the cell pins. A
+flip moves the tie-end via 0.162 um along the row onto the other tie's pin,
+and the M2 wire grows or shrinks by that much, so M1 does not change.
 
 Metal revisions of 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
