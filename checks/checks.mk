@@ -12,35 +12,12 @@ CHECK_MODES := func shift
 PARTITION_NAMES := u_trie0 u_trie1 u_trie2 u_trie3
 PARTITION_COPIES := $(words $(PARTITION_NAMES))
 
-# Top that the checks read: the shipped top of release 2.1, which is metal
-# revision 1 of release 2.0's, or with CHECK_TOP=lpm_top release 2.0's own.
-# Both are the module lpm_top on the same partition and constraints. The 2.1
-# top's results go to a folder of their own, so that a run on one top leaves
-# the other's results as they are.
-CHECK_TOP ?= lpm_top_eco1
-CHECK_TOPS := lpm_top lpm_top_eco1
-ifeq ($(filter $(CHECK_TOP),$(CHECK_TOPS)),)
-$(error CHECK_TOP is '$(CHECK_TOP)', not one of $(CHECK_TOPS))
-endif
-
-# Final files, results, testbench and metal change of each top. CHECK_BENCH
-# is the folder of the testbench copy that the top's STATUS word needs, and
-# CHECK_BENCH_SOURCES the target that makes it.
-CHECK_TOP_FINAL_lpm_top := $(TOP)/final
-CHECK_TOP_FINAL_lpm_top_eco1 := $(ECO1)/final
-TOP_CHECKS_lpm_top := $(CHECKS)
-TOP_CHECKS_lpm_top_eco1 := $(CHECKS)/lpm_top_eco1
-CHECK_BENCH_lpm_top := tb
-CHECK_BENCH_lpm_top_eco1 := $(ECO1_SRC)/tb
-CHECK_BENCH_SOURCES_lpm_top :=
-CHECK_BENCH_SOURCES_lpm_top_eco1 := $(ECO1_SRC)/applied
-SPARE_TOP_PATCH_lpm_top :=
-SPARE_TOP_PATCH_lpm_top_eco1 := eco/revision_field/metal.eco
-
-# Give CHECK_TOP_FINAL or CHECK_BENCH to run the checks on damaged copies
-CHECK_TOP_FINAL ?= $(CHECK_TOP_FINAL_$(CHECK_TOP))
-CHECK_BENCH ?= $(CHECK_BENCH_$(CHECK_TOP))
-TOP_CHECKS := $(TOP_CHECKS_$(CHECK_TOP))
+# Routed top and the testbench that the checks read. Give CHECK_TOP_FINAL or
+# CHECK_BENCH to run the checks on damaged copies, with TOP_CHECKS set to a
+# results folder of your own.
+CHECK_TOP_FINAL ?= $(TOP)/final
+CHECK_BENCH ?= tb
+TOP_CHECKS := $(CHECKS)
 
 TRIE_FINAL_DEF := $(TRIE)/final/lpm_trie.def
 TRIE_FINAL_NETLIST := $(TRIE)/final/lpm_trie.v
@@ -64,7 +41,7 @@ OWN_CHECKS := flat-timing clock-targets layout-targets limit-margin spare-cells 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
-	@echo "-- own checks of $(CHECK_TOP) in $(CHECK_TOP_FINAL), results in $(TOP_CHECKS)"
+	@echo "-- own checks of lpm_top in $(CHECK_TOP_FINAL), results in $(TOP_CHECKS)"
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
@@ -190,7 +167,7 @@ boundary-flops:
 # the hand-off's (make handoff).
 FLOORPLAN_REFERENCES := checks/release12
 FLOORPLAN_TRIE_LEFS ?= $(TRIE_ABSTRACT) $(HANDOFF)/lpm_trie/lpm_trie.lef
-FLOORPLAN_TOP_LEFS ?= $(HANDOFF)/$(CHECK_TOP)/$(CHECK_TOP).lef
+FLOORPLAN_TOP_LEFS ?= $(HANDOFF)/lpm_top/lpm_top.lef
 FLOORPLAN_BUMPS ?= $(TOP_POWER_SOURCES)
 
 floorplan-compare:
@@ -205,19 +182,15 @@ floorplan-compare:
 # in its own file, which the check reads beside the settings.
 SPARE_TRIE_DEF ?= $(TRIE_FINAL_DEF)
 SPARE_TOP_DEF ?= $(TOP_FINAL_DEF)
-SPARE_TOP_PATCH ?= $(SPARE_TOP_PATCH_$(CHECK_TOP))
+SPARE_TOP_PATCH ?=
 
 spare-cells:
 	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF) $(SPARE_TOP_PATCH))
 	@$(PYTHON) checks/spare_cells.py --level lpm_trie flow/trie/settings.tcl $(SPARE_TRIE_DEF) \
 	  --level lpm_top flow/top/settings.tcl $(SPARE_TOP_DEF) $(SPARE_TOP_PATCH:%=--patch %) --lef $(CELL_LEFS)
 
-# Signals that a fix in each cluster reads, on the lower layers within reach.
-# The report of release 2.0's top stands in runs/, and that of a metal
-# revision stays with its results.
-SPARE_REACH_REPORT_lpm_top := runs/spare_reach.txt
-SPARE_REACH_REPORT_lpm_top_eco1 := $(TOP_CHECKS)/spare_reach.txt
-SPARE_REACH_REPORT ?= $(SPARE_REACH_REPORT_$(CHECK_TOP))
+# Signals that a fix in each cluster reads, on the lower layers within reach
+SPARE_REACH_REPORT ?= runs/spare_reach.txt
 
 spare-reach:
 	$(call need,$(SPARE_TRIE_DEF) $(SPARE_TOP_DEF) $(TRIE_ABSTRACT))
@@ -276,8 +249,8 @@ scan-shift: $(TOP_CHECKS)/scan/chains.svh $(TOP_CHECKS)/scan/cells.v
 
 
 # Unknown control outputs after reset, from an all-X start, on the top's RTL
-# and on the final netlists of both levels. The RTL is that of the checked
-# top's testbench list, the patched copy for the 2.1 top.
+# and on the final netlists of both levels. The RTL is that of the
+# testbench list.
 XPROP_ARGS ?=
 XPROP := $(TOP_CHECKS)/xprop
 CHECK_BENCH_LIST = $(CHECK_BENCH)/bench.f
@@ -290,7 +263,7 @@ $(call stage,xprop on the $(1),$(XPROP)/$(1).log,timeout 600 $(call SIM_RUN,xpro
 @grep -q '^xprop: unknown control outputs 0 in [1-9][0-9]* samples, limit 0: PASS' $(XPROP)/$(1).log
 endef
 
-xprop: $(CHECK_BENCH_SOURCES_$(CHECK_TOP)) $(TOP_CHECKS)/scan/cells.v
+xprop: $(TOP_CHECKS)/scan/cells.v
 	$(call need,$(CHECK_BENCH_LIST) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
 	@mkdir -p $(XPROP)
 	@(grep -v -x '$(CHECK_BENCH)/lpm_tb.sv' $(CHECK_BENCH_LIST); echo checks/xprop_tb.sv) > $(XPROP)/rtl.f
@@ -310,12 +283,11 @@ POWER_LIBS := $(TYPICAL_LIBS)
 POWER_SCOPE := lpm_tb/dut
 POWER_CLOCK := clk
 
-# The runs take the checked top's testbench, whose STATUS checks must expect
-# that top's field, and the SRAM models beside it
+# The runs take the testbench and the SRAM models beside it
 CHECK_BENCH_FILES = $(shell cat $(CHECK_BENCH_LIST))
 CHECK_SRAM_MODELS = $(SRAM_NAMES:%=$(CHECK_BENCH)/models/%.sv)
 
-$(TOP_CHECKS)/power/bench.sha256: $(TOP_CHECKS)/power/cells.v $(CHECK_BENCH_SOURCES_$(CHECK_TOP)) FORCE
+$(TOP_CHECKS)/power/bench.sha256: $(TOP_CHECKS)/power/cells.v FORCE
 	$(call need,$(CHECK_BENCH_LIST))
 	@$(STAMP) $@ $< $(CHECK_SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(CHECK_BENCH_LIST) \
 	  $(CHECK_BENCH_FILES)
@@ -375,8 +347,6 @@ power-ratio: $(POWER_WINDOWS:%=$(TOP_CHECKS)/power/%/power.json)
 timing-excerpt:
 	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_trie --level lpm_trie --out runs/signoff/lpm_trie_paths.txt
 	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_top --level lpm_top --out runs/signoff/lpm_top_paths.txt
-	$(PYTHON) checks/timing_excerpt.py --run $(BUILD)/signoff/lpm_top_eco1 --level lpm_top_eco1 \
-	  --out runs/signoff/lpm_top_eco1_paths.txt
 
 
 # Slew and load margin

@@ -371,11 +371,11 @@ $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$
   $(eval $(call handoff_boundary,$(top),$(mode),$(corner))))))
 $(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_boundary_top,$(top))))
 
-# The comparison on the top that the own checks read (CHECK_TOP)
+# The comparison for the own checks
 .PHONY: view-timing
-view-timing: $(HANDOFF_WORK)/$(CHECK_TOP)/boundary/boundary.ok
-	@table=$(HANDOFF_WORK)/$(CHECK_TOP)/boundary/boundary.txt; \
-	echo "view-timing: $(CHECK_TOP): $$(grep -c ' PASS$$' $$table) group checks within $(HANDOFF_BOUNDARY_TOLERANCE_PS) ps, table $$table: PASS"
+view-timing: $(HANDOFF_WORK)/lpm_top/boundary/boundary.ok
+	@table=$(HANDOFF_WORK)/lpm_top/boundary/boundary.txt; \
+	echo "view-timing: lpm_top: $$(grep -c ' PASS$$' $$table) group checks within $(HANDOFF_BOUNDARY_TOLERANCE_PS) ps, table $$table: PASS"
 
 # The top must be built on the partition views that are handed off. Compare
 # them, below the writer's stamp, with those that the top's flow reads.

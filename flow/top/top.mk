@@ -236,14 +236,14 @@ signoff-top-layout: $(TOP)/final/lpm_top.def $(TOP)/final/lpm_top.gds check-powe
 # itself. The partition is solved first, with its macros spread, and the top
 # then takes each partition's total and current from that analysis. Cell
 # powers are those of the last sign-off runs, and the layouts are read as they
-# stand. The top is the one that the own checks read (CHECK_TOP in
-# checks/checks.mk), with the sign-off run and limits of its own configuration.
-TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/$(CHECK_TOP)
+# stand. The top is the one that the own checks read (CHECK_TOP_FINAL in
+# checks/checks.mk).
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_top
 TRIE_SIGNOFF_RUN ?= $(BUILD)/signoff/lpm_trie
 TRIE_SPREAD_IR ?= $(TRIE)/spread_ir
 TOP_SPREAD_IR ?= $(dir $(CHECK_TOP_FINAL))spread_ir
 TOP_SPREAD_DEF ?= $(CHECK_TOP_FINAL)/lpm_top.def
-TOP_SPREAD_LIMITS ?= signoff/$(CHECK_TOP).limits.toml
+TOP_SPREAD_LIMITS ?= signoff/lpm_top.limits.toml
 SPREAD_IR_LIBERTY := $(firstword $(TYPICAL_LIBS))
 
 # Shares of the requirements' 2.5% per rail: 0.5% in the partition and 2.0% at
