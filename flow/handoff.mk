@@ -7,7 +7,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoffwork
 HANDOFF_COMMITTED := views
-HANDOFF_LEVELS := lpm_trie lpm_top lpm_top_eco1
+HANDOFF_LEVELS := lpm_trie lpm_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := $(OTHER_THREADS)
@@ -50,27 +50,19 @@ HANDOFF_VIEW_FAULT ?=
 $(HANDOFF_WORK)/faults.sha256: FORCE
 	@$(STAMP) $@ "sdc_fault=$(HANDOFF_SDC_FAULT)" "view_fault=$(HANDOFF_VIEW_FAULT)"
 
-# Levels: design, finished database, GDS, final report and title. The top
-# of release 2.1 (lpm_top_eco1) is metal revision 1 of release 2.0's top, and
-# its views keep the design's name, lpm_top, in their files under its own.
+# Levels: design, finished database, GDS, final report and title
 HANDOFF_DESIGN_lpm_trie := lpm_trie
 HANDOFF_DESIGN_lpm_top := lpm_top
-HANDOFF_DESIGN_lpm_top_eco1 := lpm_top
 HANDOFF_DATABASE_lpm_trie := $(TRIE)/final/lpm_trie.odb
 HANDOFF_DATABASE_lpm_top := $(TOP)/final/lpm_top.odb
-HANDOFF_DATABASE_lpm_top_eco1 := $(ECO1)/final/lpm_top.odb
 HANDOFF_DEF_lpm_trie := $(TRIE)/final/lpm_trie.def
 HANDOFF_DEF_lpm_top := $(TOP)/final/lpm_top.def
-HANDOFF_DEF_lpm_top_eco1 := $(ECO1)/final/lpm_top.def
 HANDOFF_GDS_lpm_trie := $(TRIE)/final/lpm_trie.gds
 HANDOFF_GDS_lpm_top := $(TOP)/final/lpm_top.gds
-HANDOFF_GDS_lpm_top_eco1 := $(ECO1)/final/lpm_top.gds
 HANDOFF_REPORT_lpm_trie := $(TRIE)/final/final.log
 HANDOFF_REPORT_lpm_top := $(TOP)/final/final.log
-HANDOFF_REPORT_lpm_top_eco1 := $(ECO1)/final/final.log
 HANDOFF_TITLE_lpm_trie := Witherite-LPM trie partition
 HANDOFF_TITLE_lpm_top := Witherite-LPM top level
-HANDOFF_TITLE_lpm_top_eco1 := Witherite-LPM top level of release 2.1 (metal revision 1)
 
 # The top reads the partition through its hand-off abstract, timing models
 # and chain table
@@ -84,11 +76,6 @@ HANDOFF_MACRO_LEFS_lpm_trie := $(TRIE_MACRO_LEFS)
 HANDOFF_MACRO_LEFS_lpm_top := $(TOP_MACRO_LEFS_KIT) $(HANDOFF)/lpm_trie/lpm_trie.lef
 HANDOFF_MACRO_LIBS_lpm_trie = $(TRIE_MACRO_LIBS)
 HANDOFF_MACRO_LIBS_lpm_top = $(TOP_MACRO_LIBS_KIT) $(HANDOFF)/lpm_trie/lpm_trie_$(1).lib
-HANDOFF_BLOCK_VIEWS_lpm_top_eco1 := $(HANDOFF_BLOCK_VIEWS_lpm_top)
-HANDOFF_BLOCK_CHAINS_lpm_top_eco1 := $(HANDOFF_BLOCK_CHAINS_lpm_top)
-HANDOFF_PARTITION_CHAINS_lpm_top_eco1 := $(HANDOFF_PARTITION_CHAINS_lpm_top)
-HANDOFF_MACRO_LEFS_lpm_top_eco1 := $(HANDOFF_MACRO_LEFS_lpm_top)
-HANDOFF_MACRO_LIBS_lpm_top_eco1 = $(call HANDOFF_MACRO_LIBS_lpm_top,$(1))
 HANDOFF_CELL_LIBS_slow := $(SLOW_LIBS)
 HANDOFF_CELL_LIBS_typical := $(TYPICAL_LIBS)
 HANDOFF_CELL_LIBS_fast := $(FAST_LIBS)
@@ -118,12 +105,18 @@ handoff_built = commit=$$($(PYTHON) flow/provenance.py --token); \
 handoff_label = $(PYTHON) flow/handoff/label.py --raw $(1) --out $(2) --comment $(3) --line "$(strip $(4))" \
   --line "$(strip $(5))"
 
-# Text views, committed under views/, and those that stay in build/
+# Text views and those that stay in build/. Only the partition is handed
+# off: its text views are committed under views/ and the manifest lists its
+# views alone. The top's views stay in build/, where the own checks and the
+# boundary comparison read them, and are never copied into views/.
+HANDOFF_SHIPPED := lpm_trie
 handoff_text_views = $(1)/$(1).lef $(HANDOFF_CORNERS:%=$(1)/$(1)_%.lib) $(HANDOFF_MODES:%=$(1)/$(1)_%.sdc) \
   $(1)/$(1)_chains.txt
 handoff_built_views = $(1)/$(1).gds $(1)/$(1).v $(HANDOFF_CORNERS:%=$(1)/$(1)_%.spef)
-HANDOFF_TEXT_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text_views,$(level)))
-HANDOFF_VIEWS := $(HANDOFF_TEXT_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(call handoff_built_views,$(level)))
+handoff_views = $(call handoff_text_views,$(1)) $(call handoff_built_views,$(1))
+HANDOFF_TEXT_VIEWS := $(foreach level,$(HANDOFF_SHIPPED),$(call handoff_text_views,$(level)))
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+HANDOFF_SHIPPED_VIEWS := $(foreach level,$(HANDOFF_SHIPPED),$(call handoff_views,$(level)))
 HANDOFF_CHECKS :=
 
 
@@ -303,12 +296,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_model,$(level),$(corner)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
-# Partition views against flat timing. Each routed top is timed in each mode
+# Partition views against flat timing. The routed top is timed in each mode
 # at SS and FF twice, flat with the hand-off netlists and parasitics of both
 # levels, and with the partition taken by its hand-off views. Each partition
 # pin's clock-to-output, setup and hold must agree within the tolerance, or
 # differ on the safe side.
-HANDOFF_TOPS := lpm_top lpm_top_eco1
+HANDOFF_TOPS := lpm_top
 HANDOFF_BOUNDARY_CORNERS := slow fast
 HANDOFF_BOUNDARY_TOLERANCE_PS := 3
 handoff_boundary_tables = $(foreach kind,flat view,$(foreach mode,$(HANDOFF_MODES),\
@@ -395,10 +388,11 @@ $(HANDOFF_WORK)/lpm_top/partition.ok: $(HANDOFF_BLOCK_VIEWS_lpm_top) $(HANDOFF_W
 
 HANDOFF_CHECKS += $(HANDOFF_WORK)/lpm_top/partition.ok
 
-# Manifest of every view, with its size, digest and the commit that built it
+# Manifest of every handed-off view, with its size, digest and the commit
+# that built it
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF_CHECKS) flow/handoff/manifest.py
-	@$(PYTHON) flow/handoff/manifest.py --root $(HANDOFF) --records $(HANDOFF_WORK)/commits --views $(HANDOFF_VIEWS) \
-	  --out $@
+	@$(PYTHON) flow/handoff/manifest.py --root $(HANDOFF) --records $(HANDOFF_WORK)/commits \
+	  --views $(HANDOFF_SHIPPED_VIEWS) --out $@
 
 # Build and check every view, then say which committed views differ
 .PHONY: handoff handoff-views
@@ -412,9 +406,9 @@ handoff: $(HANDOFF)/MANIFEST
 	    echo "-- handoff: $(HANDOFF_COMMITTED)/$$view differs from the build"; stale=1; fi; \
 	done; \
 	if [ $$stale = 1 ]; then echo "-- handoff: make handoff-views copies the built views into $(HANDOFF_COMMITTED)/"; fi
-	@echo "-- handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+	@echo "-- handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), those of $(HANDOFF_SHIPPED) in $(HANDOFF)/MANIFEST"
 
-# Copy the text views and the manifest into the checkout, for a commit
+# Copy the handed-off text views and the manifest into the checkout, for a commit
 handoff-views: handoff
 	@for view in $(HANDOFF_TEXT_VIEWS); do \
 	  mkdir -p $(HANDOFF_COMMITTED)/$$(dirname $$view); cp $(HANDOFF)/$$view $(HANDOFF_COMMITTED)/$$view; \
