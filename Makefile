@@ -329,7 +329,6 @@ include eco/eco.mk
 
 include checks/checks.mk
 include flow/handoff.mk
-include tests/eco1.mk
 
 # Early sign-off of both levels on their placed layouts
 
