@@ -321,7 +321,7 @@ include flow/top/top.mk
 
 include tests/tests.mk
 
-# Metal revisions of the top. The checks and the hand-off read their folders.
+# Metal changes of the top and the partition's release digests
 
 include eco/eco.mk
 
@@ -338,12 +338,10 @@ early-top: $(TOP)/dplace/lpm_top.def $(TRIE_VIEWS)
 
 ci-early: early-trie early-top
 
-# Whole sign-off: both 2.0 levels from the sources to GDS, metal revision 1
-# of the top on the 2.0 top, the hand-off views of all three, the command on
-# each configuration in turn, the revision's own reports, the project's own
-# checks, and the H-tree, flat timing and drop reports under runs/. The
-# H-tree report reads the 2.0 top, whose clock tree the 2.1 top keeps. Every
-# step runs, and the target fails at the end if any failed.
+# Whole sign-off: both levels from their sources to GDS at 740 ps, the
+# partition's views, the command on each level in turn, equivalence, the
+# project's own checks and the reports under runs/. Every step runs, and the
+# target fails at the end if any failed.
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
 # moves the figures.
@@ -353,19 +351,16 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top || status=1; \
-	$(MAKE) --no-print-directory eco1-sources synth-eco1 finish-eco1 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) -k --no-print-directory release-2.0-digests check-power-sources-eco1 eco1-reach eco1-nets eco1-masks \
-	  eco1-picture || status=1; \
+	$(MAKE) -k --no-print-directory partition-2.0-digests field-check || status=1; \
 	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/lpm_top_eco1.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pending-figures || status=1; \
-	$(MAKE) -k --no-print-directory equivalence-trie-final equivalence-top-final equivalence-eco1-final || status=1; \
-	$(MAKE) --no-print-directory eco1-paths || status=1; \
+	$(MAKE) -k --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory htree-report CHECK_TOP=lpm_top || status=1; \
+	$(MAKE) --no-print-directory htree-report || status=1; \
 	$(MAKE) -k --no-print-directory flat-report drop-report timing-excerpt over-partition-report || status=1; \
+	$(MAKE) -k --no-print-directory power-breakdown field-diff || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
 
@@ -374,7 +369,7 @@ signoff:
 # whole runs' own
 DRC_TRIE_SEEDS := 1 2 3
 DRC_TOP_SEEDS := 1
-DRC_TOP := lpm_top_eco1
+DRC_TOP := lpm_top
 DRC_DRAWS := runs/drc_draws.txt
 DRC_DRAW_RUNS := $(DRC_TRIE_SEEDS:%=lpm_trie.drc%) $(DRC_TOP_SEEDS:%=$(DRC_TOP).drc%)
 
