@@ -104,3 +104,8 @@ field-diff:
 	@diff -u $(FIELD_DIFF_RECORD) $(BUILD)/field_diff.txt \
 	  || { echo "field-diff: $(FIELD_DIFF_RECORD) differs from the diff just made"; exit 1; }
 	@echo "field-diff: $(FIELD_DIFF_RECORD) matches"
+
+# Plant each of the top's configured faults in a copy, and see a check fail on it
+.PHONY: ci-faults
+ci-faults:
+	$(SIGNOFF) run signoff/lpm_top.toml --only faults -j $(OTHER_THREADS) --out $(BUILD)/signoff/lpm_top.faults
