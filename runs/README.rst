@@ -377,8 +377,9 @@ Records
 * ``eco1_revision.rst``: metal revision 1 of the 2.0 top (release 2.1), its
   count, reach, trials, masks and changed paths, with ``eco1_reach.txt``,
   ``eco1_nets.txt``, ``eco1_masks.txt`` and ``eco1_paths.txt`` written by
-  ``make eco1-reach``, ``eco1-nets``, ``eco1-masks`` and ``eco1-paths``, and
-  the picture ``images/lpm_top_eco1_ahb_cluster.png`` (``make eco1-picture``).
+  release 2.1's ``make eco1-reach``, ``eco1-nets``, ``eco1-masks`` and
+  ``eco1-paths``, and the picture ``images/lpm_top_eco1_ahb_cluster.png``
+  (``make eco1-picture``), which stay in that release's commit, b836933.
 * ``eco1_bench.rst``: the bench and model checks of release 2.1's revision
   field, on the patched RTL and on trial copies with a wrong field.
 * ``eco_error_seen.rst``: the metal change of release 1.2, its trials, masks,
