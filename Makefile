@@ -321,7 +321,7 @@ include flow/top/top.mk
 
 include tests/tests.mk
 
-# Metal changes of the top and the partition's release digests
+# Partition digests, the revision field's check and metal changes of the top
 
 include eco/eco.mk
 
