@@ -108,4 +108,4 @@ field-diff:
 # Plant each of the top's configured faults in a copy, and see a check fail on it
 .PHONY: ci-faults
 ci-faults:
-	$(SIGNOFF) run signoff/lpm_top.toml --only faults -j $(OTHER_THREADS) --out $(BUILD)/signoff/lpm_top.faults
+	$(SIGNOFF) run signoff/lpm_top.toml --only faults -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/lpm_top.faults
