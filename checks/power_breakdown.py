@@ -424,6 +424,31 @@ def main():
         say(f"{typical} {window}: {whole * 1e3:.3f} mW standard cells, clock network {clock * 1e3:.3f} mW "
             f"({100 * clock / whole:.1f}%), leakage {totals['whole'][2] * 1e6:.2f} uW {ESTIMATE}")
 
+    # Clock network cells by pattern
+    report.append(f"Clock network cells by pattern at the typical corner, full load {ESTIMATE}")
+    report.append("")
+    powers = sessions[typical, "workload"]["cells"]
+    idle_powers = sessions[typical, "idle"]["cells"]
+    by_pattern = {}
+    for name, cell in cells.items():
+        if cell["class"] in ("htree", "clock_tree", "clock_gate"):
+            scope = "partition" if cell["level"] != "top" else "top"
+            label = classify(cell["local"], cell["level"], cell["master"], cell["kind"], False, False)[1]
+            entry = by_pattern.setdefault((scope, label), [0, 0.0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += sum(powers[name][:2])
+            entry[2] += powers[name][2]
+            entry[3] += sum(idle_powers[name])
+    rows = []
+    for (scope, label), (count, dynamic, leakage, idle) in sorted(by_pattern.items()):
+        copies = len(partitions) if scope == "partition" else 1
+        rows.append([scope, label, count // copies, fmt(dynamic / copies * 1e3), fmt(leakage / copies * 1e6, 2),
+                     fmt(idle / copies * 1e3)])
+    table(["level", "pattern", "cells", "full mW", "leak uW", "idle mW"], rows, report)
+    report.append("The partition's lines are for one copy. Full load is internal and switching power, and the")
+    report.append("switching of a buffer includes the wire and clock pins that it drives.")
+    report.append("")
+
     report.append("Register clock pins: the internal power of every register in a second report of the same")
     report.append("session in which all its other pins are held at their own duty without toggles, so that")
     report.append("only its clock edges draw. It is taken out of the registers' row and counted in the clock")
