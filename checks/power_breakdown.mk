@@ -74,7 +74,7 @@ BREAKDOWN_POWER_RESULTS := $(foreach corner,$(BREAKDOWN_CORNERS),$(foreach windo
   $(BREAKDOWN)/power_$(corner)_$(window)/clock_pins.json))
 BREAKDOWN_TIMING_RESULTS := $(BREAKDOWN_TIMING:%=$(BREAKDOWN)/timing_%/partition_clock.tsv)
 BREAKDOWN_RUN = build $(realpath $(BUILD)), commit $(shell git rev-parse --short HEAD)$(if \
-  $(shell git status --porcelain --untracked-files=no),, with changes)
+  $(shell git status --porcelain --untracked-files=no), with changes)
 
 .PHONY: power-breakdown power-breakdown-inputs
 
