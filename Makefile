@@ -328,6 +328,7 @@ include eco/eco.mk
 # Own sign-off checks
 
 include checks/checks.mk
+include checks/power_breakdown.mk
 include flow/handoff.mk
 
 # Early sign-off of both levels on their placed layouts
