@@ -355,6 +355,24 @@ and the fix.
      - 0
      - 0
      - 1,520.5
+   * - lpm_top
+     - 2.2 base, field pairs fixed, readers free (development build)
+     - routed
+     - +57.0 (layout)
+     - 0
+     - +5.8 (layout)
+     - 0
+     - 0 (router)
+     - --
+   * - lpm_top
+     - 2.2 base, readers fixed after their pairs, bit nets held to M2 (``3a4e92c``)
+     - routed, sign-off slack
+     - +44.9
+     - 0
+     - +6.5
+     - 0
+     - 0 (router)
+     - --
 
 Records
 -------
@@ -373,7 +391,17 @@ Records
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
-* ``release.rst``: releases 1.0 to 2.1 and the verdict of each level.
+* ``release.rst``: releases 1.0 to 2.1 and the verdict of each level, and
+  the whole run of the 2.2 base, which is not a release.
+* ``base_22.rst``: the base of release 2.2, its revision field's cells in
+  synthesis and layout, and the placement trials that keep every bit net on
+  M1 and M2.
+* ``field_trial.rst``: a trial flip of field bit 16 on the routed base, with
+  its masks, frozen check, field check and equivalence.
+* ``field_diff.txt``: the bench's and model's change against release 2.1's
+  patched copies, written by ``tests/field_diff.py`` (``make field-diff``).
+* ``power_breakdown.rst``: standard-cell power of the base by class, corner
+  and window, and what each recovery lever of the plan can reach.
 * ``eco1_revision.rst``: metal revision 1 of the 2.0 top (release 2.1), its
   count, reach, trials, masks and changed paths, with ``eco1_reach.txt``,
   ``eco1_nets.txt``, ``eco1_masks.txt`` and ``eco1_paths.txt`` written by
