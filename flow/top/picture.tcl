@@ -9,6 +9,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 # Read the layout
 read_def $::env(PICTURE_DEF)
 
-# Draw the blocks, cells and pins without the supply mesh, which would cover them
-save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} \
+# Draw the blocks, cells and pins without the supply mesh, which would cover
+# them, over the whole die or the window of PICTURE_AREA (um)
+set window {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  set window [list -area $::env(PICTURE_AREA)]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$window -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $::env(PICTURE_PNG)

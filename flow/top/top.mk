@@ -197,6 +197,21 @@ $(TOP)/final/lpm_top.png: $(TOP)/final/picture.sha256
 	  PICTURE_DEF=$(TOP)/final/lpm_top.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 \
 	  $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/picture.tcl)
 
+# Picture of the revision field's tie pairs and readers at the ahb cluster,
+# for runs/images
+FIELD_PICTURE_AREA := 0.3 201.0 2.7 205.6
+
+$(TOP)/final/field.png: $(TOP)/final/picture.sha256
+	$(call stage,top field picture,$(TOP)/final/field_picture.log,env QT_QPA_PLATFORM=offscreen \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	  PICTURE_DEF=$(TOP)/final/lpm_top.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  PICTURE_AREA="$(FIELD_PICTURE_AREA)" \
+	  $(OPENROAD) -exit -no_splash -threads $(OTHER_THREADS) flow/top/picture.tcl)
+
+.PHONY: field-picture
+field-picture: $(TOP)/final/field.png
+	convert $< -resize 700x runs/images/lpm_top_field.png
+
 .PHONY: htree-top cts-top route-top finish-top
 htree-top: $(TOP)/htree/lpm_top.odb
 cts-top: $(TOP)/cts/lpm_top.odb
