@@ -1,23 +1,23 @@
 name,figure,value
-lpm_top,bench_idle_end_ns,108264
-lpm_top,bench_idle_start_ns,106044
-lpm_top,bench_longest_write_wait_cycles,61
+lpm_top,bench_idle_end_ns,108338
+lpm_top,bench_idle_start_ns,106118
+lpm_top,bench_longest_write_wait_cycles,64
 lpm_top,bench_lookups_per_cycle,4
 lpm_top,bench_workload_end_ns,110514
 lpm_top,bench_workload_start_ns,108315
-lpm_top,cell_area_um2,1520.5
+lpm_top,cell_area_um2,1490.03
 lpm_top,core_area_um2,110882
 lpm_top,die_area_um2,110882
 lpm_top,excepted_endpoints,640
 lpm_top,exceptions,15
-lpm_top,hold_slack_ns,0.003166
+lpm_top,hold_slack_ns,0.006525
 lpm_top,max_delays_ns,0.74
 lpm_top,period_ns,0.74
-lpm_top,power_mw,373.735
-lpm_top,setup_slack_ns,0.056957
-lpm_top,synth_cells,6077
+lpm_top,power_mw,373.559
+lpm_top,setup_slack_ns,0.044927
+lpm_top,synth_cells,6062
 lpm_top,timed_endpoints,13077
-lpm_top,wire_length_um,166148
+lpm_top,wire_length_um,165131
 lpm_top_eco1,bench_idle_end_ns,108338
 lpm_top_eco1,bench_idle_start_ns,106118
 lpm_top_eco1,bench_longest_write_wait_cycles,64
