@@ -859,7 +859,7 @@ Release 1.2's figures at 833 ps stand in its own records
 Release 2.1's release run, from a fresh checkout of ``8939b09``, rebuilt both
 2.0 levels equal to release 2.0's by digest and made the metal change. Its
 whole run of the 2.1 top, ``lpm_top_eco1``, ended SIGNOFF OPEN on the ir
-fault alone with 31 checks passed (``runs/signoff/lpm_top_eco1.txt``). Setup,
+fault alone with 31 checks passed (``runs/signoff/2.1/lpm_top_eco1.txt``). Setup,
 hold, clock, power and drop figures of the 2.1 top equal the 2.0 figures
 quoted here, and the paths through the changed read-data nets keep +89.1 ps
 or more at both corners in both modes (``runs/eco1_paths.txt``).

@@ -373,6 +373,24 @@ and the fix.
      - 0
      - 0 (router)
      - --
+   * - lpm_trie
+     - 2.2 base, clean ``make signoff`` of ``ef4df48``, fresh checkout
+     - GDS, SIGNOFF PASS, equal to 2.0
+     - +36.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,412.4
+   * - lpm_top
+     - 2.2 base, clean ``make signoff`` of ``ef4df48``, fresh checkout
+     - GDS, SIGNOFF OPEN (ir, a fault of the command)
+     - +44.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,490.0
 
 Records
 -------

@@ -17,11 +17,14 @@ give one figure per macro.
 What ran
 --------
 
-The figures come from the breakdown script at commit ``cf803dc``, run in a
-development build on copies of the base's routed layouts, which the digests
-below identify.
-The partition is release 2.0's, and its netlist and extraction are equal by
-digest to release 2.0's.
+``make signoff`` ran ``make power-breakdown`` in the base's run of
+``ef4df48`` from a fresh checkout (``runs/release.rst``), after
+``power-ratio`` had simulated both windows on that build's netlists. Its
+report equals, line for line, the one that the script's development build
+wrote from the same netlists, extractions and activity, whose digests
+follow, so the figures below are those of the base's run. The partition is
+release 2.0's, and its netlist and extraction are equal by digest to
+release 2.0's.
 
 ========================================  ======================
 input                                     sha256, first digits
@@ -34,8 +37,9 @@ activity ``workload.saif``                ``8de72603b45698a8``
 activity ``idle.saif``                    ``c57fad1dcae749e0``
 ========================================  ======================
 
-The build's only activity came from release 2.0's netlists and was older than
-the base, so the bench's two windows were simulated again on the base's
+The digests are the same in both builds, the activity included. In the
+development build, whose first activity came from release 2.0's netlists and
+was older than the base, the bench's two windows were simulated on the base's
 netlists with the checks' own power rules (``BENCH PASS`` in both, full load
 from 108,314.9 to 110,514.2 ns, idle from 106,118.2 to 108,338.2 ns, 4
 threads). The breakdown then ran six power sessions (typical, SS and FF, each

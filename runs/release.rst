@@ -1,6 +1,69 @@
 Releases
 ========
 
+Base of release 2.2 (not a release)
+-----------------------------------
+
+The base of release 2.2 is the layout of commit ``ef4df48``: both levels
+built from their sources with release 2.0's flow and the revision field's
+cells (``runs/base_22.rst``). It is a stage of development, never handed
+off, and has no release run, no views and no DRC draws. Its records landed
+in ``73e34e8``.
+
+The run was made in a fresh checkout of ``ef4df48`` with an empty
+``build/``, on 8 layout threads: ``make signoff SIGNOFF_FLAGS=--record``, 97
+minutes. It built both levels to GDS, the partition's hand-off views, then
+``make partition-2.0-digests`` (the partition's GDS, DEF, netlist and
+abstract equal release 2.0's record) and ``make field-check`` (16 bits on
+M1 and M2, 0x2200 read from the wiring), the whole sign-off run of each
+level, the pending figures, equivalence of both final netlists (EQUIVALENT),
+the own checks, the reports, the power breakdown and the field diff (3 of
+19 files differ, as recorded). It ended "some step failed" on
+``spare-reach`` alone, with its listed misses (32). The routed top's DEF
+equals, byte for byte, the one of the development build in which the field
+was placed, so the development figures of ``runs/base_22.rst``,
+``runs/field_trial.rst`` and ``runs/power_breakdown.rst`` are those of this
+layout.
+
+=============  ============================  ==================================================
+level          whole run                     verdict
+=============  ============================  ==================================================
+lpm_trie       SIGNOFF PASS, 29 checks pass  signed off, equal to release 2.0's by digest
+lpm_top        SIGNOFF OPEN, 29 checks pass  ir alone open, a fault of the command's block model
+=============  ============================  ==================================================
+
+The top's run reads::
+
+  OPEN  ir           0 of 2 items passed, 552 s
+          fail drop/VDD: 6.684 % (at most 2), 46.8 mV at u_trie3 (237.716, 287.682) [open: tool: ...]
+          fail drop/VSS: 6.9327 % (at most 2), 48.5 mV at u_trie3 (237.908, 287.675) [open: tool: ...]
+  SIGNOFF OPEN lpm_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, record
+
+Against release 2.1:
+
+====================================  ===================  ===================
+figure                                2.1                  2.2 base
+====================================  ===================  ===================
+setup, partition / top / flat (ps)    +36.4 / +57.0 /      +36.4 / +44.9 /
+                                      +31.4                +31.4
+hold, partition / top / flat (ps)     +8.1 / +3.2 / +5.6   +8.1 / +6.5 / +6.6
+top cell area (um2)                   1,520.5              1,490.0
+top cells, synthesized as counted     6,077                6,062
+command's power, top                  373.74 mW            373.56 mW
+idle over full load                   8.74%                8.79%
+spread-ir top, VDD / VSS              1.415% / 1.441%      1.417% / 1.445%
+spread-ir both levels, VDD / VSS      1.784% / 1.866%      1.786% / 1.870%
+insertion delay SS / FF (ps)          384.2 / 241.8        388.5 / 247.4
+spare-reach misses                    31                   32
+====================================  ===================  ===================
+
+The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the whole
+runs), ``runs/signoff/*_paths.txt``, ``runs/signoff.csv``, ``runs/spare_reach.txt``,
+``runs/over_partition.txt``, ``runs/flat_timing_report.txt``,
+``runs/htree_report.txt``, the drop maps (``runs/ir/``) and the layout
+pictures. CI (``bash .ci/run``, empty HOME and ``build/``) passed in 1,164 s
+on ``ef4df48``.
+
 Release 2.1
 -----------
 
@@ -84,10 +147,12 @@ idle over full load                   8.74%                8.74%
 spread-ir, both levels                1.784% / 1.866%      1.784% / 1.866%
 ====================================  ===================  ===================
 
-The records are ``runs/signoff/lpm_trie.txt``, ``lpm_top.txt`` and
+The records are ``runs/signoff/2.1/lpm_trie.txt``, ``lpm_top.txt`` and
 ``lpm_top_eco1.txt`` (the whole runs of ``make signoff``),
-``runs/signoff/lpm_trie_release.txt`` and ``lpm_top_eco1_release.txt`` (the
-release runs), the worst paths of each whole run (``runs/signoff/*_paths.txt``),
+``runs/signoff/2.1/lpm_trie_release.txt`` and ``lpm_top_eco1_release.txt``
+(the release runs), the worst paths of each whole run
+(``runs/signoff/2.1/*_paths.txt``, moved there from ``runs/signoff/`` when
+the base's run took their place),
 ``runs/signoff.csv`` (recorded by the whole runs), the revision's reports
 (``runs/eco1_*.txt``) and picture, ``runs/drc_draws.txt``,
 ``views/MANIFEST`` (both tops' hand-off views of that build) and the drop
