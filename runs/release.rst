@@ -62,7 +62,7 @@ runs), ``runs/signoff/*_paths.txt``, ``runs/signoff.csv``, ``runs/spare_reach.tx
 ``runs/over_partition.txt``, ``runs/flat_timing_report.txt``,
 ``runs/htree_report.txt``, the drop maps (``runs/ir/``) and the layout
 pictures. CI (``bash .ci/run``, empty HOME and ``build/``) passed in 1,164 s
-on ``ef4df48``.
+on ``ef4df48`` and in 1,037 s on ``4435fa6``, the commit after the records.
 
 Release 2.1
 -----------
