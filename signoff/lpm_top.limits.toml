@@ -13,11 +13,11 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram7_2048x39 = 8.0 }
 
-# lookup and AHB clocks in functional mode, both clocks at the shift rate in scan shift
+# lookup clock at the 1.35 GHz grade and AHB clock in functional mode, both clocks at the shift rate in scan shift
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.833
+period_ns = 0.74
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

@@ -13,11 +13,11 @@ top_supply_layer = "M5"
 [power]
 macro_mw = { fakeram_256x128 = 6.0, fakeram7_256x32 = 2.0 }
 
-# lookup clock at the partition's clock pin, and the shift rate in scan shift
+# lookup clock at the 1.35 GHz grade at the partition's clock pin, and the shift rate in scan shift
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.833
+period_ns = 0.74
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
