@@ -1,6 +1,7 @@
 {
   "top": "lpm_trie",
   "files": [
+    "rtl/lpm_clock_gate.sv",
     "rtl/lpm_sram_256x128.sv",
     "rtl/lpm_sram_256x32.sv",
     "rtl/lpm_trie_level.sv",

@@ -153,7 +153,8 @@ module lpm_top (
     .root_written    (root_written),
     .chain_out       (chain[0]),
     .chain_active    (chain_active),
-    .wr_pending      (trie_pending)
+    .wr_pending      (trie_pending),
+    .scan_en         (scan_en)
   );
 
   // Stream 0

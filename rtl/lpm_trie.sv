@@ -299,7 +299,8 @@ module lpm_trie (
     .leaf_write      (leaf_write),
     .backtrack_write (backtrack_write),
     .write_address   (write_address),
-    .write_data      (write_data)
+    .write_data      (write_data),
+    .scan_en         (scan_en)
   );
 
   // Scan chains are stitched after placement, so the outputs stay low here.

@@ -14,7 +14,9 @@ module lpm_trie_write (
   output logic [1:0]   leaf_write,
   output logic [1:0]   backtrack_write,
   output logic [7:0]   write_address,
-  output logic [127:0] write_data
+  output logic [127:0] write_data,
+
+  input  logic         scan_en
 );
 
   logic        beat_valid;
@@ -36,6 +38,10 @@ module lpm_trie_write (
   logic [1:0]  leaf_next;
   logic [1:0]  backtrack_next;
 
+  logic        beat_clock;
+  logic        staging_clock;
+  logic        word_clock;
+
   // Register the chain at the pins
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -45,7 +51,16 @@ module lpm_trie_write (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the pin register only for a valid beat
+  // The enable comes straight from the chain_in[80] pin, so it is a port-to-gate path.
+  lpm_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (chain_in[80] | ~reset_n),
+    .test_enable (scan_en),
+    .gclk        (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     beat <= chain_in[79:0];
   end
 
@@ -69,20 +84,30 @@ module lpm_trie_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && !half) begin
-      staging <= data;
-    end
+  lpm_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      ((take & ~half) | ~reset_n),
+    .test_enable (scan_en),
+    .gclk        (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    staging <= data;
   end
 
   // Move the word to the pending register
   assign complete = take && half && staged;
 
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      write_address <= address;
-      write_data <= {data, staging};
-    end
+  lpm_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (complete | ~reset_n),
+    .test_enable (scan_en),
+    .gclk        (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    write_address <= address;
+    write_data <= {data, staging};
   end
 
   // Hold each request while its macro is read

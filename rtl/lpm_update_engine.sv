@@ -19,7 +19,9 @@ module lpm_update_engine (
 
   output logic [80:0]  chain_out,
   output logic [3:0]   chain_active,
-  input  logic [3:0]   wr_pending
+  input  logic [3:0]   wr_pending,
+
+  input  logic         scan_en
 );
 
   typedef enum logic [1:0] {
@@ -59,6 +61,9 @@ module lpm_update_engine (
   logic [79:0]  beat;
   logic [3:0]   hop_valid;
 
+  logic         command_clock;
+  logic         beat_clock;
+
   // Synchronize the request
   lpm_sync u_request_sync (
     .clk      (clk),
@@ -70,13 +75,18 @@ module lpm_update_engine (
   assign capture = request_seen & ~acknowledge & ~busy;
   assign root_command = command_target == TARGET_ROOT;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      target <= command_target;
-      mask <= command_mask;
-      address <= command_address;
-      data <= command_data;
-    end
+  lpm_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (capture | ~reset_n),
+    .test_enable (scan_en),
+    .gclk        (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    target <= command_target;
+    mask <= command_mask;
+    address <= command_address;
+    data <= command_data;
   end
 
   // Acknowledge until the request falls
@@ -174,7 +184,14 @@ module lpm_update_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpm_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (send | ~reset_n),
+    .test_enable (scan_en),
+    .gclk        (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     beat <= {mask, target, address[7:0], half, half ? data[127:64] : data[63:0]};
   end
 

@@ -1,5 +1,7 @@
 tb/models/fakeram_256x128.sv
 tb/models/fakeram7_256x32.sv
+tb/models/ICGx2_ASAP7_75t_R.sv
+rtl/lpm_clock_gate.sv
 rtl/lpm_sram_256x128.sv
 rtl/lpm_sram_256x32.sv
 rtl/lpm_trie_level.sv
