@@ -7,8 +7,10 @@ TOP_SHIFT_SDC := constraints/lpm_top_shift.sdc
 TOP_MACRO_LEFS_KIT := $(KIT_LEF)/fakeram7_2048x39.lef
 TOP_MACRO_LIBS_KIT := $(KIT_LIB)/fakeram7_2048x39.lib
 
-# The top's own RTL: the design's files less those of the partition
-TOP_RTL = $(filter-out $(TRIE_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
+# The top's own RTL: the design's files less those of the partition. The clock
+# gate wrapper is used at both levels, so it stays in the top's list.
+SHARED_RTL := rtl/lpm_clock_gate.sv
+TOP_RTL = $(filter-out $(filter-out $(SHARED_RTL),$(TRIE_RTL)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 
 # Partition views, built by the partition's own flow: its abstract, its slow
 # and fast timing views and its GDS

@@ -37,11 +37,12 @@ foreach inst [$block getInsts] {
 }
 puts "scan: swapped $swapped flops"
 
-# Refuse any other flop left without a scan twin
+# Refuse any other flop left without a scan twin. The write port's clock gates
+# are sequential cells too, and take scan_en on their test enable instead.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]]
-      && ![string match $scan_skip [$inst getName]]} {
+      && ![string match ICG* [$master getName]] && ![string match $scan_skip [$inst getName]]} {
     error "scan: [$inst getName] ([$master getName]) has no scan twin"
   }
 }
