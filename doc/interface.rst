@@ -235,6 +235,14 @@ is for this copy when its mask bit 0 is set. A beat sampled at edge ``z`` is
 taken only if ``srst_n`` was sampled high at edge ``z - 1``, and it acts only
 if ``srst_n`` was also sampled high at edge ``z``.
 
+Bits 79:0 of ``chain_out`` are meaningful only while ``chain_out[80]`` is
+high. While it is low they hold the last beat that was passed on, and they
+change only at an edge after which ``chain_out[80]`` is high, or at an edge
+``z`` after an edge ``z - 1`` that sampled ``srst_n`` low. A reset loads them
+from ``chain_in`` whatever its valid bit, so their value after a reset is
+undefined until the next beat. The next hop must sample them only with the
+valid bit, as every partition does.
+
 The staging register holds the low half of the next word. A half-0 beat fills
 it and a half-1 beat always empties it. A reset empties it too, at the edge
 after the first edge that samples ``srst_n`` low, and drops a pending word,

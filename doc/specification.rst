@@ -373,6 +373,92 @@ edge ``k`` of ``clk`` opens the gates for edge ``k + 1``. The gates of stream
   the one that releases ``srst_n`` (``r + L + 1``). The reset also ends the
   request term, which passes no edge after ``r + 1``.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The registers of the table write path hold between table writes, so they have
+clock gates of their own. Each gate is an ``lpm_clock_gate`` like the tap
+gates. Its test enable is ``scan_en``, and its enable takes the level's
+synchronous reset, so that a reset cycle clocks the registers behind it as the
+free clock did. Every register behind one of these gates loads at each edge of
+its gated clock, with no multiplexer that feeds its value back.
+
+==================  =========  ===================================  =====  ===============================
+gate                level      registers                            flops  enable
+==================  =========  ===================================  =====  ===============================
+``u_beat_gate``     partition  ``beat`` (chain pin register)        80     ``chain_in[80] | ~reset_n``
+``u_staging_gate``  partition  ``staging``                          64     ``(take & ~half) | ~reset_n``
+``u_word_gate``     partition  ``write_address``, ``write_data``    136    ``complete | ~reset_n``
+``u_command_gate``  top        ``target``, ``mask``, ``address``,   146    ``capture | ~reset_n``
+                               ``data``
+``u_beat_gate``     top        ``beat`` (chain origin)              80     ``send | ~reset_n``
+==================  =========  ===================================  =====  ===============================
+
+The partition's gates stand in ``u_write`` and run from the partition's
+``clk``, behind its tap gate, with ``reset_n`` the pin register of
+``srst_n``. The top's gates stand in ``u_engine`` and run from the free
+``clk``, with ``reset_n`` the engine's copy of the lookup reset. The
+partition's gates hold 280 of the write port's 291 flops, and the chain's
+valid register, ``staged`` and the pending flags stay on ``clk``. The
+engine's gates hold 226 of its 259 flops, and its other registers stay on
+the free clock.
+
+The table counts the flops behind clock gates in the synthesized netlists of
+commit 408897b, against those of the base (commit 5f60600), with the same
+synthesis. A partition's flops are all behind its tap gate in the top, so the
+subsystem counts them there.
+
+==========================  ======  ======================  ======================
+netlist                     flops   behind gates, base      behind gates, now
+==========================  ======  ======================  ======================
+``lpm_trie``, own gates     2,499   0                       280 (11.2%)
+``lpm_top``                 2,164   1,384 (64.0%)           1,610 (74.4%)
+subsystem, four partitions  12,160  11,380 (93.6%)          11,606 (95.4%)
+==========================  ======  ======================  ======================
+
+The pin register's gate can only open from the chain's valid bit at the
+partition pin, so its enable is a path from the ``chain_in[80]`` port to the
+gate. It has the 228 ps that the input budget leaves the partition (see
+Partition port budgets), less the lead of the gate's clock over the
+partition's mean register arrival. Both chain registers that the gates hold
+stay boundary flops with their cells and Vt. The pin register's D input still
+comes from ``chain_in`` alone, and the chain origin's D logic is that of
+release 2.0.
+
+Edges are counted at the level's clock below, which for a partition is its
+``clk`` after the tap gate. A reset edge is an edge at which the level's
+``reset_n`` is low: for a partition an edge that follows one that sampled
+``srst_n`` low, and for the engine the second edge after one that sampled
+``rst_n`` low. The gated registers change as follows, and hold their value at
+every other edge:
+
+* ``chain_out[79:0]`` of a partition changes only at an edge after which
+  ``chain_out[80]`` is 1, or at a reset edge.
+* The chain origin, which ``u_trie0`` sees on ``chain_in[79:0]``, changes
+  only at an edge after which ``chain_in[80]`` of ``u_trie0`` is 1, or at a
+  reset edge of the engine.
+* The pending word (``write_address`` and ``write_data``, which drive the
+  address and data pins of every macro of the partition) changes only at an
+  edge that completes a word, or at a reset edge.
+* ``staging`` changes only at an edge that takes a half-0 beat for this copy,
+  or at a reset edge.
+* The engine's command registers, and with them ``root_address`` and
+  ``root_data`` at the root stages, change only at an edge that captures a
+  command, or at a reset edge of the engine.
+
+A reset edge loads whatever is at the registers' inputs, so their values are
+undefined after reset until the next beat, word or command loads them. No
+write uses them before then, because the reset clears the chain valid,
+``staged`` and the pending flags.
+
+In a window with no beat on the chain, no command captured and no reset edge,
+none of the five gates passes an edge. A partition word passes two edges of
+the pin register's gate in every partition, one for each beat whatever its
+mask, and one edge each of the staging and word gates in every copy that it
+is for. In the engine it passes one edge of the command gate and two of the
+chain origin's gate. A root word passes one edge of the command gate alone.
+Each gate also passes every reset edge.
+
 Resets
 ------
 
@@ -994,9 +1080,10 @@ The base is a stage of development and is never handed off. It has no
 release and no views in ``views/``, and its STATUS value belongs to the
 recovered layout, so no part reads 0x2200 with the base's masks.
 
-The partition's RTL and flow do not change, so at the 2.2 commits the
+In the base the partition's RTL and flow do not change, so the base's
 rebuilt partition's GDS, DEF, netlist and abstract equal release 2.0's by
-digest. ``make signoff`` builds both levels of the base from their sources
+digest. The recovery gates the partition's write chain (see Register clock
+gates), so its partition is a new layout. ``make signoff`` builds both levels of the base from their sources
 and runs the sign-off command on ``lpm_trie`` and ``lpm_top``.
 
 Revision field cells
@@ -1187,8 +1274,8 @@ sign-off extraction of the routed DEF:
   targets of this lever, and a change is judged by hold at the SRAM inputs
   and by the hold-buffer share.
 * Register enables. Registers that load every cycle while their value holds
-  (the write chain between table writes, the engine and the slave while
-  idle) are gated where the breakdown shows their clock power. Such an RTL
+  (the write chain between table writes, the engine while idle) are gated
+  where the breakdown shows their clock power. Such an RTL
   change names the breakdown figure that calls for it, puts the synchronous
   reset into the gate's enable as the tap gates do, and is shown by the
   locked benches, mutants and coverage.
