@@ -321,7 +321,7 @@ def main():
         figures = [sessions[key]["hold"].get((level, group)) for key in SESSIONS]
         if worst is None:
             worst = min((found for found in figures if found), key=lambda found: found[0])
-        start_level, start = split_level(worst[1], args.copies)
+        _, start = split_level(worst[1], args.copies)
         end_level, end = split_level(worst[2], args.copies)
         sram, _, pin = end.rpartition("/")
         rows.append([level, group, "yes" if (level, group) in gated else "",
