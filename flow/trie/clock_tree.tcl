@@ -91,9 +91,36 @@ foreach iterm [$root_net getITerms] {
 puts "clock: [dict get $counts west] registers on the west tap, [dict get $counts east] on the east tap"
 detailed_placement
 
-# Build the two register trees
+# Take the register enables' clock gates off the taps and drive them from the
+# trunk, each placed beside its channel's tap. Their own trees are then about
+# as deep as a tap's tree below the tap, so their registers arrive with the
+# rest. A gate whose enable comes from a pin stays beside the pins, because
+# that enable arrives late in the cycle.
+set gates {}
+foreach side {west east} {
+  set tap [$block findInst clock_tap_$side]
+  lassign [$tap getLocation] tap_x tap_y
+  foreach iterm [[dict get $taps $side] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $root_net
+    if {![string match $pin_enable_gates [$inst getName]]} {
+      $inst setLocation $tap_x [expr {$tap_y + round($clock_gate_offset * $dbu)}]
+    }
+    dict set gates $inst [[$inst findITerm GCLK] getNet]
+  }
+}
+puts "clock: [dict size $gates] register enable gates on the trunk"
+detailed_placement
+
+# Build the trees behind the gates and the two register trees together, so
+# that the builder balances them against each other
 estimate_parasitics -placement
-build_clock_trees [dict values $taps] $clock_buffers $clock_root_buffer $clock_max_skew
+build_clock_trees [concat [lmap net [dict values $gates] {$net getName}] [lmap net [dict values $taps] {$net getName}]] \
+  $clock_buffers $clock_root_buffer $clock_max_skew
 
 # Time with the tree from here on, and place the port budgets on its mean arrival
 set ::clock_tree_built 1
@@ -110,36 +137,87 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# List the branch nets of the tree, those that drive only tree buffers, with the
-# place and slow-corner arrival of their driver
-set branches {}
-foreach net [$block getNets] {
-  set driver ""
-  set loads 0
-  set buffers 0
+# Clock pins of the registers below a net, through the tree's buffers
+proc all_sinks_of {net} {
+  set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
       continue
     }
-    incr loads
-    if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
-      incr buffers
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[all_sinks_of [$output getNet]]
+        }
+      }
+    } else {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
-  if {$driver eq "" || $loads == 0 || $buffers != $loads} {
-    continue
-  }
-  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  if {![sta::is_clock [sta::find_pin $pin]]} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x y
-  lappend branches [list $net $x $y [clock_arrival $pin slow]]
+  return $found
 }
-if {![llength $branches]} {
-  error "clock: the tree has no branch nets to take the macro clocks from"
+
+# List the branch nets of the tree, those that drive only tree buffers, with the
+# place and slow-corner arrival of their driver
+# Nets of the trees behind the gates, which no gate or macro may hang from
+proc nets_below {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[nets_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
 }
+
+proc tree_branches {} {
+  global block clock_buffers gates
+  set behind_gates {}
+  dict for {gate net} $gates {
+    foreach below [nets_below $net] {
+      dict set behind_gates [$below getName] 1
+    }
+  }
+  set branches {}
+  foreach net [$block getNets] {
+    if {[dict exists $behind_gates [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+        incr buffers
+      }
+    }
+    if {$driver eq "" || $loads == 0 || $buffers != $loads} {
+      continue
+    }
+    set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    if {![sta::is_clock [sta::find_pin $pin]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend branches [list $net $x $y [clock_arrival $pin slow]]
+  }
+  if {![llength $branches]} {
+    error "clock: the tree has no branch nets to take the gate and macro clocks from"
+  }
+  return $branches
+}
+set branches [tree_branches]
 
 # Hang each macro on its own buffer from a branch of its channel's tree, near it
 # and about sram_branch_lead before the registers' mean. The macros' 50 ps of
@@ -176,6 +254,85 @@ foreach inst $macros {
 }
 estimate_parasitics -placement
 
+# Move a macro whose lead falls outside its range to an earlier or later
+# branch, or to the tap of its channel through one more buffer where no branch
+# arrives early enough. A channel's tree grows deeper or shallower with its
+# register count, so its branches move against the mean.
+set lead_goal [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
+for {set pass 1} {$pass <= 2} {incr pass} {
+set mean [mean_clock_arrival clk slow]
+foreach inst $macros {
+  set lead [expr {$mean - [clock_arrival [$inst getName]/clk slow]}]
+  if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} {
+    continue
+  }
+  set buffer [[lindex [lmap iterm [[[$inst findITerm clk] getNet] getITerms] \
+    {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set input [$buffer findITerm A]
+  set driver [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set now [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
+  set wanted [expr {$now - ($lead_goal - $lead)}]
+  lassign [$buffer getLocation] bx by
+  set side [expr {$bx < $split ? "west" : "east"}]
+  set tap [$block findInst clock_tap_$side]
+  set tap_arrival [clock_arrival [$tap getName]/Y slow]
+  set guesses {}
+  foreach branch [concat $branches [list [list [dict get $taps $side] 0 0 $tap_arrival]]] {
+    lassign $branch net x y arrival
+    if {$net ne [dict get $taps $side] && ($x < $split) != ($bx < $split)} {
+      continue
+    }
+    foreach extra {0 1} {
+      set guess [expr {$arrival + $extra * $sram_extra_buffer_delay}]
+      lappend guesses [list [expr {abs($guess - $wanted)}] $net $arrival $extra]
+    }
+  }
+
+  # Try the likeliest few and keep the one whose measured lead is nearest the goal
+  set original [$input getNet]
+  set best [list [expr {abs($lead - $lead_goal)}] $original 0 0]
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 [expr {$sram_trials - 1}]] {
+    lassign $guess score net arrival extra
+    if {$net eq $original && !$extra} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    if {$extra} {
+      set stage [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$buffer getName]/A] \
+        -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] -buffer_name sram_clock_stage \
+        -net_name sram_clock_stage]
+    }
+    estimate_parasitics -placement
+    set trial [expr {[mean_clock_arrival clk slow] - [clock_arrival [$inst getName]/clk slow]}]
+    if {$extra} {
+      remove_buffers [list [get_full_name $stage]]
+    }
+    $input disconnect
+    $input connect $original
+    if {abs($trial - $lead_goal) < [lindex $best 0]} {
+      set best [list [expr {abs($trial - $lead_goal)}] $net $extra $trial]
+    }
+  }
+  lassign $best score net extra trial
+  if {$net eq $original && !$extra} {
+    puts [format "clock: %s leads by %.1f ps and no branch does better" [$inst getName] $lead]
+    continue
+  }
+  $input disconnect
+  $input connect $net
+  if {$extra} {
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$buffer getName]/A] \
+      -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] -buffer_name sram_clock_stage \
+      -net_name sram_clock_stage
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %s led by %.1f ps, now from %s with %d more buffers, leads by %.1f ps" \
+    [$inst getName] $lead [$net getName] $extra \
+    [expr {[mean_clock_arrival clk slow] - [clock_arrival [$inst getName]/clk slow]}]]
+}
+}
+
 # Repair setup, then hold, with both corners loaded
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -200,6 +357,13 @@ foreach corner {slow fast} {
     [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
   puts $line
   puts $handle $line
+  dict for {gate net} $gates {
+    set arrivals [lsort -real [lmap pin [all_sinks_of $net] {clock_arrival $pin $corner}]]
+    set line [format "clock: %s corner, gate %s, %d registers, arrival %.1f to %.1f ps" $corner [$gate getName] \
+      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+    puts $line
+    puts $handle $line
+  }
   foreach inst $macros {
     set line [format "clock: %s corner, %s clock leads the mean by %.1f ps" $corner [$inst getName] \
       [expr {[mean_clock_arrival clk $corner] - [clock_arrival [$inst getName]/clk $corner]}]]

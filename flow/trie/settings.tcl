@@ -98,6 +98,7 @@ set spare_reach_layer M4
 set scan_chains 2
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_skip {*_sync.stage1*}
+set clock_gate_cells ICGx*
 set scan_band_height 10.8
 set scan_enable_leaf_fanout 16
 set scan_enable_branch_fanout 8
@@ -108,6 +109,8 @@ set scan_enable_branch_buffer BUFx8_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gate_offset 2.16
+set pin_enable_gates u_write.u_beat_gate.*
 set clock_max_skew 30
 set clock_tap_offset 2.0
 set node_macro fakeram_256x128
@@ -115,6 +118,10 @@ set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_branch_lead 95
 set sram_branch_per_um 1.0
 set sram_buffer_offset 2.0
+set sram_lead_min 41
+set sram_lead_max 49
+set sram_extra_buffer_delay 20
+set sram_trials 6
 
 # Timing repair. Slew and load are repaired with room for what detailed
 # routing adds to the global route's wires. The routed layout keeps 10% of
