@@ -7,7 +7,9 @@ read_db $::env(STAGE_IN)
 
 # Time the main mode on the layout's own parasitics, so that sizing is tried on
 # real wires and the router weighs nets by their slack as in routing
-read_spef $::env(ECO_SPEF_IN)
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $::env(ECO_SPEF_IN)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -11,7 +11,11 @@ if {![file exists $spef]} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
 }
-read_spef $spef
+# Read it for each corner on its own. Read once, the fast corner keeps the
+# estimates and reads hold a few ps kinder than sign-off.
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $spef
+}
 
 # Read the mode's constraints on the built clock trees. The port budgets count
 # from the registers' mean clock arrival, which needs the parasitics first.
