@@ -19,21 +19,30 @@ proc output_of {inst} {
 set core_net [[output_of [$block findInst clock_core_tap]] getNet]
 set stream_nets {}
 set tap_nets {}
+set enable_nets {}
 foreach inst [$block getInsts] {
   if {[regexp "^$stream_gate\\." [$inst getName] -> stream]} {
     dict set stream_nets $stream [[output_of $inst] getNet]
   } elseif {[regexp "^$tap_gate\\." [$inst getName] -> stream]} {
     dict set tap_nets $stream [[output_of $inst] getNet]
+  } elseif {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    lappend enable_nets [[output_of $inst] getNet]
   }
 }
+puts "cts: [llength $enable_nets] register enable gates"
+
 set bus_net [[$block findBTerm hclk] getNet]
 
-# Build the trees below each stream gate and from hclk first, then the tree
+# Build the trees below each stream gate, each register enable gate and from
+# hclk first, then the tree
 # below the centre tap, which then balances the free registers against those
 # behind the gates
 set_wire_rc -clock -layer $tree_wire_layer
 set nets [list [$bus_net getName]]
 dict for {stream net} $stream_nets {
+  lappend nets [$net getName]
+}
+foreach net $enable_nets {
   lappend nets [$net getName]
 }
 puts "cts: trees on $nets"

@@ -141,6 +141,7 @@ for {set bit $field_first_bit} {$bit <= $field_last_bit} {incr bit} {
 # H-tree, found by the gates' wrapper names and the blocks' masters
 set tap_gate {u_trie_gate(\d)}
 set stream_gate {u_stream_gate(\d)}
+set clock_gate_cells ICGx*
 set htree_buffer BUFx16f_ASAP7_75t_L
 set htree_rule htree_wide
 set htree_width 0.16
