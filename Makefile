@@ -180,7 +180,42 @@ finish-trie: $(TRIE)/final/lpm_trie.gds
 
 $(eval $(call trie_stage,cts,dplace,flow/trie/clock_tree.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_CTS_ENV)))
 $(eval $(call trie_stage,groute,cts,flow/trie/global_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
-$(eval $(call trie_stage,droute,groute,flow/trie/detail_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
+
+# Power recovery between global and detailed routing: buffers removed and cells
+# downsized where the guards of both modes allow. The func session chooses the
+# changes, the shift session replays them, undoes what shift breaks and saves
+# the stage, and the last sessions report func timing and the power before and
+# after at the typical corner.
+RECOVER_SCRIPTS := flow/recover.tcl flow/recovery_sets.tcl
+RECOVER_ACTIVITY = $(wildcard $(TOP_CHECKS)/power/workload.saif)
+TRIE_RECOVER_ENV = $(TRIE_ENV) $(TRIE_LATE_ENV) RECOVER_LEVEL=trie RECOVER_FUNC_SDC=$(TRIE_FUNC_SDC) \
+  RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) REPORTS=$(TRIE)/recover
+
+$(TRIE)/recover/inputs.sha256: $(TRIE)/groute/lpm_trie.odb FORCE
+	@$(STAMP) $@ $< $(RECOVER_SCRIPTS) $(TRIE_SHIFT_SDC) $(TYPICAL_LIBS) $(RECOVER_ACTIVITY) $(TRIE_LATE_INPUTS) \
+	  $(TRIE_SETUP)
+
+$(TRIE)/recover/lpm_trie.odb: $(TRIE)/recover/inputs.sha256
+	$(call stage,trie recover power before,$(TRIE)/recover/power_before.log,env $(TRIE_RECOVER_ENV) \
+	  RECOVER_STEP=power RECOVER_WHEN=before STAGE_IN=$(TRIE)/groute/lpm_trie.odb \
+	  $(call PNR_RUN,$(OTHER_THREADS)) flow/recover.tcl)
+	$(call stage,trie recover func,$(TRIE)/recover/func.log,env $(TRIE_RECOVER_ENV) RECOVER_STEP=func \
+	  RECOVER_MODE=func STAGE_IN=$(TRIE)/groute/lpm_trie.odb $(call PNR_RUN,$(LAYOUT_THREADS)) flow/recover.tcl)
+	$(call stage,trie recover shift,$(TRIE)/recover/shift.log,env $(TRIE_RECOVER_ENV) RECOVER_STEP=shift \
+	  RECOVER_MODE=shift SDC=$(TRIE_SHIFT_SDC) STAGE_IN=$(TRIE)/groute/lpm_trie.odb STAGE_ODB=$@.new \
+	  STAGE_DEF=$(@:.odb=.def) $(call PNR_RUN,$(LAYOUT_THREADS)) flow/recover.tcl)
+	$(call stage,trie recover report,$(TRIE)/recover/report.log,env $(TRIE_RECOVER_ENV) RECOVER_STEP=report \
+	  RECOVER_MODE=func STAGE_IN=$@.new $(call PNR_RUN,$(OTHER_THREADS)) flow/recover.tcl)
+	$(call stage,trie recover power after,$(TRIE)/recover/power_after.log,env $(TRIE_RECOVER_ENV) \
+	  RECOVER_STEP=power RECOVER_WHEN=after STAGE_IN=$@.new $(call PNR_RUN,$(OTHER_THREADS)) flow/recover.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/recover/*.log)
+	@cat $(TRIE)/recover/{power_before,func,shift,report,power_after}.rpt > $(TRIE)/recover/recover.rpt
+	@grep -E '^(power|timing|change .* total)' $(TRIE)/recover/recover.rpt
+	@mv $@.new $@
+
+$(TRIE)/recover/lpm_trie.def: $(TRIE)/recover/lpm_trie.odb ;
+
+$(eval $(call trie_stage,droute,recover,flow/trie/detail_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
 
 # ECO on the routed partition: the setup, hold and limit misses that routing
 # left in either mode, mended by sizing and delay cells, with the changed nets

@@ -165,3 +165,18 @@ set partition_latency_estimate 150
 set setup_margin 5
 set hold_margin 5
 set limit_margin 10
+
+# Power recovery after global routing. A change must leave 40 ps of setup
+# slack at SS around the cell, above the 10 ps guard, so that the clock and Vt
+# levers that follow still find margin. Cells in an SRAM pin's cone keep 54 ps.
+set recover_setup_guard 10
+set recover_sram_guard 54
+set recover_setup_floor 40
+set recover_hold_guard 5
+set recover_limit_share 0.8
+set recover_passes 3
+
+# Activity for the recovery's power figures: the bench's full-load run where
+# it is given, else a flat input activity
+set recover_activity_scope lpm_tb/dut
+set recover_default_activity 0.1

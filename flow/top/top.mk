@@ -36,7 +36,7 @@ TOP_ENV = PLATFORM_DIR=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 FAST_LIBS := $(call corner_libs,FF)
 TOP_FAST_MACRO_LIBS = $(TOP_MACRO_LIBS_KIT) $(TOP_TRIE_FAST_LIB)
 TOP_LATE_ENV = $(TOP_ENV) FAST_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS="$(TOP_FAST_MACRO_LIBS)" \
-  LAYOUT_HOOKS=$(PNR_HOOKS) ECO_HOOKS=$(ECO_HOOKS) GUIDES=$(TOP)/groute/lpm_top.guide
+  LAYOUT_HOOKS=$(PNR_HOOKS) ECO_HOOKS=$(ECO_HOOKS) GUIDES=$(TOP)/recover/lpm_top.guide
 TOP_LATE_SETUP = $(TOP_SETUP) flow/top/clock_arrival.tcl flow/top/report_clocks.tcl $(FAST_LIBS) $(TOP_FAST_MACRO_LIBS) \
   $(PNR_HOOKS) $(ECO_HOOKS)
 
@@ -136,8 +136,37 @@ endef
 $(eval $(call top_late_stage,htree,dplace,flow/top/htree.tcl,$(OTHER_THREADS),))
 $(eval $(call top_late_stage,cts,htree,flow/top/clock_tree.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
 $(eval $(call top_late_stage,groute,cts,flow/top/global_route.tcl,$(LAYOUT_THREADS),flow/top/report_timing.tcl))
-$(eval $(call top_late_stage,droute,groute,flow/top/detail_route.tcl,$(LAYOUT_THREADS),\
-  flow/top/report_timing.tcl $(TOP)/groute/lpm_top.guide))
+# Power recovery between global and detailed routing, as in the partition. The
+# top reads its mode's constraints from FUNC_SDC, so the shift session sets it
+# to the shift file.
+TOP_RECOVER_ENV = $(TOP_LATE_ENV) TYPICAL_LIBS="$(TYPICAL_LIBS)" RECOVER_LEVEL=top \
+  RECOVER_FUNC_SDC=$(TOP_FUNC_SDC) RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) REPORTS=$(TOP)/recover
+
+$(TOP)/recover/inputs.sha256: $(TOP)/groute/lpm_top.odb FORCE
+	@$(STAMP) $@ $< $(RECOVER_SCRIPTS) $(TOP_SHIFT_SDC) $(TYPICAL_LIBS) $(RECOVER_ACTIVITY) $(TOP_LATE_SETUP)
+
+$(TOP)/recover/lpm_top.odb: $(TOP)/recover/inputs.sha256
+	$(call stage,top recover power before,$(TOP)/recover/power_before.log,env $(TOP_RECOVER_ENV) \
+	  RECOVER_STEP=power RECOVER_WHEN=before STAGE_IN=$(TOP)/groute/lpm_top.odb \
+	  $(call PNR_RUN,$(OTHER_THREADS)) flow/recover.tcl)
+	$(call stage,top recover func,$(TOP)/recover/func.log,env $(TOP_RECOVER_ENV) RECOVER_STEP=func \
+	  RECOVER_MODE=func STAGE_IN=$(TOP)/groute/lpm_top.odb $(call PNR_RUN,$(LAYOUT_THREADS)) flow/recover.tcl)
+	$(call stage,top recover shift,$(TOP)/recover/shift.log,env $(TOP_RECOVER_ENV) RECOVER_STEP=shift \
+	  RECOVER_MODE=shift FUNC_SDC=$(TOP_SHIFT_SDC) STAGE_IN=$(TOP)/groute/lpm_top.odb STAGE_ODB=$@.new \
+	  STAGE_DEF=$(@:.odb=.def) $(call PNR_RUN,$(LAYOUT_THREADS)) flow/recover.tcl)
+	$(call stage,top recover report,$(TOP)/recover/report.log,env $(TOP_RECOVER_ENV) RECOVER_STEP=report \
+	  RECOVER_MODE=func STAGE_IN=$@.new $(call PNR_RUN,$(OTHER_THREADS)) flow/recover.tcl)
+	$(call stage,top recover power after,$(TOP)/recover/power_after.log,env $(TOP_RECOVER_ENV) \
+	  RECOVER_STEP=power RECOVER_WHEN=after STAGE_IN=$@.new $(call PNR_RUN,$(OTHER_THREADS)) flow/recover.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TOP)/recover/*.log)
+	@cat $(TOP)/recover/{power_before,func,shift,report,power_after}.rpt > $(TOP)/recover/recover.rpt
+	@grep -E '^(power|timing|change .* total)' $(TOP)/recover/recover.rpt
+	@mv $@.new $@
+
+$(TOP)/recover/lpm_top.def: $(TOP)/recover/lpm_top.odb ;
+
+$(eval $(call top_late_stage,droute,recover,flow/top/detail_route.tcl,$(LAYOUT_THREADS),\
+  flow/top/report_timing.tcl $(TOP)/recover/lpm_top.guide))
 
 # ECO on the routed top, as on the partition
 $(TOP)/eco/inputs.sha256: $(TOP)/droute/lpm_top.odb FORCE
