@@ -193,11 +193,16 @@ if {$step eq "report"} {
 # Find the exclusions and hold them
 set sets [recovery_exclusions]
 set excluded [dict create]
+set marked {}
 dict for {name cells} $sets {
   note "exclusion $name [llength $cells]"
   foreach cell $cells {
     dict set excluded $cell $name
-    [$block findInst $cell] setDoNotTouch 1
+    set inst [$block findInst $cell]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend marked $inst
+    }
   }
 }
 
@@ -580,6 +585,11 @@ dict for {group pins} $sram_pins {
 
 # Save the stage from the last mode's session
 if {$step eq "shift"} {
+  # Clear the marks that this stage set, so that the routed layout's ECO can
+  # still mend a limit on a scan enable buffer, as it does in the base
+  foreach inst $marked {
+    $inst setDoNotTouch 0
+  }
   write_guides $reports/[$block getName].guide
   write_db $::env(STAGE_ODB)
   write_def $::env(STAGE_DEF)
