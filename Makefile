@@ -187,7 +187,10 @@ $(eval $(call trie_stage,groute,cts,flow/trie/global_route.tcl,$(LAYOUT_THREADS)
 # the stage, and the last sessions report func timing and the power before and
 # after at the typical corner.
 RECOVER_SCRIPTS := flow/recover.tcl flow/recovery_sets.tcl
-RECOVER_ACTIVITY = $(wildcard $(TOP_CHECKS)/power/workload.saif)
+# The stage takes a flat input activity, so that its choices follow from the
+# sources alone. Its power figures only rank the changes; the breakdown
+# measures the routed layouts with the bench's activity.
+RECOVER_ACTIVITY :=
 TRIE_RECOVER_ENV = $(TRIE_ENV) $(TRIE_LATE_ENV) RECOVER_LEVEL=trie RECOVER_FUNC_SDC=$(TRIE_FUNC_SDC) \
   RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) REPORTS=$(TRIE)/recover
 
@@ -215,7 +218,13 @@ $(TRIE)/recover/lpm_trie.odb: $(TRIE)/recover/inputs.sha256
 
 $(TRIE)/recover/lpm_trie.def: $(TRIE)/recover/lpm_trie.odb ;
 
-$(eval $(call trie_stage,droute,recover,flow/trie/detail_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
+# The partition's detailed route reads global route directly: judged at global
+# route, the stage saved 0.1% of the partition's power (runs/recovery_22.rst),
+# so it runs only on demand there (make recover-trie).
+.PHONY: recover-trie
+recover-trie: $(TRIE)/recover/lpm_trie.odb
+
+$(eval $(call trie_stage,droute,groute,flow/trie/detail_route.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
 
 # ECO on the routed partition: the setup, hold and limit misses that routing
 # left in either mode, mended by sizing and delay cells, with the changed nets

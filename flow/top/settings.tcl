@@ -173,7 +173,10 @@ set limit_margin 10
 set recover_setup_guard 10
 set recover_sram_guard 54
 set recover_setup_floor 40
-set recover_hold_guard 5
+# Global route reads hold about 11 ps kinder than the routed extraction at the
+# top (a removed rebuffer on a request input path read +5 ps here and -6.0 ps
+# routed), so the stage keeps 16 ps where the flow's margin is 5.
+set recover_hold_guard 16
 set recover_limit_share 0.8
 set recover_passes 3
 
