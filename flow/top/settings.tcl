@@ -165,3 +165,12 @@ set partition_latency_estimate 150
 set setup_margin 5
 set hold_margin 5
 set limit_margin 10
+
+# Vt recovery. The stop is 10% below the leakage targets of the top's own
+# cells (15.65 uW at TT, 105.86 uW at SS).
+set vt_steps {SL L L R}
+set vt_guard 10
+set vt_sram_guard 54
+set vt_limit_share 0.9
+set vt_slack_bins {25 50 100}
+set vt_leakage_stop {typical 14.09e-6 slow 95.27e-6}

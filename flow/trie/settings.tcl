@@ -133,3 +133,12 @@ set route_adjustments {}
 
 # Fill
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Vt recovery. The stop is 10% below the leakage targets of one copy (2.753 uW
+# at TT, 25.43 uW at SS), so that later metal revisions keep some margin.
+set vt_steps {SL L L R}
+set vt_guard 10
+set vt_sram_guard 54
+set vt_limit_share 0.9
+set vt_slack_bins {25 50 100}
+set vt_leakage_stop {typical 2.478e-6 slow 22.89e-6}
