@@ -204,7 +204,45 @@ $(TRIE)/eco/lpm_trie.odb: $(TRIE)/eco/inputs.sha256
 
 $(TRIE)/eco/lpm_trie.def: $(TRIE)/eco/lpm_trie.odb ;
 
-$(eval $(call trie_stage,final,eco,flow/trie/finish.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
+# Vt recovery on the routed partition: cells swapped to a slower Vt of the
+# same footprint until the leakage is 10% under its targets, timed on the
+# sign-off extraction of the ECO's DEF. The func session swaps and the shift
+# session takes back what the shift mode does not allow.
+VT_SCRIPTS := flow/vt_recovery.tcl flow/recovery_sets.tcl
+TRIE_VT_ENV = $(TRIE_ENV) $(TRIE_LATE_ENV) CORNERS="slow fast typical" VT_LEVEL=flow/trie
+
+$(TRIE)/vt/inputs.sha256: $(TRIE)/eco/lpm_trie.odb FORCE
+	@$(STAMP) $@ $< $(TRIE)/eco/lpm_trie.def $(VT_SCRIPTS) checks/extract.tcl $(KIT)/rcx_patterns.rules \
+	  $(TRIE_SHIFT_SDC) $(TRIE_LATE_INPUTS) $(TYPICAL_LIBS) $(TRIE_SETUP)
+
+$(TRIE)/vt/lpm_trie.odb: $(TRIE)/vt/inputs.sha256
+	$(call stage,trie vt extraction,$(TRIE)/vt/extract.log,env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(TRIE_MACRO_LEFS)" DEF=$(TRIE)/eco/lpm_trie.def RC_RULES=$(KIT)/rcx_patterns.rules \
+	  SPEF=$(TRIE)/vt/lpm_trie.spef $(call PNR_RUN,$(OTHER_THREADS)) checks/extract.tcl)
+	$(call stage,trie vt func,$(TRIE)/vt/func.log,env $(TRIE_VT_ENV) VT_MODE=func VT_DRY_RUN=0 \
+	  STAGE_IN=$(TRIE)/eco/lpm_trie.odb VT_SPEF=$(TRIE)/vt/lpm_trie.spef SDC=$(TRIE_FUNC_SDC) \
+	  STAGE_ODB=$(TRIE)/vt/func.odb REPORTS=$(TRIE)/vt $(call PNR_RUN,$(OTHER_THREADS)) flow/vt_recovery.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/vt/func.log)
+	$(call stage,trie vt shift,$(TRIE)/vt/shift.log,env $(TRIE_VT_ENV) VT_MODE=shift VT_DRY_RUN=0 \
+	  STAGE_IN=$(TRIE)/vt/func.odb VT_SPEF=$(TRIE)/vt/lpm_trie.spef SDC=$(TRIE_SHIFT_SDC) \
+	  VT_SWAPS=$(TRIE)/vt/swaps_func.tsv STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) REPORTS=$(TRIE)/vt \
+	  $(call PNR_RUN,$(OTHER_THREADS)) flow/vt_recovery.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/vt/shift.log)
+	@rm -f $(TRIE)/vt/func.odb
+	@grep -h -A3 '^Leakage of the' $(TRIE)/vt/vt_shift.txt
+
+$(TRIE)/vt/lpm_trie.def: $(TRIE)/vt/lpm_trie.odb ;
+
+# Dry run of the Vt recovery on the global route, which reports what it would
+# swap and the leakage it would reach on the global route's parasitics
+.PHONY: vt-dry-trie
+vt-dry-trie: $(TRIE)/groute/lpm_trie.odb
+	$(call stage,trie vt dry run,$(TRIE)/vt_dry/func.log,env $(TRIE_VT_ENV) VT_MODE=func VT_DRY_RUN=1 \
+	  STAGE_IN=$< SDC=$(TRIE_FUNC_SDC) REPORTS=$(TRIE)/vt_dry $(call PNR_RUN,$(OTHER_THREADS)) flow/vt_recovery.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TRIE)/vt_dry/func.log)
+	@cat $(TRIE)/vt_dry/vt_func.txt
+
+$(eval $(call trie_stage,final,vt,flow/trie/finish.tcl,$(LAYOUT_THREADS),$(TRIE_LATE_INPUTS),$(TRIE_LATE_ENV)))
 
 $(TRIE)/final/lpm_trie.v: $(TRIE)/final/lpm_trie.odb ;
 
