@@ -153,8 +153,43 @@ $(TOP)/eco/lpm_top.odb: $(TOP)/eco/inputs.sha256
 
 $(TOP)/eco/lpm_top.def: $(TOP)/eco/lpm_top.odb ;
 
+# Vt recovery on the routed top, as on the partition, with the typical corner
+# loaded for the leakage at TT
+TOP_VT_ENV = $(TOP_LATE_ENV) TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+  TYPICAL_MACRO_LIBS="$(TOP_MACRO_LIBS_KIT) $(TRIE)/views/lpm_trie_typical.lib" VT_LEVEL=flow/top
+
+$(TOP)/vt/inputs.sha256: $(TOP)/eco/lpm_top.odb $(TRIE)/views/lpm_trie_typical.lib FORCE
+	@$(STAMP) $@ $< $(TOP)/eco/lpm_top.def $(VT_SCRIPTS) checks/extract.tcl $(KIT)/rcx_patterns.rules \
+	  $(TOP_SHIFT_SDC) $(TYPICAL_LIBS) $(TRIE)/views/lpm_trie_typical.lib $(TOP_LATE_SETUP)
+
+$(TOP)/vt/lpm_top.odb: $(TOP)/vt/inputs.sha256
+	$(call stage,top vt extraction,$(TOP)/vt/extract.log,env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP)/eco/lpm_top.def RC_RULES=$(KIT)/rcx_patterns.rules \
+	  SPEF=$(TOP)/vt/lpm_top.spef $(call PNR_RUN,$(OTHER_THREADS)) checks/extract.tcl)
+	$(call stage,top vt func,$(TOP)/vt/func.log,env $(TOP_VT_ENV) VT_MODE=func VT_DRY_RUN=0 \
+	  STAGE_IN=$(TOP)/eco/lpm_top.odb VT_SPEF=$(TOP)/vt/lpm_top.spef SDC=$(TOP_FUNC_SDC) \
+	  STAGE_ODB=$(TOP)/vt/func.odb REPORTS=$(TOP)/vt $(call PNR_RUN,$(OTHER_THREADS)) flow/vt_recovery.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TOP)/vt/func.log)
+	$(call stage,top vt shift,$(TOP)/vt/shift.log,env $(TOP_VT_ENV) VT_MODE=shift VT_DRY_RUN=0 \
+	  STAGE_IN=$(TOP)/vt/func.odb VT_SPEF=$(TOP)/vt/lpm_top.spef SDC=$(TOP_SHIFT_SDC) \
+	  VT_SWAPS=$(TOP)/vt/swaps_func.tsv STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) REPORTS=$(TOP)/vt \
+	  $(call PNR_RUN,$(OTHER_THREADS)) flow/vt_recovery.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TOP)/vt/shift.log)
+	@rm -f $(TOP)/vt/func.odb
+	@grep -h -A3 '^Leakage of the' $(TOP)/vt/vt_shift.txt
+
+$(TOP)/vt/lpm_top.def: $(TOP)/vt/lpm_top.odb ;
+
+# Dry run of the Vt recovery on the global route
+.PHONY: vt-dry-top
+vt-dry-top: $(TOP)/groute/lpm_top.odb
+	$(call stage,top vt dry run,$(TOP)/vt_dry/func.log,env $(TOP_VT_ENV) VT_MODE=func VT_DRY_RUN=1 \
+	  STAGE_IN=$< SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP)/vt_dry $(call PNR_RUN,$(OTHER_THREADS)) flow/vt_recovery.tcl)
+	$(call no_match,$(PNR_NO_MATCH),$(TOP)/vt_dry/func.log)
+	@cat $(TOP)/vt_dry/vt_func.txt
+
 # Fill, the final netlist and the final report
-$(eval $(call top_late_stage,final,eco,flow/top/finish.tcl,$(OTHER_THREADS),flow/top/report_timing.tcl))
+$(eval $(call top_late_stage,final,vt,flow/top/finish.tcl,$(OTHER_THREADS),flow/top/report_timing.tcl))
 
 $(TOP)/final/lpm_top.v: $(TOP)/final/lpm_top.odb ;
 $(TOP)/groute/lpm_top.guide: $(TOP)/groute/lpm_top.odb ;
