@@ -357,6 +357,12 @@ foreach corner {typical slow} {
 dict for {name pair} $swaps {
   swap $name [lindex $pair 1]
 }
+# Scale the stop to the stage's own reading of leakage
+set stop {}
+dict for {corner value} $vt_leakage_stop {
+  dict set stop $corner [expr {$value * [dict get $vt_leakage_scale $corner]}]
+}
+set vt_leakage_stop $stop
 say [format "Leakage before: %.3f uW TT, %.2f uW SS; stop at %.3f uW TT and %.2f uW SS" \
        [expr {[dict get $leakage_before typical] * 1e6}] [expr {[dict get $leakage_before slow] * 1e6}] \
        [expr {[dict get $vt_leakage_stop typical] * 1e6}] [expr {[dict get $vt_leakage_stop slow] * 1e6}]]
@@ -581,7 +587,7 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
     incr slvt
   }
 }
-say "Leakage of the level's own cells (report_power, no activity):"
+say "Leakage of the level's own cells (report_power without activity, stop scaled to that reading):"
 say [format "  %-8s %10s %10s %10s" corner before after stop]
 foreach corner {typical slow} label {TT SS} {
   say [format "  %-8s %8.3f uW %8.3f uW %8.3f uW" $label [expr {[dict get $leakage_before $corner] * 1e6}] \

@@ -167,10 +167,13 @@ set hold_margin 5
 set limit_margin 10
 
 # Vt recovery. The stop is 10% below the leakage targets of the top's own
-# cells (15.65 uW at TT, 105.86 uW at SS).
+# cells (15.65 uW at TT, 105.86 uW at SS). The stage reads leakage without the
+# bench's activity, which puts the base at 21.10 uW TT and 146.48 uW SS against
+# the breakdown's 23.48 and 158.79, so the stop is scaled by those ratios.
 set vt_steps {SL L L R}
 set vt_guard 10
 set vt_sram_guard 54
 set vt_limit_share 0.9
 set vt_slack_bins {25 50 100}
 set vt_leakage_stop {typical 14.09e-6 slow 95.27e-6}
+set vt_leakage_scale {typical 0.8985 slow 0.9225}

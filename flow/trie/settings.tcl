@@ -136,9 +136,13 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 
 # Vt recovery. The stop is 10% below the leakage targets of one copy (2.753 uW
 # at TT, 25.43 uW at SS), so that later metal revisions keep some margin.
+# The stage reads leakage without the bench's activity, which puts the base at
+# 4.175 uW TT and 36.25 uW SS against the breakdown's 4.13 and 38.14, so the
+# stop is scaled by those ratios.
 set vt_steps {SL L L R}
 set vt_guard 10
 set vt_sram_guard 54
 set vt_limit_share 0.9
 set vt_slack_bins {25 50 100}
 set vt_leakage_stop {typical 2.478e-6 slow 22.89e-6}
+set vt_leakage_scale {typical 1.0109 slow 0.9505}
