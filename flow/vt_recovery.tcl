@@ -449,18 +449,23 @@ if {$mode eq "func"} {
 
     # Find the cells of this Vt that may move, with their slack and own leakage
     set candidates {}
+    set reasons {excluded 0 "no twin" 0 "short of the guard" 0 "short of the SRAM guard" 0}
     foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {![string match *_$from $master] || [dict exists $excluded $name]
-          || [[$block findInst $name] isDoNotTouch] || [get_property $cell is_macro]} {
+      if {![string match *_$from $master] || [get_property $cell is_macro]
+          || ![llength [get_pins -of_objects $cell -filter "direction == output"]]} {
         continue
       }
-      set twin [slower_twin $master]
-      if {$twin eq "" || [cell_slack $name] < [guard $name]} {
-        continue
+      if {[dict exists $excluded $name] || [[$block findInst $name] isDoNotTouch]} {
+        dict incr reasons excluded
+      } elseif {[slower_twin $master] eq ""} {
+        dict incr reasons "no twin"
+      } elseif {[cell_slack $name] < [guard $name]} {
+        dict incr reasons [expr {[dict exists $sram_cells $name] ? "short of the SRAM guard" : "short of the guard"}]
+      } else {
+        lappend candidates $name
       }
-      lappend candidates $name
     }
     set own {}
     foreach corner {typical slow} {
@@ -492,15 +497,18 @@ if {$mode eq "func"} {
       lappend ranked [list $name $master $twin [expr {$share / $spent}] $saved]
     }
     set ranked [lsort -real -decreasing -index 3 $ranked]
-    say "$from to $to: [llength $candidates] cells with room, ranked by leakage saved per ps"
+    say "$from to $to: [llength $candidates] cells with room, ranked by leakage saved per ps; left alone:\
+      [join [lmap {reason count} $reasons {expr {"$count $reason"}}] {, }]"
 
     # Swap in rank order while the cell and its drivers keep their guard, and
     # measure the leakage again once the estimate reaches the stop
     set taken 0
+    set refused 0
     foreach entry $ranked {
       lassign $entry name master twin score saved
       set limit [guard $name]
       if {[cell_slack $name] < $limit} {
+        incr refused
         continue
       }
       set drivers {}
@@ -516,6 +524,7 @@ if {$mode eq "func"} {
       }
       if {!$kept} {
         swap $name $master
+        incr refused
         continue
       }
       if {[dict exists $swaps $name]} {
@@ -539,7 +548,7 @@ if {$mode eq "func"} {
         }
       }
     }
-    say "$from to $to: $taken cells swapped"
+    say "$from to $to: $taken cells swapped, $refused refused on their own or their drivers' guard"
   }
   if {!$reached} {
     say "Every cell with room was swapped before the leakage reached the stop"
