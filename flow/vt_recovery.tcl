@@ -634,6 +634,19 @@ foreach memory $memories {
   }
 }
 
+# Report the swapped cells on SRAM paths, those of least slack first
+set guarded {}
+dict for {name pair} $swaps {
+  if {[dict exists $sram_cells $name]} {
+    lappend guarded [list $name [lindex $pair 1] [cell_slack $name]]
+  }
+}
+set guarded [lsort -real -index 2 $guarded]
+say "Swapped cells on SRAM paths: [llength $guarded], the ten of least setup slack in $mode:"
+foreach entry [lrange $guarded 0 9] {
+  say [format "  %-48s %-24s %8.2f" {*}$entry]
+}
+
 # Write the swaps, and the layout unless this is a dry run
 set handle [open $reports/swaps_$mode.tsv w]
 puts $handle "# cell\tfrom\tto\tguard"
