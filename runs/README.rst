@@ -391,6 +391,24 @@ and the fix.
      - 0
      - 0
      - 1,490.0
+   * - lpm_trie
+     - Vt recovery of ``10b1252`` on the base, stage timing
+     - final, not signed off
+     - +10.3
+     - 0
+     - +10.3
+     - --
+     - --
+     - --
+   * - lpm_top
+     - Vt recovery of ``10b1252`` on the recovered partition's views, stage timing
+     - final, not signed off
+     - +10.6
+     - 0
+     - +6.0
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -441,6 +459,8 @@ Records
   spare cluster reads, within reach on the lower layers, before and after
   the clusters were anchored at their pins.
 * ``slew_margin.rst``: the 90% margin on routed slew and load at both levels.
+* ``vt_recovery.rst``: the Vt recovery stage of both levels and its dry runs
+  on the global route, with leakage and timing before and after.
 * ``over_partition.txt`` and ``over_partition_1.0.txt``: the top's wire over
   the partitions on the release layout and on that of release 1.0.
 * ``flat_timing_report.txt``: the flat timing report of the hand-off.
