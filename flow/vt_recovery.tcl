@@ -203,6 +203,22 @@ proc timing_figures {} {
   return [list [worst_slack max slow] [worst_slack min fast] [worst_slack min slow] [endpoint_counts $vt_slack_bins]]
 }
 
+# Return the count of SLVT cells and of all logic cells of the level
+proc slvt_share {} {
+  set logic 0
+  set slvt 0
+  foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    if {[get_property $cell is_macro] || ![llength [get_pins -of_objects $cell -filter "direction == output"]]} {
+      continue
+    }
+    incr logic
+    if {[string match *_SL [get_property $cell ref_name]]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $logic]
+}
+
 # Read the limit checks of one corner, as {kind pin limit value} rows over the share
 proc limit_rows {corner share} {
   set pin_count [llength [get_pins -hierarchical *]]
@@ -346,6 +362,7 @@ if {$mode eq "shift"} {
 # Record the mode's timing, the pins near their limits and the level's
 # leakage before any swap
 set before [timing_figures]
+set share_before [slvt_share]
 set limit_base [limit_offenders $vt_limit_share]
 say "Pins over [expr {round(100 * $vt_limit_share)}]% of their slew or load limit before: [dict size $limit_base]"
 set leakage_before {}
@@ -585,24 +602,16 @@ foreach pair [lsort [dict keys $by_master]] {
 }
 
 # Report the leakage and the SLVT share of the level's logic cells
-set logic 0
-set slvt 0
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
-  if {[get_property $cell is_macro] || ![llength [get_pins -of_objects $cell -filter "direction == output"]]} {
-    continue
-  }
-  incr logic
-  if {[string match *_SL [get_property $cell ref_name]]} {
-    incr slvt
-  }
-}
 say "Leakage of the level's own cells (report_power without activity, stop scaled to that reading):"
 say [format "  %-8s %10s %10s %10s" corner before after stop]
 foreach corner {typical slow} label {TT SS} {
   say [format "  %-8s %8.3f uW %8.3f uW %8.3f uW" $label [expr {[dict get $leakage_before $corner] * 1e6}] \
          [expr {[dict get $leakage_after $corner] * 1e6}] [expr {[dict get $vt_leakage_stop $corner] * 1e6}]]
 }
-say [format "SLVT share: %d of %d logic cells (%.1f%%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
+foreach label {before after} share [list $share_before [slvt_share]] {
+  lassign $share slvt logic
+  say [format "SLVT share %s: %d of %d logic cells (%.1f%%)" $label $slvt $logic [expr {100.0 * $slvt / $logic}]]
+}
 
 # Report the timing before and after
 say "Timing in $mode (ps): setup SS, hold FF, hold SS, setup endpoints at SS below [join $vt_slack_bins /]"

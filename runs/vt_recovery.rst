@@ -94,9 +94,10 @@ for setup, with endpoints counted below 25, 50 and 100 ps in ``func``.
      - 0/0/0
 
 The partition swapped 449 cells (90 SLVT to LVT, 87 SLVT to RVT, 272 LVT to
-RVT) and kept 73 SLVT cells (0.9%). The top swapped 703 cells, all SLVT to
-LVT, and reached its stop within the first step with 552 SLVT cells (5.1%)
-left. The shift session took back nothing at either level, and the func
+RVT), which took its SLVT share from 250 of 8,247 logic cells (3.0%) to 73
+(0.9%). The top swapped 703 cells, all SLVT to LVT, and reached its stop
+within the first step, its SLVT share going from 1,255 of 10,926 (11.5%) to
+552 (5.1%). The shift session took back nothing at either level, and the func
 session took back one partition swap for slew or load. The exclusions were:
 
 .. list-table:: Exclusion sets
@@ -155,8 +156,8 @@ The dry runs on the global route came out close to the routed runs: the partitio
 swaps, 2.392 uW TT and 25.04 uW SS, setup +29.32 to +10.11 ps; the top 708
 swaps, 11.26 uW TT and 87.85 uW SS, setup +40.66 to +10.25 ps.
 
-The extraction took 1 to 2 s, the func session 38 s (partition) and 31 s
-(top), the shift session 7 to 9 s, and each dry run 34 s.
+The extraction took 1 to 2 s, the func session 32 to 43 s (partition) and
+26 to 31 s (top), the shift session 7 to 9 s, and each dry run 34 s.
 
 Not run: sign-off, the power breakdown with the bench's activity on the
 recovered layouts, equivalence of the final netlists and the other own
