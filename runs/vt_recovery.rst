@@ -30,10 +30,12 @@ the bench's activity. On the base that reading is 4.175 uW (TT) and 36.25 uW
 scaled by those ratios in each level's settings. Every figure below rests in
 part on the fakeram models and is an estimate.
 
-Run of 10b1252
---------------
+Runs of 10b1252 and 0d92117
+---------------------------
 
-Both levels were built with make from the base's routed build. The new
+Both levels were built with make from the base's routed build. The run of
+0d92117 changed only the report, made the same swaps and adds the SLVT share
+before the swaps. The new
 settings redo every layout stage of the partition, and the top is laid out
 again on the recovered partition's views, so the top's before figures are
 those of that new layout, not of the base's signed one. Slack is in ps at SS
