@@ -23,3 +23,4 @@ tb/models/fakeram7_256x32.sv
 tb/models/fakeram_256x128.sv
 tb/lpm_tb.sv
 tb/lpm_gate_check.sv
+tb/lpm_enable_check.sv
