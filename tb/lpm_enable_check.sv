@@ -140,6 +140,44 @@ module lpm_enable_check;
     end
   end
 
+  // Sample again just before each rising edge, since a register must hold
+  // between edges
+  always @(posedge lpm_tb.clk) begin : check_between
+    copy_t   copy_edge [COPIES];
+    engine_t engine_edge;
+    int      next_edge;
+    next_edge = lpm_tb.cycle + 1;
+    copy_edge[0] = sample_copy0();
+    copy_edge[1] = sample_copy1();
+    copy_edge[2] = sample_copy2();
+    copy_edge[3] = sample_copy3();
+    engine_edge = sample_engine();
+    if (sampled) begin
+      for (int s = 0; s < COPIES; s++) begin
+        if (copy_edge[s].chain_out[79:0] !== copy_now[s].chain_out[79:0])
+          report_between(BEAT, next_edge, $sformatf("u_trie%0d chain_out[79:0]", s));
+        if (copy_edge[s].staging !== copy_now[s].staging)
+          report_between(STAGING, next_edge, $sformatf("u_trie%0d staging", s));
+        if (copy_edge[s].write_address !== copy_now[s].write_address ||
+            copy_edge[s].write_data !== copy_now[s].write_data)
+          report_between(WORD, next_edge, $sformatf("u_trie%0d write_address or write_data", s));
+      end
+      if ({engine_edge.target, engine_edge.mask, engine_edge.address, engine_edge.data} !==
+          {engine_now.target, engine_now.mask, engine_now.address, engine_now.data})
+        report_between(COMMAND, next_edge, "u_engine target, mask, address or data");
+      if (copy_edge[0].chain_in[79:0] !== copy_now[0].chain_in[79:0])
+        report_between(ENGINE_BEAT, next_edge, "u_trie0 chain_in[79:0]");
+    end
+  end
+
+  function automatic void report_between(int gate, int next_edge, string what);
+    changes_seen++;
+    if (change_reported[gate])
+      return;
+    change_reported[gate] = 1'b1;
+    lpm_tb.fail($sformatf("register enable: %s changed between edges %0d and %0d", what, next_edge - 1, next_edge));
+  endfunction
+
   // Hold each gated register to the loads that the interface allows
   function automatic void check_registers(int last_edge);
     bit engine_reset;
@@ -158,7 +196,7 @@ module lpm_enable_check;
 
       if (copy_now[s].chain_out[79:0] !== copy_before[s].chain_out[79:0] &&
           !(clocked && (reset || copy_now[s].chain_out[80] === 1'b1)))
-        report_change(BEAT, last_edge, $sformatf("u_trie%0d chain_out[79:0]", s), "chain_out[80] is 0 after it");
+        report_change(BEAT, last_edge, $sformatf("u_trie%0d chain_out[79:0]", s), "chain_out[80] low after it");
       if (copy_now[s].staging !== copy_before[s].staging && !(clocked && (reset || (take && !half))))
         report_change(STAGING, last_edge, $sformatf("u_trie%0d staging", s), "no half-0 beat for this copy");
       if ((copy_now[s].write_address !== copy_before[s].write_address ||
@@ -183,7 +221,7 @@ module lpm_enable_check;
       report_change(COMMAND, last_edge, "u_engine target, mask, address or data", "no capture");
     if (copy_now[0].chain_in[79:0] !== copy_before[0].chain_in[79:0] &&
         !(engine_reset || copy_now[0].chain_in[80] === 1'b1))
-      report_change(ENGINE_BEAT, last_edge, "u_trie0 chain_in[79:0]", "chain_in[80] is 0 after it");
+      report_change(ENGINE_BEAT, last_edge, "u_trie0 chain_in[79:0]", "chain_in[80] low after it");
   endfunction
 
   function automatic void report_change(int gate, int last_edge, string what, string why);
@@ -191,7 +229,7 @@ module lpm_enable_check;
     if (change_reported[gate])
       return;
     change_reported[gate] = 1'b1;
-    lpm_tb.fail($sformatf("register enable: %s changed at edge %0d with %s and no reset", what, last_edge, why));
+    lpm_tb.fail($sformatf("register enable: %s changed at edge %0d, with %s and no reset", what, last_edge, why));
   endfunction
 
   // Judge the middle edge of every quiet span
@@ -235,7 +273,7 @@ module lpm_enable_check;
     $display("enable gates, cycles %0d, edges beat %0d staging %0d word %0d command %0d engine-beat %0d",
              cycles_judged, window_edges[BEAT], window_edges[STAGING], window_edges[WORD], window_edges[COMMAND],
              window_edges[ENGINE_BEAT]);
-    $display("gated registers, edges %0d, changes while invalid %0d", edges_checked, changes_seen);
+    $display("gated registers, edges %0d, changes outside their loads %0d", edges_checked, changes_seen);
   end
 
 endmodule

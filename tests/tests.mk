@@ -13,6 +13,10 @@ CLOCK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] 
 # Runs whose logs must show the partition clock check of tb/lpm_gate_check.sv
 GATE_RUNS := idle one_stream
 
+# Runs whose logs must show windows judged by tb/lpm_enable_check.sv, every
+# run since each one leaves the tables quiet between its commands
+ENABLE_RUNS := $(BENCH_RUNS)
+
 TRIE_BENCH := $(BUILD)/trie_sim
 TRIE_BENCH_LIST := tb/trie_bench.f
 TRIE_BENCH_FILES = $(shell cat $(TRIE_BENCH_LIST))
@@ -49,6 +53,8 @@ bench: $(BENCH)/obj/lpm_tb
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$code = 0 ] || status=1; \
 	  case " $(GATE_RUNS) " in *" $$run "*) grep -q 'partition clocks, cycles' $(BENCH)/$$run.log \
 	    || { echo "$$run: no partition clock window judged"; status=1; };; esac; \
+	  case " $(ENABLE_RUNS) " in *" $$run "*) grep -qE '^enable gates, cycles [1-9]' $(BENCH)/$$run.log \
+	    || { echo "$$run: no register enable window judged"; status=1; };; esac; \
 	done; exit $$status
 
 # Run every bench run in four states
@@ -64,6 +70,8 @@ bench-fourstate:
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$code = 0 ] || status=1; \
 	  case " $(GATE_RUNS) " in *" $$run "*) grep -q 'partition clocks, cycles' $(BENCH)/fourstate/$$run.log \
 	    || { echo "$$run: no partition clock window judged"; status=1; };; esac; \
+	  case " $(ENABLE_RUNS) " in *" $$run "*) grep -qE '^enable gates, cycles [1-9]' $(BENCH)/fourstate/$$run.log \
+	    || { echo "$$run: no register enable window judged"; status=1; };; esac; \
 	done; exit $$status
 
 # Build the partition bench in Verilator
