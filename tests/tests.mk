@@ -117,3 +117,76 @@ field-diff:
 .PHONY: ci-faults
 ci-faults:
 	$(SIGNOFF) run signoff/lpm_top.toml --only faults -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/lpm_top.faults
+
+# Stuck-open register enables and the command registers clocked on the
+# falling edge, each in a patched copy of rtl/, which the register enable
+# check must catch while it passes the unpatched RTL
+ENABLE_FAULTS := enable_trie_beat enable_trie_staging enable_trie_word enable_engine_command enable_engine_beat \
+  enable_engine_command_falling
+ENABLE_FAULT_RUNS := workload idle updates
+ENABLE_FAULT_DIR := $(BUILD)/enable_faults
+ENABLE_FAULT_LOGS := $(foreach fault,unpatched $(ENABLE_FAULTS),$(foreach run,$(ENABLE_FAULT_RUNS),\
+  $(ENABLE_FAULT_DIR)/$(fault)/$(run).log))
+
+# Build the copies without optimization, which halves their build time and
+# leaves each run at about 10 s.
+ENABLE_FAULT_OPT := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+.PHONY: enable-faults
+.PRECIOUS: $(ENABLE_FAULT_DIR)/%/inputs.sha256 $(ENABLE_FAULT_DIR)/%/obj/lpm_tb
+
+$(ENABLE_FAULT_DIR)/%/inputs.sha256: FORCE
+	@$(STAMP) $@ tests/faults/$*.patch $(BENCH_LIST) $(BENCH_FILES)
+
+# Patch a copy of rtl/ and build the bench on it
+$(ENABLE_FAULT_DIR)/%/obj/lpm_tb: $(ENABLE_FAULT_DIR)/%/inputs.sha256
+	@echo "$*: building the bench on a patched copy of rtl/"
+	@rm -rf $(ENABLE_FAULT_DIR)/$*/rtl $(@D)
+	@cp -r rtl $(ENABLE_FAULT_DIR)/$*/rtl
+	@patch -s -p1 -d $(ENABLE_FAULT_DIR)/$* < tests/faults/$*.patch
+	@sed 's#^rtl/#$(ENABLE_FAULT_DIR)/$*/rtl/#' $(BENCH_LIST) > $(ENABLE_FAULT_DIR)/$*/bench.f
+	@verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module lpm_tb \
+	  -f $(ENABLE_FAULT_DIR)/$*/bench.f -Mdir $(@D) -o lpm_tb -MAKEFLAGS "$(ENABLE_FAULT_OPT)" \
+	  < /dev/null > $(ENABLE_FAULT_DIR)/$*/build.log 2>&1 || { tail -n 30 $(ENABLE_FAULT_DIR)/$*/build.log; exit 1; }
+
+# Take the bench of make bench for the unpatched RTL
+$(ENABLE_FAULT_DIR)/unpatched/obj/lpm_tb: $(BENCH)/obj/lpm_tb
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Run one copy, keeping the exit code in the log
+define enable_fault_run
+$(ENABLE_FAULT_DIR)/%/$(1).log: $(ENABLE_FAULT_DIR)/%/obj/lpm_tb FORCE
+	@echo "$$*: $(1) run"
+	@code=0; timeout 120 $$< +test=$(1) +period_ns=$(CLOCK_PERIOD_NS) < /dev/null > $$@ 2>&1 || code=$$$$?; \
+	  echo "exit $$$$code" >> $$@
+endef
+$(foreach run,$(ENABLE_FAULT_RUNS),$(eval $(call enable_fault_run,$(run))))
+
+# Judge every copy, one line each
+enable-faults: $(BENCH)/obj/lpm_tb
+	@$(MAKE) --no-print-directory -j $(OTHER_THREADS) $(ENABLE_FAULT_LOGS)
+	@status=0; for fault in unpatched $(ENABLE_FAULTS); do \
+	  caught=""; clean=""; first=""; \
+	  for run in $(ENABLE_FAULT_RUNS); do \
+	    log=$(ENABLE_FAULT_DIR)/$$fault/$$run.log; \
+	    grep -qE '^enable gates, cycles [1-9]' $$log || { echo "$$fault: no window judged in $$run"; status=1; }; \
+	    if grep -q 'BENCH FAIL register enable' $$log; then \
+	      caught="$$caught $$run"; \
+	      [ -n "$$first" ] || first=$$(grep -m 1 'BENCH FAIL register enable' $$log | sed 's/.*BENCH FAIL //'); \
+	    elif [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && grep -qx 'exit 0' $$log \
+	      && grep -qE '^enable gates, .* beat 0 staging 0 word 0 command 0 engine-beat 0$$' $$log \
+	      && grep -qE '^gated registers, .* changes outside their loads 0$$' $$log; then \
+	      clean="$$clean $$run"; \
+	    fi; \
+	  done; \
+	  if [ $$fault = unpatched ]; then \
+	    if [ "$$clean" = " $(ENABLE_FAULT_RUNS)" ]; then \
+	      echo "unpatched: PASS in$$clean, $$(grep -h '^enable gates' $(ENABLE_FAULT_DIR)/unpatched/workload.log)"; \
+	    else echo "unpatched: FAIL, passed in$${clean:- no run}"; status=1; fi; \
+	  elif [ -n "$$caught" ]; then \
+	    counts=$$(sed -n 's/^enable gates, .*, edges //p' $(ENABLE_FAULT_DIR)/$$fault/workload.log); \
+	    changes=$$(sed -n 's/^gated registers, .*, changes outside their loads //p' $(ENABLE_FAULT_DIR)/$$fault/workload.log); \
+	    echo "$$fault: caught in$$caught (workload: edges $$counts, changes $$changes), first $$first"; \
+	  else echo "$$fault: FAIL, the check passed every run"; status=1; fi; \
+	done; exit $$status
