@@ -443,7 +443,7 @@ signoff:
 	$(MAKE) -k --no-print-directory equivalence-trie-final equivalence-top-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory htree-report || status=1; \
-	$(MAKE) -k --no-print-directory flat-report drop-report timing-excerpt over-partition-report || status=1; \
+	$(MAKE) -k --no-print-directory flat-report drop-report timing-excerpt over-partition-report gate-timing || status=1; \
 	$(MAKE) -k --no-print-directory power-breakdown field-diff || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
