@@ -1073,8 +1073,9 @@ with release 2.0's flow and the field's cells as its one flow change, signs
 it off and measures its power breakdown. The bench's and the model's change
 against release 2.1's patched copies is the field's value alone. The
 recovery stage then recovers power on that base with the benches locked, and
-its targets are fixed from the breakdown. The head of the project holds the
-base.
+its targets are fixed from the breakdown (see Power recovery). The head of
+the project holds the recovery, and the base stays buildable from its own
+commit, ``ef4df48``.
 
 The base is a stage of development and is never handed off. It has no
 release and no views in ``views/``, and its STATUS value belongs to the
@@ -1252,54 +1253,173 @@ models' pin activity and the kit's typical view, and is an estimate.
 Power recovery
 ~~~~~~~~~~~~~~
 
-The recovery's targets are fixed from the base's breakdown. The plan
-expects standard-cell leakage about a third lower and full-load
-standard-cell power about a tenth lower, at each level. Each lever is judged
-at global route, with its power and timing before routing, and again on the
-sign-off extraction of the routed DEF:
+Release 2.2 lowers the standard-cell power of the base at the same grade,
+with both benches locked. Its targets are set from the base's breakdown
+(run record "Power breakdown of the release 2.2 base"). Leakage must fall
+to at most two thirds of the base's figure and full-load power to at most
+nine tenths, at each level:
 
-* Vt recovery. A scripted stage swaps cells to a slower Vt (SLVT to LVT to
-  RVT, same footprint) while the cell's worst setup path at SS keeps a guard
-  of 10 ps in both modes, so that routing and sign-off extraction have room.
-* Downsizing and removal. Cells that the repair sized up beyond need are
-  downsized, and repair and hold buffers are removed, at the same setup
-  guard. Hold keeps the flow's 5 ps margin at FF and SS in both modes, on
-  the sign-off extraction of the routed DEF and not on the layout's own,
-  which reads hold a few ps kinder. Slew and load stay within 80% of their
-  limits at global route and 90% routed, in both modes.
-* Clock network. The clock tree is the largest clocked load at full load.
-  Buffer sizes and levels are set from the sink load and the insertion,
-  skew and spread targets, and the H-tree's drivers from their loads. The
-  SRAM clock lead at FF and the partition's 30 ps skew bound are fixed
-  targets of this lever, and a change is judged by hold at the SRAM inputs
-  and by the hold-buffer share.
-* Register enables. Registers that load every cycle while their value holds
-  (the write chain between table writes, the engine while idle) are gated
-  where the breakdown shows their clock power. Such an RTL
-  change names the breakdown figure that calls for it, puts the synchronous
-  reset into the gate's enable as the tap gates do, and is shown by the
-  locked benches, mutants and coverage.
+===================  ====================  ===================  ======================
+figure, at most      partition (one copy)  top's own cells      both levels
+===================  ====================  ===================  ======================
+leakage, TT          2.753 uW              15.65 uW             26.67 uW
+leakage, SS          25.43 uW              105.86 uW            207.57 uW
+full load, TT        7.683 mW              10.405 mW            41.139 mW
+idle, TT             the base's figure     the base's figure    4.018 mW
+idle over full load                                             15% at TT, SS and FF
+===================  ====================  ===================  ======================
 
-No lever touches the clock tree's cells other than the clock lever, nor the
-clock gates, the boundary flops, the field's cells, the spare cells, the
-hand-placed ``scan_hold_*`` buffers at the partitions' scan inputs, the
-partition's corridor repeaters or the ``scan_en`` tree. The ``scan_hold_*``
-buffers hold a per-corner budget that the repair cannot see, and the
-corridor repeaters and the ``scan_en`` tree exist for slew and load in
-shift, not for setup.
+The breakdown script of the 2.2 commit measures both layouts, each with its
+own activity from the locked bench. Every timing, clock, layout and function
+target of release 2.0 stays, and the partition's register spread and the
+SRAM clock lead may not leave the base's figures (see Partition clock
+tree).
 
-The timing targets stay those of release 2.0: setup at least 0 at SS with
-25 ps uncertainty and 5% OCV, and hold at least 0 at FF and SS, in both
-modes and flat across both levels. The run records give the number of
-endpoints within 25 ps and 50 ps of zero before and after recovery, so that
-the margin that the recovery takes is visible. The idle ratio stays at most
-15%, which the full-load recovery raises, and it is reported at SS beside
-the typical corner.
+Four levers do the work, and each runs in a stage of its own:
 
-The recovery's record compares both layouts with the one breakdown script
-of the 2.2 commit. The base is rebuilt by a make target from its own commit
-and shown equal by digest to the base's recorded build, because no routed
-database is committed.
+===========================  ====================================  ==============================================
+lever                        stage                                 change
+===========================  ====================================  ==============================================
+register enables             RTL                                   the write path's gates (see Register clock
+                                                                   gates)
+clock network                clock tree, at each level             trees behind the register gates, and each
+                                                                   SRAM's clock branch chosen by its lead
+buffer removal and           ``recover``, between global and       repair and hold buffers removed, other cells
+downsizing                   detailed routing, at the top          moved to the next smaller drive of the same
+                                                                   function and Vt
+Vt recovery                  ``vt``, between ECO and final, at     SLVT to LVT, then LVT to RVT, with the same
+                             each level                            footprint
+===========================  ====================================  ==============================================
+
+The enables, the buffer removal, the downsizing and the clock network carry
+the full-load targets, and all four spend the same setup margin as the Vt
+swaps. Leakage is a small part of full-load power, so Vt recovery comes
+last. It stops once the level's leakage at TT and at SS is 10% below its
+target, and the margin that is left stays for later metal revisions. The
+``recover`` stage keeps 40 ps of setup at SS around every cell that it
+changes, although its guard is 10 ps, so that the Vt stage still finds
+margin after it.
+
+Each lever is judged twice: at global route, where the ``recover`` stage
+runs and ``make vt-dry-trie`` and ``make vt-dry-top`` try the Vt swaps on
+the global route's parasitics, and on the extraction of the routed DEF.
+
+Recover stage
+^^^^^^^^^^^^^
+
+``flow/recover.tcl`` opens the global route with both corners loaded. The
+``func`` session chooses the changes in up to three passes, with no two
+changes of a pass on one net and no change on a net that reaches a port.
+It routes the changed nets again through the incremental router and undoes
+every change that breaks a guard. The ``shift`` session replays the kept
+changes, undoes what the shift mode breaks and saves the stage. A change
+stands only while all of the following hold on the pins of the cell's nets:
+
+* setup at SS is at least 40 ps, or 54 ps where the cell is in the cone of
+  an SRAM pin, or no worse than before the change
+* hold at FF and SS is at least 5 ps in the partition and 16 ps at the top,
+  or no worse than before
+* no slew or load goes above 80% of its limit where it was below
+
+The top keeps 16 ps of hold because global route reads hold at the top
+kinder than the routed extraction, and a removed buffer on a request input
+path went negative once routed. The ECO stage then mends any hold miss on
+the routed extraction, and the Vt stage reports hold before and after its
+swaps.
+
+The stage runs at the top alone. In the partition it saved almost no power
+at global route, so the partition's detailed routing reads the global route
+directly, and ``make recover-trie`` runs the stage there for its report
+alone. The stage ranks its changes with a flat input activity, so that its
+choices follow from the sources alone. Its report (``recover.rpt`` in the
+stage folder) gives the exclusion sets, the changes by kind, the timing of
+each mode and corner, the ``func`` endpoints within 25, 50 and 100 ps of
+zero at SS, the limit shares and the power before and after.
+
+Vt stage
+^^^^^^^^
+
+``flow/vt_recovery.tcl`` runs on the ECO's routed DEF, extracted with the
+kit's rules as sign-off does and read once per corner. A single read
+leaves the other corners on the placement estimates, which read hold a few
+ps kinder. The ECO stage reads its extraction in the same way.
+
+The ``func`` session ranks the cells of each Vt by the leakage that a swap
+saves per ps of setup that it spends, SLVT first, and swaps in that order.
+A swap stands while the cell and its drivers keep 10 ps of setup at SS
+(54 ps in the cone of an SRAM pin) and no slew or load goes above 90% of
+its limit. The ``shift`` session takes back any swap that the shift mode
+does not allow and writes the layout. The stage reads leakage without the
+bench's activity, so each level's stop is scaled by the ratio of that
+reading to the breakdown on the base (``vt_leakage_scale`` in the level's
+settings).
+
+The report gives the exclusion sets, the swaps by Vt step and master, the
+leakage and SLVT share before and after, the timing of each mode before
+and after, the worst setup path of each SRAM pin group and every swapped
+cell on an SRAM path with its slack. The run record "Vt recovery runs"
+gives the stage's runs on the base layout of both levels.
+
+Guards on SRAM paths
+^^^^^^^^^^^^^^^^^^^^
+
+A cell on a path that starts or ends at an SRAM pin keeps 54 ps of setup
+at SS in every lever, not 10 ps. The SRAM models have a typical view
+alone, and a read at SS about 20% slower than that view would take about
+44 ps of the slack (see Speed grade 2.0), so a 10 ps guard on those paths
+would rest on the estimate. Both stages find the cones by walking from each
+SRAM pin to the next register or port.
+
+Exclusions
+^^^^^^^^^^
+
+No lever touches the sets below. ``flow/recovery_sets.tcl`` finds them by
+walking the netlist, not by name, at either level, and both stages mark
+them dont_touch while they run:
+
+=====================  ===================================================  =============================================
+set                    found by                                             kept because
+=====================  ===================================================  =============================================
+clock network          a walk forward from each clock's source port         it belongs to the clock lever
+                       through buffers, inverters and the clock pins of
+                       gates
+clock gates            the gates met on that walk                           they are part of the clock network
+``scan_en`` tree       a walk forward from ``scan_en`` through buffers      it exists for slew and load in shift, which
+                       and inverters                                        ``func`` timing does not see
+scan input chains      at the top a walk back from each partition's         their hold budget is per corner and the
+                       ``scan_in`` pins, in the partition a walk forward    repair cannot see it
+                       from its ``scan_in`` ports, through buffers and
+                       inverters
+boundary flops         flops whose D or Q reaches a port of the             the partition's port budgets rest on their
+                       partition, or a partition pin at the top, through    cells and Vt (see Partition port budgets)
+                       buffers and inverters
+revision field         at the top, each tie whose net is open, the tie      a metal revision flips them on M2 and below
+                       that abuts it and that tie's one reader
+spares                 cells whose every input but the clock is on a        a metal revision uses them
+                       tie net, with their ties
+corridor repeaters     in the partition, buffers between the two rows of    they hold slew and load on the long corridor
+                       node macros whose chains reach both logic channels   nets, not setup
+=====================  ===================================================  =============================================
+
+Only the layout's net names survive for the hand-placed scan input
+buffers, so a rule by cell name would match nothing. A set that the level
+must have and that comes out empty therefore stops the stage, because it
+means that the walk has lost its way. A set that the level cannot have
+(the revision field in the partition, the corridor at the top) is reported
+as absent. Each stage's report gives the size of every set.
+
+Comparison with the base
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+No routed database is committed, so the base is rebuilt for the
+comparison. ``make power-base`` builds the base from its own commit,
+``ef4df48``, in a build folder of its own, and shows its final netlists
+and extractions equal by digest to those that the breakdown record gives.
+``make power-compare`` then runs the one breakdown script of the 2.2
+commit on both layouts, each with its own activity from the locked bench.
+The record of the release 2.2 run gives each lever's own saving and the
+combined result, with the ``func`` endpoints within 25, 50 and 100 ps of
+zero at SS before and after.
 
 Releases 2.0 and 2.1 at their commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1603,7 +1723,10 @@ branches differ by more than 2 um or the taps by more than 25 ps, and it
 reports the arrival at every tap at both corners.
 
 Below the centre tap, the top's registers and the stream gates' branches get
-a tree of their own. The top registers that talk to a partition (the cycle-3
+a tree of their own. The trees behind the stream gates, behind the engine's
+two register gates (``u_engine.u_command_gate`` and ``u_engine.u_beat_gate``)
+and from ``hclk`` are built first, and the centre tap's tree then takes each
+gate as a single sink. The top registers that talk to a partition (the cycle-3
 and cycle-26 stations, the chain origin and the ``wr_pending`` registers) are
 balanced to the partition's internal latency, which the script reads from the
 partition's slow timing view. ``hclk`` has its own tree from its west-edge
@@ -1635,12 +1758,33 @@ at the east column's west edge, 544 to the west tap and 1,955 to the east
 one. Both trees are built of ``BUFx12``-class LVT buffers, priced at M5's
 resistance, with 30 ps as the bound on skew, and their wires run on M4 and M5.
 
+The write port's three register gates (see Register clock gates) are taken
+off the taps and driven from the trunk, and the trees behind them are built
+in the same call as the two tap trees, so that the builder balances the
+gated registers against the rest. The staging and word gates are placed
+beside the west tap, where the tree below each is about as deep as the
+tap's own. The pin register's gate stays beside the chain pins, because its
+enable comes from ``chain_in[80]`` late in the cycle.
+
 Each SRAM clock pin has its own ``BUFx12_ASAP7_75t_L`` just outside its pin
 edge, fed from a branch of its channel's tree about 95 ps before the
 registers' mean arrival. The SRAMs therefore clock ahead of the registers
 that drive their inputs, and their 50 ps of hold falls within that lead
 instead of needing hold buffers. Their inputs have over 200 ps of setup slack
 to pay for it.
+
+The lead must stay within the base's range, which ``make gate-timing`` reads
+on the base's signed layouts as 36.4 to 49.9 ps at SS and 21.3 to 33.9 ps at
+FF (``runs/gate_timing_base.txt``). Once the trees are built, the stage
+measures each macro's lead at SS on its own estimate and holds it between
+41 and 49 ps (``sram_lead_min`` and ``sram_lead_max``). A macro outside that
+range is moved to another branch of its channel, or to the channel's tap
+through one more ``BUFx12``, whichever comes nearest 45 ps. The stage tries
+the six likeliest choices for each macro and measures every one, in two
+passes. A channel's tree grows deeper or shallower with its register count,
+so taking the gated registers off the west tap moved its branches against
+the mean. The stage's log gives the lead of every macro and the arrival
+range of each gate's registers at both corners.
 
 ==============================  ===============  ===============
 after the clock tree (2.0), ps  slow corner      fast corner
