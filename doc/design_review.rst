@@ -324,9 +324,10 @@ The plan of release 2.2 (the specification's section "Release 2.2"), with
 the revision field folded into the RTL, was read against the requirements,
 the earlier findings and the sources and records of release 2.1. Faults
 were sought in operation, at the limits and mode changes, and against the
-budgets. The plan holds each fix. The recovery stage has not run yet, so
-the reports that cover P1 to P3 and P5 are planned and not yet run. P4 is
-covered in the base.
+budgets. The plan holds each fix, and the specification's section "Power
+recovery" describes the stages that carry it. P4 is covered in the base. The
+rest are covered by the release 2.2 run, the whole ``make signoff`` run of
+the recovered layout, which has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -346,13 +347,14 @@ covered in the base.
        cannot see, and FF missed by 2 ps without them. Sign-off and flat
        hold at FF go about 3 ps negative in both modes.
      - high
-     - Every swap, downsizing and removal is judged on the sign-off
-       extraction of the routed DEF, in both modes at FF and SS, with the
-       flow's 5 ps hold margin. The ``scan_hold_*`` buffers are outside
-       every lever.
-     - the recovery stage's hold report before and after, per mode and
-       corner, on the sign-off extraction, flat hold and each level's
-       sign-off (planned, not yet run)
+     - The Vt stage and the ECO stage read the sign-off extraction of the
+       routed DEF once per corner and judge hold at FF and SS in both
+       modes. The ``recover`` stage runs before routing, so it keeps 16 ps
+       of hold at the top where the flow's margin is 5 ps. The scan input
+       buffers are outside every lever (T2).
+     - the Vt stage's and the ECO stage's hold per mode and corner on the
+       extraction read per corner, and flat hold at FF and SS, in the
+       release 2.2 run
    * - P2
      - Repair buffers with wide setup slack are removed or downsized,
        though they stand for slew and load. Without the partition's
@@ -364,8 +366,9 @@ covered in the base.
      - Every removal and downsizing keeps slew and load within 80% of
        their limits at global route and 90% routed, in both modes. The
        corridor repeaters and the ``scan_en`` tree are outside every lever.
-     - ``limit-margin`` on both levels after recovery, and sign-off's
-       electrical check in both modes (planned, not yet run)
+     - ``limit-margin`` on both levels, and the limit checks of the
+       ``recover`` stage (80%) and the Vt stage (90%) in both modes, in the
+       release 2.2 run
    * - P3
      - The clock lever sizes the ``BUFx12`` buffers at the SRAM clock pins
        from insertion, skew and spread alone and loses the SRAM clock lead
@@ -377,9 +380,10 @@ covered in the base.
      - The SRAM clock lead at FF and the partition's 30 ps skew bound are
        fixed targets of the clock lever, which is judged by hold at the
        SRAM inputs and the hold-buffer share.
-     - the clock tree report of the lead per corner before and after,
-       the hold-buffer share of ``layout-targets``, and the partition's
-       sign-off hold (planned, not yet run)
+     - the clock tree stage's report of each SRAM's lead and the
+       register spread per corner, and ``gate-timing``'s hold at the SRAM
+       inputs by launching group, in the release 2.2 run (the base's
+       figures in ``runs/gate_timing_base.txt``)
    * - P4
      - Release 2.0's flow unchanged cannot build the field. Synthesis
        keeps registers only, so the unloaded tie of each bit is dropped
@@ -395,7 +399,9 @@ covered in the base.
        its tie on M2 and below, with the other tie beside it.
      - ``field-check`` on the routed base, seen failing on four bad
        inputs, and the trial flip of bit 16 with its mask report, frozen
-       check and equivalence (``field-trial``, ``runs/field_trial.rst``)
+       check and equivalence (``field-trial``, run record "Trial flip of
+       revision field bit 16 on the base of release 2.2"), both again on the recovered layout in the
+       release 2.2 run
    * - P5
      - The power targets were to be judged against the base in the same
        run. At the 2.2 commits make builds only 2.2 and no routed database
@@ -408,11 +414,112 @@ covered in the base.
        The recovery's record compares both layouts with the one breakdown
        script of the 2.2 commit, with the base rebuilt by a make target
        from its own commit and shown equal by digest to its recorded build.
-     - the recovery record's comparison from the release commit, with the
-       base's digests (planned, not yet run)
+     - ``make power-base``, with the base's digests, and ``make
+       power-compare``, in the release 2.2 run
 
 A new clock gate for a register enable takes the synchronous reset into
 its enable, as the tap gates do, so that a reset clears a register whose
 gate would be closed. The idle ratio is reported at SS and 100 C, the
 requirements' corner, beside the typical corner at which the project has
 judged it.
+
+Review of the recovery targets
+------------------------------
+
+The recovery's targets, levers and open RTL (the specification's sections
+"Power recovery" and "Register clock gates") were read against the
+requirements, the earlier findings, the base's power breakdown and README,
+the RTL that the plan opens and the locked limits. Faults were sought in
+the measurement and at the limits and mode changes. The plan holds each
+fix. T4 is covered at head by the bench and CI, and the rest by the
+release 2.2 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The engine's new gate must take ``scan_en``, but
+       ``lpm_update_engine`` has no such port and the top module was to be
+       locked. With the test enable tied off, about 250 engine flops on the
+       top's scan chains get an edge only when the shifted data happens to
+       open the gate, and scan shift fails.
+     - high
+     - ``rtl/lpm_top.sv`` is open for the new gates' connections alone,
+       and every new gate takes ``scan_en`` on its test enable.
+     - ``scan_en`` on the test enable of each of the five gates in the
+       RTL, the command's scan and gate-level checks of the top, and
+       ``scan-shift`` through every chain, in the release 2.2 run
+   * - T2
+     - The scan input buffers were kept out of the levers by the name
+       ``scan_hold_*``, which no cell carries in the base (only nets do,
+       and ``scan_hold_0_0_514`` ends at a repair hold buffer). The rule
+       matches nothing, the hold-removal lever takes the buffer, and
+       ``scan_in[2]`` into ``u_trie1``, +7.0 ps at FF in the base, goes
+       about 2 ps negative.
+     - high
+     - Every exclusion is found by a walk of the netlist: the scan input
+       chains back from each partition's ``scan_in``, the ``scan_en`` tree,
+       the clock network and the other sets. A stage stops when a set that
+       its level must have comes out empty.
+     - the exclusion walk's set sizes in the ``recover`` and Vt stages'
+       reports (on the base in run record "Vt recovery runs"), its stop on
+       an empty set, and flat hold at FF in ``shift``, in the release 2.2
+       run
+   * - T3
+     - Vt recovery run first and to its full reach pulls the 585 endpoints
+       within 100 ps down to the 10 ps guard, and buffer removal and
+       downsizing, which carry the top's full-load target, then find no
+       margin. Leakage is a small part of full load, so Vt adds almost
+       nothing to that target.
+     - high
+     - The enables, buffer removal, downsizing and the clock lever come
+       first, and the ``recover`` stage keeps 40 ps of setup around each
+       change. Vt recovery runs last, SLVT first, and stops once each
+       level's leakage is 10% below its target at TT and SS.
+     - the levers' order (``recover`` and the clock lever ahead of the Vt
+       stage) and the Vt stage's stop, with each lever's before-and-after
+       figures and the endpoints within 25, 50 and 100 ps, in the release
+       2.2 run
+   * - T4
+     - A stuck-open enable on the chain's pin register ``beat`` changes
+       ``chain_out[79:0]`` while the chain is invalid, which the locked
+       partition bench does not check, and the engine's chain-origin
+       register does the same at a partition input. The command counts an
+       output in every cycle, so these mutants survive, and the benches
+       stay locked until after release.
+     - medium
+     - The specification states what each gated register's outputs hold
+       while invalid. A check outside the locked benches tests it and
+       counts the gated clocks' edges in every window with no table write.
+       A survivor of the command's draw is listed with that check, and the
+       bench's own test follows after release.
+     - ``tb/lpm_enable_check.sv`` in every run of ``make bench`` and CI,
+       and ``make enable-faults``, which must see it fail on each of six
+       patched copies of the RTL, and the command's mutant draw at both
+       levels in the release 2.2 run
+   * - T5
+     - The 10 ps setup guard treats slack on SRAM paths as real, but the
+       SRAM models have a typical view alone, and the SS node read is
+       about 44 ps later (finding G3). Cells swapped or downsized to 10 ps
+       on those paths pass sign-off on the estimate and would miss at SS by
+       about 34 ps.
+     - medium
+     - Cells on a path that starts or ends at an SRAM pin keep a 54 ps
+       guard in every lever, and the record lists those paths.
+     - the 54 ps guard of the ``recover`` and Vt stages, and the Vt
+       stage's list of swapped cells on SRAM paths with their slack (on
+       the base in run record "Vt recovery runs"), in the release 2.2 run
+
+The level stages' 77 held flops hold only because of the workload's data
+and have no enable condition, so the partition's register enables are the
+write chain's alone and the level stages stay as they are. The pending
+word drives 832 of the 912 SRAM inputs of a copy, so the enables are judged
+by hold at the SRAM pins for each group of launching registers, and the
+clock arrival of each gated group and of the boundary flops is reported
+against the window that the port budgets assume (``make gate-timing``).
