@@ -294,7 +294,17 @@ $(TOP_CHECKS)/power/bench.sha256: $(TOP_CHECKS)/power/cells.v FORCE
 
 $(TOP_CHECKS)/power/files.f: $(TOP_CHECKS)/power/bench.sha256
 	@printf '%s\n' $(TOP_CHECKS)/power/cells.v $(CHECK_SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
-	  $(filter $(CHECK_BENCH)/%.sv,$(filter-out $(CHECK_BENCH)/models/%,$(CHECK_BENCH_FILES))) > $@
+	  $(POWER_BENCH_SOURCES) > $@
+
+# Record of the netlists and bench files that a window's activity comes
+# from, written beside it, and the check that the measured netlists are
+# those. Activity of an earlier layout can annotate over 95% of the pins of
+# a new one, since most names carry over, and its date says nothing.
+POWER_BENCH_SOURCES = $(filter $(CHECK_BENCH)/%.sv,$(filter-out $(CHECK_BENCH)/models/%,$(CHECK_BENCH_FILES)))
+POWER_BENCH_RECORDED = $(CHECK_SRAM_MODELS) $(POWER_BENCH_SOURCES)
+POWER_NETLISTS = $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+activity_record = $(PYTHON) checks/activity_record.py $(1) --record $(2) --netlist $(3) --bench $(POWER_BENCH_RECORDED) \
+  --prefix $(4)
 
 # Run the whole test for its verdict and its window, then again to the end of
 # the window with the activity written from its start
@@ -306,7 +316,8 @@ $(TOP_CHECKS)/power/%.log: $(TOP_CHECKS)/power/files.f
 	@mv $@.run $@
 
 $(TOP_CHECKS)/power/%.saif: $(TOP_CHECKS)/power/%.log
-	@rm -f $@ $@.run $(TOP_CHECKS)/power/$*.status
+	@rm -f $@ $@.run $(TOP_CHECKS)/power/$*.status $(TOP_CHECKS)/power/$*.netlists
+	@$(call activity_record,write,$(TOP_CHECKS)/power/$*.netlists.run,$(POWER_NETLISTS),power-ratio)
 	@window=$$($(PYTHON) checks/bench_window.py $< $*) || exit 1; set -- $$window; \
 	echo "-- activity of $* from $$1 to $$2 ps"; \
 	start=$$(date +%s); \
@@ -318,6 +329,8 @@ $(TOP_CHECKS)/power/%.saif: $(TOP_CHECKS)/power/%.log
 	echo "-- activity of $* done in $$(( $$(date +%s) - start )) s, log $(TOP_CHECKS)/power/$*_activity.log"
 	@test -s $@.run || { echo "-- the activity run of $* wrote no activity"; exit 1; }
 	@mv $@.run $@
+	@mv $(TOP_CHECKS)/power/$*.netlists.run $(TOP_CHECKS)/power/$*.netlists
+	@cat $(TOP_CHECKS)/power/$*.netlists
 
 $(TOP_CHECKS)/power/session.sha256: $(TOP_FINAL_SPEF) FORCE
 	@$(STAMP) $@ $(TOP_FINAL_SPEF) $(TOP_FUNC_SDC) $(SDC_HELPER) checks/power.tcl checks/flat_design.tcl $(POWER_LIBS) \
@@ -325,6 +338,7 @@ $(TOP_CHECKS)/power/session.sha256: $(TOP_FINAL_SPEF) FORCE
 
 $(TOP_CHECKS)/power/%/power.json: $(TOP_CHECKS)/power/%.saif $(TRIE_SPEF) $(TOP_CHECKS)/power/session.sha256
 	@rm -f $@
+	@$(call activity_record,check,$(TOP_CHECKS)/power/$*.netlists,$(POWER_NETLISTS),power-ratio)
 	$(call stage,power of $*,$(TOP_CHECKS)/power/$*/power.log,env $(CHECK_LEF_ENV) CELL_LIBS="$(POWER_LIBS)" \
 	  MACRO_LIBS="$(CHECK_MACRO_LIBS)" TOP=lpm_top PARTITION=lpm_trie PARTITION_COUNT=$(PARTITION_COPIES) \
 	  TRIE_NETLIST=$(TRIE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \

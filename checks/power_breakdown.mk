@@ -79,9 +79,8 @@ BREAKDOWN_RUN = build $(realpath $(BUILD)), commit $(shell git rev-parse --short
 .PHONY: power-breakdown power-breakdown-inputs
 
 # Check the libraries of every corner and the activity of every window
-# before any session starts. Every session waits for this check. Activity
-# older than a netlist comes from an earlier layout, and can still annotate
-# over 95% of the pins of a new one, since most names carry over.
+# before any session starts. Every session waits for this check, and the
+# activity of each window must have been simulated on the netlists measured.
 power-breakdown-inputs:
 	@for corner in $(BREAKDOWN_CORNERS); do \
 	  case $$corner in \
@@ -99,11 +98,7 @@ power-breakdown-inputs:
 	  activity=$(BREAKDOWN_ACTIVITY)/$$window.saif; \
 	  test -s $$activity || \
 	    { echo "power-breakdown: activity $$activity of the $$window window is missing, FAIL"; exit 1; }; \
-	  for netlist in $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST); do \
-	    test $$activity -nt $$netlist || \
-	      { echo "power-breakdown: activity $$activity is older than $$netlist, so it is not that netlist's, FAIL"; \
-	        exit 1; }; \
-	  done; \
+	  $(call activity_record,check,$(BREAKDOWN_ACTIVITY)/$$window.netlists,$(POWER_NETLISTS),power-breakdown); \
 	done
 	@echo "power-breakdown: libraries of $(BREAKDOWN_CORNERS) and activity of $(BREAKDOWN_WINDOWS) found"
 
