@@ -1,10 +1,16 @@
 # Standard-cell power breakdown of the routed layouts
 
 # The breakdown reads the bench's activity where the idle-ratio check leaves
-# it and makes none, since a netlist run takes about 25 minutes. Point
-# BREAKDOWN_ACTIVITY elsewhere to use other runs.
+# it and makes none, since a netlist run takes about 25 minutes. Give the
+# layout, the activity and the results folder to measure another layout
+# with the same rules (make power-base does so for the release 2.2 base).
 BREAKDOWN := $(TOP_CHECKS)/power_breakdown
 BREAKDOWN_ACTIVITY ?= $(TOP_CHECKS)/power
+BREAKDOWN_TRIE_NETLIST := $(TRIE_FINAL_NETLIST)
+BREAKDOWN_TOP_NETLIST := $(TOP_FINAL_NETLIST)
+BREAKDOWN_TRIE_SPEF := $(TRIE_SPEF)
+BREAKDOWN_TOP_SPEF := $(TOP_FINAL_SPEF)
+BREAKDOWN_NETLISTS = $(BREAKDOWN_TRIE_NETLIST) $(BREAKDOWN_TOP_NETLIST)
 BREAKDOWN_WINDOWS := workload idle
 BREAKDOWN_CORNERS := typical slow fast
 BREAKDOWN_LIBS_typical = $(POWER_LIBS)
@@ -24,14 +30,14 @@ BREAKDOWN_TRIE_SDC_func = $(TRIE_FUNC_SDC)
 BREAKDOWN_TRIE_SDC_shift = $(TRIE_SHIFT_SDC)
 BREAKDOWN_TIMING := func_slow shift_slow func_fast
 BREAKDOWN_FLAT_ENV = $(CHECK_LEF_ENV) MACRO_LIBS="$(CHECK_MACRO_LIBS)" TOP=lpm_top PARTITION=lpm_trie \
-  PARTITION_COUNT=$(PARTITION_COPIES) TRIE_NETLIST=$(TRIE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
-  TOP_SPEF=$(TOP_FINAL_SPEF) TRIE_SPEF=$(TRIE_SPEF)
+  PARTITION_COUNT=$(PARTITION_COPIES) TRIE_NETLIST=$(BREAKDOWN_TRIE_NETLIST) TOP_NETLIST=$(BREAKDOWN_TOP_NETLIST) \
+  TOP_SPEF=$(BREAKDOWN_TOP_SPEF) TRIE_SPEF=$(BREAKDOWN_TRIE_SPEF)
 
 # One power session for each corner and window: breakdown_power CORNER, WINDOW
 define breakdown_power
-$(BREAKDOWN)/power_$(1)_$(2)/inputs.sha256: $(TRIE_SPEF) $(TOP_FINAL_SPEF) FORCE | power-breakdown-inputs
-	@$$(STAMP) $$@ $(BREAKDOWN_ACTIVITY)/$(2).saif $$(TRIE_SPEF) $$(TOP_FINAL_SPEF) $$(TRIE_FINAL_NETLIST) \
-	  $$(TOP_FINAL_NETLIST) $$(TOP_FUNC_SDC) $$(SDC_HELPER) checks/power_breakdown.tcl checks/flat_design.tcl \
+$(BREAKDOWN)/power_$(1)_$(2)/inputs.sha256: $(BREAKDOWN_TRIE_SPEF) $(BREAKDOWN_TOP_SPEF) FORCE | power-breakdown-inputs
+	@$$(STAMP) $$@ $(BREAKDOWN_ACTIVITY)/$(2).saif $$(BREAKDOWN_TRIE_SPEF) $$(BREAKDOWN_TOP_SPEF) $$(BREAKDOWN_NETLISTS) \
+	  $$(TOP_FUNC_SDC) $$(SDC_HELPER) checks/power_breakdown.tcl checks/flat_design.tcl \
 	  $$(BREAKDOWN_LIBS_$(1)) $$(CHECK_MACRO_LIBS) scope=$$(POWER_SCOPE) \
 	  least=$$(BREAKDOWN_LEAST_ANNOTATED_PCT)
 
@@ -51,8 +57,8 @@ $(foreach corner,$(BREAKDOWN_CORNERS),$(foreach window,$(BREAKDOWN_WINDOWS),\
 
 # One timing session for each mode and corner: breakdown_timing MODE, CORNER, CELL LIBRARIES
 define breakdown_timing
-$(BREAKDOWN)/timing_$(1)_$(2)/inputs.sha256: $(TRIE_SPEF) $(TOP_FINAL_SPEF) FORCE | power-breakdown-inputs
-	@$$(STAMP) $$@ $$(TRIE_SPEF) $$(TOP_FINAL_SPEF) $$(TRIE_FINAL_NETLIST) $$(TOP_FINAL_NETLIST) \
+$(BREAKDOWN)/timing_$(1)_$(2)/inputs.sha256: $(BREAKDOWN_TRIE_SPEF) $(BREAKDOWN_TOP_SPEF) FORCE | power-breakdown-inputs
+	@$$(STAMP) $$@ $$(BREAKDOWN_TRIE_SPEF) $$(BREAKDOWN_TOP_SPEF) $$(BREAKDOWN_NETLISTS) \
 	  $$(BREAKDOWN_TOP_SDC_$(1)) $$(BREAKDOWN_TRIE_SDC_$(1)) $$(SDC_HELPER) checks/power_breakdown_timing.tcl \
 	  checks/flat_timing.tcl checks/flat_design.tcl $(3) $$(CHECK_MACRO_LIBS)
 
@@ -73,7 +79,8 @@ $(eval $(call breakdown_timing,func,fast,$(FAST_LIBS)))
 BREAKDOWN_POWER_RESULTS := $(foreach corner,$(BREAKDOWN_CORNERS),$(foreach window,$(BREAKDOWN_WINDOWS),\
   $(BREAKDOWN)/power_$(corner)_$(window)/clock_pins.json))
 BREAKDOWN_TIMING_RESULTS := $(BREAKDOWN_TIMING:%=$(BREAKDOWN)/timing_%/partition_clock.tsv)
-BREAKDOWN_RUN = build $(realpath $(BUILD)), commit $(shell git rev-parse --short HEAD)$(if \
+BREAKDOWN_LAYOUT = build $(realpath $(BUILD))
+BREAKDOWN_RUN = $(BREAKDOWN_LAYOUT), commit $(shell git rev-parse --short HEAD)$(if \
   $(shell git status --porcelain --untracked-files=no), with changes)
 
 .PHONY: power-breakdown power-breakdown-inputs
@@ -98,7 +105,7 @@ power-breakdown-inputs:
 	  activity=$(BREAKDOWN_ACTIVITY)/$$window.saif; \
 	  test -s $$activity || \
 	    { echo "power-breakdown: activity $$activity of the $$window window is missing, FAIL"; exit 1; }; \
-	  $(call activity_record,check,$(BREAKDOWN_ACTIVITY)/$$window.netlists,$(POWER_NETLISTS),power-breakdown); \
+	  $(call activity_record,check,$(BREAKDOWN_ACTIVITY)/$$window.netlists,$(BREAKDOWN_NETLISTS),power-breakdown); \
 	done
 	@echo "power-breakdown: libraries of $(BREAKDOWN_CORNERS) and activity of $(BREAKDOWN_WINDOWS) found"
 
@@ -112,6 +119,6 @@ power-breakdown: $(BREAKDOWN_POWER_RESULTS) $(BREAKDOWN_TIMING_RESULTS)
 	  --boundary-flops flow/top/boundary_flops.tsv --boundary-count $(BOUNDARY_FLOP_COUNT) \
 	  --partitions $(PARTITION_COPIES) --period-ns $(CLOCK_PERIOD_NS) --guard-ps $(BREAKDOWN_GUARD_PS) \
 	  --slack-bins-ps $(BREAKDOWN_SLACK_BINS_PS) --run "$(BREAKDOWN_RUN)" \
-	  --inputs $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(TRIE_SPEF) $(TOP_FINAL_SPEF) \
+	  --inputs $(BREAKDOWN_NETLISTS) $(BREAKDOWN_TRIE_SPEF) $(BREAKDOWN_TOP_SPEF) \
 	    $(BREAKDOWN_WINDOWS:%=$(BREAKDOWN_ACTIVITY)/%.saif) \
 	  --out $(BREAKDOWN)/report.txt --figures $(BREAKDOWN)/figures.json
