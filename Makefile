@@ -329,6 +329,7 @@ include eco/eco.mk
 
 include checks/checks.mk
 include checks/power_breakdown.mk
+include checks/power_compare.mk
 include flow/handoff.mk
 
 # Early sign-off of both levels on their placed layouts
