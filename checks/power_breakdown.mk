@@ -23,6 +23,7 @@ BREAKDOWN_LEAST_ANNOTATED_PCT := 95
 BREAKDOWN_GUARD_PS := 10
 BREAKDOWN_SLACK_BINS_PS := 25 50 100
 BOUNDARY_FLOP_COUNT := 625
+BREAKDOWN_ROOT_ARRAYS := 4
 
 BREAKDOWN_TOP_SDC_func = $(TOP_FUNC_SDC)
 BREAKDOWN_TOP_SDC_shift = $(TOP_SHIFT_SDC)
@@ -69,7 +70,9 @@ $(BREAKDOWN)/timing_$(1)_$(2)/partition_clock.tsv: $(BREAKDOWN)/timing_$(1)_$(2)
 	  PARTITION_SDC=$$(BREAKDOWN_TRIE_SDC_$(1)) MODE=$(1) CORNER=$(2) RESULTS=$(BREAKDOWN)/timing_$(1)_$(2) \
 	  $$(call PNR_RUN,$$(BREAKDOWN_THREADS)) checks/power_breakdown_timing.tcl)
 	$$(call no_match,$$(PNR_NO_MATCH),$(BREAKDOWN)/timing_$(1)_$(2)/session.log)
-	@test -s $$@ || { echo "power-breakdown: the $(1) $(2) timing session wrote no clock arrivals, FAIL"; exit 1; }
+	@for file in $$@ $(BREAKDOWN)/timing_$(1)_$(2)/root_clock.tsv; do \
+	  test -s $$$$file || { echo "power-breakdown: the $(1) $(2) timing session wrote no $$$$file, FAIL"; exit 1; }; \
+	done
 endef
 
 $(eval $(call breakdown_timing,func,slow,$(SLOW_LIBS)))
@@ -117,7 +120,8 @@ power-breakdown: $(BREAKDOWN_POWER_RESULTS) $(BREAKDOWN_TIMING_RESULTS)
 	  $(foreach session,$(BREAKDOWN_TIMING),--timing $(subst _, ,$(session)) $(BREAKDOWN)/timing_$(session)) \
 	  --typical typical --liberty $(POWER_LIBS) --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)') \
 	  --boundary-flops flow/top/boundary_flops.tsv --boundary-count $(BOUNDARY_FLOP_COUNT) \
-	  --partitions $(PARTITION_COPIES) --period-ns $(CLOCK_PERIOD_NS) --guard-ps $(BREAKDOWN_GUARD_PS) \
+	  --partitions $(PARTITION_COPIES) --root-arrays $(BREAKDOWN_ROOT_ARRAYS) --period-ns $(CLOCK_PERIOD_NS) \
+	  --guard-ps $(BREAKDOWN_GUARD_PS) \
 	  --slack-bins-ps $(BREAKDOWN_SLACK_BINS_PS) --run "$(BREAKDOWN_RUN)" \
 	  --inputs $(BREAKDOWN_NETLISTS) $(BREAKDOWN_TRIE_SPEF) $(BREAKDOWN_TOP_SPEF) \
 	    $(BREAKDOWN_WINDOWS:%=$(BREAKDOWN_ACTIVITY)/%.saif) \

@@ -207,6 +207,7 @@ def main():
     parser.add_argument("--boundary-flops", required=True, help="table of the top's boundary flops")
     parser.add_argument("--boundary-count", type=int, required=True, help="the number of boundary flops")
     parser.add_argument("--partitions", type=int, required=True)
+    parser.add_argument("--root-arrays", type=int, required=True, help="the number of root arrays at the top")
     parser.add_argument("--period-ns", type=float, required=True, help="period of the lookup clock")
     parser.add_argument("--guard-ps", type=float, required=True, help="setup guard of the Vt and sizing levers")
     parser.add_argument("--slack-bins-ps", type=float, nargs="+", required=True)
@@ -545,6 +546,7 @@ def main():
             "endpoints": read_tsv(folder / "endpoints.tsv", 3),
             "cells": {name: float(slack) for name, slack in read_tsv(folder / "cell_slack.tsv", 2)},
             "clock": read_tsv_loose(folder / "partition_clock.tsv"),
+            "root": read_tsv_loose(folder / "root_clock.tsv"),
             "summary": dict(line.split() for line in need(folder / "summary.txt").read_text().splitlines()),
         }
     setup_sessions = [(mode, corner) for mode, corner in timing if corner == "slow"]
@@ -802,6 +804,30 @@ def main():
     report.append("The lead is the SRAM clock pin's arrival before the mean arrival at its copy's registers, and")
     report.append("the spread the latest less the earliest register arrival in one copy, both from the middle of")
     report.append("the early and late arrival with the sign-off derates, over the four copies.")
+    report.append("")
+
+    # Root arrays' clock lead at the top
+    report.append(f"Root array clock lead at the top, routed, flat {ESTIMATE}")
+    report.append("")
+    rows = []
+    for mode, corner in sorted(timing):
+        if mode != "func":
+            continue
+        leads = []
+        for fields in timing[mode, corner]["root"]:
+            if fields[0] == "registers":
+                rows.append([corner, f"top registers of clk ({fields[2]})", fmt(float(fields[3]), 1),
+                             fmt(float(fields[4]), 1), fmt(float(fields[5]), 1), "-"])
+            else:
+                leads.append(float(fields[3]))
+                rows.append([corner, fields[1], "-", "-", fmt(float(fields[2]), 1), fmt(float(fields[3]), 1)])
+        if len(leads) != args.root_arrays:
+            fail(f"{len(leads)} root arrays in the {corner} timing session, expected {args.root_arrays}")
+        figures["clock"][corner].update({"root_lead_min_ps": min(leads), "root_lead_max_ps": max(leads)})
+        say(f"{corner}: root array clock lead {min(leads):.1f} to {max(leads):.1f} ps {ESTIMATE}")
+    table(["corner", "pins", "earliest ps", "latest ps", "arrival ps", "lead ps"], rows, report)
+    report.append("The lead is the root array's clock pin arrival before the mean arrival at the top's own")
+    report.append("registers of clk, measured as in the partition. The slave's registers on hclk are left out.")
     report.append("")
 
     Path(args.out).write_text("\n".join(report) + "\n")

@@ -88,3 +88,38 @@ foreach name $partition_names {
 }
 close $handle
 puts "power-breakdown: partition clock arrivals written for [llength $partition_names] copies"
+
+# Write the root arrays' clock arrival against the mean arrival at the top's
+# own registers of the lookup clock, which is the arrays' lead. The AHB
+# slave's registers run on hclk and are left out of the mean.
+set arrivals {}
+set arrays {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[level_of [get_full_name $pin]] ne "top"} {
+    continue
+  }
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_full_name $clock]
+  }
+  if {[lsearch -exact $clocks clk] < 0} {
+    continue
+  }
+  set instance [get_property $pin instance]
+  if {[get_property $instance is_macro] || [get_property $instance is_memory]} {
+    lappend arrays [list [get_full_name $instance] [middle_arrival $pin]]
+  } else {
+    lappend arrivals [middle_arrival $pin]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set handle [open $results/root_clock.tsv w]
+puts $handle [join [list registers top [llength $arrivals] [format %.2f [lindex $arrivals 0]] \
+  [format %.2f [lindex $arrivals end]] [format %.2f $mean]] "\t"]
+foreach array $arrays {
+  lassign $array array_name arrival
+  puts $handle [join [list sram $array_name [format %.2f $arrival] [format %.2f [expr {$mean - $arrival}]]] "\t"]
+}
+close $handle
+puts "power-breakdown: root array clock arrivals written for [llength $arrays] arrays"
