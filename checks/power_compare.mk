@@ -1,4 +1,4 @@
-# Power of the release 2.2 base
+# Power of the release 2.2 base against head
 
 # The base is rebuilt from its own commit in a folder of its own. The
 # commit's tree is unpacked in BASE22_SOURCE, whose build link points to
@@ -14,7 +14,7 @@ BASE22_RECORD := runs/power_breakdown.rst
 BASE22_FILES := lpm_trie/final/lpm_trie.v lpm_top/final/lpm_top.v checks/parasitics/lpm_trie.spef \
   checks/parasitics/lpm_top.spef
 
-.PHONY: power-base-layout power-base-activity power-base
+.PHONY: power-base-layout power-base-activity power-base power-compare
 
 # Unpack the commit afresh on every run, so that the tree is exactly the
 # commit's. The files keep the commit's date and the stages rebuild by their
@@ -57,3 +57,22 @@ power-base: power-base-activity
 	  BREAKDOWN_TOP_SPEF=$(BASE22_LAYOUT)/checks/parasitics/lpm_top.spef \
 	  BREAKDOWN_LAYOUT="base rebuilt from $(BASE22_COMMIT) in $(realpath $(BASE22_LAYOUT))"
 
+
+# Targets of the recovered layout: level, figure, corner and the most it may
+# draw, or base for the base's own figure
+POWER_TARGETS := \
+  partition/leakage/typical/2.753uW partition/leakage/slow/25.43uW partition/full/typical/7.683mW \
+  partition/idle/typical/base \
+  top/leakage/typical/15.65uW top/leakage/slow/105.86uW top/full/typical/10.405mW top/idle/typical/base \
+  whole/leakage/typical/26.67uW whole/leakage/slow/207.57uW whole/full/typical/41.139mW \
+  whole/idle/typical/4.018mW whole/ratio/typical/15% whole/ratio/slow/15% whole/ratio/fast/15%
+
+# Compare the two breakdowns. Run make power-base and make power-breakdown
+# first, since this reads their figures and makes none.
+COMPARE := $(CHECKS)/power_compare
+COMPARE_BEFORE ?= $(BASE22_BREAKDOWN)/figures.json
+COMPARE_AFTER ?= $(BREAKDOWN)/figures.json
+
+power-compare:
+	@$(PYTHON) checks/power_compare.py --before $(COMPARE_BEFORE) --after $(COMPARE_AFTER) \
+	  --before-name base --after-name head --target $(POWER_TARGETS) --out $(COMPARE)/report.txt
