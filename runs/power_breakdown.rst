@@ -312,6 +312,34 @@ The lead is least at ``u_level2.u_node.u_macro`` and most at
 ``u_level1.u_node.u_macro``. The partition's clock tree stage reported 34.5
 to 52.5 ps (SS) and 18.5 to 34.9 ps (FF) on its placement estimate.
 
+The root arrays at the top have almost no lead. The breakdown of commit
+``5716de8`` on the base rebuilt from ``ef4df48`` (below) measures each array's
+clock pin against the mean arrival at the top's 2,003 own registers of
+``clk``, in the same way, leaving out the slave's registers on ``hclk``.
+A negative lead is an array clocked after that mean.
+
+.. list-table:: Root array clock lead at the top, routed (estimate)
+   :header-rows: 1
+
+   * - array
+     - SS (ps)
+     - FF (ps)
+   * - ``u_root0.u_array.u_macro``
+     - -5.0
+     - -2.7
+   * - ``u_root1.u_array.u_macro``
+     - +0.2
+     - -0.9
+   * - ``u_root2.u_array.u_macro``
+     - +8.5
+     - +6.3
+   * - ``u_root3.u_array.u_macro``
+     - -0.8
+     - -1.8
+   * - mean arrival at the top's registers
+     - 343.6
+     - 215.4
+
 Reach of the levers
 -------------------
 
@@ -402,6 +430,74 @@ top repair buffers                   2,986        2,841
 Vt lever's leakage reach (uW, TT)    24.50        26.99
 ===================================  ===========  =========
 
+The base rebuilt from its commit
+--------------------------------
+
+``make power-base`` repeats this breakdown from any later commit. It unpacks
+``ef4df48`` with ``git archive`` into ``build/base22/source``, runs that
+commit's own make there for both routed levels and the two extractions into
+``build/base22/build``, and holds the four files to ``checks/base22.digests``.
+That file gives the full sha256 of each input in the table above, from the
+base's build of ``ef4df48``, and was checked against the table's first digits
+when it was written. In the development build of ``3adcebc`` every stage of
+both levels ran from synthesis, at 4 threads instead of the flow's 8, in
+331 s, and the digests agreed::
+
+    power-base: lpm_trie/final/lpm_trie.v 88bd4d3b9fdf32ccdd7e45aaec58e68326b74e25f154979fed8cdce79e2d9e91 equal
+    power-base: lpm_top/final/lpm_top.v f58abae2c1247a8b8726e0dd1e4f68ba609f69e103738d43385dd2eac3c7d706 equal
+    power-base: checks/parasitics/lpm_trie.spef 834a3edd950b9271909084c60ace05a0206d0060472c4f7f0836c1e2adad8453 equal
+    power-base: checks/parasitics/lpm_top.spef 4d1d5cdd05025cec407a031a29f8cd6b2caaa8854eb3133118540e00d2d58011 equal
+    power-base: every layout file equal to the record
+
+The bench's two windows were then simulated on the rebuilt netlists with the
+power rules of ``3adcebc``, at 4 threads, in 949 s (workload) and 769 s
+(idle), with ``BENCH PASS`` and the windows given above. Both activity files
+equal the base's by sha256, and each carries its netlist record. The
+breakdown of ``5716de8`` on that layout and activity
+(``build/base22/power_breakdown/``, 9 sessions in 2 min 13 s) gives the
+report of the base's run line for line, apart from its header and the new
+root array lead.
+
+Head at ``5716de8`` still holds the base's layout, so its own flow was run in
+the development build at 4 threads (4 min 25 s). Its netlists and
+extractions have the same four digests, so the base's activity passed head's
+netlist check, and ``make power-breakdown`` on head's layout wrote
+``figures.json`` equal byte for byte to the base's. ``make power-compare``
+then read both and wrote ``build/checks/power_compare/report.txt`` with every
+change at 0.0% and 6 of its 15 targets met, the targets of the recovered
+layout:
+
+.. list-table:: Recovery targets judged on head's build of the base (estimate)
+   :header-rows: 1
+
+   * - figure
+     - partition (one copy)
+     - top's own cells
+     - all
+   * - leakage, TT
+     - 4.13 uW, miss
+     - 23.48 uW, miss
+     - 40.01 uW, miss
+   * - leakage, SS
+     - 38.14 uW, miss
+     - 158.79 uW, miss
+     - 311.36 uW, miss
+   * - full load, TT
+     - 8.537 mW, miss
+     - 11.561 mW, miss
+     - 45.710 mW, miss
+   * - idle, TT
+     - 0.005 mW, pass
+     - 3.999 mW, pass
+     - 4.018 mW, pass
+   * - idle over full load, TT, SS and FF
+     -
+     -
+     - 8.79%, 9.63% and 8.70%, pass
+
+A missed target does not fail the comparison. It fails only on a missing or
+unreadable ``figures.json``.
+
 Seen failing
 ------------
 
@@ -426,9 +522,43 @@ make:
 
 Release 2.0's activity annotated 95.7% of the base's pins, because most names
 carry over between layouts, so the least share alone would let it through.
-The script therefore also refuses activity older than either netlist::
+The base's run refused it by date, as activity older than either netlist::
 
     power-breakdown: activity .../workload.saif is older than .../lpm_top/final/lpm_top.v, so it is not that netlist's, FAIL
+
+A date does not tie activity to a netlist. Release 2.0's two activity files
+were copied into ``build/guard/release20/`` and touched after the rebuilt
+base's netlists had been written (``make power-base``, above). The date guard
+of ``5f60600`` (``make power-breakdown-inputs`` in that commit's tree, on
+the copy and the rebuilt netlists) let them through with exit 0::
+
+    power-breakdown: libraries of typical slow fast and activity of workload idle found
+
+The activity is now tied to its netlists by content. When ``power-ratio``
+simulates a window, it writes ``WINDOW.netlists`` beside the activity, with
+the sha256 of the partition's and the top's final netlists and one digest over
+the bench's files and SRAM models. The breakdown and ``power-ratio`` refuse
+activity whose record is missing or differs from the netlists they measure.
+The same touched copy now stops ``make power-breakdown-inputs``, the
+breakdown's first step, with exit 2::
+
+    power-breakdown: activity .../guard/release20/workload.saif has no netlist record .../guard/release20/workload.netlists, so its netlists are unknown, FAIL
+
+The base's own activity, with its record, stops that step in the same way
+when it is measured on copies of release 2.0's netlists::
+
+    power-breakdown: activity build/base22/checks/power/workload.saif was simulated on lpm_top.v f58abae2c1247a8b, not on build/guard/release20/netlists/lpm_top.v 09e2814ae88c52e5, FAIL
+
+``make power-base-layout BASE22_DIGESTS=<copy with the last digit of the top netlist's digest changed>``
+stopped after the base's make, which found nothing to rebuild, with exit 2::
+
+    power-base: lpm_top/final/lpm_top.v rebuilt f58abae2c1247a8b8726e0dd1e4f68ba609f69e103738d43385dd2eac3c7d706, recorded f58abae2c1247a8b8726e0dd1e4f68ba609f69e103738d43385dd2eac3c7d707, FAIL
+
+``make power-compare`` stopped with exit 2 on a missing and on a cut
+``figures.json``::
+
+    power-compare: build/checks/power_breakdown_missing/figures.json is missing, so its breakdown did not run, FAIL
+    power-compare: cannot read build/guard/cut/figures.json: Expecting ',' delimiter: line 259 column 3 (char 4000), FAIL
 
 What was not measured
 ---------------------
@@ -439,6 +569,5 @@ What was not measured
 * What a smaller drive or an added clock gate would save. Downsizing and the
   register enables give what the cells draw, and the enables do not count the
   leaf buffers that a gate would also stop.
-* The root arrays' clock lead in the top, which no lever target names.
 * The 2.2 base's own STATUS value and its sign-off, which are judged
   elsewhere.
