@@ -77,7 +77,10 @@ def main():
     parser.add_argument("--bench", nargs="*", default=[], help="the bench's files, SRAM models included")
     parser.add_argument("--prefix", default="power-breakdown", help="the check's name in its messages")
     args = parser.parse_args()
-    write(args) if args.action == "write" else check(args)
+    if args.action == "write":
+        write(args)
+    else:
+        check(args)
 
 
 if __name__ == "__main__":

@@ -107,7 +107,10 @@ def main():
     parser.add_argument("--commit", default="ef4df48", help="the base's commit, for the header")
     parser.add_argument("--kinds", nargs="+", default=["layout"], help="kinds of file to check")
     args = parser.parse_args()
-    write(args) if args.action == "write" else check(args)
+    if args.action == "write":
+        write(args)
+    else:
+        check(args)
 
 
 if __name__ == "__main__":
