@@ -13,7 +13,7 @@ foreach lef $::env(MACRO_LEFS) {
 # tree on. The macros and the partition's timing views come last in each.
 if {[info exists ::env(FAST_LIBS)]} {
   set corners {slow fast}
-  if {[info exists ::env(TYPICAL_LIBS)]} {
+  if {[info exists ::env(TYPICAL_MACRO_LIBS)]} {
     lappend corners typical
   }
   define_corners {*}$corners
@@ -25,7 +25,7 @@ if {[info exists ::env(FAST_LIBS)]} {
   }
 
   # Read the typical corner too where leakage is measured at TT
-  if {[info exists ::env(TYPICAL_LIBS)]} {
+  if {[info exists ::env(TYPICAL_MACRO_LIBS)]} {
     foreach lib [concat $::env(TYPICAL_LIBS) $::env(TYPICAL_MACRO_LIBS)] {
       read_liberty -corner typical $lib
     }
