@@ -266,7 +266,8 @@ endef
 xprop: $(TOP_CHECKS)/scan/cells.v
 	$(call need,$(CHECK_BENCH_LIST) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
 	@mkdir -p $(XPROP)
-	@(grep -v -x '$(CHECK_BENCH)/lpm_tb.sv' $(CHECK_BENCH_LIST); echo checks/xprop_tb.sv) > $(XPROP)/rtl.f
+	@(grep -v -x -e '$(CHECK_BENCH)/lpm_tb.sv' -e '$(CHECK_BENCH)/lpm_enable_check.sv' $(CHECK_BENCH_LIST); \
+	  echo checks/xprop_tb.sv) > $(XPROP)/rtl.f
 	@printf '%s\n' $(TOP_CHECKS)/scan/cells.v $(SRAM_MODELS) $(TRIE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
 	  checks/xprop_tb.sv > $(XPROP)/netlist.f
 	$(call xprop_run,rtl,$(XPROP)/rtl.f,)
@@ -284,7 +285,10 @@ POWER_SCOPE := lpm_tb/dut
 POWER_CLOCK := clk
 
 # The runs take the testbench and the SRAM models beside it
-CHECK_BENCH_FILES = $(shell cat $(CHECK_BENCH_LIST))
+# The register enable check reads the RTL's own registers, so it stays out of
+# the netlist runs
+RTL_ONLY_BENCH_FILES := $(CHECK_BENCH)/lpm_enable_check.sv
+CHECK_BENCH_FILES = $(filter-out $(RTL_ONLY_BENCH_FILES),$(shell cat $(CHECK_BENCH_LIST)))
 CHECK_SRAM_MODELS = $(SRAM_NAMES:%=$(CHECK_BENCH)/models/%.sv)
 
 $(TOP_CHECKS)/power/bench.sha256: $(TOP_CHECKS)/power/cells.v FORCE
