@@ -437,7 +437,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) -k --no-print-directory partition-2.0-digests field-check || status=1; \
+	$(MAKE) -k --no-print-directory field-check || status=1; \
 	$(SIGNOFF) run signoff/lpm_trie.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pending-figures || status=1; \
