@@ -122,6 +122,25 @@ estimate_parasitics -placement
 build_clock_trees [concat [lmap net [dict values $gates] {$net getName}] [lmap net [dict values $taps] {$net getName}]] \
   $clock_buffers $clock_root_buffer $clock_max_skew
 
+# Delay the clock of the gates whose registers routing leaves early. Routed,
+# the pin gate's registers arrived 13 to 25 ps ahead of the others, because the
+# placement estimate prices its long trunk wire high, and its enable from
+# chain_in[80] kept only +0.5 ps at SS. The staging gate's came 7 ps early at FF.
+dict for {gate net} $gates {
+  foreach {pattern buffers} $gate_clock_delays {
+    if {![string match $pattern [$gate getName]]} {
+      continue
+    }
+    lassign [$gate getLocation] gx gy
+    foreach cell $buffers {
+      insert_buffer -buffer_cell $cell -load_pins [list [$gate getName]/CLK] \
+        -location [list [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]] -buffer_name clock_gate_delay \
+        -net_name clock_gate_delay
+    }
+    puts "clock: [$gate getName] clocked through [join $buffers {, }]"
+  }
+}
+
 # Time with the tree from here on, and place the port budgets on its mean arrival
 set ::clock_tree_built 1
 source flow/trie/constraints.tcl
@@ -258,79 +277,111 @@ estimate_parasitics -placement
 # branch, or to the tap of its channel through one more buffer where no branch
 # arrives early enough. A channel's tree grows deeper or shallower with its
 # register count, so its branches move against the mean.
-set lead_goal [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
-for {set pass 1} {$pass <= 2} {incr pass} {
-set mean [mean_clock_arrival clk slow]
-foreach inst $macros {
-  set lead [expr {$mean - [clock_arrival [$inst getName]/clk slow]}]
-  if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} {
-    continue
+
+# Driver of a macro's clock buffer chain, and the net that feeds the chain
+proc macro_clock_buffer {inst} {
+  set net [[$inst findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
-  set buffer [[lindex [lmap iterm [[[$inst findITerm clk] getNet] getITerms] \
-    {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-  set input [$buffer findITerm A]
-  set driver [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set now [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
-  set wanted [expr {$now - ($lead_goal - $lead)}]
-  lassign [$buffer getLocation] bx by
-  set side [expr {$bx < $split ? "west" : "east"}]
-  set tap [$block findInst clock_tap_$side]
-  set tap_arrival [clock_arrival [$tap getName]/Y slow]
-  set guesses {}
-  foreach branch [concat $branches [list [list [dict get $taps $side] 0 0 $tap_arrival]]] {
-    lassign $branch net x y arrival
-    if {$net ne [dict get $taps $side] && ($x < $split) != ($bx < $split)} {
+}
+
+proc chain_source {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sram_clock_stage* [[$iterm getInst] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+# Lead as routing will leave it. Routed, a macro fed from a tap net, with or
+# without one more buffer, led its placement estimate by 8 to 11 ps, and one
+# fed from a branch trailed it by 4 to 6 ps (sram_tap_lead_bias,
+# sram_branch_lead_bias), because routing speeds the registers' three or four
+# tree levels more than the one or two in front of the macro.
+proc routed_lead {inst} {
+  global taps sram_tap_lead_bias sram_branch_lead_bias
+  set lead [expr {[mean_clock_arrival clk slow] - [clock_arrival [$inst getName]/clk slow]}]
+  set source [chain_source [macro_clock_buffer $inst]]
+  if {$source in [dict values $taps]} {
+    return [expr {$lead + $sram_tap_lead_bias}]
+  }
+  return [expr {$lead + $sram_branch_lead_bias}]
+}
+
+set lead_goal [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
+foreach pass {1 2} {
+  foreach inst $macros {
+    set lead [routed_lead $inst]
+    if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} {
       continue
     }
-    foreach extra {0 1} {
-      set guess [expr {$arrival + $extra * $sram_extra_buffer_delay}]
-      lappend guesses [list [expr {abs($guess - $wanted)}] $net $arrival $extra]
+    set buffer [macro_clock_buffer $inst]
+    set input [$buffer findITerm A]
+    set driver [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set now [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
+    set wanted [expr {$now - ($lead_goal - $lead)}]
+    lassign [$buffer getLocation] bx by
+    set side [expr {$bx < $split ? "west" : "east"}]
+    set tap_arrival [clock_arrival clock_tap_$side/Y slow]
+    set guesses {}
+    foreach branch [concat $branches [list [list [dict get $taps $side] 0 0 $tap_arrival]]] {
+      lassign $branch net x y arrival
+      if {$net ne [dict get $taps $side] && ($x < $split) != ($bx < $split)} {
+        continue
+      }
+      foreach {extra delay} [concat none 0 $sram_stage_buffers] {
+        set guess [expr {$arrival + $delay}]
+        lappend guesses [list [expr {abs($guess - $wanted)}] $net $arrival $extra]
+      }
     }
-  }
 
-  # Try the likeliest few and keep the one whose measured lead is nearest the goal
-  set original [$input getNet]
-  set best [list [expr {abs($lead - $lead_goal)}] $original 0 0]
-  foreach guess [lrange [lsort -real -index 0 $guesses] 0 [expr {$sram_trials - 1}]] {
-    lassign $guess score net arrival extra
-    if {$net eq $original && !$extra} {
+    # Try the likeliest few and keep the one whose lead comes nearest the goal
+    set original [$input getNet]
+    set best [list [expr {abs($lead - $lead_goal)}] $original none $lead]
+    foreach guess [lrange [lsort -real -index 0 $guesses] 0 [expr {$sram_trials - 1}]] {
+      lassign $guess score net arrival extra
+      if {$net eq $original && $extra eq "none"} {
+        continue
+      }
+      $input disconnect
+      $input connect $net
+      if {$extra ne "none"} {
+        set stage [insert_buffer -buffer_cell $extra -load_pins [list [$buffer getName]/A] \
+          -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] -buffer_name sram_clock_stage \
+          -net_name sram_clock_stage]
+      }
+      estimate_parasitics -placement
+      set trial [routed_lead $inst]
+      if {$extra ne "none"} {
+        remove_buffers [list [get_full_name $stage]]
+      }
+      $input disconnect
+      $input connect $original
+      if {abs($trial - $lead_goal) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $lead_goal)}] $net $extra $trial]
+      }
+    }
+    lassign $best score net extra trial
+    if {$net eq $original && $extra eq "none"} {
+      puts [format "clock: %s leads by %.1f ps as routed and no branch does better" [$inst getName] $lead]
       continue
     }
     $input disconnect
     $input connect $net
-    if {$extra} {
-      set stage [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$buffer getName]/A] \
+    if {$extra ne "none"} {
+      insert_buffer -buffer_cell $extra -load_pins [list [$buffer getName]/A] \
         -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] -buffer_name sram_clock_stage \
-        -net_name sram_clock_stage]
+        -net_name sram_clock_stage
     }
     estimate_parasitics -placement
-    set trial [expr {[mean_clock_arrival clk slow] - [clock_arrival [$inst getName]/clk slow]}]
-    if {$extra} {
-      remove_buffers [list [get_full_name $stage]]
-    }
-    $input disconnect
-    $input connect $original
-    if {abs($trial - $lead_goal) < [lindex $best 0]} {
-      set best [list [expr {abs($trial - $lead_goal)}] $net $extra $trial]
-    }
+    puts [format "clock: %s led by %.1f ps as routed, now from %s through %s, leads by %.1f ps as routed" \
+      [$inst getName] $lead [$net getName] $extra [routed_lead $inst]]
   }
-  lassign $best score net extra trial
-  if {$net eq $original && !$extra} {
-    puts [format "clock: %s leads by %.1f ps and no branch does better" [$inst getName] $lead]
-    continue
-  }
-  $input disconnect
-  $input connect $net
-  if {$extra} {
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$buffer getName]/A] \
-      -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] -buffer_name sram_clock_stage \
-      -net_name sram_clock_stage
-  }
-  estimate_parasitics -placement
-  puts [format "clock: %s led by %.1f ps, now from %s with %d more buffers, leads by %.1f ps" \
-    [$inst getName] $lead [$net getName] $extra \
-    [expr {[mean_clock_arrival clk slow] - [clock_arrival [$inst getName]/clk slow]}]]
-}
 }
 
 # Repair setup, then hold, with both corners loaded

@@ -111,6 +111,10 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_gate_offset 2.16
 set pin_enable_gates u_write.u_beat_gate.*
+set gate_clock_delays {
+  u_write.u_beat_gate.*    {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+  u_write.u_staging_gate.* {BUFx4f_ASAP7_75t_L}
+}
 set clock_max_skew 30
 set clock_tap_offset 2.0
 set node_macro fakeram_256x128
@@ -118,10 +122,12 @@ set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_branch_lead 95
 set sram_branch_per_um 1.0
 set sram_buffer_offset 2.0
-set sram_lead_min 41
-set sram_lead_max 49
-set sram_extra_buffer_delay 20
-set sram_trials 6
+set sram_lead_min 40
+set sram_lead_max 47
+set sram_tap_lead_bias 9.5
+set sram_stage_buffers {BUFx4f_ASAP7_75t_L 14 BUFx6f_ASAP7_75t_L 15 BUFx12_ASAP7_75t_L 20}
+set sram_branch_lead_bias -5
+set sram_trials 10
 
 # Timing repair. Slew and load are repaired with room for what detailed
 # routing adds to the global route's wires. The routed layout keeps 10% of
