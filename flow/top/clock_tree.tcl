@@ -51,6 +51,21 @@ puts "cts: tree on [$core_net getName]"
 clock_tree_synthesis -clk_nets [list [$core_net getName]] -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -max_skew $tree_max_skew
 
+# Put the trees' buffers on LVT. The builder takes SLVT twins of the listed
+# buffers, and larger ones, and as SLVT they drew 5.8 of the top's 14.4 uW of
+# leakage at TT and 0.3 mW more at full load. The centre tap is balanced
+# against the partitions after this, on the slower tree.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]
+      && [regsub {_(SL|L|R)$} [[$inst getMaster] getName] "_$tree_buffer_flavour" twin]
+      && $twin ne [[$inst getMaster] getName]} {
+    replace_cell [$inst getName] $twin
+    incr swapped
+  }
+}
+puts "cts: $swapped tree buffers put on their $tree_buffer_flavour twins"
+
 # Time with the built tree and the port budgets that follow it
 set ::clock_tree_built 1
 source flow/top/constraints.tcl

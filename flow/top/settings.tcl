@@ -155,6 +155,7 @@ set tap_spread_max 25
 # Clock trees below the centre tap and from hclk
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root_buffer BUFx12f_ASAP7_75t_L
+set tree_buffer_flavour L
 set tree_wire_layer M5
 set tree_max_skew 30
 set balance_buffer BUFx4_ASAP7_75t_L
@@ -167,12 +168,14 @@ set setup_margin 5
 set hold_margin 5
 set limit_margin 10
 
-# Power recovery after global routing. A change must leave 40 ps of setup
-# slack at SS around the cell, above the 10 ps guard, so that the clock and Vt
-# levers that follow still find margin. Cells in an SRAM pin's cone keep 54 ps.
+# Power recovery after global routing. A change must leave 25 ps of setup
+# slack at SS around the cell, above the 10 ps guard, so that the Vt lever that
+# follows still finds margin; on the LVT tree the top's leakage already lies
+# below the Vt stage's stop, so the top spends its margin here. Cells in an
+# SRAM pin's cone keep 54 ps.
 set recover_setup_guard 10
 set recover_sram_guard 54
-set recover_setup_floor 40
+set recover_setup_floor 25
 # Global route reads hold about 11 ps kinder than the routed extraction at the
 # top (a removed rebuffer on a request input path read +5 ps here and -6.0 ps
 # routed), so the stage keeps 16 ps where the flow's margin is 5.
