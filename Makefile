@@ -425,8 +425,9 @@ ci-early: early-trie early-top
 
 # Whole sign-off: both levels from their sources to GDS at 740 ps, the
 # partition's views, the command on each level in turn, equivalence, the
-# project's own checks and the reports under runs/. Every step runs, and the
-# target fails at the end if any failed.
+# project's own checks and the reports under runs/, and the base of release
+# 2.2 rebuilt from its commit beside it for the power comparison. Every step
+# runs, and the target fails at the end if any failed.
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
 # moves the figures.
@@ -434,7 +435,9 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	@status=0; \
+	@status=0; mkdir -p $(BUILD); \
+	echo "-- power-base in the background, log $(BUILD)/power_base.log"; \
+	$(MAKE) --no-print-directory power-base > $(BUILD)/power_base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory finish-trie views-trie route-trie finish-top route-top || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) -k --no-print-directory field-check || status=1; \
@@ -446,6 +449,9 @@ signoff:
 	$(MAKE) --no-print-directory htree-report || status=1; \
 	$(MAKE) -k --no-print-directory flat-report drop-report timing-excerpt over-partition-report gate-timing || status=1; \
 	$(MAKE) -k --no-print-directory power-breakdown field-diff || status=1; \
+	wait $$base || { tail -n 20 $(BUILD)/power_base.log; echo "-- power-base failed"; status=1; }; \
+	grep -E '^(power-base|base-digests|power-breakdown: done)' $(BUILD)/power_base.log || true; \
+	$(MAKE) --no-print-directory power-compare || status=1; \
 	echo "-- make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed )"; \
 	exit $$status
 
