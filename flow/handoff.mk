@@ -105,11 +105,8 @@ handoff_built = commit=$$($(PYTHON) flow/provenance.py --token); \
 handoff_label = $(PYTHON) flow/handoff/label.py --raw $(1) --out $(2) --comment $(3) --line "$(strip $(4))" \
   --line "$(strip $(5))"
 
-# Text views and those that stay in build/. Only the partition is handed
-# off: its text views are committed under views/ and the manifest lists its
-# views alone. The top's views stay in build/, where the own checks and the
-# boundary comparison read them, and are never copied into views/.
-HANDOFF_SHIPPED := lpm_trie
+# Text views, committed under views/, and those that stay in build/
+HANDOFF_SHIPPED := lpm_trie lpm_top
 handoff_text_views = $(1)/$(1).lef $(HANDOFF_CORNERS:%=$(1)/$(1)_%.lib) $(HANDOFF_MODES:%=$(1)/$(1)_%.sdc) \
   $(1)/$(1)_chains.txt
 handoff_built_views = $(1)/$(1).gds $(1)/$(1).v $(HANDOFF_CORNERS:%=$(1)/$(1)_%.spef)

@@ -174,3 +174,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/field_reserved_bit15.patch"
 fails = "bench"
+
+# hand-off views, which make handoff builds and make handoff-views copies into views/
+[[rebuilt]]
+committed = "views/lpm_top/*.lef"
+built = "build/handoff/lpm_top/*.lef"
+
+[[rebuilt]]
+committed = "views/lpm_top/*.lib"
+built = "build/handoff/lpm_top/*.lib"
+
+[[rebuilt]]
+committed = "views/lpm_top/*.sdc"
+built = "build/handoff/lpm_top/*.sdc"
+
+[[rebuilt]]
+committed = "views/lpm_top/*_chains.txt"
+built = "build/handoff/lpm_top/*_chains.txt"
