@@ -462,10 +462,13 @@ Head at ``5716de8`` still holds the base's layout, so its own flow was run in
 the development build at 4 threads (4 min 25 s). Its netlists and
 extractions have the same four digests, so the base's activity passed head's
 netlist check, and ``make power-breakdown`` on head's layout wrote
-``figures.json`` equal byte for byte to the base's. ``make power-compare``
-then read both and wrote ``build/checks/power_compare/report.txt`` with every
-change at 0.0% and 6 of its 15 targets met, the targets of the recovered
-layout:
+``figures.json`` equal byte for byte to the base's. ``make power-ratio`` then
+simulated head's own windows (765 s and 515 s, 8.79%, PASS), whose activity
+again equals the base's by sha256, and ``make power-breakdown`` of
+``28b166c`` with that activity gave the same ``figures.json``.
+``make power-compare`` read both and wrote
+``build/checks/power_compare/report.txt`` with every change at 0.0% and 6 of
+its 15 targets met, the targets of the recovered layout:
 
 .. list-table:: Recovery targets judged on head's build of the base (estimate)
    :header-rows: 1
