@@ -224,9 +224,10 @@ $(HANDOFF_WORK)/$(1)/views_$(2).ok: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1
 HANDOFF_CHECKS += $(HANDOFF_WORK)/$(1)/views_$(2).ok
 endef
 
-# Constraints of one level in one mode, written after the tree with every
-# budget a number, then read back in the plain timer with the hand-off
-# netlist and parasitics: handoff_mode LEVEL, MODE
+# Constraints of one level in one mode: the layout tool's worst slacks on the
+# finished database, the plain timer's reading of the project's constraints
+# on the hand-off netlist and parasitics, which writes the hand-off file with
+# every budget a number, and that file read back: handoff_mode LEVEL, MODE
 define handoff_mode
 $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256: $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) \
   $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
@@ -234,38 +235,42 @@ $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256: $(HANDOFF_TIMING_CORNERS:%=$(HANDO
 	  $$(call handoff_libs,$(1),$$(corner)) $(HANDOFF)/$(1)/$(1)_$$(corner).spef) constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
 	  $$(SDC_HELPER) flow/handoff/constraints.tcl flow/handoff/label.py
 
-$(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/slack_$(2).txt &: $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256
+$(HANDOFF_WORK)/$(1)/slack_$(2).txt: $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256
 	@mkdir -p $(HANDOFF_WORK)/$(1)/raw
 	$$(call stage,$(1) $(2) constraints,$(HANDOFF_WORK)/$(1)/constraints_$(2).log,env $$(call handoff_env,$(1)) \
 	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" SDC=constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
 	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
-	  SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt VIEW=$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc \
-	  $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/constraints.tcl)
+	  SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/constraints.tcl)
 	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/constraints_$(2).log)
 	@grep -E '^constraints: ' $(HANDOFF_WORK)/$(1)/constraints_$(2).log
+
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/reference_$(2).txt
 	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc,hash,\
 	  $(HANDOFF_TITLE_$(1)) constraints in $(2) mode,\
-	  Written by write_sdc in flow/handoff/constraints.tcl (make handoff) from constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
-	  on $(HANDOFF_DATABASE_$(1)))
+	  Written by write_sdc in flow/handoff/check_timing.tcl (make handoff) from constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
+	  on the hand-off netlist and parasitics)
 	@$$(call handoff_built,$(HANDOFF)/$(1)/$(1)_$(2).sdc)
 
 $(HANDOFF_WORK)/$(1)/reference_$(2).txt: $(HANDOFF)/$(1)/$(1).v constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc $$(SDC_HELPER) \
   $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) flow/handoff/check_timing.tcl
-	@rm -f $$@
+	@rm -f $$@ $(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc
+	@mkdir -p $(HANDOFF_WORK)/$(1)/raw
 	$$(call stage,$(1) $(2) reference timing,$(HANDOFF_WORK)/$(1)/reference_$(2).log,env DESIGN=$(HANDOFF_DESIGN_$(1)) MODE=$(2) \
 	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
 	  $$(call handoff_liberty,$$(corner))="$$(call handoff_libs,$(1),$$(corner))") \
 	  NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
 	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" REFERENCE_OUT=$$@ TOLERANCE_PS=0 \
+	  REFERENCE_SDC=$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc \
 	  RESULTS=$(HANDOFF_WORK)/$(1) $$(STA) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit \
 	  flow/handoff/check_timing.tcl)
 	$$(call no_match,$$(HANDOFF_STA_NO_MATCH),$(HANDOFF_WORK)/$(1)/reference_$(2).log)
 	@test -s $$@ || { echo "-- $(1) $(2) reference timing wrote nothing"; exit 1; }
+	@test -s $(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc || { echo "-- $(1) $(2) reference timing wrote no constraints"; exit 1; }
 
 $(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc \
   $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) \
   $(HANDOFF_WORK)/$(1)/report.sha256 flow/handoff/check_timing.tcl $(HANDOFF_WORK)/$(1)/reference_$(2).txt \
-  $(HANDOFF_WORK)/faults.sha256
+  $(HANDOFF_WORK)/$(1)/slack_$(2).txt $(HANDOFF_WORK)/faults.sha256
 	@rm -f $$@
 	$(if $(call handoff_sdc_fault,$(1),$(2)),@cp $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/fault_$(2).sdc && \
 	  FAULT_PORT='$(word 3,$(HANDOFF_SDC_FAULT))' FAULT_PS='$(word 4,$(HANDOFF_SDC_FAULT))' \

@@ -31,6 +31,13 @@ if {$reference_run} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+
+  # Write the hand-off constraints from this reading, every budget resolved
+  # to a number. The layout tool and the plain timer can pick different
+  # registers nearest the mean arrival where two lie within a few ps (2.8 ps
+  # on the top's LVT tree), and sign-off reads the constraints as this timer
+  # does.
+  write_sdc -digits 4 $::env(REFERENCE_SDC)
 } else {
   read_sdc $::env(SDC)
   if {[info procs at_mean_arrival] ne "" || [info procs mean_clock_arrival] ne ""} {

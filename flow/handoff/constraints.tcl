@@ -33,5 +33,3 @@ foreach corner $corners {
 }
 close $record
 
-# Write the constraints as they stand, every budget resolved to a number
-write_sdc -digits 4 $::env(VIEW)
