@@ -1282,8 +1282,9 @@ lever                        stage                                 change
 ===========================  ====================================  ==============================================
 register enables             RTL                                   the write path's gates (see Register clock
                                                                    gates)
-clock network                clock tree, at each level             trees behind the register gates, and each
-                                                                   SRAM's clock branch chosen by its lead
+clock network                clock tree, at each level             trees behind the register gates, each
+                                                                   SRAM's clock branch chosen by its lead, and
+                                                                   the top's tree put back on LVT
 buffer removal and           ``recover``, between global and       repair and hold buffers removed, other cells
 downsizing                   detailed routing, at the top          moved to the next smaller drive of the same
                                                                    function and Vt
@@ -1296,9 +1297,10 @@ the full-load targets, and all four spend the same setup margin as the Vt
 swaps. Leakage is a small part of full-load power, so Vt recovery comes
 last. It stops once the level's leakage at TT and at SS is 10% below its
 target, and the margin that is left stays for later metal revisions. The
-``recover`` stage keeps 40 ps of setup at SS around every cell that it
+``recover`` stage keeps 25 ps of setup at SS around every cell that it
 changes, although its guard is 10 ps, so that the Vt stage still finds
-margin after it.
+margin after it. On its LVT tree the top's leakage already lies below the
+Vt stage's stop, so the top spends its margin in the ``recover`` stage.
 
 Each lever is judged twice: at global route, where the ``recover`` stage
 runs and ``make vt-dry-trie`` and ``make vt-dry-top`` try the Vt swaps on
@@ -1315,10 +1317,10 @@ every change that breaks a guard. The ``shift`` session replays the kept
 changes, undoes what the shift mode breaks and saves the stage. A change
 stands only while all of the following hold on the pins of the cell's nets:
 
-* setup at SS is at least 40 ps, or 54 ps where the cell is in the cone of
+* setup at SS is at least 25 ps, or 54 ps where the cell is in the cone of
   an SRAM pin, or no worse than before the change
-* hold at FF and SS is at least 5 ps in the partition and 16 ps at the top,
-  or no worse than before
+* hold at FF and SS is at least 16 ps at the top (5 ps where the stage
+  runs in the partition), or no worse than before
 * no slew or load goes above 80% of its limit where it was below
 
 The top keeps 16 ps of hold because global route reads hold at the top
@@ -1730,7 +1732,10 @@ gate as a single sink. The top registers that talk to a partition (the cycle-3
 and cycle-26 stations, the chain origin and the ``wr_pending`` registers) are
 balanced to the partition's internal latency, which the script reads from the
 partition's slow timing view. ``hclk`` has its own tree from its west-edge
-pin.
+pin. The tree builder takes SLVT twins of the listed LVT buffers, and larger
+ones, so the stage puts every tree buffer back on LVT before the centre tap
+is balanced (``tree_buffer_flavour``). As SLVT cells they drew 5.81 of the
+top's 14.36 uW of leakage at TT in the development build of ``51036e4``.
 
 =======================================  ===================  ==========
 figure, routed and extracted             measured             target
@@ -1764,7 +1769,13 @@ in the same call as the two tap trees, so that the builder balances the
 gated registers against the rest. The staging and word gates are placed
 beside the west tap, where the tree below each is about as deep as the
 tap's own. The pin register's gate stays beside the chain pins, because its
-enable comes from ``chain_in[80]`` late in the cycle.
+enable comes from ``chain_in[80]`` late in the cycle. Routed, the pin gate's
+registers came 13 to 25 ps ahead of the others, since the placement
+estimate prices its long trunk wire high, and the staging gate's 7 ps ahead
+at FF. Two ``BUFx4f`` in front of the pin gate's clock pin and one in front
+of the staging gate's, inserted once the trees stand
+(``gate_clock_delays``), bring them back among the rest and give the pin
+gate's enable its margin.
 
 Each SRAM clock pin has its own ``BUFx12_ASAP7_75t_L`` just outside its pin
 edge, fed from a branch of its channel's tree about 95 ps before the
@@ -1773,18 +1784,22 @@ that drive their inputs, and their 50 ps of hold falls within that lead
 instead of needing hold buffers. Their inputs have over 200 ps of setup slack
 to pay for it.
 
-The lead must stay within the base's range, which ``make gate-timing`` reads
-on the base's signed layouts as 36.4 to 49.9 ps at SS and 21.3 to 33.9 ps at
-FF (``runs/gate_timing_base.txt``). Once the trees are built, the stage
-measures each macro's lead at SS on its own estimate and holds it between
-41 and 49 ps (``sram_lead_min`` and ``sram_lead_max``). A macro outside that
-range is moved to another branch of its channel, or to the channel's tap
-through one more ``BUFx12``, whichever comes nearest 45 ps. The stage tries
-the six likeliest choices for each macro and measures every one, in two
-passes. A channel's tree grows deeper or shallower with its register count,
-so taking the gated registers off the west tap moved its branches against
-the mean. The stage's log gives the lead of every macro and the arrival
-range of each gate's registers at both corners.
+The lead must stay within the base's range, 36.4 to 49.9 ps at SS and 21.3
+to 33.9 ps at FF (``runs/gate_timing_base.txt``). Once the trees are built,
+the stage reads each macro's lead at SS on its own estimate and corrects it
+for what routing does to it: routed, a macro fed from a tap led its estimate
+by 8 to 11 ps and one fed from a branch trailed it by 4 to 6 ps
+(``sram_tap_lead_bias``, ``sram_branch_lead_bias``), because routing speeds
+the registers' three or four tree levels more than the one or two in front
+of the macro. A macro whose corrected lead falls outside 40 to 47 ps
+(``sram_lead_min``, ``sram_lead_max``) is moved to another branch of its
+channel, or to the channel's tap through one more ``BUFx4f``, ``BUFx6f`` or
+``BUFx12``, whichever comes nearest 43.5 ps. The stage tries the ten
+likeliest choices for each macro and measures every one, in two passes. A
+channel's tree grows deeper or shallower with its register count, so taking
+the gated registers off the west tap moved its branches against the mean.
+The stage's log gives the lead of every macro and the arrival range of each
+gate's registers at both corners.
 
 ==============================  ===============  ===============
 after the clock tree (2.0), ps  slow corner      fast corner
