@@ -60,6 +60,18 @@ if {$level eq "top"} {
 }
 source flow/$level/open.tcl
 source flow/recovery_sets.tcl
+
+# Hold the H-tree and the revision field's bit nets to their layers, as the
+# top's global route does, before the incremental router touches them. Left
+# out, one bit net came back on M3.
+if {$level eq "top"} {
+  source $::env(LAYOUT_HOOKS)
+  if {[info commands hold_net_layers] ne ""} {
+    hold_net_layers $htree_layers $htree_nets $htree_spines $htree_match
+  }
+  source $::env(ECO_HOOKS)
+  hold_eco_layers $field_layers $field_nets
+}
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set mode $::env(RECOVER_MODE)

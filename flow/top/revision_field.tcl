@@ -111,6 +111,24 @@ proc field_free_spans {row obstacles} {
   return $spans
 }
 
+# Turn the reader so that its pin on the bit net stands nearest the ties.
+# Unturned, a reader whose pin lay at its far side put its other pins'
+# access vias on the bit net's M2 track, and the router hopped over them on
+# M3.
+proc field_reader_orient {reader bit_net orient} {
+  set master [$reader getMaster]
+  foreach iterm [$bit_net getITerms] {
+    if {[$iterm getInst] ne $reader} {
+      continue
+    }
+    set box [[$iterm getMTerm] getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 > [$master getWidth] / 2} {
+      return [dict get {R0 MY MX R180} $orient]
+    }
+  }
+  return $orient
+}
+
 # Place each bit's pair and reader on the free sites nearest the anchor, the
 # highest bit first, with a site of room after each reader
 foreach entry [lsort -integer -decreasing -index 0 $bits] {
@@ -151,7 +169,7 @@ foreach entry [lsort -integer -decreasing -index 0 $bits] {
   $low setOrient $orient
   $low setLocation [expr {$x + $high_width}] $y
   $low setPlacementStatus FIRM
-  $reader setOrient $orient
+  $reader setOrient [field_reader_orient $reader $bit_net $orient]
   $reader setLocation [expr {$x + $high_width + $low_width}] $y
   $reader setPlacementStatus FIRM
   lappend obstacles [list $x $y $x_end $y_end]
