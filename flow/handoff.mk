@@ -224,26 +224,12 @@ $(HANDOFF_WORK)/$(1)/views_$(2).ok: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1
 HANDOFF_CHECKS += $(HANDOFF_WORK)/$(1)/views_$(2).ok
 endef
 
-# Constraints of one level in one mode: the layout tool's worst slacks on the
-# finished database, the plain timer's reading of the project's constraints
-# on the hand-off netlist and parasitics, which writes the hand-off file with
-# every budget a number, and that file read back: handoff_mode LEVEL, MODE
+# Constraints of one level in one mode: the plain timer's reading of the
+# project's constraints on the hand-off netlist and parasitics, which writes
+# the hand-off file with every budget a number, and that file read back and
+# held to the reading and to the flow's own final report: handoff_mode LEVEL,
+# MODE
 define handoff_mode
-$(HANDOFF_WORK)/$(1)/constraints_$(2).sha256: $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) \
-  $(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
-	@$$(STAMP) $$@ $$(call handoff_inputs,$(1)) $$(foreach corner,$$(HANDOFF_TIMING_CORNERS),\
-	  $$(call handoff_libs,$(1),$$(corner)) $(HANDOFF)/$(1)/$(1)_$$(corner).spef) constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
-	  $$(SDC_HELPER) flow/handoff/constraints.tcl flow/handoff/label.py
-
-$(HANDOFF_WORK)/$(1)/slack_$(2).txt: $(HANDOFF_WORK)/$(1)/constraints_$(2).sha256
-	@mkdir -p $(HANDOFF_WORK)/$(1)/raw
-	$$(call stage,$(1) $(2) constraints,$(HANDOFF_WORK)/$(1)/constraints_$(2).log,env $$(call handoff_env,$(1)) \
-	  CORNERS="$$(HANDOFF_TIMING_CORNERS)" SDC=constraints/$(HANDOFF_DESIGN_$(1))_$(2).sdc \
-	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
-	  SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt $$(call PNR_RUN,$$(HANDOFF_THREADS)) flow/handoff/constraints.tcl)
-	$$(call no_match,$$(PNR_NO_MATCH),$(HANDOFF_WORK)/$(1)/constraints_$(2).log)
-	@grep -E '^constraints: ' $(HANDOFF_WORK)/$(1)/constraints_$(2).log
-
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/reference_$(2).txt
 	@$$(call handoff_label,$(HANDOFF_WORK)/$(1)/raw/$(1)_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc,hash,\
 	  $(HANDOFF_TITLE_$(1)) constraints in $(2) mode,\
@@ -270,7 +256,7 @@ $(HANDOFF_WORK)/$(1)/reference_$(2).txt: $(HANDOFF)/$(1)/$(1).v constraints/$(HA
 $(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc \
   $(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_BLOCK_VIEWS_$(1)) \
   $(HANDOFF_WORK)/$(1)/report.sha256 flow/handoff/check_timing.tcl $(HANDOFF_WORK)/$(1)/reference_$(2).txt \
-  $(HANDOFF_WORK)/$(1)/slack_$(2).txt $(HANDOFF_WORK)/faults.sha256
+  $(HANDOFF_WORK)/faults.sha256
 	@rm -f $$@
 	$(if $(call handoff_sdc_fault,$(1),$(2)),@cp $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/fault_$(2).sdc && \
 	  FAULT_PORT='$(word 3,$(HANDOFF_SDC_FAULT))' FAULT_PS='$(word 4,$(HANDOFF_SDC_FAULT))' \
@@ -281,7 +267,7 @@ $(HANDOFF_WORK)/$(1)/timing_$(2).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)
 	  $$(call handoff_liberty,$$(corner))="$$(call handoff_libs,$(1),$$(corner))") \
 	  NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  SDC=$(if $(call handoff_sdc_fault,$(1),$(2)),$(HANDOFF_WORK)/$(1)/fault_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc) \
-	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" SLACK=$(HANDOFF_WORK)/$(1)/slack_$(2).txt \
+	  SPEF_FILES="$$(HANDOFF_TIMING_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)" \
 	  FLOW_LOG=$(if $(filter func,$(2)),$(HANDOFF_REPORT_$(1))) TOLERANCE_PS=$$(HANDOFF_SLACK_TOLERANCE_PS) \
 	  REFERENCE=$(HANDOFF_WORK)/$(1)/reference_$(2).txt SAME_TOLERANCE_PS=$$(HANDOFF_SAME_TOLERANCE_PS) \
 	  RESULTS=$(HANDOFF_WORK)/$(1) $$(STA) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit \

@@ -145,16 +145,12 @@ puts [format "timing: %d endpoint slacks against the project's constraints, %d d
   [dict size $references] [llength $differing] $largest [join $widest " "] $limit $verdict]
 set failed [expr {[llength $differing] > 0}]
 
-# Judge the worst slack against the layout session and the flow's report,
-# which are another timer. Their coupling capacitance and delays differ by
-# several ps on some paths, so they are judged at the looser tolerance.
+# Judge the worst slack against the flow's final report, which is another
+# timer. Its coupling capacitance and delays differ by several ps on some
+# paths, so it is judged at the looser tolerance. A layout session on the
+# hand-off parasitics no longer serves: on the top's LVT tree it put the mean
+# clock arrival 22 ps below both the plain timer's and the flow's own.
 set others {}
-set record [open $::env(SLACK)]
-while {[gets $record line] >= 0} {
-  lassign $line corner side slack
-  dict lappend others [list "layout session" $side] $slack
-}
-close $record
 if {$::env(FLOW_LOG) ne ""} {
   set log [read [open $::env(FLOW_LOG)]]
   foreach side {max min} {
