@@ -38,6 +38,33 @@ if {$reference_run} {
   # on the top's LVT tree), and sign-off reads the constraints as this timer
   # does.
   write_sdc -digits 4 $::env(REFERENCE_SDC)
+
+  # Drop the date that the plain timer writes, and put its derates of lib
+  # cells, which it writes in no fixed order, in order, so that a rebuilt
+  # file equals the committed one
+  set handle [open $::env(REFERENCE_SDC)]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set kept {}
+  set derates {}
+  foreach line $lines {
+    if {[regexp {^# (Mon|Tue|Wed|Thu|Fri|Sat|Sun) } $line]} {
+      continue
+    }
+    if {[string match "set_timing_derate * \[get_lib_cells *" $line]} {
+      lappend derates $line
+      continue
+    }
+    if {[llength $derates]} {
+      lappend kept {*}[lsort $derates]
+      set derates {}
+    }
+    lappend kept $line
+  }
+  lappend kept {*}[lsort $derates]
+  set handle [open $::env(REFERENCE_SDC) w]
+  puts $handle [join $kept "\n"]
+  close $handle
 } else {
   read_sdc $::env(SDC)
   if {[info procs at_mean_arrival] ne "" || [info procs mean_clock_arrival] ne ""} {
