@@ -2,7 +2,6 @@
 # Written by write_sdc in flow/handoff/check_timing.tcl (make handoff) from constraints/lpm_trie_shift.sdc on the hand-off netlist and parasitics
 ###############################################################################
 # Created by write_sdc
-# Sat Dec 26 16:57:22 2026
 ###############################################################################
 current_design lpm_trie
 ###############################################################################
