@@ -409,6 +409,87 @@ and the fix.
      - --
      - --
      - --
+   * - lpm_trie
+     - register gates, trees on the taps alone (``59eca5a``), register spread 320.5 at SS
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - lpm_trie
+     - gates on the trunk beside the west tap
+     - ECO
+     - -21.4 (pin gate enable)
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - lpm_trie
+     - pin gate beside the chain pins (``4724dde``), SRAM lead 38.4 to 59.9 and spread 39.3 at SS
+     - ECO, routed
+     - +0.5 (pin gate enable)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - --
+   * - lpm_trie
+     - RVT cells in the tree list, register spread 52.2 at SS
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - lpm_trie
+     - LVT tree swapped to RVT once built, SRAM lead 41.0 to 52.3 and spread 36.5 at SS
+     - detailed route
+     - +25.2 (layout)
+     - 0
+     - +10.5 (layout)
+     - 0
+     - --
+     - --
+   * - lpm_trie
+     - routed lead bias, stage buffers, gate delay cells (``5bd99be``), SRAM lead 40.1 to 48.2 and spread 24.7 at SS
+     - final
+     - +34.4 (layout)
+     - 0
+     - +7.9 (layout)
+     - 0
+     - 0
+     - --
+   * - lpm_top
+     - recover stage at 5 ps of hold on global route
+     - routed
+     - +42.7 (layout)
+     - 0
+     - -6.0 (layout)
+     - 0
+     - 0
+     - --
+   * - lpm_top
+     - tree put back on LVT, recover floor 25 ps (``7b822e6``)
+     - final, flat timing
+     - +10.2 (flat)
+     - 0
+     - +5.9 (flat)
+     - 0
+     - 0
+     - --
+   * - lpm_top
+     - field readers turned, recover holds field nets (``1d6ada8``)
+     - final, sign-off timing
+     - +30.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - --
 
 Records
 -------
