@@ -132,7 +132,7 @@ figure                         partition  partition  top        top        all  
                                base       2.2        base       2.2        base        2.2
 =============================  =========  =========  =========  =========  ==========  ==========
 full load, TT (mW)             8.537      7.896      11.561     10.369     45.710      41.952
-idle, TT (mW)                  0.005      0.003      3.998      3.116      4.018       3.129
+idle, TT (mW)                  0.005      0.003      3.999      3.116      4.018       3.129
 leakage, TT (uW)               4.13       2.62       23.48      12.77      40.01       23.26
 leakage, SS (uW)               38.14      28.77      158.79     92.75      311.36      207.83
 leakage, FF (uW)               2.54       1.62       14.82      7.94       24.96       14.40
