@@ -325,9 +325,10 @@ the revision field folded into the RTL, was read against the requirements,
 the earlier findings and the sources and records of release 2.1. Faults
 were sought in operation, at the limits and mode changes, and against the
 budgets. The plan holds each fix, and the specification's section "Power
-recovery" describes the stages that carry it. P4 is covered in the base. The
-rest are covered by the release 2.2 run, the whole ``make signoff`` run of
-the recovered layout, which has not run yet.
+recovery" describes the stages that carry it. P4 is covered in the base and
+again in the release. The rest are covered by the release 2.2 run, the whole
+``make signoff`` run of ``ff5d45b`` from a fresh checkout with the command's
+runs made again at ``ca7f173`` (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +433,7 @@ requirements, the earlier findings, the base's power breakdown and README,
 the RTL that the plan opens and the locked limits. Faults were sought in
 the measurement and at the limits and mode changes. The plan holds each
 fix. T4 is covered at head by the bench and CI, and the rest by the
-release 2.2 run.
+release 2.2 run (``runs/release.rst``, ``runs/recovery_22.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -479,9 +480,9 @@ release 2.2 run.
        nothing to that target.
      - high
      - The enables, buffer removal, downsizing and the clock lever come
-       first, and the ``recover`` stage keeps 40 ps of setup around each
-       change. Vt recovery runs last, SLVT first, and stops once each
-       level's leakage is 10% below its target at TT and SS.
+       first, and the ``recover`` stage keeps 25 ps of setup around each
+       change at the top. Vt recovery runs last, SLVT first, and stops once
+       each level's leakage is 10% below its target at TT and SS.
      - the levers' order (``recover`` and the clock lever ahead of the Vt
        stage) and the Vt stage's stop, with each lever's before-and-after
        figures and the endpoints within 25, 50 and 100 ps, in the release

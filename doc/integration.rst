@@ -9,10 +9,16 @@ hardened partition ``lpm_trie`` (``u_trie0`` to ``u_trie3``, one per stream)
 in its corners and four root arrays in a vertical spine between them. The
 chip carries eight subsystems, so it holds 32 copies of the partition.
 
-The partition is signed off (SIGNOFF PASS, 29 checks passed). The subsystem
-is not signed off, because its sign-off run ends SIGNOFF OPEN. There, 29 checks
-pass and the command's own drop check stays open as a fault of the command,
-which gives each partition its whole current at one node. The project's own
+This guide describes release 2.2. Its partition is signed off (the release
+run ends SIGNOFF PASS with 30 checks passed). The subsystem is not signed
+off, because the top's drop check stays open as a fault of the command,
+which gives each partition its whole current at one node; every other check
+of the top passes. Release 2.2 keeps release 2.0's floorplan, pins, budgets
+and clock plan, and where a figure below names release 2.0 or 2.1 the
+README's table of targets gives release 2.2's figure beside it. Release 2.2
+adds register clock gates in the write path (the specification's section
+"Register clock gates" describes them), so a partition's ``chain_out[79:0]`` holds its
+last beat while ``chain_out[80]`` is low. The project's own
 drop analysis, which stands in for it, keeps both rails within their shares
 (see `Power and drop`_). Every project check passes except ``spare-reach``,
 which is new in release 2.0 (see `Spare cells`_). Both levels were rebuilt at
@@ -814,7 +820,8 @@ release run gives the worst nodes of each level. The worst top nodes lie at
 the inner ends of the partition straps nearest the spine, beside the middle
 channel (VDD at 112.434, 183.381 um in ``u_trie1`` and VSS at 112.242,
 196.274 um in ``u_trie0``). The sign-off command's own drop check reads
-6.68% on VDD and 6.93% on VSS (top sign-off, SRAMs at 1.2 GHz), because it
+6.65% on VDD and 6.89% on VSS in release 2.2 (top sign-off, SRAMs at 1.2
+GHz), because it
 gives each partition's whole current to the middle of every strap. It is
 listed as a fault of the command in the pending list. The run
 records on the top's static drop and on the partition's drop with its own
