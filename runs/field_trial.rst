@@ -158,3 +158,25 @@ Its timing is the metal-change stage's own report. Only bit 16 was flipped.
 The other bits' masks are inferred from the same geometry, since every tie
 pair has its two pins 0.162 um apart and every bit net's M1 lies within its
 pins.
+
+Repeated on release 2.2
+-----------------------
+
+The same trial was made on the released layout, in the release run's build
+of ``ff5d45b`` after ``make signoff`` (``make field-trial field-trial-masks
+field-trial-frozen field-trial-check equivalence-field-trial``). The readers
+of release 2.2 are turned so that each bit pin stands next to its ties, and
+every bit net runs on M1 and M2, 0.162 to 0.378 um long.
+
+.. code-block:: text
+
+   mask-changes: M2            20/0         0      0.0000         1      0.0029  routing
+   mask-changes: V1            21/0         1      0.0003         1      0.0003  routing
+   mask-changes: 2 of 46 layers differ, fixed layers M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8, 0 placed instances and 0 cells differ, 69 s: PASS
+   PASS  frozen       21 of 21 items passed, 131 s
+   revision-field: field bits 31:16 read 0x2201 from the wiring, expected 0x2201
+   -- field_trial: EQUIVALENT (exit 0)
+   -- field_trial_base: NOT-EQUIVALENT (exit 1)
+
+As on the base, the trial was not signed off beyond these checks, and only
+bit 16 was flipped.
