@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is the layout of commit ``ff5d45b``: the 2.2 base with the
+write path's register gates in the RTL and the power recovery's flow (the
+clock trees behind the gates, the SRAM lead held as routed, the top's tree on
+LVT, the recover stage at the top and the Vt stage at both levels), described
+in ``runs/recovery_22.rst``. Its hand-off views are those of ``views/`` with
+the manifest of this release run.
+
+The run was made in a fresh checkout of ``ff5d45b`` with an empty
+``build/``, on 8 layout threads: ``make signoff SIGNOFF_FLAGS=--record``,
+from 17:02 to 18:27 (85 minutes). It built both levels to GDS and the
+hand-off views of both, rebuilt the base from ``ef4df48`` beside them
+(``make power-base``: netlists, extractions and both windows' activity equal
+to the base's record by digest), read 0x2200 from the routed field (16 bits
+on M1 and M2), ran the whole sign-off run of each level, the pending
+figures, equivalence of both final netlists (EQUIVALENT), the own checks,
+the reports, the power breakdown, the field diff and the comparison with the
+base. It ended "some step failed": both command runs, ``limit-margin`` (one
+top pin at 92.3% of its slew limit, margin 90%) and ``spare-reach`` (32 listed
+misses).
+
+Both command runs failed ``rebuilt`` on the func and shift constraints
+alone, because the plain timer, which now writes the hand-off constraints,
+wrote its date and an unordered pair of SRAM derate lines into them. The
+top's run also failed ``ir``, the command's fault whose row had been taken off
+the pending list after a run of that check alone had passed, and ``levels``,
+which follows the partition's verdict. Commit ``ad8f287`` writes the
+constraints in a fixed order, ``5a33c05`` puts the ir row back, and
+``b02a09f`` records the figures of these runs. From a fresh checkout of
+``ca7f173`` with an empty ``build/``, both levels were built again (their
+final DEFs equal ``ff5d45b``'s byte for byte), ``make handoff`` rebuilt views
+equal to those committed, and the command's release run was made on each
+level (``b02a09f`` carries the record that the release runs compare):
+
+=============  ======================================  ==================================================
+level          run                                     verdict
+=============  ======================================  ==================================================
+lpm_trie       whole run of ``ff5d45b``                SIGNOFF FAIL on ``rebuilt`` alone, 28 checks pass
+lpm_trie       release run, checkout of ``ca7f173``    SIGNOFF PASS, 30 checks pass
+lpm_top        whole run of ``ff5d45b``                SIGNOFF FAIL on ``rebuilt``, ``ir`` and ``levels``, 28 pass
+lpm_top        release run, checkout of ``ca7f173``    SIGNOFF FAIL on ``ir`` alone, 31 checks pass
+=============  ======================================  ==================================================
+
+A release run honours no pending row, so the top's ends FAIL on the ir check,
+the command's fault that the pending list gives, and the top is released OPEN
+on that fault alone, as in every earlier release. Its run reads::
+
+  FAIL  ir           0 of 2 items passed, 645 s
+          fail drop/VDD: 6.6463 % (at most 2), 46.5 mV at u_trie3 (237.716, 287.682) [open: tool: ...]
+          fail drop/VSS: 6.8939 % (at most 2), 48.3 mV at u_trie3 (237.908, 287.675) [open: tool: ...]
+  SIGNOFF FAIL lpm_top (not signed off): 31 passed; failed: ir; not applicable: frozen, antenna
+
+The GDS of the two builds differ only in the date fields of the library and
+structure headers.
+
+Against the base:
+
+=====================================  =====================  =====================
+figure                                 2.2 base               release 2.2
+=====================================  =====================  =====================
+setup at SS, partition, top, flat      +36.4, +44.9, +31.4    +16.1, +30.8, +6.7
+hold at FF, partition, top, flat       +8.1, +6.5, +6.6       +8.0, +4.1, +4.8
+insertion delay, skew at SS (ps)       388.5, 37.8            406.2, 72.8
+partition SRAM lead at SS, FF (ps)     36.4-49.9, 21.3-33.9   40.1-48.2, 23.6-32.1
+partition register spread at SS, FF    30.1, 18.1 ps          24.8, 11.7 ps
+SLVT share, hold buffers               5.43%, 1.33%           2.48%, 3.22%
+flops behind clock gates               93.60%                 95.46%
+full load, idle (mW, TT, estimate)     45.710, 4.018          41.952, 3.129
+leakage TT, SS (uW, estimate)          40.01, 311.36          23.26, 207.83
+spread drop, both levels VDD, VSS      1.786%, 1.870%         1.818%, 1.897%
+=====================================  =====================  =====================
+
+The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the release
+runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole runs),
+``runs/power_compare_22.txt`` and ``runs/gate_timing_22.txt``. The trial flip
+of field bit 16 was repeated on this layout: masks M2 and V1 alone, frozen PASS, the field check reading 0x2201, and the trial netlist EQUIVALENT to the trial's RTL copy and NOT-EQUIVALENT to the release RTL (``runs/field_trial.rst``). The DRC draws are in
+``runs/drc_draws.txt``. CI passed in 1,355 s on ``36fd567``, beside the first
+whole run on the same machine.
+
 Base of release 2.2 (not a release)
 -----------------------------------
 
