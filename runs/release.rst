@@ -79,8 +79,8 @@ The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the release
 runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole runs),
 ``runs/power_compare_22.txt`` and ``runs/gate_timing_22.txt``. The trial flip
 of field bit 16 was repeated on this layout: masks M2 and V1 alone, frozen PASS, the field check reading 0x2201, and the trial netlist EQUIVALENT to the trial's RTL copy and NOT-EQUIVALENT to the release RTL (``runs/field_trial.rst``). The DRC draws are in
-``runs/drc_draws.txt``. CI passed in 1,355 s on ``36fd567``, beside the first
-whole run on the same machine.
+``runs/drc_draws.txt``. CI passed in 1,355 s on ``36fd567`` and in 1,620 s on
+``ec000a2``, each beside a whole or release run on the same machine.
 
 Base of release 2.2 (not a release)
 -----------------------------------
