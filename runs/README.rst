@@ -490,6 +490,24 @@ and the fix.
      - 0
      - 0
      - --
+   * - lpm_trie
+     - release 2.2, ``make signoff`` of ``ff5d45b``, fresh checkout, then release run of ``ca7f173``
+     - GDS, SIGNOFF PASS (release run)
+     - +16.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,418.7
+   * - lpm_top
+     - release 2.2, ``make signoff`` of ``ff5d45b``, fresh checkout, then release run of ``ca7f173``
+     - GDS, FAIL on ir alone (a fault of the command), released OPEN
+     - +30.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 1,329.3
 
 Records
 -------
@@ -508,7 +526,7 @@ Records
 * ``htree_rebuild.rst`` and ``htree_report.txt``: the H-tree rebuilt from the
   floorplan and its tap arrivals.
 * ``handoff.rst``: the hand-off views and their checks.
-* ``release.rst``: releases 1.0 to 2.1 and the verdict of each level, and
+* ``release.rst``: releases 1.0 to 2.2 and the verdict of each level, and
   the whole run of the 2.2 base, which is not a release.
 * ``base_22.rst``: the base of release 2.2, its revision field's cells in
   synthesis and layout, and the placement trials that keep every bit net on
@@ -540,6 +558,11 @@ Records
   spare cluster reads, within reach on the lower layers, before and after
   the clusters were anchored at their pins.
 * ``slew_margin.rst``: the 90% margin on routed slew and load at both levels.
+* ``recovery_22.rst``: the power recovery of release 2.2, the runs that
+  decided its clock trees, recover and Vt stages and field readers, each
+  lever's share and the targets missed, with ``power_compare_22.txt`` (``make
+  power-compare``) and ``gate_timing_22.txt`` (``make gate-timing``) of the
+  release run.
 * ``vt_recovery.rst``: the Vt recovery stage of both levels and its dry runs
   on the global route, with leakage and timing before and after.
 * ``over_partition.txt`` and ``over_partition_1.0.txt``: the top's wire over
