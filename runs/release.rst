@@ -78,8 +78,11 @@ spread drop, both levels VDD, VSS      1.786%, 1.870%         1.818%, 1.897%
 The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the release
 runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole runs),
 ``runs/power_compare_22.txt`` and ``runs/gate_timing_22.txt``. The trial flip
-of field bit 16 was repeated on this layout: masks M2 and V1 alone, frozen PASS, the field check reading 0x2201, and the trial netlist EQUIVALENT to the trial's RTL copy and NOT-EQUIVALENT to the release RTL (``runs/field_trial.rst``). The DRC draws are in
-``runs/drc_draws.txt``. CI passed in 1,355 s on ``36fd567`` and in 1,620 s on
+of field bit 16 was repeated on this layout: masks M2 and V1 alone, frozen PASS, the field check reading 0x2201, and the trial netlist EQUIVALENT to the trial's RTL copy and NOT-EQUIVALENT to the release RTL (``runs/field_trial.rst``). The DRC draws (``make
+drc-draws``'s seeds in the checkout of ``ca7f173``, with the release runs'
+own draws) all pass with no violation: the partition's four read 46 of its
+228 windows each, the top's two 228 of its 1,140 each
+(``runs/drc_draws.txt``). CI passed in 1,355 s on ``36fd567`` and in 1,620 s on
 ``ec000a2``, each beside a whole or release run on the same machine.
 
 Base of release 2.2 (not a release)
