@@ -214,6 +214,19 @@ proc recovery_exclusions {{scan_enable_port scan_en}} {
     }
   }
 
+  # Port drivers in the partition: the buffers and inverters between each
+  # output port and the cell that starts its chain. They set the drive that the
+  # top times through the partition's timing view, while the partition's own
+  # levers see only the port load of its constraints.
+  set port_drivers [dict create]
+  if {$level eq "partition"} {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL"} {
+        set port_drivers [dict merge $port_drivers [lindex [recovery_walk_back [$bterm getNet]] 0]]
+      }
+    }
+  }
+
   # Spare cells: every input other than a clock on a tie net, with their ties
   set spares [dict create]
   foreach inst [$block getInsts] {
@@ -389,6 +402,7 @@ proc recovery_exclusions {{scan_enable_port scan_en}} {
       scan_enable $scan_enable 1 \
       scan_inputs $scan_inputs 1 \
       boundary_flops $boundary 1 \
+      port_drivers $port_drivers [expr {$level eq "partition"}] \
       revision_field $field [expr {$level eq "top"}] \
       spares $spares 1 \
       corridor_repeaters $corridor [expr {$level eq "partition"}]] {
