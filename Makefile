@@ -231,7 +231,7 @@ $(eval $(call trie_stage,droute,groute,flow/trie/detail_route.tcl,$(LAYOUT_THREA
 # routed again. It writes the routed database unchanged when nothing misses.
 ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
 ECO_VT_ORDER := R L SL
-ECO_SCRIPTS := flow/eco.py flow/flowdata.py flow/eco_timing.tcl flow/eco_apply.tcl
+ECO_SCRIPTS := flow/eco.py flow/flowdata.py flow/eco_timing.tcl flow/eco_apply.tcl checks/extract.tcl
 ECO_RUN = $(PYTHON) flow/eco.py --layout "$(call PNR_RUN,$(OTHER_THREADS))" --hold-cell $(ECO_HOLD_CELL) \
   --vt-order $(ECO_VT_ORDER)
 

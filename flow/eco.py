@@ -17,6 +17,10 @@ from flowdata import parse_settings
 FLOW = os.path.dirname(os.path.abspath(__file__))
 TIMING_SCRIPT = os.path.join(FLOW, "eco_timing.tcl")
 APPLY_SCRIPT = os.path.join(FLOW, "eco_apply.tcl")
+# The sign-off extraction: the layout read from its DEF, as the Vt stage, the
+# checks and the hand-off read it. Extracted from the database in the session,
+# a long net between two partitions read 30 ps less slew at SS.
+EXTRACT_SCRIPT = os.path.join(os.path.dirname(FLOW), "checks", "extract.tcl")
 
 # Derates of the constraints, early on hold and late on setup
 EARLY_DERATE = 0.95
@@ -205,6 +209,17 @@ class Stage:
             print("".join(tail), end="")
             return False, log
         return True, log
+
+    def extract(self, label, layout_def):
+        spef = os.path.join(self.work, f"{label}.spef")
+        rules = os.path.join(os.environ.get("PLATFORM_DIR", ""), "rcx_patterns.rules")
+        if not os.path.isfile(rules):
+            fail(f"no extraction rules at {rules}: PLATFORM_DIR is unset or wrong")
+        say(f"extraction of {label} from {layout_def}")
+        passed, log = self.run(f"{label}_extract", EXTRACT_SCRIPT, {"DEF": layout_def, "SPEF": spef, "RC_RULES": rules})
+        if not passed or not os.path.isfile(spef) or not os.path.getsize(spef):
+            fail(f"the extraction of {label} wrote no parasitics, log {log}")
+        return spef
 
     def time(self, label, odb, spef, margins, watch=None, trace=0):
         timing = Timing()
@@ -453,7 +468,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
 
     # Time the routed layout
-    before = stage.time("before", args.input, os.path.join(stage.work, "before.spef"), margins, trace=args.trace)
+    before_spef = stage.extract("before", args.input_def)
+    before = stage.time("before", args.input, before_spef, margins, trace=args.trace)
     failing = before.failing(margins)
     figures = before.figures()
     say(f"before: {describe(figures)}, {plural(len(failing), 'endpoint or pin', 'endpoints and pins')} "
@@ -476,8 +492,8 @@ def main():
             delays[corner] = [read_cell_delay(libraries, args.hold_cell, point) for point in (HOLD_POINT, SETUP_POINT)]
             say(f"{args.hold_cell} delays {delays[corner][0]:.1f} to {delays[corner][1]:.1f} ps at {corner}")
 
-        current, current_def, current_spef, timing, start = (args.input, args.input_def,
-                                                              os.path.join(stage.work, "before.spef"), before, figures)
+        current, current_def, current_spef, timing, start = (args.input, args.input_def, before_spef, before,
+                                                              figures)
         ending = f"for a round past the {args.rounds} allowed"
         for round_number in range(1, args.rounds + 1):
             planner = Planner(timing, margins, args.hold_cell, delays, args.vt_order, resized)
@@ -495,11 +511,10 @@ def main():
             say(f"{label}: {plural(len(planner.changes), 'change')}, written to {edits}")
             odb = os.path.join(stage.work, f"{label}.odb")
             layout_def = os.path.join(stage.work, f"{label}.def")
-            spef = os.path.join(stage.work, f"{label}.spef")
             done = os.path.join(stage.work, f"{label}_done.txt")
             passed, log = stage.run(f"{label}_apply", APPLY_SCRIPT, {
                 "STAGE_IN": current, "SDC": args.mode[0][1], "ECO_EDITS": edits, "STAGE_ODB": odb,
-                "STAGE_DEF": layout_def, "ECO_SPEF_IN": current_spef, "ECO_SPEF": spef, "ECO_DONE": done,
+                "STAGE_DEF": layout_def, "ECO_SPEF_IN": current_spef, "ECO_DONE": done,
                 "ECO_ROUND": label})
             if not passed:
                 fail(f"{label}: the changes could not be made, placed or routed, log {log}")
@@ -533,7 +548,7 @@ def main():
                 ending = f"which no change of {label} mended"
                 break
             if not routed:
-                fail(f"{label}: the session ended before its layout was extracted, log {log}")
+                fail(f"{label}: the session ended before its layout was written, log {log}")
             _, nets, markers = routed[-1]
             with open(log) as handle:
                 counts = re.findall(r"Number of violations = (\d+)", handle.read())
@@ -541,7 +556,8 @@ def main():
                 fail(f"{label}: {nets} nets were routed again, and the router leaves "
                      f"{max(int(markers), int(counts[-1]) if counts else 0)} violations, log {log}")
 
-            # Time the changed layout, with the changed endpoints and nets watched
+            # Extract and time the changed layout, with the changed endpoints and nets watched
+            spef = stage.extract(label, layout_def)
             watch = {change["watch"] for change in planner.changes}
             after = stage.time(label, odb, spef, margins, watch=watch, trace=args.trace)
             result = after.figures()

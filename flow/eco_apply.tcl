@@ -288,12 +288,11 @@ set markers [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 puts "eco apply: [dict size $touched] nets routed again, $markers router violations"
 
-# Save the changed layout, then extract it for timing. The extraction stops on
-# a net left open, so that it checks the wiring of the touched nets too.
+# Save the changed layout. The stage extracts it from the DEF for timing, and
+# the extraction stops on a net left open, so that it checks the wiring of the
+# touched nets too.
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(ECO_SPEF)
 puts $log [join [list routed [dict size $touched] $markers] \t]
 close $log
-puts "eco apply: wrote $::env(STAGE_ODB) and $::env(ECO_SPEF)"
+puts "eco apply: wrote $::env(STAGE_ODB) and $::env(STAGE_DEF)"

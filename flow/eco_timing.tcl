@@ -5,11 +5,10 @@ source $::env(LAYOUT_HOOKS)
 source $::env(ECO_LEVEL)/libraries.tcl
 read_db $::env(STAGE_IN)
 
-# Read the routed layout's parasitics, extracting them first where no file is given yet
+# Read the routed layout's parasitics, which the stage extracts from its DEF
 set spef $::env(ECO_SPEF)
 if {![file exists $spef]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  error "eco timing: no parasitics at $spef"
 }
 # Read it for each corner on its own. Read once, the fast corner keeps the
 # estimates and reads hold a few ps kinder than sign-off.
