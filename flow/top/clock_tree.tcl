@@ -20,6 +20,7 @@ set core_net [[output_of [$block findInst clock_core_tap]] getNet]
 set stream_nets {}
 set tap_nets {}
 set enable_nets {}
+set enable_gates {}
 foreach inst [$block getInsts] {
   if {[regexp "^$stream_gate\\." [$inst getName] -> stream]} {
     dict set stream_nets $stream [[output_of $inst] getNet]
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
     dict set tap_nets $stream [[output_of $inst] getNet]
   } elseif {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
     lappend enable_nets [[output_of $inst] getNet]
+    dict set enable_gates [$inst getName] 1
   }
 }
 puts "cts: [llength $enable_nets] register enable gates"
@@ -132,6 +134,7 @@ proc registers_at {pins} {
 }
 
 set groups {}
+set launchers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} {
     continue
@@ -146,9 +149,10 @@ foreach inst [$block getInsts] {
     }
   }
   set outputs [get_pins $name/* -filter "direction == output"]
-  set talking [dict merge [registers_at [get_fanin -to $inputs -startpoints_only -flat]] \
-    [registers_at [get_fanout -from $outputs -endpoints_only -flat]]]
+  set launching [registers_at [get_fanin -to $inputs -startpoints_only -flat]]
+  set talking [dict merge $launching [registers_at [get_fanout -from $outputs -endpoints_only -flat]]]
   dict set groups $stream $talking
+  dict set launchers $stream $launching
   puts "cts: [dict size $talking] top registers talk to $name"
 }
 
@@ -288,6 +292,127 @@ dict for {stream registers} $groups {
   }
 }
 puts "cts: $delays buffers delay the centre tap, and $added more balance the registers that talk to the partitions"
+
+# Then the registers that launch into a partition, group by group. The input
+# budgets of a partition count from its registers' arrival, so the top's
+# launching registers should not arrive ahead of it, and the stream balance
+# above judges only the mean of all that talk to a stream. The tree builder
+# does not balance a branch behind an enable gate against the free ones: a
+# gated group is delayed by buffers ahead of its gate's clock pin, which moves
+# the whole branch, aiming launch_aim above the partition's registers. A free
+# leaf net's launching registers that stand more than launch_early_max ahead
+# get a buffer of their own ahead of their pins. A stage that puts its group
+# more than launch_late_max behind the partition's registers is taken out.
+proc clock_gate_of {pin} {
+  global clock_gate_cells enable_gates
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match $clock_gate_cells $master]} {
+      if {[dict exists $enable_gates [$driver getName]]} {
+        return $driver
+      }
+      return ""
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc centre_of {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+set gated {}
+set free {}
+dict for {stream registers} $launchers {
+  foreach pin [dict values $registers] {
+    set gate [clock_gate_of $pin]
+    if {$gate ne ""} {
+      dict lappend gated [list [$gate getName] $stream] $pin
+    } else {
+      dict lappend free [list [get_full_name [get_nets -of_objects $pin]] $stream] $pin
+    }
+  }
+}
+set gate_delays 0
+dict for {key pins} $gated {
+  lassign $key gate_name stream
+  set target [dict get $targets $stream]
+  set gate [$block findInst $gate_name]
+  set mean [group_mean $pins]
+  puts "cts: [llength $pins] registers behind $gate_name launch into stream $stream at [format %.1f $mean] ps,\
+    partition registers at [format %.1f $target] ps"
+  for {set stage 1} {$mean < $target + $launch_aim} {incr stage} {
+    if {$stage > $balance_stages_max} {
+      error "cts: the registers behind $gate_name stay [format %.1f [expr {$target - $mean}]] ps early"
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $balance_buffer \
+      -load_pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]] -location [centre_of $gate] \
+      -buffer_name clock_gate_delay_ -net_name clock_gate_delay_]]
+    estimate_parasitics -placement
+    set mean [group_mean $pins]
+    puts "cts: $gate_name delayed by $stage buffers, its launching registers at [format %.1f $mean] ps"
+    if {$mean > $target + $launch_late_max} {
+      take_out [list $buffer]
+      estimate_parasitics -placement
+      set mean [group_mean $pins]
+      puts "cts: the last buffer ahead of $gate_name taken out, its launching registers at [format %.1f $mean] ps"
+      break
+    }
+    set_dont_touch [$buffer getName]
+    incr gate_delays
+  }
+}
+set net_delays 0
+dict for {key pins} $free {
+  lassign $key net stream
+  set target [dict get $targets $stream]
+  set mean [group_mean $pins]
+  if {$mean >= $target - $launch_early_max} {
+    if {$mean < $target} {
+      puts "cts: [llength $pins] launching registers of stream $stream on $net at [format %.1f $mean] ps,\
+        within $launch_early_max ps of the partition registers at [format %.1f $target] ps"
+    }
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+  }
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
+    -location [list $x $y] -buffer_name clock_launch_${stream}_ -net_name clock_launch_${stream}_]]
+  estimate_parasitics -placement
+  set previous $mean
+  set mean [group_mean $pins]
+  puts "cts: [llength $pins] launching registers of stream $stream on $net from [format %.1f $previous] to\
+    [format %.1f $mean] ps, partition registers at [format %.1f $target] ps"
+  if {$mean > $target + $launch_late_max} {
+    take_out [list $buffer]
+    estimate_parasitics -placement
+    puts "cts: the buffer ahead of them taken out"
+    continue
+  }
+  incr net_delays
+}
+puts "cts: $gate_delays buffers delay enable gates, and $net_delays more delay free launching registers"
 
 # Hold the boundary flops at their cells from here on. The tree builder
 # cannot take a dont_touch flop as a sink, so the hold comes only now.

@@ -163,6 +163,15 @@ set balance_tolerance 10
 set balance_stages_max 10
 set partition_latency_estimate 150
 
+# Launching registers against the partitions' registers, in ps of late arrival
+# at SS as the tree stage estimates it: a gated group is delayed to
+# launch_aim behind them, which keeps it behind at FF too, and a free group
+# more than launch_early_max ahead gets a buffer; no stage may put a group
+# more than launch_late_max behind, the port budgets' window at SS.
+set launch_aim 25
+set launch_early_max 20
+set launch_late_max 50
+
 # Timing repair. The routed layout keeps 10% of each slew and load limit free.
 set setup_margin 5
 set hold_margin 5
