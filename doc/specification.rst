@@ -1344,7 +1344,12 @@ Vt stage
 ``flow/vt_recovery.tcl`` runs on the ECO's routed DEF, extracted with the
 kit's rules as sign-off does and read once per corner. A single read
 leaves the other corners on the placement estimates, which read hold a few
-ps kinder. The ECO stage reads its extraction in the same way.
+ps kinder. The ECO stage extracts the routed DEF in the same way before it
+starts and after each round, and reads it once per corner. Until release
+2.2's second run it extracted the database in its own session instead,
+which read the top's net into ``u_trie2/chain_in[11]`` at 261 ps of slew at
+SS where the DEF's extraction gives 291 ps (91% of the limit), and the
+top's hold about 6 ps kinder.
 
 The ``func`` session ranks the cells of each Vt by the leakage that a swap
 saves per ps of setup that it spends, SLVT first, and swaps in that order.
@@ -1401,14 +1406,19 @@ spares                 cells whose every input but the clock is on a        a me
                        tie net, with their ties
 corridor repeaters     in the partition, buffers between the two rows of    they hold slew and load on the long corridor
                        node macros whose chains reach both logic channels   nets, not setup
+port drivers           in the partition, a walk back from each output port  they set the drive that the top times through
+                       through buffers and inverters to the cell that       the timing view, while the partition's levers
+                       starts its chain (229 cells a copy)                  see only its 4 fF port load
 =====================  ===================================================  =============================================
 
 Only the layout's net names survive for the hand-placed scan input
 buffers, so a rule by cell name would match nothing. A set that the level
 must have and that comes out empty therefore stops the stage, because it
 means that the walk has lost its way. A set that the level cannot have
-(the revision field in the partition, the corridor at the top) is reported
-as absent. Each stage's report gives the size of every set.
+(the revision field in the partition, the corridor and the port drivers at
+the top) is reported as absent. The port drivers joined the sets after
+release 2.2's first run, whose Vt stage moved 36 of them from LVT to RVT;
+one of them then drove a top pin to 92.3% of its slew limit at SS. Each stage's report gives the size of every set.
 
 Comparison with the base
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1736,6 +1746,23 @@ pin. The tree builder takes SLVT twins of the listed LVT buffers, and larger
 ones, so the stage puts every tree buffer back on LVT before the centre tap
 is balanced (``tree_buffer_flavour``). As SLVT cells they drew 5.81 of the
 top's 14.36 uW of leakage at TT in the development build of ``51036e4``.
+
+The balance to the partitions takes the mean of all the registers that talk
+to a stream, and the builder does not balance a gated branch against the
+free ones, so a group can stand apart from its stream's mean. Once the
+streams are balanced, the stage takes the registers that launch into a
+partition group by group, since the partition's input budgets count from
+its registers' arrival. A group behind a register gate (in release 2.2 the
+chain origin ``u_engine.beat``, behind ``u_engine.u_beat_gate``) is delayed
+by ``BUFx4`` buffers ahead of the gate's clock pin until it arrives
+``launch_aim`` (25 ps) behind the partition's registers at SS, which keeps
+it behind them at FF as well. A free leaf net's launching registers that
+stand more than ``launch_early_max`` (20 ps) ahead get a buffer of their
+own ahead of their pins, and no stage may put a group more than
+``launch_late_max`` (50 ps) behind, the window's bound at SS. Without this
+the chain origin arrived 27.5 to 31.0 ps ahead of ``u_trie0``'s registers in
+release 2.2's first run, outside the 0 to +50 ps window of the input
+budgets (``make gate-timing``).
 
 =======================================  ===================  ==========
 figure, routed and extracted             measured             target
