@@ -51,7 +51,7 @@ if {$reference_run} {
     if {[regexp {^# (Mon|Tue|Wed|Thu|Fri|Sat|Sun) } $line]} {
       continue
     }
-    if {[string match "set_timing_derate * \[get_lib_cells *" $line]} {
+    if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
       lappend derates $line
       continue
     }
