@@ -1925,8 +1925,8 @@ set_case_analysis 0 [get_pins {u_trie3/chain_in[79]}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_2048x39/fakeram7_2048x39}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_2048x39/fakeram7_2048x39}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_2048x39/fakeram7_2048x39}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_2048x39/fakeram7_2048x39}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_2048x39/fakeram7_2048x39}]
 ###############################################################################
 # Design Rules
