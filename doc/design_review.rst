@@ -327,8 +327,10 @@ were sought in operation, at the limits and mode changes, and against the
 budgets. The plan holds each fix, and the specification's section "Power
 recovery" describes the stages that carry it. P4 is covered in the base and
 again in the release. The rest are covered by the release 2.2 run, the whole
-``make signoff`` run of ``ff5d45b`` from a fresh checkout with the command's
-runs made again at ``ca7f173`` (``runs/release.rst``).
+``make signoff`` run of ``0c0ff9a`` from a fresh checkout with the command's
+release runs made at ``4705594`` (``runs/release.rst``). The first run of
+release 2.2, of ``ff5d45b``, found the ECO stage reading its own session's
+extraction, which P1's fix had not reached: it now extracts the routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +403,8 @@ runs made again at ``ca7f173`` (``runs/release.rst``).
      - ``field-check`` on the routed base, seen failing on four bad
        inputs, and the trial flip of bit 16 with its mask report, frozen
        check and equivalence (``field-trial``, run record "Trial flip of
-       revision field bit 16 on the base of release 2.2"), both again on the recovered layout in the
-       release 2.2 run
+       revision field bit 16 on the base of release 2.2"), both again on
+       the layout of each release 2.2 run
    * - P5
      - The power targets were to be judged against the base in the same
        run. At the 2.2 commits make builds only 2.2 and no routed database

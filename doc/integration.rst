@@ -47,10 +47,11 @@ stand in release 2.1's commit, ``b836933``, under ``views/lpm_top`` (2.0)
 and ``views/lpm_top_eco1`` (2.1). The figures in these notes are those of
 release 2.0 (see `Runs quoted`_).
 
-The sources are now the base of release 2.2, a new layout of both levels
-that recovers standard-cell power at the same grade. The base is a stage
-of development. It is not handed off and has no views, so these notes
-still describe releases 2.0 and 2.1. For your floorplan, release 2.2 keeps
+The sources are release 2.2, a new layout of both levels that recovers
+standard-cell power at the same grade, with views of both levels under
+``views/`` (the partition's view is new in 2.2). Its base, a stage of
+development, was never handed off and has no views. For your floorplan,
+release 2.2 keeps
 what the 2.1 top has: the outline, pins, pin order and bump map of release
 1.2 (``make floorplan-compare``), the port budgets, the partition's outline
 and pins, and the cells of the 625 boundary flops (``make
@@ -294,13 +295,19 @@ tree on (own checks, ``boundary-flops``, 0 of 625 differ). If your parent
 launches into the partition from a faster flop, derive a new minimum from that
 flop and close the partition's inputs against it again.
 
-The release run's reports do not list each station flop's offset from its
-copy's mean arrival. Flat timing, which times every boundary path with the
-clock arrivals of both levels, reads +16.9 ps of hold at the fast corner on
-the worst path into a partition (the chain origin ``u_engine.beat[66]`` into
-``u_trie0``) and +47.3 ps on the worst path out of one (reports, flat
-timing), so any flop of this top that is clocked outside the window is
-covered by its hold margin.
+The gate timing report of release 2.2's run of ``0c0ff9a`` (``make
+gate-timing``, ``runs/gate_timing_22.txt``) gives each group of boundary
+flops' offset from its copy's mean arrival. In release 2.2
+the chain origin ``u_engine.beat`` stands +31.7 to +32.8 ps behind
+``u_trie0``'s mean at the slow corner and +8.2 to +9.4 ps at the fast one,
+since the top's tree stage delays its gate's clock; 14 lookup station
+groups stand up to 10.3 ps ahead, the ``beat_valid`` and ``srst_n`` flops up
+to 27.2 ps ahead, and 9 return station groups up to 12.9 ps behind. Flat
+timing, which times every boundary path with the clock arrivals of both
+levels, reads at least +16.6 ps of hold at the fast corner on every path
+into a partition and +40.0 ps on every path out of one (reports, flat
+timing of the same run), so every flop of this top that is clocked outside
+the window is covered by its hold margin.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -855,8 +862,11 @@ Runs quoted
 -----------
 
 The base of release 2.2 has not been released, and no figure of these
-notes comes from it. Every figure above comes from one run, the release
-run of 2.0 (``runs/release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+notes comes from it. A figure that names release 2.2 comes from its run of
+``0c0ff9a`` (``runs/release.rst``), and the verdicts at the top of these
+notes from that run's release runs. Every other figure above comes from one
+run, the release run of 2.0 (``runs/release.rst``): ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh
 checkout of commit ``c07b5b3`` with an empty ``build/``. It rebuilt both
 levels from RTL to GDS at 740 ps with their ECO stages and hand-off views, and
 ran the sign-off command on both levels, the own checks and the reports.

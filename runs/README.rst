@@ -491,7 +491,7 @@ and the fix.
      - 0
      - --
    * - lpm_trie
-     - release 2.2, ``make signoff`` of ``ff5d45b``, fresh checkout, then release run of ``ca7f173``
+     - release 2.2, first run: ``make signoff`` of ``ff5d45b``, fresh checkout, then release run of ``ca7f173``
      - GDS, SIGNOFF PASS (release run)
      - +16.1
      - 0
@@ -500,7 +500,7 @@ and the fix.
      - 0
      - 1,418.7
    * - lpm_top
-     - release 2.2, ``make signoff`` of ``ff5d45b``, fresh checkout, then release run of ``ca7f173``
+     - release 2.2, first run: ``make signoff`` of ``ff5d45b``, fresh checkout, then release run of ``ca7f173``
      - GDS, FAIL on ir alone (a fault of the command), released OPEN
      - +30.8
      - 0
@@ -508,6 +508,60 @@ and the fix.
      - 0
      - 0
      - 1,329.3
+   * - lpm_trie
+     - port drivers out of the Vt lever (``11b4798``)
+     - final, sign-off timing
+     - +16.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - --
+   * - lpm_top
+     - same top flow on the partition of ``11b4798``, limit pin ``u_trie2/chain_in[11]`` 91.1% of slew
+     - final, ``limit-margin``
+     - +28.2 (ECO stage)
+     - 0
+     - +7.0 (ECO stage)
+     - 0
+     - 0
+     - --
+   * - lpm_top
+     - ECO stage on the DEF's extraction (``4914659``), engine beat gate delayed by one buffer
+     - final, ``limit-margin`` PASS (80.1%)
+     - +17.4 (ECO stage)
+     - 0
+     - +1.2, +5.0 after 30 delay cells (ECO stage)
+     - 0
+     - 0
+     - --
+   * - lpm_top
+     - launch groups balanced (``e535043``): beat gate two buffers, two free registers one each
+     - final, sign-off timing
+     - +28.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - --
+   * - lpm_trie
+     - release 2.2, second run: ``make signoff`` of ``0c0ff9a``, fresh checkout, then release run at ``4705594``
+     - GDS, SIGNOFF PASS (release run)
+     - +16.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,418.7
+   * - lpm_top
+     - release 2.2, second run: ``make signoff`` of ``0c0ff9a``, fresh checkout, then release run at ``4705594``
+     - GDS, FAIL on ir alone (a fault of the command), released OPEN
+     - +28.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 1,342.0
 
 Records
 -------

@@ -162,21 +162,27 @@ pins.
 Repeated on release 2.2
 -----------------------
 
-The same trial was made on the released layout, in the release run's build
-of ``ff5d45b`` after ``make signoff`` (``make field-trial field-trial-masks
-field-trial-frozen field-trial-check equivalence-field-trial``). The readers
-of release 2.2 are turned so that each bit pin stands next to its ties, and
-every bit net runs on M1 and M2, 0.162 to 0.378 um long.
+The same trial was made on each released layout: first in the build of the
+release's first run, of ``ff5d45b``, and again in the build of its second
+run, of ``0c0ff9a``, after ``make signoff`` (``make field-trial
+field-trial-masks field-trial-frozen field-trial-check
+equivalence-field-trial``). The readers of release 2.2 are turned so that
+each bit pin stands next to its ties, and every bit net runs on M1 and M2,
+0.162 to 0.378 um long. The second run's trial reads:
 
 .. code-block:: text
 
    mask-changes: M2            20/0         0      0.0000         1      0.0029  routing
    mask-changes: V1            21/0         1      0.0003         1      0.0003  routing
-   mask-changes: 2 of 46 layers differ, fixed layers M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8, 0 placed instances and 0 cells differ, 69 s: PASS
-   PASS  frozen       21 of 21 items passed, 131 s
+   mask-changes: 2 of 46 layers differ, fixed layers M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8, 0 placed instances and 0 cells differ, 46 s: PASS
+   PASS  frozen       21 of 21 items passed, 90 s
+   revision-field: bit 16: tie-high, value 1, pin to pin 0.162 um, wiring M1 V1 M2 0.324 um, M1 within the pins, readers _06413_/C2: PASS
    revision-field: field bits 31:16 read 0x2201 from the wiring, expected 0x2201
    -- field_trial: EQUIVALENT (exit 0)
    -- field_trial_base: NOT-EQUIVALENT (exit 1)
+
+The first run's trial read the same masks, the frozen check with 21 items
+and 0x2201, with the reader ``_06448_/C2``.
 
 As on the base, the trial was not signed off beyond these checks, and only
 bit 16 was flipped.

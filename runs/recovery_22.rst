@@ -164,10 +164,50 @@ The partition's Vt stage read its own endpoints at 0, 5 and 222 before and
 43, 80 and 332 after its swaps; the top's recover stage read 0, 2 and 313
 before and 0, 23 and 222 after on the global route.
 
+After the first run
+-------------------
+
+The figures above are those of the release's first run, of ``ff5d45b``. It
+missed ``limit-margin`` on one top pin and put the chain origin 27.5 to
+31.0 ps ahead of ``u_trie0``'s registers. Three fixes of the flow were judged
+on development builds of their commits, each rebuilt from the partition's
+ECO stage or the top's synthesis, and then made in the release's second run,
+of ``0c0ff9a`` (``runs/release.rst``):
+
+* The partition's port drivers left the Vt lever (``11b4798``): the stage
+  swapped 377 cells where it had swapped 442, and read the partition's own
+  leakage at SS at 25.78 uW against 25.45 uW. The top laid out on that
+  partition passed its ECO stage with no limit miss (setup +28.2 ps, hold
+  +7.0 ps on its own session's extraction) and still failed
+  ``limit-margin``, now at ``u_trie2/chain_in[11]`` (291.5 of 319.9 ps at
+  SS, 91.1%), a net of 186 um from ``load_slew5116`` in the top to the
+  partition pin. The ECO stage's own extraction of the database read that
+  pin at 261.3 ps.
+* The ECO stage extracts the routed DEF (``4914659``). On the next build
+  it read the top's setup at +17.4 ps and hold at +1.2 ps and mended the
+  hold with 30 delay cells; ``limit-margin`` passed (worst 80.1%).
+* The top's tree stage balances its launching registers group by group
+  (``e535043``). With one buffer ahead of the beat gate (an aim of 10 ps)
+  the chain origin read +1.3 to +3.0 ps behind ``u_trie0``'s mean at SS but
+  -11.2 to -9.0 ps at FF; with the aim at 25 ps two buffers put it at +31.7
+  to +32.8 ps at SS and +8.2 to +9.4 ps at FF. That build's ECO stage found
+  nothing under its margins, and sign-off timing read +28.2 ps of setup and
+  +7.0 ps of hold at the top, flat timing +10.1 ps and +5.7 ps.
+
+Power in the second run (``runs/power_compare_22.txt``): the partition's
+full load 7.899 mW and leakage 2.69 uW at TT and 29.46 uW at SS, the top's
+10.374 mW, 11.40 uW and 83.62 uW, both levels' 41.970 mW, 22.16 uW and
+201.47 uW; idle 3.286 mW, 7.83% of full load at TT. The port drivers cost
+the partition 0.69 uW at SS; the top's new layout leaks 9.1 uW less at SS
+than the first run's, which brings both levels' leakage at SS under its
+target. 12 of the 15 targets are met.
+
 Targets missed
 --------------
 
-Four targets of the plan are missed, each after the attempts below:
+Four targets of the plan were missed in the first run, each after the
+attempts below; in the second run the third of them is met (201.47 uW) and
+the other three stand at 29.46 uW, 7.899 mW and 41.970 mW:
 
 * Partition leakage at SS, 28.77 uW against 25.43 uW. The Vt stage swapped
   every cell with room above its 10 ps guard; an RVT tree built from RVT

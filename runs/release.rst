@@ -4,12 +4,120 @@ Releases
 Release 2.2
 -----------
 
-Release 2.2 is the layout of commit ``ff5d45b``: the 2.2 base with the
+Release 2.2 is the layout of commit ``0c0ff9a``: the 2.2 base with the
+write path's register gates in the RTL and the power recovery's flow (the
+clock trees behind the gates, the SRAM lead held as routed, the top's tree on
+LVT and its launching registers balanced group by group, the recover stage
+at the top, the ECO stage on the extraction of the routed DEF and the Vt
+stage at both levels with the partition's port drivers kept out), described
+in ``runs/recovery_22.rst``. Its hand-off views are those of ``views/`` with
+the manifest of this run. It is the release's second run: the first, of
+``ff5d45b`` (below), missed ``limit-margin`` and put the chain origin outside
+its window, and these fixes of the flow followed from it:
+
+=============  ================================================================================
+commit         change and what it gained
+=============  ================================================================================
+``11b4798``    The partition's port drivers (229 a copy) are a set that no lever touches. The
+               first run's Vt stage had moved 36 of them from LVT to RVT against the
+               partition's 4 fF port load, and one of them drove ``load_slew3636/A`` at the top
+               to 92.3% of its slew limit. Partition leakage at SS rises 0.69 uW.
+``4914659``    The ECO stage extracts the routed DEF before it starts and after each round,
+               as the Vt stage, the checks and sign-off do. Its own session's extraction of
+               the database read the net into ``u_trie2/chain_in[11]`` at 261 ps of slew at
+               SS where the DEF's gives 291 ps (91.1%, found on a development build with the
+               port drivers fixed), so it mended no limit miss; it read hold about 6 ps kinder.
+``e535043``    The top's tree stage balances the registers that launch into a partition
+               group by group: two ``BUFx4`` ahead of ``u_engine.u_beat_gate`` put the chain
+               origin 25 to 50 ps behind the partition's registers at SS, and two free
+               single registers more than 20 ps ahead get a buffer each.
+``c2e7710``    The hand-off constraints' derate lines on lib cells are sorted. The pattern
+               that picked them had never matched a line (a bracket in double quotes), and a
+               fresh build wrote the partition's two SRAM derates in the other order, which
+               failed ``rebuilt`` in a start of the run from ``95120c5``, which was stopped
+               there and made again from a fresh checkout of ``0c0ff9a``.
+=============  ================================================================================
+
+The run was made in a fresh checkout of ``0c0ff9a`` with an empty
+``build/``, on 8 layout threads: ``make signoff SIGNOFF_FLAGS=--record``,
+from 21:09 to 22:44 (95 minutes). It built both levels to GDS and the
+hand-off views of both (equal to those committed), rebuilt the base from
+``ef4df48`` beside them (``make power-base``: netlists, extractions and both
+windows' activity equal to the base's record by digest), read 0x2200 from
+the routed field (16 bits on M1 and M2), ran the whole sign-off run of each
+level, the pending figures, equivalence of both final netlists
+(EQUIVALENT), the own checks, the reports, the power breakdown, the field
+diff and the comparison with the base. It ended "some step failed" on
+``spare-reach`` alone (28 listed misses). Its final DEFs equal, byte for
+byte, those of the development build on which the fixes were judged.
+
+The command's release runs were made in the same checkout at ``4705594``,
+which adds only the record of the whole runs (``runs/signoff.csv``), on the
+build that ``make signoff`` had left:
+
+=============  ======================================  ==================================================
+level          run                                     verdict
+=============  ======================================  ==================================================
+lpm_trie       whole run of ``0c0ff9a``                SIGNOFF PASS, 29 checks pass
+lpm_trie       release run at ``4705594``              SIGNOFF PASS, 30 checks pass
+lpm_top        whole run of ``0c0ff9a``                SIGNOFF OPEN on ``ir`` alone, 30 checks pass
+lpm_top        release run at ``4705594``              SIGNOFF FAIL on ``ir`` alone, 31 checks pass
+=============  ======================================  ==================================================
+
+A release run honours no pending row, so the top's ends FAIL on the ir check,
+the command's fault that the pending list gives, and the top is released OPEN
+on that fault alone, as in every earlier release. The whole run tried the
+row again: it reads 6.6466% and 6.894%, as before. The top's release run
+reads::
+
+  FAIL  ir           0 of 2 items passed, 465 s
+          fail drop/VDD: 6.6466 % (at most 2), 46.5 mV at u_trie3 (237.716, 287.682) [open: tool: ...]
+          fail drop/VSS: 6.894 % (at most 2), 48.3 mV at u_trie3 (237.908, 287.675) [open: tool: ...]
+  SIGNOFF FAIL lpm_top (not signed off): 31 passed; failed: ir; not applicable: frozen, antenna
+
+Against the base and the first run:
+
+=====================================  =====================  =====================  =====================
+figure                                 2.2 base               first run              release 2.2
+=====================================  =====================  =====================  =====================
+setup at SS, partition, top, flat      +36.4, +44.9, +31.4    +16.1, +30.8, +6.7     +16.1, +28.2, +10.1
+hold at FF, partition, top, flat       +8.1, +6.5, +6.6       +8.0, +4.1, +4.8       +8.0, +7.0, +5.7
+insertion delay, skew at SS (ps)       388.5, 37.8            406.2, 72.8            424.6, 74.0
+partition SRAM lead at SS, FF (ps)     36.4-49.9, 21.3-33.9   40.1-48.2, 23.6-32.1   40.1-48.2, 23.6-32.1
+partition register spread at SS, FF    30.1, 18.1 ps          24.8, 11.7 ps          24.8, 11.7 ps
+chain origin against ``u_trie0``       -14.9 to -7.2 ps       -31.0 to -27.5 ps      +8.2 to +32.8 ps
+boundary groups outside their window   21                     34                     28
+SLVT share, hold buffers               5.43%, 1.33%           2.48%, 3.22%           2.27%, 3.63%
+flops behind clock gates               93.60%                 95.46%                 95.46%
+worst slew share (``limit-margin``)    --                     92.3% (FAIL)           87.5%
+full load, idle (mW, TT, estimate)     45.710, 4.018          41.952, 3.129          41.970, 3.286
+leakage TT, SS (uW, estimate)          40.01, 311.36          23.26, 207.83          22.16, 201.47
+power targets met                      --                     11 of 15               12 of 15
+spread drop, both levels VDD, VSS      1.786%, 1.870%         1.818%, 1.897%         1.817%, 1.898%
+=====================================  =====================  =====================  =====================
+
+The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the release
+runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole runs),
+``runs/power_compare_22.txt`` and ``runs/gate_timing_22.txt``, with the other
+reports under ``runs/`` and the layout pictures. The trial flip of field
+bit 16 was repeated in this run's build after ``make signoff``: masks M2 and
+V1 alone, frozen PASS, the field check reading 0x2201, and the trial
+netlist EQUIVALENT to the trial's RTL copy and NOT-EQUIVALENT to the
+release RTL (``runs/field_trial.rst``). CI (``bash .ci/run``,
+empty HOME and ``build/``) passed in 1,598 s on ``333fb8c``, beside this run
+and the base's rebuild, and in 1,390 s on ``3caa47e``, beside the top's
+release run, the DRC draws and the trial.
+
+First run of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of release 2.2 was of commit ``ff5d45b``: the 2.2 base with the
 write path's register gates in the RTL and the power recovery's flow (the
 clock trees behind the gates, the SRAM lead held as routed, the top's tree on
 LVT, the recover stage at the top and the Vt stage at both levels), described
-in ``runs/recovery_22.rst``. Its hand-off views are those of ``views/`` with
-the manifest of this release run.
+in ``runs/recovery_22.rst``. Its hand-off views stood in ``views/`` with
+the manifest of that run from ``231c840`` until ``95120c5`` replaced them,
+and its records in ``runs/`` up to ``50a1033``.
 
 The run was made in a fresh checkout of ``ff5d45b`` with an empty
 ``build/``, on 8 layout threads: ``make signoff SIGNOFF_FLAGS=--record``,
@@ -58,7 +166,7 @@ on that fault alone, as in every earlier release. Its run reads::
 The GDS of the two builds differ only in the date fields of the library and
 structure headers.
 
-Against the base:
+Against the base, the first run read:
 
 =====================================  =====================  =====================
 figure                                 2.2 base               release 2.2
@@ -75,9 +183,10 @@ leakage TT, SS (uW, estimate)          40.01, 311.36          23.26, 207.83
 spread drop, both levels VDD, VSS      1.786%, 1.870%         1.818%, 1.897%
 =====================================  =====================  =====================
 
-The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the release
-runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole runs),
-``runs/power_compare_22.txt`` and ``runs/gate_timing_22.txt``. The trial flip
+Its records were ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the
+release runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole
+runs), ``runs/power_compare_22.txt`` and ``runs/gate_timing_22.txt`` as they
+stand at ``50a1033``; the second run's replace them. The trial flip
 of field bit 16 was repeated on this layout: masks M2 and V1 alone, frozen PASS, the field check reading 0x2201, and the trial netlist EQUIVALENT to the trial's RTL copy and NOT-EQUIVALENT to the release RTL (``runs/field_trial.rst``). The DRC draws (``make
 drc-draws``'s seeds in the checkout of ``ca7f173``, with the release runs'
 own draws) all pass with no violation: the partition's four read 46 of its
