@@ -328,9 +328,10 @@ budgets. The plan holds each fix, and the specification's section "Power
 recovery" describes the stages that carry it. P4 is covered in the base and
 again in the release. The rest are covered by the release 2.2 run, the whole
 ``make signoff`` run of ``0c0ff9a`` from a fresh checkout with the command's
-release runs made at ``4705594`` (``runs/release.rst``). The first run of
-release 2.2, of ``ff5d45b``, found the ECO stage reading its own session's
-extraction, which P1's fix had not reached: it now extracts the routed DEF.
+release runs made at ``4705594`` (``runs/release.rst``). A development
+build after the first run of release 2.2, of ``ff5d45b``, found the ECO
+stage reading its own session's extraction, which P1's fix had not reached:
+it now extracts the routed DEF.
 
 .. list-table::
    :header-rows: 1

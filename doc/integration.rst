@@ -304,7 +304,7 @@ since the top's tree stage delays its gate's clock; 14 lookup station
 groups stand up to 10.3 ps ahead, the ``beat_valid`` and ``srst_n`` flops up
 to 27.2 ps ahead, and 9 return station groups up to 12.9 ps behind. Flat
 timing, which times every boundary path with the clock arrivals of both
-levels, reads at least +16.6 ps of hold at the fast corner on every path
+levels, reads at least +16.0 ps of hold at the fast corner on every path
 into a partition and +40.0 ps on every path out of one (reports, flat
 timing of the same run), so every flop of this top that is clocked outside
 the window is covered by its hold margin.
@@ -880,6 +880,11 @@ fault alone with 31 checks passed (``runs/signoff/2.1/lpm_top_eco1.txt``). Setup
 hold, clock, power and drop figures of the 2.1 top equal the 2.0 figures
 quoted here, and the paths through the changed read-data nets keep +89.1 ps
 or more at both corners in both modes (``runs/eco1_paths.txt``).
+
+The table names the parts of release 2.0's run. The files that it names hold
+that run in release 2.0's release commit, ``860c30c``; at head the same files
+hold release 2.2's second run, whose figures these notes give as release
+2.2's.
 
 .. list-table::
    :header-rows: 1

@@ -1774,8 +1774,9 @@ partition register arrival, slow corner  up to 363.4 ps       --
 =======================================  ===================  ==========
 
 The figures are those of the release 1.1 layout, from the ``clock-targets``
-check of its ``make signoff`` run (``runs/htree_report.txt`` gives the same
-taps from the views).
+check of its ``make signoff`` run, whose H-tree report gave the same taps
+from the views. ``runs/htree_report.txt`` now gives those of the latest
+release.
 
 Partition clock tree
 --------------------

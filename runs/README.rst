@@ -585,8 +585,9 @@ Records
 * ``base_22.rst``: the base of release 2.2, its revision field's cells in
   synthesis and layout, and the placement trials that keep every bit net on
   M1 and M2.
-* ``field_trial.rst``: a trial flip of field bit 16 on the routed base, with
-  its masks, frozen check, field check and equivalence.
+* ``field_trial.rst``: a trial flip of field bit 16 on the routed base, and
+  again on both release 2.2 layouts, with its masks, frozen check, field
+  check and equivalence.
 * ``field_diff.txt``: the bench's and model's change against release 2.1's
   patched copies, written by ``tests/field_diff.py`` (``make field-diff``).
 * ``power_breakdown.rst``: standard-cell power of the base by class, corner

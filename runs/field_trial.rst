@@ -7,7 +7,8 @@ bit on the lower masks alone (design review, finding P4). This trial flips
 bit 16 on the routed base, from 0x2200 to 0x2201, to show that it does. The
 trial is never released: it has no views and stays out of ``make signoff``.
 
-Every figure here comes from the development build of commit 45114a0. The
+Every figure here but those of the last section comes from the development
+build of commit 45114a0. The
 base top was built there with ``make finish-top route-top`` (routed DEF
 sha256 ``1c981af1ee6b4c47``, GDS ``1a243aba863aa6ab``), and the trial with
 the targets named below (DEF ``c5379a7b5b0cb6f2``, GDS ``40c1fb537dce79e2``).

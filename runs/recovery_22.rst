@@ -107,24 +107,27 @@ RVT, and stopped with every cell that had room swapped, short of its SS stop
 (its own reading 25.4 uW against 21.8 uW): 259 LVT and 28 SLVT cells would
 have taken their own or their drivers' path under 10 ps. At the top the LVT
 tree already put leakage below the stop (10.0 uW TT and 75.2 uW SS as the
-stage reads them, against 12.7 and 87.9), so it swapped nothing. The ECO
-stage now reads the extraction once per corner, as the Vt stage does.
+stage reads them, against 12.7 and 87.9), so it swapped nothing in the
+first run (one cell in the second). The ECO stage now reads the extraction
+once per corner, as the Vt stage does, and since the second run extracts
+the routed DEF itself.
 
 The Vt stage times the top with the typical corner loaded beside the two
-sign-off corners, and reads the top's worst setup at +5.8 ps where sign-off
-reads +30.8 ps: the layout tool's reading of the port budgets' reference
-register moves with the corners loaded (see the README's weaknesses). It
-swapped no top cell, so the reading decided nothing.
+sign-off corners, and in the first run read the top's worst setup at
++5.8 ps where sign-off read +30.8 ps: the layout tool's reading of the port
+budgets' reference register moves with the corners loaded (see the README's
+weaknesses). It swapped no top cell then, so the reading decided nothing.
 
-Standard-cell power, base and release 2.2
------------------------------------------
+Standard-cell power, base and the first run of release 2.2
+----------------------------------------------------------
 
 The figures come from ``make power-breakdown`` on the development build of
 ``ff5d45b``, whose routed DEFs, netlists and extractions are equal by digest
-to the release run's (``runs/release.rst``), with each window's activity
+to the first run's (``runs/release.rst``), with each window's activity
 simulated on those netlists. The base's figures are those of its own run
-(``runs/power_breakdown.rst``); ``make power-compare`` puts the two
-breakdowns side by side in ``runs/power_compare_22.txt``. Every figure is an
+(``runs/power_breakdown.rst``). ``make power-compare`` puts the two
+breakdowns side by side; ``runs/power_compare_22.txt`` now holds the second
+run's comparison, whose figures the section "After the first run" gives. Every figure is an
 estimate on the SRAM models and the kit's views.
 
 =============================  =========  =========  =========  =========  ==========  ==========
@@ -169,10 +172,11 @@ After the first run
 
 The figures above are those of the release's first run, of ``ff5d45b``. It
 missed ``limit-margin`` on one top pin and put the chain origin 27.5 to
-31.0 ps ahead of ``u_trie0``'s registers. Three fixes of the flow were judged
-on development builds of their commits, each rebuilt from the partition's
+31.0 ps ahead of ``u_trie0``'s registers. Three fixes of the layout flow were
+judged on development builds of their commits, each rebuilt from the partition's
 ECO stage or the top's synthesis, and then made in the release's second run,
-of ``0c0ff9a`` (``runs/release.rst``):
+of ``0c0ff9a`` (``runs/release.rst``), with a fourth that sorts the
+hand-off constraints' derate lines (``c2e7710``):
 
 * The partition's port drivers left the Vt lever (``11b4798``): the stage
   swapped 377 cells where it had swapped 442, and read the partition's own

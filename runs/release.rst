@@ -10,8 +10,10 @@ clock trees behind the gates, the SRAM lead held as routed, the top's tree on
 LVT and its launching registers balanced group by group, the recover stage
 at the top, the ECO stage on the extraction of the routed DEF and the Vt
 stage at both levels with the partition's port drivers kept out), described
-in ``runs/recovery_22.rst``. Its hand-off views are those of ``views/`` with
-the manifest of this run. It is the release's second run: the first, of
+in ``runs/recovery_22.rst``. Its hand-off views are those of ``views/``,
+written by ``make handoff`` at ``e535043`` and ``c2e7710`` with their
+manifest. This run's ``make handoff`` and the command's ``rebuilt`` check
+found them equal to its own build. It is the release's second run: the first, of
 ``ff5d45b`` (below), missed ``limit-margin`` and put the chain origin outside
 its window, and these fixes of the flow followed from it:
 
@@ -169,7 +171,7 @@ structure headers.
 Against the base, the first run read:
 
 =====================================  =====================  =====================
-figure                                 2.2 base               release 2.2
+figure                                 2.2 base               first run
 =====================================  =====================  =====================
 setup at SS, partition, top, flat      +36.4, +44.9, +31.4    +16.1, +30.8, +6.7
 hold at FF, partition, top, flat       +8.1, +6.5, +6.6       +8.0, +4.1, +4.8
