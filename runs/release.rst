@@ -105,7 +105,11 @@ reports under ``runs/`` and the layout pictures. The trial flip of field
 bit 16 was repeated in this run's build after ``make signoff``: masks M2 and
 V1 alone, frozen PASS, the field check reading 0x2201, and the trial
 netlist EQUIVALENT to the trial's RTL copy and NOT-EQUIVALENT to the
-release RTL (``runs/field_trial.rst``). CI (``bash .ci/run``,
+release RTL (``runs/field_trial.rst``). The DRC draws (``make
+drc-draws``'s seeds in the same build, with the release runs' own draws)
+all pass with no violation: the partition's four read 46 of its 228
+windows each and 100 between them, the top's two 228 of its 1,140 each and
+352 between them (``runs/drc_draws.txt``). CI (``bash .ci/run``,
 empty HOME and ``build/``) passed in 1,598 s on ``333fb8c``, beside this run
 and the base's rebuild, and in 1,390 s on ``3caa47e``, beside the top's
 release run, the DRC draws and the trial.
