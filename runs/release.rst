@@ -112,7 +112,8 @@ windows each and 100 between them, the top's two 228 of its 1,140 each and
 352 between them (``runs/drc_draws.txt``). CI (``bash .ci/run``,
 empty HOME and ``build/``) passed in 1,598 s on ``333fb8c``, beside this run
 and the base's rebuild, and in 1,390 s on ``3caa47e``, beside the top's
-release run, the DRC draws and the trial.
+release run, the DRC draws and the trial, and in 1,281 s on ``db87605``
+with nothing else running.
 
 First run of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
