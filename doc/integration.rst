@@ -580,8 +580,10 @@ with that clock running.
      - minimum
    * - ``rst_n``
      - ``clk``
-     - Drops every lookup in flight with no result, except one already in the
-       output register. Clears the update engine, its pending bits, the write
+     - Drops every lookup in flight with no result. If ``rst_n`` is first
+       sampled low at edge ``r``, the result of the request sampled at edge
+       ``r - 27`` is still presented from ``r`` to ``r + 1``, and no later
+       one. Clears the update engine, its pending bits, the write
        chain and every partition's staging and pending registers, and keeps
        the tables. A word in progress may have reached some copies only.
        Sets ``STATUS.RESET_SEEN``, holds ``STATUS.IN_RESET`` high, and ends a
@@ -602,7 +604,8 @@ with that clock running.
 The resets need no order. Either can be asserted and released while the other
 domain runs, and they can overlap. After a release of ``rst_n`` a request in
 the first cycle is accepted, and software must see ``STATUS.IN_RESET`` low
-before its first COMMAND write (a few ``hclk`` cycles). The specification's
+before its first COMMAND write (within two ``clk`` cycles and three ``hclk``
+cycles of the edge that samples ``rst_n`` high). The specification's
 section on resets gives the reason for each minimum.
 
 Register map and update rules
@@ -646,7 +649,7 @@ section on table updates the targets and the engine. Software must keep these
 rules:
 
 * Write COMMAND only while ``STATUS.BUSY`` is low. A COMMAND write while BUSY
-  or IN_RESET is set ends with ERROR and changes nothing.
+  or IN_RESET is set ends with ERROR and changes no table.
 * While BUSY is set, each stream must leave at least one cycle in every 128
   without a valid request, because a memory is written only in a cycle in
   which it is not read. At 1.35 GHz this still carries 1.3395 G lookups per

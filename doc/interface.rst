@@ -73,7 +73,8 @@ Register map
 ------------
 
 Word accesses only. Any other size, and any address not listed, ends with an
-ERROR response (two cycles, the first with ``ahb_hreadyout`` low). IDLE and BUSY
+ERROR response (two cycles, the first with ``ahb_hreadyout`` low) and writes no
+register. IDLE and BUSY
 transfers end OKAY with no wait state.
 
 ========  ===========  ======  =========================================================
@@ -85,7 +86,8 @@ address   name         access  content
 0x00C     DATA3        RW      word bits 127:96
 0x010     COMMAND      RW      writing issues the command. 2:0 target, 7:4 copy mask
                                (bit ``s`` for stream ``s``), 18:8 address. Reads return
-                               the last value written.
+                               the last value written. Bits 3 and 31:19 are
+                               ignored and read back.
 0x014     STATUS       RW      0 BUSY (read only), 1 RESET_SEEN (write 1 to clear),
                                2 TIMEOUT (write 1 to clear), 3 IN_RESET (read only),
                                4 ERROR_SEEN (write 1 to clear), 23:16 METAL_REVISION
@@ -97,9 +99,12 @@ DATA and COMMAND have no reset. STATUS resets to ``RESET_SEEN`` = 1,
 ``ERROR_SEEN`` = 0 and the other bits of 4:0 as the engine shows them. The
 revision field in bits 31:16 has no reset (see `Release identification`_).
 BUSY and IN_RESET are the engine's busy flag and the lookup domain's reset
-flag, as seen through two-flop synchronizers. RESET_SEEN is set by ``hresetn`` and by every
-lookup-domain reset, and TIMEOUT by the engine's timeout. Writing 1 to either
-bit clears it unless its cause is still present. The targets and the data bits
+flag, as seen through two-flop synchronizers. IN_RESET follows ``rst_n``
+within two ``clk`` cycles and three ``hclk`` cycles of the edge that samples
+it, and it is RESET_SEEN's cause for a lookup-domain reset. RESET_SEEN is set
+by ``hresetn`` and by every lookup-domain reset, and TIMEOUT by the engine's
+timeout. Writing 1 to either bit clears it unless its cause is still present.
+TIMEOUT's cause is the engine's timeout, which stays set until BUSY falls. The targets and the data bits
 that each uses are in the specification's section on table updates. Address
 bits above those that a target uses are ignored.
 
@@ -181,13 +186,14 @@ port                   dir    bits  edge         meaning
 ``lk_in_key``          in     64    east, north  aligned key
 ``lk_in_tag``          in     10    east, north  tag
 ``lk_in_state``        in     2     east, north  0 done, 1 walk, 2 leaf, 3 as done
-``lk_in_index``        in     10    east, north  walk: level-1 record. leaf: leaf index
+``lk_in_index``        in     10    east, north  walk: level-1 record. leaf: leaf index in
+                                                 bits 8:0, bit 9 ignored
 ``lk_in_pos``          in     7     east, north  walk: key position of level 1
 ``lk_in_next_hop``     in     14    east, north  done: result. Otherwise the root fallback
 ``lk_in_hit``          in     1     east, north  done: result. Otherwise fallback valid
 ``lk_out_valid``       out    1     east, south  result valid
 ``lk_out_hit``         out    1     east, south  hit
-``lk_out_next_hop``    out    14    east, south  next hop
+``lk_out_next_hop``    out    14    east, south  next hop, 0 when ``lk_out_hit`` is 0
 ``lk_out_tag``         out    10    east, south  tag
 ``chain_in``           in     81    south        write chain beat from the previous hop
 ``chain_out``          out    81    south        beat to the next hop, mask shifted right
@@ -243,8 +249,9 @@ from ``chain_in`` whatever its valid bit, so their value after a reset is
 undefined until the next beat. The next hop must sample them only with the
 valid bit, as every partition does.
 
-The staging register holds the low half of the next word. A half-0 beat fills
-it and a half-1 beat always empties it. A reset empties it too, at the edge
+The staging register holds the low half of the next word. A half-0 beat for
+this copy fills it and a half-1 beat for this copy empties it. Beats for other
+copies leave it. A reset empties it too, at the edge
 after the first edge that samples ``srst_n`` low, and drops a pending word,
 which may or may not have been written.
 
@@ -279,8 +286,8 @@ Where requests meet
 
 The table below gives the outcome wherever two requests can meet on one word,
 one memory or one register, and says where the order is free. A lookup is
-*before* a command if its request is sampled before the command's write of
-COMMAND starts, and *after* it if its request is sampled once ``STATUS.BUSY``
+*before* a command if its result has left the result ports before the
+command's write of COMMAND starts, and *after* it if its request is sampled once ``STATUS.BUSY``
 has been seen low after the command.
 
 .. list-table::
@@ -310,8 +317,9 @@ has been seen low after the command.
        every 128. If a copy is still pending 256 cycles after the capture,
        STATUS.TIMEOUT is set, and the write lands at the first free cycle.
    * - ``rst_n`` alone
-     - Lookups in flight are dropped with no result, except one already in the
-       output register when the reset is first sampled. A request in the first
+     - Lookups in flight are dropped with no result. If ``rst_n`` is first
+       sampled low at edge ``r``, the result of the request sampled at edge
+       ``r - 27`` is still presented from ``r`` to ``r + 1``, and no later one. A request in the first
        cycle after release is accepted and answered 27 cycles later. A word in
        progress may have reached some copies only. RESET_SEEN is set, IN_RESET
        is high while the reset lasts, and a COMMAND in that time ends with ERROR.
@@ -323,7 +331,8 @@ has been seen low after the command.
        cycle after release is served. RESET_SEEN is set.
    * - both resets together
      - As each alone. After both are released, the first COMMAND is accepted
-       once IN_RESET has been seen low (a few ``hclk`` cycles).
+       once IN_RESET has been seen low (within two ``clk`` cycles and three
+       ``hclk`` cycles of the edge that samples ``rst_n`` high).
    * - a lookup in the first cycle after ``rst_n`` is released
      - Accepted and answered from the tables as they stand.
    * - a write of DATA or COMMAND while the previous acknowledge is high

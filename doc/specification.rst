@@ -65,7 +65,8 @@ Table formats
 -------------
 
 All fields are unsigned. Bits not listed are reserved, written as 0 and ignored
-on read.
+on read. A field that a table gives for one kind is ignored in entries of the
+other kinds.
 
 Root entry
 ~~~~~~~~~~
@@ -80,7 +81,8 @@ bits       field       meaning
 36         fb_valid    the fallback is a stored prefix
 35:22      fb_hop      fallback next hop
 21:18      stride      node only: ``k``, 1 to 8
-17:14      skip        node only: unchecked positions skipped before the stride
+17:14      skip        node only, 0 to 15: unchecked positions skipped before the
+                       stride
 9:0        child       node: level-1 record index of the child block
 8:0        leaf        leaf: leaf index
 =========  ==========  ===========================================================
@@ -181,8 +183,8 @@ do not suffice is rejected with the leaf and the position that fail.
 Per stream, with both families sharing them, the tables hold at most 1,024
 records a level, 512 leaves and 256 backtrack entries, and the compiler rejects a
 set that needs more. Prefixes of length 10 or less live only in root fallbacks,
-and never need a leaf. A stride of 0 or above 8, and a node skip above 12, are
-reserved and must not be written.
+and never need a leaf. A stride of 0 or above 8, and a node record's skip above
+12, are reserved and must not be written.
 
 Pipeline
 --------
@@ -471,9 +473,9 @@ edge, and each later stage is reset by a registered copy delayed so that the
 stage leaves reset no later than the first accepted request reaches it. Each
 partition receives its own ``srst_n`` from a top register, and registers it once
 at its pin. Every lookup in flight is cleared within four cycles of assertion.
-A result that is already in the output register when ``rst_n`` is first sampled
-low is still presented in that cycle, and no later result is given for a
-lookup accepted before the reset. The reset also clears the engine and its pending
+If ``rst_n`` is first sampled low at edge ``r``, the result of the request
+sampled at edge ``r - 27`` is still presented from ``r`` to ``r + 1``, and no
+later result is given for a lookup accepted before the reset. The reset also clears the engine and its pending
 bits, the chain, each partition's staging and pending registers, and the
 handshake's ``clk`` side. Table contents are kept. A word whose write was in
 progress may have reached some copies and not others, and ``STATUS.RESET_SEEN``
