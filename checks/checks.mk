@@ -25,6 +25,9 @@ TOP_FINAL_ODB := $(CHECK_TOP_FINAL)/lpm_top.odb
 TOP_FINAL_DEF := $(CHECK_TOP_FINAL)/lpm_top.def
 TOP_FINAL_NETLIST := $(CHECK_TOP_FINAL)/lpm_top.v
 TOP_FINAL_SPEF := $(TOP_CHECKS)/parasitics/lpm_top.spef
+# The recover stage's record of the buffers that it put back, beside the final
+# stage's folder; a layout made without that stage has none
+TOP_RESTORED ?= $(CHECK_TOP_FINAL)/../recover/restored.tsv
 CHECK_MACRO_LEFS := $(TRIE_MACRO_LEFS) $(TOP_MACRO_LEFS_KIT)
 CHECK_MACRO_LIBS := $(TRIE_MACRO_LIBS) $(TOP_MACRO_LIBS_KIT)
 CHECK_LEF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_MACRO_LEFS)"
@@ -140,9 +143,6 @@ MIN_GATED_FLOPS_PCT := 90
 TRIE_ABSTRACT := $(TRIE)/views/lpm_trie.lef
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(CHECK_MACRO_LEFS) $(TRIE_ABSTRACT)
 
-# The timing repair names each hold buffer that it adds hold<N>
-HOLD_BUFFER_NAMES := hold[0-9]+
-
 # Stop when an input of a check is missing
 need = @for file in $(1); do test -s $$file || { echo "-- $$file is missing"; exit 1; }; done
 
@@ -153,7 +153,7 @@ layout-targets:
 	  --copies $(PARTITION_COPIES) --utilization $(PARTITION_UTILIZATION_PCT) \
 	  --utilization-tolerance $(PARTITION_UTILIZATION_TOLERANCE_PCT) --max-channel-um $(MAX_CHANNEL_UM) \
 	  --max-slvt-pct $(MAX_SLVT_PCT) --max-hold-area-pct $(MAX_HOLD_AREA_PCT) \
-	  --hold-buffer-names '$(HOLD_BUFFER_NAMES)' --min-gated-pct $(MIN_GATED_FLOPS_PCT)
+	  --min-gated-pct $(MIN_GATED_FLOPS_PCT) --restored top=$(TOP_RESTORED)
 
 
 # Top flops at the partition boundary against the cells of release 1.2

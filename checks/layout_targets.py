@@ -6,6 +6,7 @@ import re
 import sys
 from pathlib import Path
 
+from hold_cells import STAGES, HoldCells
 from netlists import Netlist, read_lefs, single_path
 
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
@@ -175,14 +176,23 @@ def threshold_share(top, trie, copies, limit):
     return report(f"SLVT share of {total} cells", f"{percent:.2f}", limit, percent <= limit, "%")
 
 
-def hold_buffers(top, trie, copies, limit, pattern):
+def hold_buffers(top, trie, copies, limit, records):
     failed = False
     totals = [0.0, 0.0]
     for label, layout, count in (("top", top, 1), ("partition", trie, copies)):
-        cells = logic_cells(layout)
-        held = [(name, cell, box) for name, cell, box in cells if re.fullmatch(pattern, name)]
+        try:
+            hold = HoldCells(records.get(label, []))
+            cells = logic_cells(layout)
+            stages = {name: hold.stage(name) for name, _, _ in cells}
+        except ValueError as error:
+            sys.exit(f"layout-targets: {label}: {error}, FAIL")
+        held = [(name, cell, box) for name, cell, box in cells if stages[name]]
         cell_area = sum(area(box) for _, _, box in cells)
         hold_area = sum(area(box) for _, _, box in held)
+        for stage in STAGES:
+            boxes = [box for name, _, box in held if stages[name] == stage]
+            print(f"layout-targets: {label} hold cells of the {stage} stage {len(boxes)}, "
+                  f"{sum(area(box) for box in boxes):.1f} um2")
         totals[0] += count * hold_area
         totals[1] += count * cell_area
         percent = 100.0 * hold_area / cell_area
@@ -255,8 +265,9 @@ def main():
     parser.add_argument("--max-channel-um", type=float, required=True)
     parser.add_argument("--max-slvt-pct", type=float, required=True)
     parser.add_argument("--max-hold-area-pct", type=float, required=True)
-    parser.add_argument("--hold-buffer-names", required=True, help="regular expression of the names")
     parser.add_argument("--min-gated-pct", type=float, required=True)
+    parser.add_argument("--restored", action="append", default=[], metavar="LEVEL=FILE",
+                        help="the recover stage's record of restored buffers, for top or partition")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
@@ -271,7 +282,13 @@ def main():
     failed = utilization(trie, args.utilization, args.utilization_tolerance)
     failed |= channels(top, args.max_channel_um)
     failed |= threshold_share(top, trie, args.copies, args.max_slvt_pct)
-    failed |= hold_buffers(top, trie, args.copies, args.max_hold_area_pct, args.hold_buffer_names)
+    records = {}
+    for entry in args.restored:
+        level, _, path = entry.partition("=")
+        if level not in ("top", "partition") or not path:
+            sys.exit(f"layout-targets: cannot read --restored {entry}, FAIL")
+        records.setdefault(level, []).append(path)
+    failed |= hold_buffers(top, trie, args.copies, args.max_hold_area_pct, records)
     failed |= gated_flops(args.top_netlist, args.trie_netlist, macros, args.min_gated_pct)
     print(f"layout-targets: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)

@@ -11,6 +11,9 @@ BREAKDOWN_TOP_NETLIST := $(TOP_FINAL_NETLIST)
 BREAKDOWN_TRIE_SPEF := $(TRIE_SPEF)
 BREAKDOWN_TOP_SPEF := $(TOP_FINAL_SPEF)
 BREAKDOWN_NETLISTS = $(BREAKDOWN_TRIE_NETLIST) $(BREAKDOWN_TOP_NETLIST)
+# The recover stage's record of the buffers that it put back, beside the top's
+# final folder, as layout-targets reads it
+BREAKDOWN_TOP_RESTORED = $(dir $(BREAKDOWN_TOP_NETLIST))../recover/restored.tsv
 BREAKDOWN_WINDOWS := workload idle
 BREAKDOWN_CORNERS := typical slow fast
 BREAKDOWN_LIBS_typical = $(POWER_LIBS)
@@ -125,4 +128,4 @@ power-breakdown: $(BREAKDOWN_POWER_RESULTS) $(BREAKDOWN_TIMING_RESULTS)
 	  --slack-bins-ps $(BREAKDOWN_SLACK_BINS_PS) --run "$(BREAKDOWN_RUN)" \
 	  --inputs $(BREAKDOWN_NETLISTS) $(BREAKDOWN_TRIE_SPEF) $(BREAKDOWN_TOP_SPEF) \
 	    $(BREAKDOWN_WINDOWS:%=$(BREAKDOWN_ACTIVITY)/%.saif) \
-	  --out $(BREAKDOWN)/report.txt --figures $(BREAKDOWN)/figures.json
+	  --restored top=$(BREAKDOWN_TOP_RESTORED) --out $(BREAKDOWN)/report.txt --figures $(BREAKDOWN)/figures.json

@@ -12,6 +12,8 @@ import statistics
 import sys
 from pathlib import Path
 
+from hold_cells import HOLD_CELLS, HoldCells
+
 # Cell classes by the name within its level, in the order they are tried. The
 # flow's scripts and the repair commands give these names.
 NAME_CLASSES = [
@@ -28,7 +30,7 @@ NAME_CLASSES = [
     ("scan_in", "scan input buffers", r"scan_in\d+_buffer", None),
     ("scan_enable", "scan enable tree buffers", r"scan_enable_\d+_\d+_buffer|scan_enable_port\d*|scan_en_port_\d*",
      None),
-    ("hold", "hold buffers", r"hold\d+|eco_hold\d*", None),
+    ("hold", "hold buffers", "|".join(pattern for _, pattern in HOLD_CELLS), None),
     ("repair", "repair buffers", r"(rebuffer|load_slew|fanout|max_length|split|wire|eco_repeater|eco_fanout)\d+",
      None),
     ("port", "port buffers", r"(input|output)\d+", None),
@@ -50,7 +52,7 @@ ROWS = [
     ("repair", "repair buffers"),
     ("port", "port buffers"),
     ("scan_enable", "scan enable tree"),
-    ("scan_buffers", "scan input and hold buffers"),
+    ("scan_buffers", "scan input buffers"),
     ("corridor", "corridor repeaters"),
     ("spare", "spare cells"),
     ("field", "revision field"),
@@ -213,6 +215,8 @@ def main():
     parser.add_argument("--slack-bins-ps", type=float, nargs="+", required=True)
     parser.add_argument("--inputs", nargs="+", required=True, help="layout and activity files, for their digests")
     parser.add_argument("--run", required=True, help="the build and commit that the figures come from")
+    parser.add_argument("--restored", action="append", default=[], metavar="LEVEL=FILE",
+                        help="the recover stage's record of restored buffers, for top or partition")
     parser.add_argument("--out", required=True)
     parser.add_argument("--figures", required=True, help="the same figures as JSON")
     args = parser.parse_args()
@@ -249,17 +253,34 @@ def main():
     if len(partitions) != args.partitions:
         fail(f"{len(partitions)} partition copies in {base / 'cells.tsv'}, expected {args.partitions}")
     partitions = sorted(partitions)
+    records = {}
+    for entry in args.restored:
+        level, _, path = entry.partition("=")
+        if level not in ("top", "partition") or not path:
+            fail(f"cannot read --restored {entry}")
+        records.setdefault(level, []).append(path)
+    hold_cells = {level: HoldCells(records.get(level, [])) for level in ("top", "partition")}
     cells = {}
     patterns = collections.Counter()
     unmatched = []
     for name, master, kind, clock_tree, scan_tree, scan_input in cell_rows:
         level, local = split_level(name, partitions)
-        key, label = classify(local, level, master, kind, scan_tree == "1", scan_input == "1")
+        # A buffer that the recover stage put back is classed as the one that
+        # it stands for
+        origin = hold_cells["top" if level == "top" else "partition"].origin(local)
+        key, label = classify(origin, level, master, kind, scan_tree == "1", scan_input == "1")
         if key == "unmatched":
             key = "sequential" if kind == "register" else "combinational"
             unmatched.append((name, master, key))
+        # A cell that the flow inserted for hold goes to the hold row whatever
+        # its class, as layout-targets counts it (hold_cells.py)
+        try:
+            held = hold_cells["top" if level == "top" else "partition"].stage(local)
+        except ValueError as error:
+            fail(f"{level}: {error}")
+        row = "hold" if held and key not in ("physical", "macro") else ROW_OF.get(key, key)
         cells[name] = {"level": level, "local": local, "master": master, "kind": kind, "class": key,
-                       "row": ROW_OF.get(key, key), "clock_walk": clock_tree == "1"}
+                       "row": row, "clock_walk": clock_tree == "1"}
         patterns[("partition" if level != "top" else "top", key, label)] += 1
 
     # Hold the name classes of the clock network to the walk of the clock trees

@@ -19,7 +19,7 @@ ROWS = [
     ("repair", "repair buffers"),
     ("port", "port buffers"),
     ("scan_enable", "scan enable tree"),
-    ("scan_buffers", "scan input and hold buffers"),
+    ("scan_buffers", "scan input buffers"),
     ("corridor", "corridor repeaters"),
     ("spare", "spare cells"),
     ("field", "revision field"),

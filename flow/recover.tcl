@@ -373,8 +373,12 @@ proc apply_changes {changes} {
   return $applied
 }
 
+# Each restored buffer and the buffer of the global route that it puts back,
+# for the checks, which class a restored hold buffer as a hold buffer
+set restored_from [dict create]
+
 proc undo_changes {applied} {
-  global block
+  global block restored_from
   global_route -start_incremental
   foreach change $applied {
     if {[lindex $change 0] eq "resize"} {
@@ -383,8 +387,17 @@ proc undo_changes {applied} {
     } else {
       lassign $change kind name master x y loads
       set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $master -load_pins [get_pins -quiet $loads] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name restored -net_name restored
+      set pins [get_pins -quiet $loads]
+      set buffer [insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name restored -net_name restored]
+      # A buffer whose loads were all removed buffers themselves has no load
+      # left, and the command then inserts nothing
+      if {![llength $pins]} {
+        note "undo $name: no load left, not restored"
+        continue
+      }
+      set origin [expr {[dict exists $restored_from $name] ? [dict get $restored_from $name] : $name}]
+      dict set restored_from [get_full_name $buffer] $origin
     }
   }
   detailed_placement
@@ -603,6 +616,12 @@ if {$step eq "shift"} {
     $inst setDoNotTouch 0
   }
   write_guides $reports/[$block getName].guide
+  set handle [open $reports/restored.tsv w]
+  puts $handle "# restored buffer, and the buffer of the global route that it puts back"
+  dict for {restored origin} $restored_from {
+    puts $handle [join [list $restored $origin] \t]
+  }
+  close $handle
   write_db $::env(STAGE_ODB)
   write_def $::env(STAGE_DEF)
 }
