@@ -12,15 +12,15 @@ chip carries eight subsystems, so it holds 32 copies of the partition.
 This guide describes release 2.2. Its partition is signed off (the release
 run ends SIGNOFF PASS with 30 checks passed). The subsystem is not signed
 off, because the top's drop check stays open as a fault of the command,
-which gives each partition its whole current at one node; every other check
-of the top passes. Release 2.2 keeps release 2.0's floorplan, pins, budgets
-and clock plan, and where a figure below names release 2.0 or 2.1 the
-README's table of targets gives release 2.2's figure beside it. Release 2.2
-adds register clock gates in the write path (the specification's section
-"Register clock gates" describes them), so a partition's ``chain_out[79:0]`` holds its
-last beat while ``chain_out[80]`` is low. The project's own
-drop analysis, which stands in for it, keeps both rails within their shares
-(see `Power and drop`_). Every project check passes except ``spare-reach``,
+which gives each partition its whole current at one node. Every other check
+of the top passes, and the project's own drop analysis, which stands in for
+the command's, keeps both rails within their shares (see `Power and
+drop`_). Release 2.2 keeps release 2.0's floorplan, pins, budgets and clock
+plan. Every figure below is release 2.2's, except where it names another
+release. Release 2.2 adds register clock gates in the write path (the
+specification's section "Register clock gates" describes them), so a
+partition's ``chain_out[79:0]`` holds its last beat while ``chain_out[80]``
+is low. Every project check passes except ``spare-reach``,
 which is new in release 2.0 (see `Spare cells`_). Both levels were rebuilt at
 740 ps from a fresh checkout for these figures, each with an ECO stage after
 detailed routing. Each figure below names the run that it comes from (see
@@ -44,8 +44,7 @@ budgets of the 2.0 top, so the chip floorplan does not change. Its netlist
 and timing views differ from 2.0's because two read-data ports are driven
 anew. The partition's views are release 2.0's. The views of both tops
 stand in release 2.1's commit, ``b836933``, under ``views/lpm_top`` (2.0)
-and ``views/lpm_top_eco1`` (2.1). The figures in these notes are those of
-release 2.0 (see `Runs quoted`_).
+and ``views/lpm_top_eco1`` (2.1).
 
 The sources are release 2.2, a new layout of both levels that recovers
 standard-cell power at the same grade, with views of both levels under
@@ -171,16 +170,16 @@ and what has been checked.
        0.12 um (this top has 1,564 pads a layer, 0.22% of the outline on
        M6 and 0.13% on M7)
      - no change in setup slack, slew or capacitance, 1.8 fF added over
-       230 nets
+       231 nets
    * - M6, M7
      - no signal or clock wire
      - none in this top
    * - M8, M9
      - supply straps (this top covers 59% of the outline on M8 and about
        40% on M9)
-     - setup slack 0.2 ps lower, up to 2.4 fF added on a net (430 fF
-       over 5,857 nets), and the slew nearest its limit 8.8 ps higher, at
-       244.1 of 320 ps
+     - setup slack 2.2 ps lower, up to 2.3 fF added on a net (429 fF
+       over 5,910 nets), and the slew nearest its limit 7.7 ps higher, at
+       277.4 of 320 ps
 
 ``make over-partition-report`` measures the top's wire over each copy from
 the routed DEF (``runs/over_partition.txt``), extracts the partition again
@@ -221,12 +220,12 @@ to M8 stack at every crossing, held to seven rows of cuts because of M6's
 width rule.
 
 The partition's own testbench fills every table and then sends a lookup in
-every cycle. At this workload's power of 86.08 mW with the SRAMs at 1.35 GHz
-(own checks, ``spread-ir``, estimate) each copy draws 122.97 mA per rail
+every cycle. At this workload's power of 85.63 mW with the SRAMs at 1.35 GHz
+(own checks, ``spread-ir``, estimate) each copy draws 122.32 mA per rail
 through its 23 straps, or 5.3 mA a strap on average. The sign-off command
-counts 81.08 mW for the same run (partition sign-off, estimate), because it
+counts 80.63 mW for the same run (partition sign-off, estimate), because it
 takes the SRAM powers at 1.2 GHz. The draw is uneven, because the macros
-carry most of it (70.3 of the 81.1 mW in the partition sign-off) and each
+carry most of it (70.3 of the 80.6 mW in the partition sign-off) and each
 macro's current enters the three or four straps over it. The release run
 does not report the current of each strap.
 
@@ -236,7 +235,7 @@ Drop share
 Of the 2.5% per rail that the chip allows the subsystem, the partition keeps
 0.5% (3.5 mV at 0.7 V) and the parent 2.0% (14 mV). The partition's share is
 measured with its straps as ideal supplies, so the parent's drop down to the
-straps adds to it. The partition reads 0.370% on VDD and 0.424% on VSS
+straps adds to it. The partition reads 0.395% on VDD and 0.445% on VSS
 (partition sign-off, estimate), and the project's own analysis reads the same
 with the SRAMs at 1.35 GHz (own checks, ``spread-ir``).
 
@@ -245,12 +244,13 @@ Clock pin
 
 ``clk`` is the gated lookup clock from the parent's tap. The partition was
 signed off with ``clk`` driven by a ``BUFx4_ASAP7_75t_L`` and its timing views
-hold for a slew of 0 to 319.2 ps at the pin (the lowest Liberty
+hold for a slew of 0 to 319.0 ps at the pin (the lowest Liberty
 ``max_transition`` of the three views).
-The pin loads 2.4 fF at the slow corner. A root buffer beside the pin feeds
-two tap buffers and a tree in each logic channel, and each SRAM clock pin is
-fed about 20 to 46 ps ahead of the registers (specification, Partition clock
-tree).
+The pin loads 2.5 fF at the slow corner. A root buffer beside the pin feeds
+two tap buffers, with a tree in each logic channel, and the write port's
+three register gates (specification, Partition clock tree). In this top each SRAM clock pin is fed 40.2 to 48.2 ps ahead
+of the registers' mean arrival at the slow corner and 23.6 to 32.1 ps at the
+fast one (reports, gate timing, estimate).
 
 The views give the delay from ``clk`` to the partition's sinks, rising edge,
 at slews of 0 and about 319 ps, the ends of each table (partition views):
@@ -258,15 +258,15 @@ at slews of 0 and about 319 ps, the ends of each table (partition views):
 =========  ==============================  =================================
 view       shortest (to SRAM clock pins)   longest (to registers)
 =========  ==============================  =================================
-slow       130 to 176 ps                   198 to 244 ps
-typical    100 to 133 ps                   152 to 186 ps
-fast       82 to 107 ps                    127 to 152 ps
+slow       148 to 195 ps                   212 to 258 ps
+typical    116 to 148 ps                   166 to 198 ps
+fast       97 to 121 ps                    140 to 163 ps
 =========  ==============================  =================================
 
-With its ideal driver the mean register arrival is 186.1 ps at the slow
-corner, 142.8 ps at typical and 118.6 ps at fast. The skew is 25.6 ps over all
-registers at the slow corner, and no register lies more than 15.6 ps from the
-mean (partition sign-off). In this top the view puts about 205 ps behind the
+With its ideal driver the mean register arrival is 201.8 ps at the slow
+corner, 156.6 ps at typical and 130.8 ps at fast. The skew is 23.6 ps over all
+registers at the slow corner, and no register lies more than 15.3 ps from the
+mean (partition sign-off). In this top the view puts about 219 ps behind the
 pin at the slew that the tap delivers, from the tap to the latest register
 (reports, H-tree).
 
@@ -342,7 +342,7 @@ changes no earlier than 30 ps after the partition's mean clock arrival, the
 8 ps of hold uncertainty included. Three of the four ``chain_in`` ports are
 driven by the previous copy's own chain register and not by a station flop of
 the top, so the partition itself keeps the 30 ps that the next copy's inputs
-assume. It meets that minimum with +36.6 ps at the fast corner (partition
+assume. It meets that minimum with +36.4 ps at the fast corner (partition
 sign-off).
 
 In functional mode ``scan_en`` is held at 0 by case analysis, and it is timed
@@ -378,17 +378,20 @@ these:
        with the early derate
      - 30 ps
 
-Against these budgets the partition closes with +36.4 ps of setup at the slow
-corner and +8.1 ps of hold at the fast corner (partition sign-off). The top
-closes its side with +57.0 ps and +3.2 ps against the partition's views (top
-sign-off), and the flat design across both levels with +31.4 ps and +5.6 ps
+Against these budgets the partition closes with +16.1 ps of setup at the slow
+corner and +8.0 ps of hold at the fast corner (partition sign-off). The top
+closes its side with +28.2 ps and +7.0 ps against the partition's views (top
+sign-off), and the flat design across both levels with +10.1 ps and +5.7 ps
 (own checks, ``flat-timing``). The partition's repair at global routing keeps
 a 20% margin on slew and load and buffers the long nets along the corridor
 again after each slew repair, and both ECO stages hold every routed slew and
-load within 90% of its limit. On the 2.0 layout the partition's ECO stage
-mended one routed slew miss with a stronger buffer. The partition's worst
-routed slew at the slow corner is 274.6 ps of the 320 ps limit (85.8%, in
-shift mode) and the top's 89.1 ps (own checks, ``limit-margin``).
+load within 90% of its limit. On the 2.2 layout the partition's ECO stage
+mended seven routed slew misses in shift mode, all on one net of the
+``scan_en`` tree, with a stronger buffer, and the top's ECO stage found
+nothing to mend. The partition's worst routed slew at the slow corner is
+258.2 ps of the 320 ps limit (80.7%, in both modes), and the top's is
+280.0 ps of 319.8 ps (87.5%) at ``u_trie2/chain_in[79]`` (own checks,
+``limit-margin``).
 
 Scan, reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,8 +413,9 @@ at one clock edge at the pin with the clock running. In this top it follows
 clears every lookup in flight and the write staging and pending registers,
 and keeps the table contents.
 
-The partition has no clock gate of its own and expects its clock from an
-integrated clock gate at its tap. Your gate must keep the clock running:
+The partition's own clock gates serve only its write path (the pin
+register's, the staging register's and the pending word's), and it expects
+its clock from an integrated clock gate at its tap. Your gate must keep the clock running:
 
 * from the cycle after a valid request of its stream is captured until the
   28th edge after the last one
@@ -444,16 +448,17 @@ Check these in your parent, because the partition's own sign-off cannot
 cover them:
 
 * The drop of your grid down to the straps, added per rail to the
-  partition's 0.370% (VDD) and 0.424% (VSS), against 2.5%.
+  partition's 0.395% (VDD) and 0.445% (VSS), against 2.5%.
 * Hold across taps, with the station flops' clocks against the window above
   and the chain hops between copies whose taps differ. This top's taps
-  spread by 2.1 ps at the slow corner (own checks, ``clock-targets``).
+  spread by 1.0 ps at the slow corner and 0.9 ps at the fast one (own
+  checks, ``clock-targets``).
 * Antennas on your long nets (chain hops, the clock tree, scan). The kit has
   no antenna rules, so neither level has checked them.
 * Your metal over the block. Keep signal and clock wires off M6 and M7 over
   it, and time the partition with your supply straps above it, because its
   own sign-off has none (see `Blockages and routing over the block`_).
-* The slew at ``clk``, which must stay within the views' 0 to 319.2 ps.
+* The slew at ``clk``, which must stay within the views' 0 to 319.0 ps.
 * DRC and LVS inside the SRAMs. The fakeram models ship no layout, so the
   partition's GDS holds them as empty cells and LVS takes them as black
   boxes. The real macros must be merged in and checked before tape-out.
@@ -532,9 +537,9 @@ arrays). Places are along the edge, in um from the die's south-west corner.
 In functional mode the scan ports carry only the ends of the chains, which the
 chip's scan multiplexer takes beside the west edge. In shift the tester's path
 through the pads takes 40% of the shift period each way. Change ``scan_en``
-only with the clocks stopped or in shift, because its tree takes over 400 ps
-at the slow corner. The interface guide's section on top ports gives each
-port's meaning and the request-to-result timing (27 cycles).
+only with the clocks stopped or in shift, because its tree takes over 900 ps
+at the slow corner (top sign-off). The interface guide's section on top ports
+gives each port's meaning and the request-to-result timing (27 cycles).
 
 Clock entry
 ~~~~~~~~~~~
@@ -548,17 +553,17 @@ The port budgets count from the mean arrival at the top's registers:
 =======  ========  ======================  ==============================
 clock    corner    mean at top registers   latest flop, both levels
 =======  ========  ======================  ==============================
-clk      slow      337.6 ps                384.2 ps (skew 42.4 ps)
-clk      typical   258.4 ps                --
-clk      fast      214.4 ps                241.8 ps (skew 37.2 ps)
-hclk     slow      65.6 ps                 74.2 ps (skew 3.0 ps)
-hclk     typical   47.9 ps                 --
-hclk     fast      37.8 ps                 43.3 ps (skew 3.1 ps)
+clk      slow      363.7 ps                424.6 ps (skew 74.0 ps)
+clk      typical   276.5 ps                --
+clk      fast      227.2 ps                253.9 ps (skew 44.1 ps)
+hclk     slow      68.8 ps                 78.9 ps (skew 3.8 ps)
+hclk     typical   51.1 ps                 --
+hclk     fast      41.0 ps                 47.8 ps (skew 3.9 ps)
 =======  ========  ======================  ==============================
 
 The mean arrivals come from the top sign-off and the latest arrivals from the
 own checks (``clock-targets``), which time both levels flat. The four
-partition taps arrive at 166.1 to 168.2 ps at the slow corner and 97.6 to
+partition taps arrive at 168.1 to 169.2 ps at the slow corner and 98.2 to
 99.1 ps at the fast corner (``clock-targets``). Balance the chip's request and
 result flops to the mean arrival of the subsystem's ``clk``, or take the
 difference out of the budgets above.
@@ -706,17 +711,18 @@ flop     ``SDFHx1_ASAP7_75t_R``   2                   ``D``, ``SI``, ``SE`` tied
 =======  =======================  ==================  =================================
 
 That makes 104 spares and 16 ties in each partition copy, 416 and 64 in the
-four copies, and 130 spares and 20 ties in the top. Every spare is free in
-release 2.0 (own checks, ``spare-cells``, 0 used at either level). Its top was
-laid out anew from RTL that already holds ``STATUS.ERROR_SEEN``, so release
-1.2's metal fix in the ``ahb`` cluster is not in it. Release 2.1's revision
+four copies, and 130 spares and 20 ties in the top. Every spare was free in
+release 2.0. Its top was laid out anew from RTL that already holds
+``STATUS.ERROR_SEEN``, so release 1.2's metal fix in the ``ahb`` cluster is
+not in it. Release 2.1's revision
 field takes five spares of the ``ahb`` cluster (``spare_ahb_inv_0`` and
 ``_1``, ``spare_ahb_nand2_0`` and ``_1``, ``spare_ahb_buf_0``), and 125 of
 the top's 130 stay free (``spare-cells`` on the 2.1 top). The spare flops are on
 no scan chain, and their clock pins are sinks of the clock trees.
 
-In the base of release 2.2 the revision field has cells of its own, so
-every spare is free again. Each field bit ``n`` (16 to 31) is a tie pair,
+In release 2.2, as in its base, the revision field has cells of its own, so
+every spare is free again (own checks, ``spare-cells``, 0 used at either
+level). Each field bit ``n`` (16 to 31) is a tie pair,
 ``u_ahb.u_revision<n>.g_tie.u_tie_high`` (``TIEHIx1_ASAP7_75t_R``) and
 ``u_tie_low`` (``TIELOx1_ASAP7_75t_R``), placed beside the ``ahb`` cluster
 with the bit's reader gate on the next sites. The bit net
@@ -748,8 +754,8 @@ lists the logic that each cluster stands beside.
 
 Each cluster is placed at the pin of a signal that a fix there is likely to
 read, chosen to bring the most such signals close. Of the 141 listed signals,
-110 have a wire or pin on M4 or below within 10.8 um of their cluster, so a
-fix that reads them needs only the lower masks. The other 31 are out of that
+113 have a wire or pin on M4 or below within 10.8 um of their cluster, so a
+fix that reads them needs only the lower masks. The other 28 are out of that
 reach (own checks, ``spare-reach``, which fails on them). They are valid and
 state bits of the top's root and return stations, whose flops stand far apart
 along the spine, the AHB slave's ``access_index``, the engine's
@@ -788,14 +794,14 @@ the locked 1.2 GHz ones, 6, 2 and 8 mW, so its power and drop figures are
 lower. Use the 1.35 GHz figures for the chip's supply.
 
 At the workload's activity and with the SRAMs at 1.35 GHz, the subsystem
-takes 397.7 mW (own checks, ``spread-ir``, estimate), that is 0.57 A per rail
+takes 394.8 mW (own checks, ``spread-ir``, estimate), that is 0.56 A per rail
 at 0.7 V and about 4.5 A per rail for eight subsystems. Each partition copy
-counts with the 86.08 mW of the partition's own workload (122.97 mA per
+counts with the 85.63 mW of the partition's own workload (122.32 mA per
 rail), and the root arrays and the top's own cells take the remaining
-53.4 mW. With the SRAMs at 1.2 GHz the sign-off command reads 373.7 mW for
-the subsystem and 81.08 mW for each copy (top and partition sign-off,
-estimates). In the idle run the standard cells take 4.02 mW against
-45.98 mW at full load, or 8.74% (own checks, ``power-ratio``, estimate).
+52.3 mW. With the SRAMs at 1.2 GHz the sign-off command reads 370.8 mW for
+the subsystem and 80.63 mW for each copy (top and partition sign-off,
+estimates). In the idle run the standard cells take 3.29 mW against
+41.97 mW at full load, or 7.83% (own checks, ``power-ratio``, estimate).
 
 The drop analysis assumes bumps of 16 um in rows 50 um apart. Along a row the
 two rails alternate every 25 um, and the rows are staggered, so each rail
@@ -818,9 +824,9 @@ straps (1.6 um at 8.0 um pitch) are the subsystem's supply pins.
 ===========================  ========  ===============  ===============
 level                        share     VDD              VSS
 ===========================  ========  ===============  ===============
-partition                    0.5%      0.370%           0.424%
-top, down to the straps      2.0%      1.415%           1.441%
-both added                   2.5%      1.784%           1.866%
+partition                    0.5%      0.395%           0.445%
+top, down to the straps      2.0%      1.422%           1.452%
+both added                   2.5%      1.817%           1.898%
 ===========================  ========  ===============  ===============
 
 Every figure of the table comes from the own checks (``spread-ir``) with the
@@ -830,8 +836,7 @@ release run gives the worst nodes of each level. The worst top nodes lie at
 the inner ends of the partition straps nearest the spine, beside the middle
 channel (VDD at 112.434, 183.381 um in ``u_trie1`` and VSS at 112.242,
 196.274 um in ``u_trie0``). The sign-off command's own drop check reads
-6.65% on VDD and 6.89% on VSS in release 2.2 (top sign-off, SRAMs at 1.2
-GHz), because it
+6.65% on VDD and 6.89% on VSS (top sign-off, SRAMs at 1.2 GHz), because it
 gives each partition's whole current to the middle of every strap. It is
 listed as a fault of the command in the pending list. The run
 records on the top's static drop and on the partition's drop with its own
@@ -865,29 +870,27 @@ Runs quoted
 -----------
 
 The base of release 2.2 has not been released, and no figure of these
-notes comes from it. A figure that names release 2.2 comes from its run of
-``0c0ff9a`` (``runs/release.rst``), and the verdicts at the top of these
-notes from that run's release runs. Every other figure above comes from one
-run, the release run of 2.0 (``runs/release.rst``): ``make signoff
-SIGNOFF_FLAGS=--record`` from a fresh
-checkout of commit ``c07b5b3`` with an empty ``build/``. It rebuilt both
-levels from RTL to GDS at 740 ps with their ECO stages and hand-off views, and
-ran the sign-off command on both levels, the own checks and the reports.
-Release 1.2's figures at 833 ps stand in its own records
-(``runs/signoff/1.2/``).
+notes comes from it. Every figure above that names no other release comes
+from one run, release 2.2's run of ``0c0ff9a`` (``runs/release.rst``):
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh checkout of that commit
+with an empty ``build/``. It rebuilt both levels from RTL to GDS at 740 ps
+with their ECO and Vt stages and hand-off views, and ran the sign-off
+command on both levels, the own checks and the reports. The verdicts at the
+top of these notes come from the command's release runs on the same build,
+at ``4705594``. Release 2.0's run, of ``c07b5b3``, is recorded in that
+release's commit, ``860c30c``, and release 1.2's figures at 833 ps stand in
+its own records (``runs/signoff/1.2/``).
 
 Release 2.1's release run, from a fresh checkout of ``8939b09``, rebuilt both
 2.0 levels equal to release 2.0's by digest and made the metal change. Its
 whole run of the 2.1 top, ``lpm_top_eco1``, ended SIGNOFF OPEN on the ir
 fault alone with 31 checks passed (``runs/signoff/2.1/lpm_top_eco1.txt``). Setup,
-hold, clock, power and drop figures of the 2.1 top equal the 2.0 figures
-quoted here, and the paths through the changed read-data nets keep +89.1 ps
-or more at both corners in both modes (``runs/eco1_paths.txt``).
+hold, clock, power and drop figures of the 2.1 top equal release 2.0's,
+and the paths through the changed read-data nets keep +89.1 ps or more at
+both corners in both modes (``runs/eco1_paths.txt``).
 
-The table names the parts of release 2.0's run. The files that it names hold
-that run in release 2.0's release commit, ``860c30c``; at head the same files
-hold release 2.2's second run, whose figures these notes give as release
-2.2's.
+The table names the parts of release 2.2's run, whose records stand in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -897,23 +900,51 @@ hold release 2.2's second run, whose figures these notes give as release
      - part of the release run
    * - partition sign-off
      - Whole sign-off run of ``lpm_trie``, SIGNOFF PASS with 29 checks
-       passed, with its verdicts in ``runs/signoff/lpm_trie.txt``.
+       passed, with its verdicts in ``runs/signoff/lpm_trie_whole.txt``.
    * - partition views
      - Abstract and slow, typical and fast timing views that ``make
        handoff`` wrote from that layout, equal to those under
        ``views/lpm_trie/``.
    * - top sign-off
-     - Whole sign-off run of ``lpm_top``, SIGNOFF OPEN, in which 29 checks
+     - Whole sign-off run of ``lpm_top``, SIGNOFF OPEN, in which 30 checks
        pass and the ir check stays open as a fault of the command. The
-       verdicts are in ``runs/signoff/lpm_top.txt``.
+       verdicts are in ``runs/signoff/lpm_top_whole.txt``.
    * - own checks
      - ``make own-checks`` on the final layouts of both levels, in which
-       every check passes except ``spare-reach`` (31 of 141 signals out of
+       every check passes except ``spare-reach`` (28 of 141 signals out of
        reach).
    * - reports
      - ``runs/flat_timing_report.txt`` (flat timing), ``runs/htree_report.txt``
        (H-tree), ``runs/ir/drop_report.txt`` (drop report),
+       ``runs/gate_timing_22.txt`` (gate timing),
        ``runs/over_partition.txt``, ``runs/spare_reach.txt`` and the path
        excerpts ``runs/signoff/lpm_trie_paths.txt`` and
        ``runs/signoff/lpm_top_paths.txt``, written from the run's own
        sessions.
+
+The records of the run do not keep every figure that its parts compute.
+The figures in the table below were read from a development build whose
+final DEFs equal the release run's by digest (SHA-256 ``40aade15`` for
+``lpm_trie`` and ``d3778b64`` for ``lpm_top``), in the same parts of its own
+run, and are quoted under the names above. Its sign-off runs read the same
+slacks, power and drop as the release run's records, and its own checks the
+same clock targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - part
+     - figures read from the development build
+   * - partition sign-off
+     - The mean register arrival, the skew and the spread from the mean, the
+       hold on ``chain_out``, the drop on each rail and the macros' share of
+       the power.
+   * - top sign-off
+     - The mean register arrivals and the delay of the ``scan_en`` tree.
+   * - own checks
+     - The ``hclk`` arrivals and the tap arrivals of ``clock-targets``, the
+       partition's worst slew in ``limit-margin``, ``spare-cells`` and the
+       subsystem's power in ``spread-ir``.
+   * - ECO stages
+     - The slew misses that each level's ECO stage mended.
