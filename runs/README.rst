@@ -562,6 +562,24 @@ and the fix.
      - 0
      - 0
      - 1,342.0
+   * - lpm_trie
+     - release 2.2 rebuilt on a new machine: ``make signoff`` of ``7ec078b``, fresh checkout, DEF equal by digest
+     - GDS, SIGNOFF PASS (whole run)
+     - +16.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,418.7
+   * - lpm_top
+     - release 2.2 rebuilt on a new machine: ``make signoff`` of ``7ec078b``, fresh checkout, DEF equal by digest
+     - GDS, OPEN on ir alone (a fault of the command)
+     - +28.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 1,342.0
 
 Records
 -------
@@ -618,6 +636,9 @@ Records
   lever's share and the targets missed, with ``power_compare_22.txt`` (``make
   power-compare``) and ``gate_timing_22.txt`` (``make gate-timing``) of the
   release run.
+* ``hold_cells.rst``: every cell that a stage inserts for hold, counted by
+  stage on release 2.2's layout, the recover stage's list of the buffers
+  that it puts back, and its undos that restore nothing.
 * ``vt_recovery.rst``: the Vt recovery stage of both levels and its dry runs
   on the global route, with leakage and timing before and after.
 * ``over_partition.txt`` and ``over_partition_1.0.txt``: the top's wire over

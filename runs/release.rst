@@ -99,8 +99,10 @@ spread drop, both levels VDD, VSS      1.786%, 1.870%         1.818%, 1.897%    
 =====================================  =====================  =====================  =====================
 
 The records are ``runs/signoff/lpm_trie.txt`` and ``lpm_top.txt`` (the release
-runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole runs),
-``runs/power_compare_22.txt`` and ``runs/gate_timing_22.txt``, with the other
+runs), ``lpm_trie_whole.txt`` and ``lpm_top_whole.txt`` (the whole runs, now
+those of the rebuild at ``7ec078b`` below, whose verdicts and figures are the
+same), ``runs/power_compare_22.txt`` (the rebuild's, with the restored
+buffers in their rows) and ``runs/gate_timing_22.txt``, with the other
 reports under ``runs/`` and the layout pictures. The trial flip of field
 bit 16 was repeated in this run's build after ``make signoff``: masks M2 and
 V1 alone, frozen PASS, the field check reading 0x2201, and the trial
@@ -114,6 +116,33 @@ empty HOME and ``build/``) passed in 1,598 s on ``333fb8c``, beside this run
 and the base's rebuild, and in 1,390 s on ``3caa47e``, beside the top's
 release run, the DRC draws and the trial, and in 1,281 s on ``db87605``
 with nothing else running.
+
+Rebuild of release 2.2 at ``7ec078b``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 was rebuilt on a new machine, with the same tool versions, from
+a fresh checkout of ``7ec078b`` with an empty ``build/``: ``make signoff
+SIGNOFF_FLAGS=--record`` on 8 layout threads, from 08:25 to 09:19 (54
+minutes). That commit changes no layout input of 2.2. It counts every hold
+cell in ``layout-targets`` and the power breakdown, has the recover stage
+list the buffers that it puts back, and corrects the documents
+(``runs/hold_cells.rst``). The run rebuilt both levels equal by digest to
+the release run of ``0c0ff9a`` (``lpm_trie.def`` ``40aade15``,
+``lpm_top.def`` ``d3778b64``) and the hand-off views equal to ``views/``.
+The base's rebuild from ``ef4df48`` matched its record, and the field read
+0x2200. ``lpm_trie`` ended SIGNOFF PASS with 29 checks and ``lpm_top``
+SIGNOFF OPEN on ir alone with 30, which reads 6.6466% and 6.894% again when
+tried once more. Both final netlists are EQUIVALENT, every own check passes
+but ``spare-reach`` (28 misses), and ``runs/signoff.csv`` came out
+unchanged. The reports under ``runs/`` equal the release run's but for
+their headers. ``layout-targets`` now gives the hold share with every hold
+cell counted, 3.63% over all levels (top 5.91%, partition 3.09%), and the
+power comparison moves the restored repair buffers from the combinational
+to the repair row, with every total unchanged.
+
+The command's release runs, the DRC draws and the field trial were not
+repeated, since the layout is the same. The verdict lines of this run are
+``runs/signoff/lpm_trie_whole.txt`` and ``lpm_top_whole.txt``.
 
 First run of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
