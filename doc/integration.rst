@@ -923,19 +923,20 @@ The table names the parts of release 2.2's run, whose records stand in
        sessions.
 
 The records of the run do not keep every figure that its parts compute.
-The figures in the table below were read from a development build whose
-final DEFs equal the release run's by digest (SHA-256 ``40aade15`` for
-``lpm_trie`` and ``d3778b64`` for ``lpm_top``), in the same parts of its own
-run, and are quoted under the names above. Its sign-off runs read the same
-slacks, power and drop as the release run's records, and its own checks the
-same clock targets.
+The figures in the table below come from the same parts of release 2.2's
+rebuild, ``make signoff SIGNOFF_FLAGS=--record`` from a fresh checkout of
+``7ec078b`` (``runs/release.rst``), whose final DEFs equal the release
+run's by digest (SHA-256 ``40aade15`` for ``lpm_trie`` and ``d3778b64`` for
+``lpm_top``), and are quoted under the names above. Its sign-off runs read
+the same slacks, power and drop as the release run's records, and its own
+checks the same clock targets.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - part
-     - figures read from the development build
+     - figures read from the rebuild
    * - partition sign-off
      - The mean register arrival, the skew and the spread from the mean, the
        hold on ``chain_out``, the drop on each rail and the macros' share of
