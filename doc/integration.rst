@@ -246,11 +246,12 @@ Clock pin
 signed off with ``clk`` driven by a ``BUFx4_ASAP7_75t_L`` and its timing views
 hold for a slew of 0 to 319.0 ps at the pin (the lowest Liberty
 ``max_transition`` of the three views).
-The pin loads 2.5 fF at the slow corner. A root buffer beside the pin feeds
-two tap buffers, with a tree in each logic channel, and the write port's
-three register gates (specification, Partition clock tree). In this top each SRAM clock pin is fed 40.2 to 48.2 ps ahead
-of the registers' mean arrival at the slow corner and 23.6 to 32.1 ps at the
-fast one (reports, gate timing, estimate).
+The pin loads 2.5 fF at the slow corner. A root buffer beside the pin feeds two
+tap buffers, with a tree in each logic channel, and the write port's three
+register gates (specification, Partition clock tree). In this top each SRAM
+clock pin is fed 40.2 to 48.2 ps ahead of the registers' mean arrival at the
+slow corner and 23.6 to 32.1 ps at the fast one (reports, gate timing,
+estimate).
 
 The views give the delay from ``clk`` to the partition's sinks, rising edge,
 at slews of 0 and about 319 ps, the ends of each table (partition views):
@@ -413,9 +414,9 @@ at one clock edge at the pin with the clock running. In this top it follows
 clears every lookup in flight and the write staging and pending registers,
 and keeps the table contents.
 
-The partition's own clock gates serve only its write path (the pin
-register's, the staging register's and the pending word's), and it expects
-its clock from an integrated clock gate at its tap. Your gate must keep the clock running:
+The partition's own clock gates serve only its write path (the pin register's,
+the staging register's and the pending word's), and it expects its clock from
+an integrated clock gate at its tap. Your gate must keep the clock running:
 
 * from the cycle after a valid request of its stream is captured until the
   28th edge after the last one

@@ -74,8 +74,7 @@ Register map
 
 Word accesses only. Any other size, and any address not listed, ends with an
 ERROR response (two cycles, the first with ``ahb_hreadyout`` low) and writes no
-register. IDLE and BUSY
-transfers end OKAY with no wait state.
+register. IDLE and BUSY transfers end OKAY with no wait state.
 
 ========  ===========  ======  =========================================================
 address   name         access  content
@@ -104,9 +103,10 @@ within two ``clk`` cycles and three ``hclk`` cycles of the edge that samples
 it, and it is RESET_SEEN's cause for a lookup-domain reset. RESET_SEEN is set
 by ``hresetn`` and by every lookup-domain reset, and TIMEOUT by the engine's
 timeout. Writing 1 to either bit clears it unless its cause is still present.
-TIMEOUT's cause is the engine's timeout, which stays set until BUSY falls. The targets and the data bits
-that each uses are in the specification's section on table updates. Address
-bits above those that a target uses are ignored.
+TIMEOUT's cause is the engine's timeout, which stays set until BUSY falls.
+The targets and the data bits that each uses are in the specification's
+section on table updates. Address bits above those that a target uses are
+ignored.
 
 ERROR_SEEN keeps a record of every transfer that this slave ends with ERROR, for
 a fabric that posts writes and does not return the response to the processor.
@@ -251,9 +251,9 @@ valid bit, as every partition does.
 
 The staging register holds the low half of the next word. A half-0 beat for
 this copy fills it and a half-1 beat for this copy empties it. Beats for other
-copies leave it. A reset empties it too, at the edge
-after the first edge that samples ``srst_n`` low, and drops a pending word,
-which may or may not have been written.
+copies leave it. A reset empties it too, at the edge after the first edge
+that samples ``srst_n`` low, and drops a pending word, which may or may not
+have been written.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +287,8 @@ Where requests meet
 The table below gives the outcome wherever two requests can meet on one word,
 one memory or one register, and says where the order is free. A lookup is
 *before* a command if its result has left the result ports before the
-command's write of COMMAND starts, and *after* it if its request is sampled once ``STATUS.BUSY``
-has been seen low after the command.
+command's write of COMMAND starts, and *after* it if its request is sampled
+once ``STATUS.BUSY`` has been seen low after the command.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +319,12 @@ has been seen low after the command.
    * - ``rst_n`` alone
      - Lookups in flight are dropped with no result. If ``rst_n`` is first
        sampled low at edge ``r``, the result of the request sampled at edge
-       ``r - 27`` is still presented from ``r`` to ``r + 1``, and no later one. A request in the first
-       cycle after release is accepted and answered 27 cycles later. A word in
-       progress may have reached some copies only. RESET_SEEN is set, IN_RESET
-       is high while the reset lasts, and a COMMAND in that time ends with ERROR.
-       The AHB side goes on working.
+       ``r - 27`` is still presented from ``r`` to ``r + 1``, and no later
+       one. A request in the first cycle after release is accepted and
+       answered 27 cycles later. A word in progress may have reached some
+       copies only. RESET_SEEN is set, IN_RESET is high while the reset lasts,
+       and a COMMAND in that time ends with ERROR. The AHB side goes on
+       working.
    * - ``hresetn`` alone
      - Lookups and a word that the engine has captured go on. A COMMAND that was
        waiting for capture may or may not be applied, and software must write it

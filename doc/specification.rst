@@ -475,11 +475,11 @@ partition receives its own ``srst_n`` from a top register, and registers it once
 at its pin. Every lookup in flight is cleared within four cycles of assertion.
 If ``rst_n`` is first sampled low at edge ``r``, the result of the request
 sampled at edge ``r - 27`` is still presented from ``r`` to ``r + 1``, and no
-later result is given for a lookup accepted before the reset. The reset also clears the engine and its pending
-bits, the chain, each partition's staging and pending registers, and the
-handshake's ``clk`` side. Table contents are kept. A word whose write was in
-progress may have reached some copies and not others, and ``STATUS.RESET_SEEN``
-tells software to write it again.
+later result is given for a lookup accepted before the reset. The reset also
+clears the engine and its pending bits, the chain, each partition's staging and
+pending registers, and the handshake's ``clk`` side. Table contents are kept. A
+word whose write was in progress may have reached some copies and not others,
+and ``STATUS.RESET_SEEN`` tells software to write it again.
 
 ``hresetn`` resets the AHB slave. The slave takes it directly, so it leaves
 reset in the same cycle as the manager, and its outputs follow AMBA during reset
