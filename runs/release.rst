@@ -141,7 +141,8 @@ power comparison moves the restored repair buffers from the combinational
 to the repair row, with every total unchanged.
 
 The command's release runs, the DRC draws and the field trial were not
-repeated, since the layout is the same. The verdict lines of this run are
+repeated, since the layout is the same. CI (``bash .ci/run``, empty HOME and
+``build/``) passed in 942 s on ``78e72d3``, with nothing else running. The verdict lines of this run are
 ``runs/signoff/lpm_trie_whole.txt`` and ``lpm_top_whole.txt``.
 
 First run of release 2.2
